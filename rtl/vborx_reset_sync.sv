@@ -1,0 +1,22 @@
+// Reset synchronizer: asserts at once, releases on the second clock edge.
+// In test mode the pin drives the reset directly, so scan controls it.
+module vborx_reset_sync (
+  input  logic clk,
+  input  logic arst_n,
+  input  logic test_mode,
+  output logic rst_n
+);
+
+  logic [1:0] stage;
+
+  always_ff @(posedge clk or negedge arst_n) begin
+    if (!arst_n) begin
+      stage <= 2'b00;
+    end else begin
+      stage <= {stage[0], 1'b1};
+    end
+  end
+
+  assign rst_n = test_mode ? arst_n : stage[1];
+
+endmodule
