@@ -1,0 +1,151 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started.
+The reviewers worked concrete cases through it by arithmetic and with figures
+from the ASAP7 kit, and reported only faults they could show. A second set of
+cases, found by reading the plan, came later (C1 to C4). Each row gives the
+failing case, its severity, the fix now in the specification, and the test or
+run that covers it. Bench runs are named by their ``+test=`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 12 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With a small quad the sizing rule picks 5 lanes: lane numbers collide,
+       the AFE bus has no inputs for lane 4, five SRAMs don't fit two columns
+       of two, and 20 lanes at 4.0 Gbps fill the output exactly. 16 lanes in
+       3-byte mode at 4.0 Gbps give 2.13 pixels a cycle.
+     - blocks sign-off if chosen
+     - Lane ``L*q + k``, 16 samples a lane, widths and SRAM count from
+       ``LANES_PER_QUAD``, SRAM arrangement redrawn for the count, and the
+       rate rule of at most 1.9 pixels a cycle with its supported
+       combinations (interface, "Throughput").
+     - bench ``bpp3``, ``bpp5`` and ``workload`` at the chosen count; the
+       cell counts in runs/
+   * - R2
+     - SRAM write hold at FF: 37 to 47 ps of clock-to-output against 50 ps
+       of hold, 10 ps uncertainty and about 20 ps of OCV; a clock advance
+       shrinks at FF, leaving about 1,250 pins short by 9 to 44 ps.
+     - costs the top's hold-buffer target
+     - Both SRAM ports on the falling edge through an inverter in
+       ``vborx_lane_ram``, so paths into and out of the macro are half-cycle
+       paths with about 500 ps of hold margin.
+     - placed hold at FF on the SRAM pins (runs/); the hold-buffer share at
+       the top
+   * - R3
+     - Every SRAM pin is on its west edge (M4); two R0 columns put the east
+       column's pins against the back of the west column.
+     - blocks sign-off
+     - Back-to-back columns, R0 west and MY east, each pin edge facing a
+       channel that holds its read slices; wires over the macros on M5 to M7.
+     - floorplan check (macro orientation, pin channels); global route with
+       no overflow at the SRAMs
+   * - R4
+     - At 1.485 Gbps the Gray pointer announced a word one ``qclk`` edge
+       before the SRAM wrote it, so the read side returned the old word.
+     - blocks function at low rates
+     - The Gray pointer is loaded one stage after the word is presented; the
+       lowest rate is 1.0 Gbps.
+     - bench ``lowrate`` (1.0 Gbps)
+   * - R5
+     - ``qrst0_n`` alone with both pointers at 45: the Gray pointer changes
+       five bits at once, the synchronizer can capture 47, and two stale
+       words are read; the mirror case for ``crst_n``.
+     - blocks sign-off
+     - The write-side reset reaches the read slices (synchronized), the lane
+       is down while either side is in reset, and the read pointer is
+       reloaded from the stable synchronized write pointer before the lane
+       realigns.
+     - bench ``resets`` (each reset alone in mid-traffic, an access in the
+       first cycle after it)
+   * - R6
+     - Toggle handshake: a quad reset after an even number of transfers
+       leaves the quad on defaults while the registers show written values;
+       a write to a quad whose clock stopped hangs the B channel.
+     - wrong result, bus hang
+     - AXI writes never wait on a quad; a quad asks for its whole
+       configuration when it leaves reset; the register side resends after
+       its own reset and every change and drops transfers to a quad in reset;
+       reads return the last snapshot with its age.
+     - bench ``cfgreset`` (even and odd transfer counts, ``aresetn`` alone),
+       ``axi`` (write with a stopped ``qclk``)
+   * - R7
+     - A corrupted marker on lane 15 parks the other lanes while writes fill
+       the buffers; release comes a lap off. Lock loss during alignment never
+       releases.
+     - data loss, training hang
+     - The stall times out (words behind the marker, or 1024 cycles), flushes,
+       counts an alignment error and restarts; once aligned, markers are
+       checked to arrive in one group.
+     - bench ``marker``, ``retrain``; the deskew model (model checking)
+   * - R8
+     - The asynchronous crossing rule on aclk and cclk hid a 65 ps hold miss
+       at FF.
+     - hides hold misses
+     - ``aclk`` is a generated clock of ``cclk`` and their paths are timed
+       normally; the crossing exception is only on asynchronous crossings.
+     - sign-off's exceptions and slack items; flat hold at FF on aclk and
+       cclk paths
+   * - R9
+     - With ``tclk`` from the south, shift insertion to quad 0 reached 610 to
+       720 ps and skew across ``tclk`` 145 to 255 ps.
+     - blocks the insertion and skew targets
+     - ``tclk`` at mid height on the west edge, a trunk matched in delay to
+       all seven root muxes, one common insertion below every root.
+     - the insertion and skew script in shift mode (second milestone)
+   * - R10
+     - Falling-edge sample capture: hold slack at SS is about
+       531 - 1.05 L ps for insertion L, failing above about 505 ps, which the
+       600 ps allowance permits.
+     - risk
+     - The capture flops' insertion from the ``qclk`` pin is held between
+       100 and 430 ps at every corner.
+     - quad input hold at SS, TT and FF; the insertion script
+   * - R11
+     - If the 450 ps output delay counted from the ``cclk`` pin, the output
+       registers' insertion would be capped near 365 ps.
+     - risk
+     - Every budget but the AFE samples counts from the mean clock arrival
+       at the port registers.
+     - sign-off's sdc, clocks and slack items on the ``pix_`` ports
+   * - C1
+     - A quad reset asserting asynchronously into synchronous-reset cclk
+       logic that keeps running: some pointer and stall bits see it, others
+       don't, and some go metastable. The same between ``aclk`` and ``cclk``.
+     - wrong state after a reset
+     - A reset reaches another running domain only through a synchronizer,
+       on both edges. The synchronized write pointer has two further cclk
+       stages, so the lane-down signal always arrives first.
+     - bench ``resets``; sign-off's crossings check
+   * - C2
+     - Which lock drives ``lockn`` low was open; after word lock it
+       deadlocks, because the transmitter sends commas only once LOCKN is
+       low.
+     - training deadlock
+     - ``lockn`` goes low when every lane has bit lock; the transmitter
+       models send no comma before LOCKN is low.
+     - training model (model checking); bench ``retrain`` and every run's
+       start-up
+   * - C3
+     - With no minimum marker spacing, a lane one marker period early aligns
+       a period off, and the in-group check never notices.
+     - wrong pixels
+     - Markers at least 48 pixels apart, skew at most 8 pixels, and a stall
+       that ends in an alignment error once a stalled lane holds more than
+       16 words behind its marker, which scales with rate and byte mode.
+     - bench ``marker`` (a lane one period early)
+   * - C4
+     - Half-cycle paths depend on a duty cycle that was not specified: at
+       45% high time the SRAM write data and read address lose 50 ps.
+     - silent data errors
+     - ``qclk`` and ``cclk`` duty cycle 45 to 55% at the pins; the half-cycle
+       paths are timed with 50 ps of extra uncertainty between opposite
+       edges.
+     - constraints (both modes) and sign-off's slack
