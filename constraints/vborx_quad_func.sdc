@@ -1,0 +1,72 @@
+# vborx_quad, functional mode (ps, fF)
+
+# clock
+create_clock -name qclk -period 1000 [get_ports qclk]
+set_clock_uncertainty -setup 30 [get_clocks qclk]
+set_clock_uncertainty -hold 10 [get_clocks qclk]
+
+# qclk may be high for 45 to 55% of the period at the pin. The half-cycle
+# paths (sample capture and the SRAM write outputs) get 50 ps more on top of
+# the specified uncertainty, so they are timed at both ends of that range.
+set_clock_uncertainty -setup 80 -rise_from [get_clocks qclk] -fall_to [get_clocks qclk]
+set_clock_uncertainty -setup 80 -fall_from [get_clocks qclk] -rise_to [get_clocks qclk]
+set_clock_uncertainty -hold 60 -rise_from [get_clocks qclk] -fall_to [get_clocks qclk]
+set_clock_uncertainty -hold 60 -fall_from [get_clocks qclk] -rise_to [get_clocks qclk]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# mode
+# Function: scan off and the reset synchronizer in use.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# drive and load
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# AFE samples
+# Pin timing against qclk at this block's pin: the top's window of 30 to
+# 380 ps, widened by the top's input strip (data buffer up to 30 ps, clock
+# buffer, root mux and branch up to 100 ps).
+set_input_delay -clock qclk -max 410 [get_ports afe_data*]
+set_input_delay -clock qclk -min -70 [get_ports afe_data*]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival qclk]
+
+# SRAM write side
+# Captured by the SRAM on the falling edge at the top, so the delay counts
+# from the falling edge: 200 ps covers the top's wire, the SRAM setup and
+# 100 ps of skew between the SRAM clock and this block's registers.
+set write_ports [get_ports {wr_en* wr_addr* wr_data*}]
+set_output_delay {*}$outside -clock_fall -max 200 $write_ports
+set_output_delay {*}$outside -clock_fall -min 0 $write_ports
+
+# outputs into the top's other clock domains
+# Gray pointers, lock bits and handshakes cross into cclk and aclk at the
+# top, where the whole path is held to 1.0 ns. This block takes 320 ps of it.
+# They have no hold requirement there, so -100 ps spends no hold buffers.
+set crossing_outputs [get_ports {wr_gray* lane_bit_lock* lane_word_lock* cfg_ack cfg_want stat_ack stat_data*}]
+set_output_delay {*}$outside -max 650 $crossing_outputs
+set_output_delay {*}$outside -min -100 $crossing_outputs
+
+# asynchronous inputs
+# The handshake inputs come from aclk and the reset from a pin. Each has
+# 300 ps from the pin to its first register, of the top's 1.0 ns bound on
+# the crossing, and no hold check, since the receiving registers are
+# synchronizers or are read only after a synchronized request.
+set async_inputs [get_ports {cfg_req cfg_data* stat_req qrst_n}]
+set_max_delay 300 -ignore_clock_latency -from $async_inputs
+set_false_path -hold -from $async_inputs
+
+# scan ports
+# They carry nothing in function while scan_en is held at 0, and are bounded
+# like the asynchronous pins.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports scan_in*]
+set_false_path -hold -from [get_ports scan_in*]
+set_max_delay 1000 -ignore_clock_latency -to [get_ports scan_out*]
+set_false_path -hold -to [get_ports scan_out*]

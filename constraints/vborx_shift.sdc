@@ -1,0 +1,39 @@
+# vborx, scan shift mode (ps, fF)
+
+# clock
+# The root muxes pass tclk to every domain, quads included.
+create_clock -name tclk -period 10000 [get_ports tclk]
+set_clock_uncertainty -setup 300 [get_clocks tclk]
+set_clock_uncertainty -hold 10 [get_clocks tclk]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The lane buffer has a typical view only, so it takes 10% either way.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
+
+# mode
+# Scan shift: tclk at every root, chains selected and the reset pins driving
+# the resets directly.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# drive and load
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# every port against tclk
+# The functional clock pins are included: in shift they are only data
+# pins of the deselected mux inputs.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival tclk]
+set inputs [all_inputs -no_clocks]
+set inputs [delete_from_list $inputs [get_ports {test_mode scan_en}]]
+set_input_delay {*}$outside -max 2000 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max 2000 [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]

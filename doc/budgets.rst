@@ -1,0 +1,113 @@
+Port budgets of the quad
+========================
+
+The quad is hardened on its own, so its ports get budgets of their own. We
+derive them from the top's budgets and from what the top puts between its pins
+and the quad's. The numbers below are in the quad's constraints and in its
+sign-off configuration. Every budget but the AFE samples counts from the mean
+clock arrival at the quad's port registers, as the top's do.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 12 42
+
+   * - ports
+     - min (ps)
+     - max (ps)
+     - counted from
+   * - ``afe_data``
+     - -70
+     - 410
+     - rising edge of ``qclk`` at the quad's pin (input)
+   * - ``wr_en``, ``wr_addr``, ``wr_data``
+     - 0
+     - 200
+     - falling edge of ``qclk`` (output)
+   * - ``wr_gray``, ``lane_bit_lock``, ``lane_word_lock``, ``cfg_ack``,
+       ``cfg_want``, ``stat_ack``, ``stat_data``
+     - -100
+     - 650
+     - rising edge of ``qclk`` (output)
+   * - ``cfg_req``, ``cfg_data``, ``stat_req``, ``qrst_n``
+     - none
+     - 300
+     - pin to first register, clock latency ignored
+   * - every port in scan shift
+     - 0
+     - 2000
+     - rising edge of ``tclk``
+
+AFE samples
+-----------
+
+At the top the samples change 30 to 380 ps after the rising edge of ``qclkN``
+at the top's pin. Between that pin and the quad lies the top's west strip. The
+data pass one input buffer and a short wire, which we allow 0 to 30 ps. The
+clock passes the pin buffer, the root mux and the top's branch to the quad's
+``qclk`` pin, which we allow 0 to 100 ps (the plan gives the top about 50 ps
+of the common insertion below the root mux). Seen from the quad's clock pin
+the window then opens at 30 + 0 - 100 = -70 ps at the earliest and closes at
+380 + 30 - 0 = 410 ps at the latest.
+
+The samples are captured on the falling edge, so this window sets the capture
+flops' insertion ``L`` from the quad's pin. With 80 ps of setup uncertainty
+(30 ps specified and 50 ps for the duty cycle) setup needs ``L`` above about
+50 ps. With 60 ps of hold uncertainty hold allows ``L`` up to about 370 ps,
+less the flop's hold time and the 5% derate on the tree, so about 330 ps. That
+is also the quad's share of the 430 ps that the top allows from its pin, after
+the strip's 100 ps.
+
+SRAM write side
+---------------
+
+The lane's SRAM takes ``wr_en``, ``wr_addr`` and ``wr_data`` on the falling
+edge of ``qclk``, so the budget counts from the falling edge. The top needs
+for itself:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ps
+   * - wire and buffers from the quad's east edge to the far column's pins
+     - 50
+   * - SRAM setup time (typical view)
+     - 50
+   * - SRAM clock earlier than the quad's registers (flat skew target)
+     - 100
+   * - total, the quad's output delay
+     - 200
+
+The quad then has 500 - 80 - 200 = 220 ps from the mean clock arrival at its
+registers to the pin. A register's clock-to-output and the output buffer take
+about 100 ps of it. Hold is checked against the falling edge a half cycle
+earlier, so any delay of 0 or more holds with about 400 ps to spare.
+
+Crossings out of the quad
+-------------------------
+
+The Gray pointers and lock bits go to ``cclk`` synchronizers and the
+handshake outputs to ``aclk`` registers. At the top each such path is held to
+1.0 ns from the launching register's clock pin to the synchronizer's input,
+clock latency ignored. We give the quad 320 ps of it from the mean clock
+arrival (1000 - 30 - 650), and the top keeps 1000 - 320 - 50 (register spread
+about the mean) - 30 (setup) = 600 ps for the longest run, from quad 0 at the
+north end to the link control near the south edge. These outputs have no hold
+requirement at the top, since the crossing has none, so their minimum is set
+to -100 ps and costs the quad no hold buffers.
+
+Crossings into the quad
+-----------------------
+
+``cfg_req``, ``stat_req`` and the reset enter synchronizers, and ``cfg_data``
+is held while it is read. They are bounded like the top's crossings: 300 ps
+from the pin to the first register, clock latency ignored and with no hold
+check. The top keeps 700 ps of its 1.0 ns for the ``aclk`` register's
+clock-to-output and the wire to the quad.
+
+Scan shift
+----------
+
+In shift the quad's ``qclk`` pin carries ``tclk`` (10 ns), and every port
+takes the top's 2.0 ns in and out against it, which leaves the top 6 ns for
+its own part of each path.

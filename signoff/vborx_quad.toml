@@ -1,0 +1,79 @@
+# Quad partition (vborx_quad), hardened once and placed four times at the top
+include = "signoff/vborx_quad.limits.toml"
+design = "designs/vborx_quad.json"
+
+[files]
+synth = "build/quad/synth.v"
+def = "build/quad/final.def"
+gds = "build/quad/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/vborx_quad_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vborx_quad_shift.sdc"]
+
+# The top's bench drives this block through the top's SRAMs
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/fakeregfile_64x64.sv"]
+
+# port budgets, derived from the top's in the budgets document
+[[timing.port]]
+name = ["afe_data*"]
+modes = ["func"]
+input_ns = [-0.070, 0.410]
+against = "pin"
+
+[[timing.port]]
+name = ["wr_en*", "wr_addr*", "wr_data*"]
+modes = ["func"]
+output_ns = [0.0, 0.200]
+
+[[timing.port]]
+name = ["wr_gray*", "lane_bit_lock*", "lane_word_lock*", "cfg_ack", "cfg_want", "stat_ack", "stat_data*"]
+modes = ["func"]
+output_ns = [-0.100, 0.650]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# crossings
+[[crossing]]
+scheme = "reset"
+from = ["qrst_n"]
+modes = ["func"]
+reason = "The quad's reset pin, released through its reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["qrst_n"]
+modes = ["shift"]
+reason = "In scan shift the reset pin drives the resets directly and is timed against tclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["cfg_req", "stat_req"]
+reason = "Request levels of the configuration and snapshot handshakes, sent from aclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["cfg_data"]
+reason = "Held by the register side while cfg_req is high, and taken only on the synchronized request"
+
+# scan is stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Scan flops and chains are put in after placement"
