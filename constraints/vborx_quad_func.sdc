@@ -49,10 +49,11 @@ set_output_delay {*}$outside -clock_fall -min 0 $write_ports
 # outputs into the top's other clock domains
 # Gray pointers, lock bits and handshakes cross into cclk and aclk at the
 # top, where the whole path is held to 1.0 ns. This block takes 320 ps of it.
-# They have no hold requirement there, so -100 ps spends no hold buffers.
+# They have no hold requirement there, so a minimum delay of 0 asks only that
+# they change after the clock edge, and spends no hold buffers.
 set crossing_outputs [get_ports {wr_gray* lane_bit_lock* lane_word_lock* cfg_ack cfg_want stat_ack stat_data*}]
 set_output_delay {*}$outside -max 650 $crossing_outputs
-set_output_delay {*}$outside -min -100 $crossing_outputs
+set_output_delay {*}$outside -min 0 $crossing_outputs
 
 # asynchronous inputs
 # The handshake inputs come from aclk and the reset from a pin. Each has

@@ -25,7 +25,7 @@ clock arrival at the quad's port registers, as the top's do.
      - falling edge of ``qclk`` (output)
    * - ``wr_gray``, ``lane_bit_lock``, ``lane_word_lock``, ``cfg_ack``,
        ``cfg_want``, ``stat_ack``, ``stat_data``
-     - -100
+     - 0
      - 650
      - rising edge of ``qclk`` (output)
    * - ``cfg_req``, ``cfg_data``, ``stat_req``, ``qrst_n``
@@ -94,7 +94,9 @@ arrival (1000 - 30 - 650), and the top keeps 1000 - 320 - 50 (register spread
 about the mean) - 30 (setup) = 600 ps for the longest run, from quad 0 at the
 north end to the link control near the south edge. These outputs have no hold
 requirement at the top, since the crossing has none, so their minimum is set
-to -100 ps and costs the quad no hold buffers.
+to 0, which asks only that they change after the clock edge and costs the
+quad no hold buffers. (A negative minimum output delay is a hold requirement:
+-100 ps asked for 100 ps of hold and cost 61 ps at FF in the first placement.)
 
 Crossings into the quad
 -----------------------

@@ -35,7 +35,7 @@ output_ns = [0.0, 0.200]
 [[timing.port]]
 name = ["wr_gray*", "lane_bit_lock*", "lane_word_lock*", "cfg_ack", "cfg_want", "stat_ack", "stat_data*"]
 modes = ["func"]
-output_ns = [-0.100, 0.650]
+output_ns = [0.0, 0.650]
 
 [[timing.port]]
 name = ["*"]
