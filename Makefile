@@ -1,0 +1,36 @@
+# Rovereto-VBORX: synthesis, placement and their checks
+BUILD := $(CURDIR)/build
+
+-include tools/synth.mk
+include tools/flow.mk
+
+.DEFAULT_GOAL := place
+
+# both levels placed; the top reads the quad's abstract
+.PHONY: place
+place: quad-detail-place quad-abstract top-detail-place
+
+# reports, pictures and the floorplan check of each placed level
+.PHONY: place-reports pictures check-floorplan
+place-reports: $(BUILD)/quad/reports/place.rpt $(BUILD)/top/reports/place.rpt
+pictures: $(BUILD)/quad/place.png $(BUILD)/top/place.png
+check-floorplan: $(BUILD)/quad/place.def $(BUILD)/top/place.def \
+		$(BUILD)/quad/pnr/settings.txt $(BUILD)/top/pnr/settings.txt
+	$(call check_floorplan,quad,$(BUILD)/quad/place.def)
+	$(call check_floorplan,top,$(BUILD)/top/place.def)
+
+# The quad through scan stitch, as CI runs it, with its check
+.PHONY: ci-quad
+ci-quad: $(BUILD)/quad/global_place.def $(BUILD)/quad/pnr/settings.txt
+	$(call check_floorplan,quad,$(BUILD)/quad/global_place.def)
+
+# The check must fail on a damaged layout: tests/cases/check_floorplan_bad.tcl
+# turns an SRAM, moves a pin and a cell and raises the top routing layer.
+.PHONY: check-floorplan-bad
+check-floorplan-bad: $(BUILD)/top/place.def $(BUILD)/top/pnr/settings.txt
+	@CHECK_EDITS=tests/cases/check_floorplan_bad.tcl $(call check_floorplan,top,$(BUILD)/top/place.def) \
+	  > $(BUILD)/top/check_floorplan_bad.log 2>&1; status=$$?; grep '^FAIL\|passed' $(BUILD)/top/check_floorplan_bad.log; \
+	  test $$status -ne 0 && for what in 'route up to M7' 'stands MY' \
+	    'pix_data|pix_ctrl|pix_valid' 'the strip holds no other cell'; do \
+	    grep -q "^FAIL.*$$what" $(BUILD)/top/check_floorplan_bad.log || { echo "not found: $$what"; exit 1; }; \
+	  done

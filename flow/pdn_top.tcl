@@ -1,0 +1,41 @@
+# Top power grid: M1 and M2 rails with M5 and M6 straps for the top's own
+# cells, M7 down onto the quads' M6 pins and the SRAMs' M5 straps, and M8
+# and M9 carrying power alone
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+
+# rails and lower straps, as in the quad
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# Upper straps: M7 every 10.8 um crosses each quad's M6 pins twice per
+# pair; M8 and M9 spread the bump current
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.224 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 16.2 -offset 4.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch 16.2 -offset 4.0
+
+# The kit's via rules need wider cut pitches between the upper straps than
+# the grid generator takes by default.
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# quads: their M6 supply pins join the M7 straps above them
+define_pdn_grid -name quads -voltage_domains CORE -macro -cells $::env(QUAD_MASTER) \
+  -halo {0 0 0 0}
+add_pdn_connect -grid quads -layers {M6 M7} -cut_pitch 0.078
+
+# SRAMs: their M4 supply bars join the M5 straps that cross them
+define_pdn_grid -name srams -voltage_domains CORE -macro -cells $::env(SRAM_MASTER) \
+  -halo {0.54 0.54 0.54 0.54}
+add_pdn_connect -grid srams -layers {M4 M5}
