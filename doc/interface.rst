@@ -319,7 +319,8 @@ honoured on writable fields.
      - RW
      - ``[0]`` enable (1), ``[1]`` retrain (write 1, reads 0),
        ``[3:2]`` bpp: 0 = 3 bytes, 1 = 4 bytes (reset), 2 = 5 bytes,
-       ``[4]`` descramble (1), ``[7:5]`` commas for word lock minus 1 (3)
+       ``[4]`` descramble (1), ``[7:5]`` commas for word lock minus 1 (3),
+       ``[11:8]`` phase picker threshold (8)
    * - 0x008
      - ``STATUS``
      - RO

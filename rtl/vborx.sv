@@ -5,7 +5,7 @@
 // synchronizes its own reset; a reset seen by another domain is synchronized
 // there on both edges.
 module vborx #(
-  parameter int LANES_PER_QUAD = 4
+  parameter int LANES_PER_QUAD = 5
 ) (
   // quads: receive clocks, resets and AFE samples
   input  logic                          qclk0,
@@ -206,9 +206,7 @@ module vborx #(
   logic [3:0]             stat_ack;
   logic [48*LANES-1:0]    stat_data;
 
-  vborx_quad #(
-    .LANES_PER_QUAD (LANES_PER_QUAD)
-  ) u_quad0 (
+  vborx_quad u_quad0 (
     .qclk           (qclk_root[0]),
     .qrst_n         (qrst0_n),
     .test_mode      (test_mode),
@@ -231,9 +229,7 @@ module vborx #(
     .stat_data      (stat_data[48*0*LANES_PER_QUAD +: 48*LANES_PER_QUAD])
   );
 
-  vborx_quad #(
-    .LANES_PER_QUAD (LANES_PER_QUAD)
-  ) u_quad1 (
+  vborx_quad u_quad1 (
     .qclk           (qclk_root[1]),
     .qrst_n         (qrst1_n),
     .test_mode      (test_mode),
@@ -256,9 +252,7 @@ module vborx #(
     .stat_data      (stat_data[48*1*LANES_PER_QUAD +: 48*LANES_PER_QUAD])
   );
 
-  vborx_quad #(
-    .LANES_PER_QUAD (LANES_PER_QUAD)
-  ) u_quad2 (
+  vborx_quad u_quad2 (
     .qclk           (qclk_root[2]),
     .qrst_n         (qrst2_n),
     .test_mode      (test_mode),
@@ -281,9 +275,7 @@ module vborx #(
     .stat_data      (stat_data[48*2*LANES_PER_QUAD +: 48*LANES_PER_QUAD])
   );
 
-  vborx_quad #(
-    .LANES_PER_QUAD (LANES_PER_QUAD)
-  ) u_quad3 (
+  vborx_quad u_quad3 (
     .qclk           (qclk_root[3]),
     .qrst_n         (qrst3_n),
     .test_mode      (test_mode),
@@ -415,6 +407,7 @@ module vborx #(
   logic [1:0]          bpp;
   logic                descramble;
   logic [2:0]          commas;
+  logic [3:0]          phase_threshold;
   logic [LANES-1:0]    polarity;
   logic                counter_clear;
   logic                age_tick;
@@ -460,6 +453,7 @@ module vborx #(
     .bpp               (bpp),
     .descramble        (descramble),
     .commas            (commas),
+    .phase_threshold   (phase_threshold),
     .polarity          (polarity),
     .counter_clear     (counter_clear),
     .age_tick          (age_tick),
@@ -477,7 +471,8 @@ module vborx #(
       .quad_down     (~quad_up_reg[quad]),
       .bpp           (bpp),
       .descramble    (descramble),
-      .commas        (commas),
+      .commas          (commas),
+      .phase_threshold (phase_threshold),
       .polarity      (polarity[quad*LANES_PER_QUAD +: LANES_PER_QUAD]),
       .counter_clear (counter_clear),
       .age_tick      (age_tick),

@@ -1,5 +1,5 @@
 module vborx_quad #(
-  parameter int LANES_PER_QUAD = 4
+  parameter int LANES_PER_QUAD = 5
 ) (
   // clock, reset, scan
   input  logic                           qclk,

@@ -17,6 +17,7 @@ module vborx_quad_link #(
   input  logic [1:0]                     bpp,
   input  logic                           descramble,
   input  logic [2:0]                     commas,
+  input  logic [3:0]                     phase_threshold,
   input  logic [LANES_PER_QUAD-1:0]      polarity,
   input  logic                           counter_clear,
   input  logic                           age_tick,
@@ -44,9 +45,6 @@ module vborx_quad_link #(
   localparam int CFG_COMMAS          = 8;
   localparam int CFG_PHASE_THRESHOLD = 11;
   localparam int CFG_CLEAR_TOGGLE    = 15;
-
-  // phase picker threshold: the quad's reset value, no register sets it
-  localparam logic [3:0] PHASE_THRESHOLD = 4'd8;
 
   // quad response time at the lowest qclk, with margin
   localparam int SETTLE_BITS = 5;
@@ -112,7 +110,7 @@ module vborx_quad_link #(
     settings_word[CFG_BPP +: 2]                   = bpp;
     settings_word[CFG_DESCRAMBLE]                 = descramble;
     settings_word[CFG_COMMAS +: 3]                = commas;
-    settings_word[CFG_PHASE_THRESHOLD +: 4]       = PHASE_THRESHOLD;
+    settings_word[CFG_PHASE_THRESHOLD +: 4]       = phase_threshold;
     settings_word[CFG_CLEAR_TOGGLE]               = clear_toggle;
   end
 

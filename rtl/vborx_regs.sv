@@ -48,6 +48,7 @@ module vborx_regs #(
   output logic [1:0]                       bpp,
   output logic                             descramble,
   output logic [2:0]                       commas,
+  output logic [3:0]                       phase_threshold,
   output logic [4*LANES_PER_QUAD-1:0]      polarity,
   output logic                             counter_clear,
   output logic                             age_tick,
@@ -171,6 +172,7 @@ module vborx_regs #(
       bpp             <= 2'd1;
       descramble      <= 1'b1;
       commas          <= 3'd3;
+      phase_threshold <= 4'd8;
       polarity        <= '0;
       counter_clear   <= 1'b0;
       irq_status      <= '0;
@@ -183,6 +185,9 @@ module vborx_regs #(
         bpp        <= w_data[3:2];
         descramble <= w_data[4];
         commas     <= w_data[7:5];
+      end
+      if (write_ctrl && w_strb[1]) begin
+        phase_threshold <= w_data[11:8];
       end
       retrain       <= write_ctrl & w_strb[0] & w_data[1];
       counter_clear <= write_counter_clear & w_strb[0] & w_data[0];
@@ -311,7 +316,7 @@ module vborx_regs #(
     base_word = '0;
     case (base_index_q)
       WORD_ID[3:0]:           base_word = ID_VALUE;
-      WORD_CTRL[3:0]:         base_word = {24'd0, commas, descramble, bpp, 1'b0, enable};
+      WORD_CTRL[3:0]:         base_word = {20'd0, phase_threshold, commas, descramble, bpp, 1'b0, enable};
       WORD_STATUS[3:0]:       base_word = {26'd0, htpdn_driven, lockn_driven, lockn_line, link_state};
       WORD_IRQ_STATUS[3:0]:   base_word = {28'd0, irq_status};
       WORD_IRQ_ENABLE[3:0]:   base_word = {28'd0, irq_enable};
