@@ -34,3 +34,28 @@ check-floorplan-bad: $(BUILD)/top/place.def $(BUILD)/top/pnr/settings.txt
 	    'pix_data|pix_ctrl|pix_valid' 'the strip holds no other cell'; do \
 	    grep -q "^FAIL.*$$what" $(BUILD)/top/check_floorplan_bad.log || { echo "not found: $$what"; exit 1; }; \
 	  done
+
+# testbench on the RTL, every run of design.json, in Verilator
+BENCH_DIR := $(BUILD)/bench
+BENCH_FILES = $(shell jq -r '.files[]' design.json) rtl/fakeregfile_64x64.sv \
+	tb/vborx_cell_models.sv $(shell jq -r '.bench.files[]' design.json)
+BENCH_RUNS = $(shell jq -r '.bench.plusargs[] | sub("\\+test=";"")' design.json)
+
+$(BENCH_DIR)/Vvborx_tb: $(BENCH_FILES) design.json
+	mkdir -p $(BENCH_DIR)
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+	  --timescale 1ns/1ps --top-module vborx_tb -Mdir $(BENCH_DIR)/obj \
+	  -o ../Vvborx_tb $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
+	  || { tail -30 $(BENCH_DIR)/build.log; exit 1; }
+
+.PHONY: bench
+bench: $(BENCH_DIR)/Vvborx_tb
+	@pass=0; fail=0; \
+	for run in $(BENCH_RUNS); do \
+	  $(BENCH_DIR)/Vvborx_tb +test=$$run +period_ns=1.0 > $(BENCH_DIR)/$$run.log 2>&1; \
+	  last=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/$$run.log | tail -1); \
+	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/$$run.log; then \
+	    pass=$$((pass+1)); echo "pass $$run $$(grep -h '^FIGURE pixels_per_cycle' $(BENCH_DIR)/$$run.log)"; \
+	  else fail=$$((fail+1)); echo "FAIL $$run"; tail -5 $(BENCH_DIR)/$$run.log; fi; \
+	done; \
+	echo "bench: $$pass passed, $$fail failed"; test $$fail -eq 0

@@ -1,0 +1,689 @@
+// Reference model of the line coding, packing and pixel groups
+`timescale 1ns/1ps
+package vborx_model_pkg;
+
+  localparam int MAX_QUADS = 4;
+  localparam int MAX_LANES_PER_QUAD = 5;
+  localparam int MAX_SLOTS = MAX_QUADS * MAX_LANES_PER_QUAD;
+
+  // A 10-bit code is held as {a,b,c,d,e,i,f,g,h,j}: bit 9 is bit a, the first on the line.
+  localparam logic [9:0] CODE_D10_2 = 10'b0101010101;
+
+  // Invalid code sent for a code error at negative disparity, 000011 1001. Its
+  // complement is sent at positive disparity. Both leave the running disparity
+  // where it was under every usual decoder rule, so later symbols stay clean.
+  localparam logic [9:0] CODE_ERROR_MINUS = 10'b0000111001;
+
+  localparam logic [7:0] K28_0 = 8'h1C;
+  localparam logic [7:0] K28_3 = 8'h7C;
+  localparam logic [7:0] K28_5 = 8'hBC;
+
+  // Block format
+  localparam int BLOCK_MIN_PIXELS = 48;
+  localparam int BLOCK_EXTRA_PIXELS = 16;
+
+  // Registers
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CTRL = 12'h004;
+  localparam logic [11:0] REG_STATUS = 12'h008;
+  localparam logic [11:0] REG_IRQ_STATUS = 12'h00C;
+  localparam logic [11:0] REG_IRQ_ENABLE = 12'h010;
+  localparam logic [11:0] REG_COUNTER_CLEAR = 12'h014;
+  localparam logic [11:0] REG_ALIGN_ERRORS = 12'h018;
+  localparam logic [11:0] REG_POLARITY = 12'h01C;
+  localparam logic [11:0] REG_BIT_LOCK = 12'h020;
+  localparam logic [11:0] REG_WORD_LOCK = 12'h024;
+  localparam logic [11:0] REG_OVERFLOW = 12'h028;
+  localparam logic [11:0] REG_SNAPSHOT_AGE = 12'h02C;
+  localparam logic [11:0] REG_LANE_ERRORS = 12'h100;
+  localparam logic [11:0] REG_LANE_STATE = 12'h104;
+  localparam logic [31:0] CTRL_RESET = 32'h0000_0875;
+
+  localparam int LINK_UP = 5;
+  localparam int LINK_ALIGNING = 4;
+
+  // Injected faults
+  typedef enum int {
+    INJECT_CODE_ERROR,
+    INJECT_DISPARITY_ERROR,
+    INJECT_K_CODE
+  } inject_kind_t;
+
+  // 5b/6b code of D.x at negative disparity, as abcdei
+  function automatic logic [5:0] six_minus(input int x);
+    case (x)
+      0: return 6'b100111;
+      1: return 6'b011101;
+      2: return 6'b101101;
+      3: return 6'b110001;
+      4: return 6'b110101;
+      5: return 6'b101001;
+      6: return 6'b011001;
+      7: return 6'b111000;
+      8: return 6'b111001;
+      9: return 6'b100101;
+      10: return 6'b010101;
+      11: return 6'b110100;
+      12: return 6'b001101;
+      13: return 6'b101100;
+      14: return 6'b011100;
+      15: return 6'b010111;
+      16: return 6'b011011;
+      17: return 6'b100011;
+      18: return 6'b010011;
+      19: return 6'b110010;
+      20: return 6'b001011;
+      21: return 6'b101010;
+      22: return 6'b011010;
+      23: return 6'b111010;
+      24: return 6'b110011;
+      25: return 6'b100110;
+      26: return 6'b010110;
+      27: return 6'b110110;
+      28: return 6'b001110;
+      29: return 6'b101110;
+      30: return 6'b011110;
+      default: return 6'b101011;
+    endcase
+  endfunction
+
+  // 3b/4b code of D.x.y at negative disparity, as fghj (y = 7 is the primary form)
+  function automatic logic [3:0] four_minus(input int y);
+    case (y)
+      0: return 4'b1011;
+      1: return 4'b1001;
+      2: return 4'b0101;
+      3: return 4'b1100;
+      4: return 4'b1101;
+      5: return 4'b1010;
+      6: return 4'b0110;
+      default: return 4'b1110;
+    endcase
+  endfunction
+
+  function automatic bit k_code_valid(input logic [7:0] value);
+    return value[4:0] == 5'd28 || value == 8'hF7 || value == 8'hFB || value == 8'hFD || value == 8'hFE;
+  endfunction
+
+  // K code at negative disparity; the positive form is its complement
+  function automatic logic [9:0] k_minus(input logic [7:0] value);
+    logic [3:0] four;
+    if (value[4:0] == 5'd28) begin
+      case (value[7:5])
+        3'd0: four = 4'b0100;
+        3'd1: four = 4'b1001;
+        3'd2: four = 4'b0101;
+        3'd3: four = 4'b0011;
+        3'd4: four = 4'b0010;
+        3'd5: four = 4'b1010;
+        3'd6: four = 4'b0110;
+        default: four = 4'b1000;
+      endcase
+      return {6'b001111, four};
+    end
+    return {six_minus(int'(value[4:0])), 4'b1000};
+  endfunction
+
+  // Running disparity after a code: 1 is positive
+  function automatic bit disparity_after(input logic [9:0] code, input bit rd_in);
+    int ones;
+    ones = $countones(code);
+    if (ones > 5) begin
+      return 1'b1;
+    end
+    if (ones < 5) begin
+      return 1'b0;
+    end
+    return rd_in;
+  endfunction
+
+  function automatic logic [9:0] encode(input logic [7:0] value, input bit k, input bit rd_in);
+    logic [5:0] six;
+    logic [3:0] four;
+    bit rd_mid;
+    int x;
+    int y;
+    if (k) begin
+      return rd_in ? ~k_minus(value) : k_minus(value);
+    end
+    x = int'(value[4:0]);
+    y = int'(value[7:5]);
+    six = six_minus(x);
+    if (rd_in && ($countones(six) != 3 || x == 7)) begin
+      six = ~six;
+    end
+    rd_mid = rd_in;
+    if ($countones(six) > 3) begin
+      rd_mid = 1'b1;
+    end
+    if ($countones(six) < 3) begin
+      rd_mid = 1'b0;
+    end
+    four = four_minus(y);
+    if (y == 7 && ((!rd_mid && (x == 17 || x == 18 || x == 20)) || (rd_mid && (x == 11 || x == 13 || x == 14)))) begin
+      four = 4'b0111;
+    end
+    if (rd_mid && ($countones(four) != 2 || y == 3)) begin
+      four = ~four;
+    end
+    return {six, four};
+  endfunction
+
+  // Decoder table, built once from the encoder
+  typedef struct packed {
+    logic       valid;
+    logic       k;
+    logic [7:0] value;
+    logic       minus_ok;
+    logic       plus_ok;
+  } code_entry_t;
+
+  code_entry_t decode_table [1024];
+  bit decode_table_ready = 1'b0;
+  int decode_table_conflicts = 0;
+
+  function automatic void table_add(input logic [9:0] code, input logic [7:0] value, input bit k, input bit rd);
+    code_entry_t entry;
+    entry = decode_table[code];
+    if (entry.valid && (entry.value != value || entry.k != k)) begin
+      decode_table_conflicts++;
+    end
+    entry.valid = 1'b1;
+    entry.k = k;
+    entry.value = value;
+    if (rd) begin
+      entry.plus_ok = 1'b1;
+    end else begin
+      entry.minus_ok = 1'b1;
+    end
+    decode_table[code] = entry;
+  endfunction
+
+  function automatic void build_decode_table();
+    logic [7:0] value;
+    if (decode_table_ready) begin
+      return;
+    end
+    for (int i = 0; i < 1024; i++) begin
+      decode_table[i] = '0;
+    end
+    for (int v = 0; v < 256; v++) begin
+      value = 8'(v);
+      table_add(encode(value, 1'b0, 1'b0), value, 1'b0, 1'b0);
+      table_add(encode(value, 1'b0, 1'b1), value, 1'b0, 1'b1);
+      if (k_code_valid(value)) begin
+        table_add(encode(value, 1'b1, 1'b0), value, 1'b1, 1'b0);
+        table_add(encode(value, 1'b1, 1'b1), value, 1'b1, 1'b1);
+      end
+    end
+    decode_table_ready = 1'b1;
+  endfunction
+
+  typedef struct packed {
+    logic [7:0] value;
+    logic       k;
+    logic       code_error;
+    logic       disparity_error;
+    logic       rd_out;
+  } decoded_t;
+
+  function automatic decoded_t decode(input logic [9:0] code, input bit rd_in);
+    decoded_t result;
+    code_entry_t entry;
+    build_decode_table();
+    entry = decode_table[code];
+    result = '0;
+    result.rd_out = disparity_after(code, rd_in);
+    if (!entry.valid) begin
+      result.code_error = 1'b1;
+      return result;
+    end
+    result.value = entry.value;
+    result.k = entry.k;
+    result.disparity_error = rd_in ? !entry.plus_ok : !entry.minus_ok;
+    return result;
+  endfunction
+
+  // Scrambler: eight steps a symbol, key bit i from step i
+  function automatic logic [7:0] scrambler_key(inout logic [15:0] state);
+    logic [7:0] key;
+    for (int i = 0; i < 8; i++) begin
+      key[i] = state[15];
+      state = {state[14:0], state[15] ^ state[4] ^ state[3] ^ state[2]};
+    end
+    return key;
+  endfunction
+
+  // Comma (0011111 or 1100000) in a 7-bit window that holds one of the newest
+  // bits, other than the window at the skipped offset. The newest bit is bit 0.
+  function automatic bit comma_in_window(input logic [19:0] history, input int newest, input int skip);
+    logic [6:0] window;
+    for (int i = 0; i < newest; i++) begin
+      window = history[i +: 7];
+      if (i == skip) begin
+        continue;
+      end
+      if (window == 7'b0011111 || window == 7'b1100000) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Pixel contents
+  function automatic logic [63:0] mix64(input logic [63:0] value);
+    logic [63:0] x;
+    x = value + 64'h9E37_79B9_7F4A_7C15;
+    x = (x ^ (x >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+    x = (x ^ (x >> 27)) * 64'h94D0_49BB_1331_11EB;
+    return x ^ (x >> 31);
+  endfunction
+
+  function automatic logic [39:0] byte_mask(input int bpp);
+    return (40'h1 << (8 * bpp)) - 40'h1;
+  endfunction
+
+  // Lane to slot: slot 5q+k stands for lane k of quad q at any lane count
+  function automatic int lane_slot(input int lane, input int lanes_per_quad);
+    return (lane / lanes_per_quad) * MAX_LANES_PER_QUAD + (lane % lanes_per_quad);
+  endfunction
+
+  // Highest lane rate in Gbps that keeps the input at or below 1.9 pixels a cclk cycle
+  function automatic real rate_limit_gbps(input int lanes, input int bpp, input real cclk_ghz);
+    real rate;
+    rate = 1.9 * 10.0 * real'(bpp) * cclk_ghz / real'(lanes);
+    if (rate > 4.0) begin
+      rate = 4.0;
+    end
+    return rate;
+  endfunction
+
+  typedef struct {
+    int kind;
+    int slot;
+    int unsigned block;
+    int pixel;
+  } inject_request_t;
+
+  typedef struct packed {
+    logic [39:0] zero_mask;
+    logic [39:0] k_value;
+    logic [4:0]  k_flag;
+    logic [4:0]  error_flag;
+  } pixel_change_t;
+
+  // Link plan: the transmitter's schedule of training and blocks, the faults it
+  // placed, and from these the expected pixel of any lane, block and index.
+  class link_plan;
+    logic [63:0] seed;
+    int bpp;
+    bit scramble;
+
+    // Mode changes, by symbol index: 0 D10.2, 1 blocks from a base block number
+    longint event_symbol [$];
+    int event_mode [$];
+    int unsigned event_base [$];
+    int epoch;
+
+    // Blocks started so far
+    int unsigned epoch_first [$];
+    int unsigned epoch_last [$];
+
+    // Partial pixels at the end of blocks
+    int unsigned partial_first;
+    int unsigned partial_count;
+    int partial_bytes;
+
+    // Fault requests and what was placed
+    inject_request_t requests [$];
+    pixel_change_t changes [longint];
+    int placed [3];
+
+    // Marker faults on one slot while set
+    int premature_slot;
+    int premature_first;
+    int premature_second;
+    int premature_blocks;
+    int corrupt_slot;
+    int corrupt_blocks;
+    int false_commas;
+
+    // A code error that is not recorded, so that the checks can be seen to fail
+    int silent_slot;
+
+    function new(input logic [63:0] seed_value);
+      seed = seed_value;
+      bpp = 4;
+      scramble = 1'b1;
+      epoch = 0;
+      partial_first = 0;
+      partial_count = 0;
+      partial_bytes = 0;
+      premature_slot = -1;
+      premature_first = 12;
+      premature_second = 24;
+      premature_blocks = 0;
+      corrupt_slot = -1;
+      corrupt_blocks = 0;
+      false_commas = 0;
+      silent_slot = -1;
+      placed[0] = 0;
+      placed[1] = 0;
+      placed[2] = 0;
+      build_decode_table();
+    endfunction
+
+    function int block_length(input int unsigned block);
+      logic [63:0] h;
+      h = mix64(seed ^ 64'h5A5A_0000_0000_0000 ^ {32'h0, block});
+      return BLOCK_MIN_PIXELS + int'(h[3:0]);
+    endfunction
+
+    function int partial_of(input int unsigned block);
+      if (partial_count != 0 && block >= partial_first && block < partial_first + partial_count) begin
+        return partial_bytes;
+      end
+      return 0;
+    endfunction
+
+    // Pixels that a block carries, a partial one included
+    function int block_pixels(input int unsigned block);
+      return block_length(block) + (partial_of(block) != 0 ? 1 : 0);
+    endfunction
+
+    function logic [39:0] pixel_plain(input int slot, input int unsigned block, input int index);
+      logic [63:0] h;
+      h = mix64(seed ^ {3'b0, 5'(slot), 8'(index), 16'h0, block});
+      return h[39:0] & byte_mask(bpp);
+    endfunction
+
+    function longint change_key(input int slot, input int unsigned block, input int index);
+      return {8'(slot), block, 8'(index), 16'h0};
+    endfunction
+
+    // Expected pixel: data, and whether any byte has a K or error flag
+    function void expected_pixel(input int slot, input int unsigned block, input int index,
+                                 output logic [39:0] data, output bit flagged);
+      pixel_change_t change;
+      longint key;
+      int partial;
+      data = pixel_plain(slot, block, index);
+      flagged = 1'b0;
+      partial = partial_of(block);
+      if (partial != 0 && index == block_length(block)) begin
+        data = data & byte_mask(partial);
+        flagged = 1'b1;
+      end
+      key = change_key(slot, block, index);
+      if (changes.exists(key)) begin
+        change = changes[key];
+        data = (data & ~change.zero_mask) | change.k_value;
+        if (change.k_flag != 0 || change.error_flag != 0) begin
+          flagged = 1'b1;
+        end
+      end
+    endfunction
+
+    function void note_block(input int unsigned block);
+      int last;
+      last = epoch_last.size() - 1;
+      if (last >= 0 && block > epoch_last[last] && block < epoch_first[last] + 32'h0001_0000) begin
+        epoch_last[last] = block;
+      end
+    endfunction
+
+    function void add_event(input longint symbol, input int mode);
+      event_symbol.push_back(symbol);
+      event_mode.push_back(mode);
+      if (mode == 1) begin
+        epoch++;
+        event_base.push_back(32'(epoch) << 16);
+        epoch_first.push_back(32'(epoch) << 16);
+        epoch_last.push_back(32'(epoch) << 16);
+      end else begin
+        event_base.push_back(0);
+      end
+    endfunction
+
+    function int unsigned newest_block();
+      if (epoch_last.size() == 0) begin
+        return 0;
+      end
+      return epoch_last[epoch_last.size() - 1];
+    endfunction
+
+    function void request(input int kind, input int slot, input int unsigned block, input int index);
+      inject_request_t entry;
+      entry.kind = kind;
+      entry.slot = slot;
+      entry.block = block;
+      entry.pixel = index;
+      requests.push_back(entry);
+    endfunction
+
+    function void record_change(input int kind, input int slot, input int unsigned block, input int index,
+                                input int byte_index, input logic [7:0] value);
+      pixel_change_t change;
+      longint key;
+      key = change_key(slot, block, index);
+      change = changes.exists(key) ? changes[key] : '0;
+      case (kind)
+        INJECT_CODE_ERROR: begin
+          change.zero_mask[8 * byte_index +: 8] = 8'hFF;
+          change.k_value[8 * byte_index +: 8] = 8'h00;
+          change.error_flag[byte_index] = 1'b1;
+        end
+        INJECT_DISPARITY_ERROR: begin
+          change.error_flag[byte_index] = 1'b1;
+        end
+        default: begin
+          change.zero_mask[8 * byte_index +: 8] = 8'hFF;
+          change.k_value[8 * byte_index +: 8] = value;
+          change.k_flag[byte_index] = 1'b1;
+        end
+      endcase
+      changes[key] = change;
+      placed[kind]++;
+    endfunction
+  endclass
+
+  // Symbol source of one lane: training pattern, blocks, scrambler and encoder
+  class lane_source;
+    link_plan plan;
+    int slot;
+    longint symbol;
+    int next_event;
+    bit rd;
+    logic [15:0] scrambler;
+    int mode;
+    int unsigned block;
+    int length;
+    int pixel;
+    int byte_index;
+    int phase;
+    bit premature_done_first;
+    bit premature_done_second;
+    logic [19:0] history;
+    int request_index [$];
+
+    // Phases inside a block
+    localparam int PHASE_COMMA = 0;
+    localparam int PHASE_MARKER = 1;
+    localparam int PHASE_DATA = 2;
+
+    function new(input link_plan plan_handle, input int slot_number, input longint first_symbol);
+      plan = plan_handle;
+      slot = slot_number;
+      symbol = first_symbol;
+      next_event = 0;
+      rd = 1'b0;
+      scrambler = 16'hFFFF;
+      mode = 0;
+      block = 0;
+      length = 0;
+      pixel = 0;
+      byte_index = 0;
+      phase = PHASE_COMMA;
+      history = '0;
+    endfunction
+
+    function bit comma_free(input logic [9:0] code);
+      logic [19:0] trial;
+      trial = {history[9:0], code};
+      return !comma_in_window(trial, 10, -1);
+    endfunction
+
+    // Every symbol leaves here. A comma anywhere but in a K28.5 at its own
+    // boundary would be a fault of this model, so it is counted.
+    function logic [9:0] emit(input logic [9:0] code, input bit comma_symbol);
+      logic [19:0] trial;
+      trial = {history[9:0], code};
+      if (comma_in_window(trial, 10, comma_symbol ? 3 : -1)) begin
+        plan.false_commas++;
+      end
+      history = trial;
+      rd = disparity_after(code, rd);
+      symbol++;
+      return code;
+    endfunction
+
+    function logic [9:0] emit_k(input logic [7:0] value);
+      return emit(encode(value, 1'b1, rd), value == K28_5);
+    endfunction
+
+    // Disparity fault: the other form of a code whose one sub-block is neutral
+    // and the other not, so every decoder ends at the disparity it started with.
+    function bit disparity_fault_fits(input logic [7:0] value);
+      logic [9:0] code;
+      int six_ones;
+      int four_ones;
+      if (value[4:0] == 5'd7 || value[7:5] == 3'd3 || value[7:5] == 3'd7) begin
+        return 1'b0;
+      end
+      code = encode(value, 1'b0, rd);
+      six_ones = $countones(code[9:4]);
+      four_ones = $countones(code[3:0]);
+      return (six_ones == 3) != (four_ones == 2);
+    endfunction
+
+    function void start_block(input int unsigned number);
+      block = number;
+      length = plan.block_length(number);
+      pixel = 0;
+      byte_index = 0;
+      phase = PHASE_COMMA;
+      premature_done_first = 1'b0;
+      premature_done_second = 1'b0;
+      plan.note_block(number);
+    endfunction
+
+    function logic [9:0] next_symbol();
+      logic [7:0] plain;
+      logic [7:0] key;
+      logic [7:0] value;
+      logic [9:0] code;
+      logic [9:0] fault;
+      bit fits;
+      int taken;
+      int partial;
+
+      while (next_event < plan.event_symbol.size() && plan.event_symbol[next_event] <= symbol) begin
+        mode = plan.event_mode[next_event];
+        if (mode == 1) begin
+          start_block(plan.event_base[next_event]);
+        end
+        next_event++;
+      end
+
+      if (mode == 0) begin
+        return emit(CODE_D10_2, 1'b0);
+      end
+
+      if (phase == PHASE_COMMA) begin
+        phase = PHASE_MARKER;
+        scrambler = 16'hFFFF;
+        return emit_k(K28_5);
+      end
+
+      if (phase == PHASE_MARKER) begin
+        phase = PHASE_DATA;
+        key = scrambler_key(scrambler);
+        if (plan.corrupt_slot == slot) begin
+          plan.corrupt_blocks++;
+          return emit(rd ? ~CODE_ERROR_MINUS : CODE_ERROR_MINUS, 1'b0);
+        end
+        return emit_k(K28_3);
+      end
+
+      // extra marker inside the block
+      if (plan.premature_slot == slot && byte_index == 0) begin
+        if ((pixel == plan.premature_first && !premature_done_first) ||
+            (pixel == plan.premature_second && !premature_done_second)) begin
+          if (pixel == plan.premature_first) begin
+            premature_done_first = 1'b1;
+          end else begin
+            premature_done_second = 1'b1;
+            if (premature_done_first) begin
+              plan.premature_blocks++;
+            end
+          end
+          key = scrambler_key(scrambler);
+          return emit_k(K28_3);
+        end
+      end
+
+      plain = 8'(plan.pixel_plain(slot, block, pixel) >> (8 * byte_index));
+      key = scrambler_key(scrambler);
+      value = plan.scramble ? (plain ^ key) : plain;
+      code = encode(value, 1'b0, rd);
+
+      // faults asked for this slot, placed at the first byte that takes them
+      taken = -1;
+      for (int i = 0; i < plan.requests.size() && taken < 0; i++) begin
+        if (plan.requests[i].slot == slot && pixel < length &&
+            (block > plan.requests[i].block || (block == plan.requests[i].block && pixel >= plan.requests[i].pixel))) begin
+          fits = 1'b1;
+          case (plan.requests[i].kind)
+            INJECT_CODE_ERROR: fault = rd ? ~CODE_ERROR_MINUS : CODE_ERROR_MINUS;
+            INJECT_DISPARITY_ERROR: begin
+              fits = disparity_fault_fits(value);
+              fault = encode(value, 1'b0, !rd);
+            end
+            default: fault = encode(K28_0, 1'b1, rd);
+          endcase
+          if (fits && comma_free(fault)) begin
+            plan.record_change(plan.requests[i].kind, slot, block, pixel, byte_index, K28_0);
+            code = fault;
+            taken = i;
+          end
+        end
+      end
+      if (taken >= 0) begin
+        plan.requests.delete(taken);
+      end
+
+      if (plan.silent_slot == slot && pixel < length) begin
+        plan.silent_slot = -1;
+        code = rd ? ~CODE_ERROR_MINUS : CODE_ERROR_MINUS;
+      end
+
+      // advance the byte position
+      byte_index++;
+      partial = plan.partial_of(block);
+      if (byte_index == plan.bpp) begin
+        byte_index = 0;
+        pixel++;
+      end
+      if (pixel == length && byte_index == partial && partial != 0) begin
+        pixel = length + 1;
+        byte_index = 0;
+      end
+      if (pixel >= length && byte_index == 0 && (partial == 0 || pixel > length)) begin
+        start_block(block + 1);
+      end
+
+      return emit(code, 1'b0);
+    endfunction
+  endclass
+
+endpackage

@@ -1,0 +1,1334 @@
+// Top-level testbench of vborx; +test=NAME chooses the run
+`timescale 1ns/1ps
+module vborx_tb;
+  import vborx_model_pkg::*;
+  import vborx_axi_pkg::*;
+
+  // Clocks and resets
+  logic cclk = 1'b0;
+  logic aclk = 1'b0;
+  logic mclk = 1'b0;
+  logic tclk = 1'b0;
+  logic crst_n = 1'b0;
+  logic aresetn = 1'b0;
+  logic mrst_n = 1'b0;
+  logic [3:0] qrst_n = 4'b0000;
+  bit clocks_on = 1'b0;
+  real cclk_ns = 1.0;
+
+  // Transmitter side
+  logic qclk0;
+  logic qclk1;
+  logic qclk2;
+  logic qclk3;
+  logic [79:0] afe0_data;
+  logic [79:0] afe1_data;
+  logic [79:0] afe2_data;
+  logic [79:0] afe3_data;
+
+  // Pixel, register and link ports
+  logic [79:0] pix_data;
+  logic [1:0] pix_ctrl;
+  logic pix_valid;
+  logic axi_awvalid;
+  logic axi_awready;
+  logic [11:0] axi_awaddr;
+  logic axi_wvalid;
+  logic axi_wready;
+  logic [31:0] axi_wdata;
+  logic [3:0] axi_wstrb;
+  logic axi_bvalid;
+  logic axi_bready;
+  logic [1:0] axi_bresp;
+  logic axi_arvalid;
+  logic axi_arready;
+  logic [11:0] axi_araddr;
+  logic axi_rvalid;
+  logic axi_rready;
+  logic [31:0] axi_rdata;
+  logic [1:0] axi_rresp;
+  logic irq;
+  logic lockn;
+  logic htpdn;
+  logic lockn_in;
+  logic other_lockn = 1'b1;
+  logic [143:0] fm_rdata_in = '0;
+  logic [143:0] fm_rdata_out;
+  logic [19:0] scan_out;
+
+  // Open-drain LOCKN line: low when any receiver pulls it low
+  assign lockn_in = lockn & other_lockn;
+
+  vborx_tx u_tx (
+    .qclk0     (qclk0),
+    .qclk1     (qclk1),
+    .qclk2     (qclk2),
+    .qclk3     (qclk3),
+    .afe0_data (afe0_data),
+    .afe1_data (afe1_data),
+    .afe2_data (afe2_data),
+    .afe3_data (afe3_data),
+    .lockn_in  (lockn_in)
+  );
+
+  // The AFE buses are 80 bits here and take the design's width at the port.
+  vborx dut (
+    .qclk0        (qclk0),
+    .qclk1        (qclk1),
+    .qclk2        (qclk2),
+    .qclk3        (qclk3),
+    .qrst0_n      (qrst_n[0]),
+    .qrst1_n      (qrst_n[1]),
+    .qrst2_n      (qrst_n[2]),
+    .qrst3_n      (qrst_n[3]),
+    .afe0_data    (afe0_data),
+    .afe1_data    (afe1_data),
+    .afe2_data    (afe2_data),
+    .afe3_data    (afe3_data),
+    .cclk         (cclk),
+    .crst_n       (crst_n),
+    .pix_data     (pix_data),
+    .pix_ctrl     (pix_ctrl),
+    .pix_valid    (pix_valid),
+    .aclk         (aclk),
+    .aresetn      (aresetn),
+    .axi_awvalid  (axi_awvalid),
+    .axi_awready  (axi_awready),
+    .axi_awaddr   (axi_awaddr),
+    .axi_wvalid   (axi_wvalid),
+    .axi_wready   (axi_wready),
+    .axi_wdata    (axi_wdata),
+    .axi_wstrb    (axi_wstrb),
+    .axi_bvalid   (axi_bvalid),
+    .axi_bready   (axi_bready),
+    .axi_bresp    (axi_bresp),
+    .axi_arvalid  (axi_arvalid),
+    .axi_arready  (axi_arready),
+    .axi_araddr   (axi_araddr),
+    .axi_rvalid   (axi_rvalid),
+    .axi_rready   (axi_rready),
+    .axi_rdata    (axi_rdata),
+    .axi_rresp    (axi_rresp),
+    .irq          (irq),
+    .lockn        (lockn),
+    .htpdn        (htpdn),
+    .lockn_in     (lockn_in),
+    .mclk         (mclk),
+    .mrst_n       (mrst_n),
+    .fm_rdata_in  (fm_rdata_in),
+    .fm_rdata_out (fm_rdata_out),
+    .tclk         (tclk),
+    .test_mode    (1'b0),
+    .scan_en      (1'b0),
+    .scan_in      (20'h00000),
+    .scan_out     (scan_out)
+  );
+
+  vborx_axi_master u_axi (
+    .aclk    (aclk),
+    .aresetn (aresetn),
+    .awvalid (axi_awvalid),
+    .awready (axi_awready),
+    .awaddr  (axi_awaddr),
+    .wvalid  (axi_wvalid),
+    .wready  (axi_wready),
+    .wdata   (axi_wdata),
+    .wstrb   (axi_wstrb),
+    .bvalid  (axi_bvalid),
+    .bready  (axi_bready),
+    .bresp   (axi_bresp),
+    .arvalid (axi_arvalid),
+    .arready (axi_arready),
+    .araddr  (axi_araddr),
+    .rvalid  (axi_rvalid),
+    .rready  (axi_rready),
+    .rdata   (axi_rdata),
+    .rresp   (axi_rresp),
+    .irq     (irq)
+  );
+
+  vborx_scoreboard u_sb (
+    .cclk         (cclk),
+    .crst_n       (crst_n),
+    .aresetn      (aresetn),
+    .pix_data     (pix_data),
+    .pix_ctrl     (pix_ctrl),
+    .pix_valid    (pix_valid),
+    .lockn        (lockn),
+    .htpdn        (htpdn),
+    .mclk         (mclk),
+    .mrst_n       (mrst_n),
+    .fm_rdata_in  (fm_rdata_in),
+    .fm_rdata_out (fm_rdata_out)
+  );
+
+  // Run settings
+  string test_name = "workload";
+  int seed = 1;
+  int bpp = 4;
+  real rate_cap_gbps = 4.0;
+  real rate_gbps = 4.0;
+  bit wide_offset = 1'b0;
+  logic [31:0] ctrl_value = CTRL_RESET;
+  logic [31:0] polarity_value = '0;
+  real watchdog_us = 120.0;
+  real link_timeout_ns = 30000.0;
+
+  link_plan plan;
+  int lanes = 0;
+  int lanes_per_quad = 0;
+  int errors = 0;
+  int printed = 0;
+  logic [63:0] random_state;
+  int unsigned ideal_groups_per_us = 0;
+
+  function automatic real now_ns();
+    real now;
+    now = $realtime;
+    return now;
+  endfunction
+
+  function automatic void fail(input string text);
+    errors++;
+    if (printed < 40) begin
+      $display("%0.3f ns: ERROR: %s", now_ns(), text);
+      printed++;
+    end
+  endfunction
+
+  function automatic logic [63:0] draw();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state;
+  endfunction
+
+  function automatic logic [31:0] lane_mask();
+    return (lanes >= 32) ? 32'hFFFF_FFFF : ((32'h1 << lanes) - 32'h1);
+  endfunction
+
+  function automatic int slot_of(input int lane);
+    return lane_slot(lane, lanes_per_quad);
+  endfunction
+
+  // Clocks: aclk toggles on every rising cclk edge in the same step, so both
+  // rise together.
+  initial begin
+    int high_ps;
+    int low_ps;
+    wait (clocks_on);
+    high_ps = int'(cclk_ns * 500.0);
+    low_ps = int'(cclk_ns * 1000.0) - high_ps;
+    forever begin
+      #(real'(low_ps) / 1000.0);
+      cclk = 1'b1;
+      aclk = ~aclk;
+      #(real'(high_ps) / 1000.0);
+      cclk = 1'b0;
+    end
+  end
+
+  initial begin
+    wait (clocks_on);
+    #0.311;
+    forever begin
+      mclk = 1'b1;
+      #0.625;
+      mclk = 1'b0;
+      #0.625;
+    end
+  end
+
+  initial begin
+    wait (clocks_on);
+    forever begin
+      #5.0;
+      tclk = ~tclk;
+    end
+  end
+
+  // Frame-memory read data, new every mclk cycle
+  initial begin
+    logic [63:0] value [3];
+    wait (clocks_on);
+    forever begin
+      @(posedge mclk);
+      #0.2;
+      for (int i = 0; i < 3; i++) begin
+        value[i] = draw();
+      end
+      fm_rdata_in = {value[2][15:0], value[1], value[0]};
+    end
+  end
+
+  // Register access
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
+    u_axi.read(address, data);
+  endtask
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe = 4'hF);
+    u_axi.write(address, data, strobe);
+  endtask
+
+  task automatic expect_reg(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask,
+                            input string name);
+    logic [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) !== (expected & mask)) begin
+      fail($sformatf("%s (0x%03h) reads 0x%08h, expected 0x%08h under mask 0x%08h", name, address, data, expected, mask));
+    end
+  endtask
+
+  task automatic aclk_cycles(input int count);
+    repeat (count) @(posedge aclk);
+  endtask
+
+  // Lane rate and clock offsets. Four bit times end in a quarter ps, at or
+  // above the rate limit's; quads 0 and 2 run at the whole ps below them and
+  // quads 1 and 3 at the one above, so offsets of both signs are present.
+  // The wide setting uses -1000 and +1000 ppm.
+  task automatic set_line_rate();
+    real four_bits;
+    int below;
+    rate_gbps = rate_cap_gbps;
+    four_bits = 4000.0 / rate_gbps;
+    if (wide_offset) begin
+      below = int'($ceil(four_bits));
+      four_bits = real'(below);
+      u_tx.period_ps[0] = below - 1;
+      u_tx.period_ps[1] = below + 1;
+      u_tx.period_ps[2] = below + 1;
+      u_tx.period_ps[3] = below - 1;
+    end else begin
+      below = int'($floor(four_bits));
+      if (real'(below) + 0.25 < four_bits) begin
+        below++;
+      end
+      four_bits = real'(below) + 0.25;
+      u_tx.period_ps[0] = below;
+      u_tx.period_ps[1] = below + 1;
+      u_tx.period_ps[2] = below;
+      u_tx.period_ps[3] = below + 1;
+    end
+    u_tx.bit_ps = four_bits / 4.0;
+    rate_gbps = 1000.0 / u_tx.bit_ps;
+    for (int q = 0; q < MAX_QUADS; q++) begin
+      u_tx.phase_ps[q] = real'(draw() % 64'd1000);
+      $display("quad %0d: qclk %0d ps, lane rate offset %0.0f ppm", q, u_tx.period_ps[q],
+               1.0e6 * (real'(u_tx.period_ps[q]) / four_bits - 1.0));
+    end
+    $display("lane rate %0.4f Gbps", rate_gbps);
+  endtask
+
+  // Skew up to 8 pixel times; one lane has none and one has all of it
+  task automatic set_skew();
+    real pixel_ps;
+    pixel_ps = 10.0 * real'(bpp) * u_tx.bit_ps;
+    for (int s = 0; s < MAX_SLOTS; s++) begin
+      u_tx.skew_ps[s] = real'(draw() % 64'd1000) / 1000.0 * 8.0 * pixel_ps;
+    end
+    u_tx.skew_ps[1] = 0.0;
+    u_tx.skew_ps[11] = 8.0 * pixel_ps;
+  endtask
+
+  // Resets, lane count from ID, line rate by the rate rule, quads out of
+  // reset, configuration, and training
+  task automatic bring_up(input bit wait_up);
+    logic [31:0] id;
+    plan = new(64'(seed) * 64'h0000_0100_0000_01B3 + 64'h1234);
+    plan.bpp = bpp;
+    plan.scramble = ctrl_value[4];
+    u_tx.plan = plan;
+    u_sb.plan = plan;
+    u_tx.random_state = 64'hC0FF_EE00_0000_0000 ^ 64'(seed);
+    clocks_on = 1'b1;
+    u_sb.fm_active = 1'b1;
+    #23.7;
+    aresetn = 1'b1;
+    #3.1;
+    mrst_n = 1'b1;
+    #4.3;
+    crst_n = 1'b1;
+
+    reg_read(REG_ID, id);
+    lanes = int'(id[15:8]);
+    if (id[31:16] !== 16'h5642 || id[7:0] !== 8'h01 || (lanes != 12 && lanes != 16 && lanes != 20)) begin
+      fail($sformatf("ID reads 0x%08h", id));
+      finish_run();
+    end
+    lanes_per_quad = lanes / 4;
+    $display("ID 0x%08h: %0d lanes, %0d a quad", id, lanes, lanes_per_quad);
+    if (rate_limit_gbps(lanes, bpp, 1.0 / cclk_ns) < rate_cap_gbps) begin
+      rate_cap_gbps = rate_limit_gbps(lanes, bpp, 1.0 / cclk_ns);
+    end
+    set_line_rate();
+    set_skew();
+    u_tx.lanes_per_quad = lanes_per_quad;
+    u_sb.lanes_per_quad = lanes_per_quad;
+    u_sb.lanes = lanes;
+    if (test_name == "bpp5") begin
+      polarity_value = 32'h2 | (32'h1 << (lanes - 2));
+    end
+    apply_polarity(polarity_value);
+    ideal_groups_per_us = int'(1000.0 * rate_gbps / (10.0 * real'(bpp)));
+    u_sb.stall_limit = 40 * 10 * bpp * 4 / int'(rate_gbps * 4.0) + 200;
+    u_tx.started = 1'b1;
+
+    // the quads see some qclk cycles in reset
+    #40.3;
+    for (int q = 0; q < 4; q++) begin
+      #1.7;
+      qrst_n[q] = 1'b1;
+    end
+    if (ctrl_value != CTRL_RESET) begin
+      reg_write(REG_CTRL, ctrl_value);
+    end
+    if (polarity_value != 0) begin
+      reg_write(REG_POLARITY, polarity_value);
+    end
+    if (wait_up) begin
+      wait_link_up("first training");
+    end
+  endtask
+
+  function automatic void apply_polarity(input logic [31:0] mask);
+    for (int i = 0; i < lanes; i++) begin
+      u_tx.invert[slot_of(i)] = mask[i];
+    end
+  endfunction
+
+  // A disturbance starts: the link counts as up again only after the
+  // scoreboard has found a new start at a marker group
+  longint resync_mark = 0;
+  int unsigned sync_after = 0;
+
+  function automatic void disturb();
+    resync_mark = u_sb.resyncs;
+    sync_after = plan.newest_block();
+  endfunction
+
+  task automatic wait_link_up(input string what);
+    real start;
+    start = now_ns();
+    while (!(u_sb.tracking && u_sb.groups_since_sync >= 2 && u_sb.resyncs > resync_mark &&
+             u_sb.sync_block > sync_after)) begin
+      #20;
+      if (now_ns() - start > link_timeout_ns) begin
+        fail($sformatf("link not up %0.0f ns after %s", link_timeout_ns, what));
+        return;
+      end
+    end
+    $display("%0.3f ns: link up after %s (%0.0f ns)", now_ns(), what, now_ns() - start);
+  endtask
+
+  // After a change that a design may or may not show in its output: either
+  // the output never left the expected groups, or it starts again at a marker
+  task automatic wait_link_settled(input string what);
+    longint losses;
+    longint groups;
+    losses = u_sb.losses;
+    groups = u_sb.groups_checked;
+    #1500;
+    if (u_sb.losses == losses && u_sb.tracking && u_sb.groups_checked - groups > 50) begin
+      $display("%0.3f ns: link stayed up through %s", now_ns(), what);
+      return;
+    end
+    wait_link_up(what);
+  endtask
+
+  // CTRL with the transmitter's scrambler following the descramble bit
+  task automatic ctrl_change(input logic [31:0] value, input string what);
+    u_sb.level = 2;
+    disturb();
+    plan.scramble = value[4];
+    ctrl_value = value;
+    reg_write(REG_CTRL, value);
+    wait_link_up(what);
+    u_sb.level = 1;
+    run_strict(500.0);
+  endtask
+
+  // Strict comparison for a while: no drop, no error, and enough groups
+  task automatic run_strict(input real duration_ns);
+    longint groups;
+    int saved;
+    saved = u_sb.level;
+    u_sb.level = 0;
+    groups = u_sb.groups_checked;
+    #(duration_ns);
+    if (real'(u_sb.groups_checked - groups) < 0.8 * real'(ideal_groups_per_us) * duration_ns / 1000.0) begin
+      fail($sformatf("only %0d groups in %0.0f ns", u_sb.groups_checked - groups, duration_ns));
+    end
+    u_sb.level = saved;
+  endtask
+
+  // Waits until every quad's snapshot was taken after the given aclk cycle
+  task automatic fresh_snapshots(input longint after_cycle);
+    logic [31:0] age;
+    bit fresh;
+    longint start;
+    start = u_axi.cycle;
+    fresh = 1'b0;
+    while (!fresh) begin
+      aclk_cycles(64);
+      reg_read(REG_SNAPSHOT_AGE, age);
+      fresh = 1'b1;
+      for (int q = 0; q < 4; q++) begin
+        if (u_axi.cycle - 256 * (longint'(age[8 * q +: 8]) + 1) < after_cycle) begin
+          fresh = 1'b0;
+        end
+      end
+      if (!fresh && u_axi.cycle - start > 8000) begin
+        fail($sformatf("snapshots not renewed in 8000 aclk cycles (SNAPSHOT_AGE 0x%08h)", age));
+        return;
+      end
+    end
+  endtask
+
+  task automatic read_lane_errors(output logic [31:0] counts [20]);
+    for (int i = 0; i < lanes; i++) begin
+      reg_read(REG_LANE_ERRORS + 12'(16 * i), counts[i]);
+    end
+  endtask
+
+  task automatic wait_lockn(input logic level, input int limit_cycles, input string what);
+    int count;
+    count = 0;
+    while (lockn !== level) begin
+      @(posedge cclk);
+      count++;
+      if (count > limit_cycles) begin
+        fail($sformatf("lockn not %b within %0d cycles of %s", level, limit_cycles, what));
+        return;
+      end
+    end
+  endtask
+
+  // Marker faults on one slot until the transmitter has placed enough
+  task automatic corrupt_markers(input int slot, input int blocks);
+    real start;
+    plan.corrupt_blocks = 0;
+    plan.corrupt_slot = slot;
+    start = now_ns();
+    while (plan.corrupt_blocks < blocks && now_ns() - start < 20000.0) begin
+      #10;
+    end
+    plan.corrupt_slot = -1;
+    sync_after = plan.newest_block();
+    if (plan.corrupt_blocks < blocks) begin
+      fail($sformatf("%0d of %0d corrupted markers placed", plan.corrupt_blocks, blocks));
+    end
+  endtask
+
+  task automatic extra_markers(input int slot, input int blocks);
+    real start;
+    plan.premature_blocks = 0;
+    plan.premature_slot = slot;
+    start = now_ns();
+    while (plan.premature_blocks < blocks && now_ns() - start < 20000.0) begin
+      #10;
+    end
+    plan.premature_slot = -1;
+    sync_after = plan.newest_block();
+    if (plan.premature_blocks < blocks) begin
+      fail($sformatf("extra markers in %0d of %0d blocks", plan.premature_blocks, blocks));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Runs
+
+  task automatic run_workload();
+    logic [31:0] data;
+    real start_ns;
+    real figure;
+    real ideal;
+    u_sb.level = 0;
+    run_strict(1000.0);
+    start_ns = now_ns();
+    u_sb.measuring = 1'b1;
+    run_strict(12000.0);
+    u_sb.measuring = 1'b0;
+    figure = u_sb.pixels_per_cycle();
+    ideal = real'(lanes) * rate_gbps * cclk_ns / (10.0 * real'(bpp)) *
+            (55.5 * real'(bpp)) / (55.5 * real'(bpp) + 2.0);
+    $display("FIGURE steady_start_ns %0.0f", start_ns);
+    $display("FIGURE steady_end_ns %0.0f", now_ns());
+    $display("FIGURE pixels_per_cycle %0.4f", figure);
+    $display("input %0.4f pixels a cycle after markers", ideal);
+    if (figure < 0.98 * ideal || figure > 1.02 * ideal) begin
+      fail($sformatf("%0.4f pixels a cycle, the input gives %0.4f", figure, ideal));
+    end
+    expect_reg(REG_STATUS, 32'(LINK_UP), 32'h7, "STATUS link state");
+    expect_reg(REG_BIT_LOCK, lane_mask(), 32'hFFFF_FFFF, "BIT_LOCK");
+    expect_reg(REG_WORD_LOCK, lane_mask(), 32'hFFFF_FFFF, "WORD_LOCK");
+    expect_reg(REG_OVERFLOW, 32'h0, 32'hFFFF_FFFF, "OVERFLOW");
+    expect_reg(REG_IRQ_STATUS, 32'h8, 32'h8, "IRQ_STATUS link up");
+  endtask
+
+  task automatic run_rate(input string label, input real duration_ns);
+    real figure;
+    real ideal;
+    u_sb.level = 0;
+    run_strict(1000.0);
+    u_sb.measuring = 1'b1;
+    run_strict(duration_ns);
+    u_sb.measuring = 1'b0;
+    figure = u_sb.pixels_per_cycle();
+    ideal = real'(lanes) * rate_gbps * cclk_ns / (10.0 * real'(bpp)) *
+            (55.5 * real'(bpp)) / (55.5 * real'(bpp) + 2.0);
+    $display("FIGURE %s_pixels_per_cycle %0.4f", label, figure);
+    if (figure < 0.97 * ideal || figure > 1.03 * ideal) begin
+      fail($sformatf("%0.4f pixels a cycle, the input gives %0.4f", figure, ideal));
+    end
+    expect_reg(REG_OVERFLOW, 32'h0, 32'hFFFF_FFFF, "OVERFLOW");
+    expect_reg(REG_STATUS, 32'(LINK_UP), 32'h7, "STATUS link state");
+  endtask
+
+  // Phase steps count where the clock offset makes the sampling point wrap
+  task automatic run_wraps();
+    logic [31:0] first [20];
+    logic [31:0] second [20];
+    longint mark;
+    u_sb.level = 0;
+    run_strict(1000.0);
+    mark = u_axi.cycle;
+    fresh_snapshots(mark);
+    for (int i = 0; i < lanes; i++) begin
+      reg_read(REG_LANE_STATE + 12'(16 * i), first[i]);
+    end
+    run_strict(4000.0);
+    mark = u_axi.cycle;
+    fresh_snapshots(mark);
+    for (int i = 0; i < lanes; i++) begin
+      reg_read(REG_LANE_STATE + 12'(16 * i), second[i]);
+      if (second[i][1:0] !== 2'b11) begin
+        fail($sformatf("LANE_STATE[%0d] 0x%08h: lane not locked", i, second[i]));
+      end
+      if (second[i][15:8] == first[i][15:8]) begin
+        fail($sformatf("LANE_STATE[%0d] phase steps stay at %0d under a clock offset", i, second[i][15:8]));
+      end
+    end
+    $display("phase steps in 4 us: lane 0 %0d, lane %0d %0d", 8'(second[0][15:8] - first[0][15:8]),
+             lanes_per_quad, 8'(second[lanes_per_quad][15:8] - first[lanes_per_quad][15:8]));
+    run_strict(4000.0);
+  endtask
+
+  // Code, disparity and K faults, a partial pixel, counters and their clear
+  task automatic run_errors();
+    logic [31:0] counts [20];
+    logic [31:0] data;
+    longint mark;
+    int unsigned target;
+    bit zero_seen;
+    u_sb.level = 0;
+    reg_write(REG_IRQ_STATUS, 32'hF);
+    reg_write(REG_COUNTER_CLEAR, 32'h1);
+    mark = u_axi.cycle;
+    fresh_snapshots(mark);
+    read_lane_errors(counts);
+    for (int i = 0; i < lanes; i++) begin
+      if (counts[i] !== 32'h0) begin
+        fail($sformatf("LANE_ERRORS[%0d] 0x%08h after COUNTER_CLEAR", i, counts[i]));
+      end
+    end
+    expect_reg(REG_ALIGN_ERRORS, 32'h0, 32'hFFFF, "ALIGN_ERRORS after COUNTER_CLEAR");
+
+    // faults two blocks ahead, so every lane meets them in the same block
+    target = plan.newest_block() + 2;
+    for (int i = 0; i < lanes; i++) begin
+      for (int n = 0; n < i % 3; n++) begin
+        plan.request(INJECT_CODE_ERROR, slot_of(i), target, 3 + 9 * n + i);
+      end
+      for (int n = 0; n < (i + 1) % 3; n++) begin
+        plan.request(INJECT_DISPARITY_ERROR, slot_of(i), target, 30 + 5 * n);
+      end
+    end
+    plan.request(INJECT_K_CODE, slot_of(2), target, 17);
+    plan.request(INJECT_K_CODE, slot_of(lanes - 1), target + 1, 0);
+    plan.partial_first = target + 1;
+    plan.partial_count = 2;
+    plan.partial_bytes = bpp - 1;
+    run_strict(3000.0);
+    if (plan.requests.size() != 0) begin
+      fail($sformatf("%0d faults not placed", plan.requests.size()));
+    end
+    if (u_sb.flagged_pairs == 0) begin
+      fail("no flagged pair seen");
+    end
+
+    mark = u_axi.cycle;
+    fresh_snapshots(mark);
+    read_lane_errors(counts);
+    for (int i = 0; i < lanes; i++) begin
+      if (counts[i] !== {16'((i + 1) % 3), 16'(i % 3)}) begin
+        fail($sformatf("LANE_ERRORS[%0d] 0x%08h, expected 0x%08h", i, counts[i], {16'((i + 1) % 3), 16'(i % 3)}));
+      end
+      reg_read(REG_LANE_STATE + 12'(16 * i), data);
+      if (data[1:0] !== 2'b11) begin
+        fail($sformatf("LANE_STATE[%0d] 0x%08h: lane not locked", i, data));
+      end
+    end
+
+    // a clear and the snapshots in flight: once a read shows the clear, none goes back
+    reg_write(REG_COUNTER_CLEAR, 32'h1);
+    mark = u_axi.cycle;
+    zero_seen = 1'b0;
+    while (u_axi.cycle - mark < 1500) begin
+      reg_read(REG_LANE_ERRORS + 12'(16 * 1), data);
+      if (data == 32'h0) begin
+        zero_seen = 1'b1;
+      end else if (zero_seen) begin
+        fail($sformatf("LANE_ERRORS[1] back at 0x%08h after reading 0 since the clear", data));
+      end
+    end
+    fresh_snapshots(mark);
+    read_lane_errors(counts);
+    for (int i = 0; i < lanes; i++) begin
+      if (counts[i] !== 32'h0) begin
+        fail($sformatf("LANE_ERRORS[%0d] 0x%08h after the second clear", i, counts[i]));
+      end
+    end
+
+    // counting again after the clear
+    plan.request(INJECT_CODE_ERROR, slot_of(0), plan.newest_block() + 2, 9);
+    plan.request(INJECT_DISPARITY_ERROR, slot_of(lanes - 1), plan.newest_block() + 2, 9);
+    run_strict(1500.0);
+    mark = u_axi.cycle;
+    fresh_snapshots(mark);
+    expect_reg(REG_LANE_ERRORS, 32'h0000_0001, 32'hFFFF_FFFF, "LANE_ERRORS[0] after one code error");
+    expect_reg(REG_LANE_ERRORS + 12'(16 * (lanes - 1)), 32'h0001_0000, 32'hFFFF_FFFF,
+               "last LANE_ERRORS after one disparity error");
+    expect_reg(REG_IRQ_STATUS, 32'h0, 32'h7, "IRQ_STATUS");
+    expect_reg(REG_ALIGN_ERRORS, 32'h0, 32'hFFFF, "ALIGN_ERRORS");
+  endtask
+
+  // Retraining on request, on lost bit lock, and lock loss during alignment
+  task automatic run_retrain();
+    logic [31:0] data;
+    logic [31:0] align_before;
+    bit bit_lock_seen;
+    int noisy;
+    int broken;
+    noisy = slot_of(2 * lanes_per_quad + 1);
+    broken = slot_of(lanes - 1);
+    u_sb.level = 1;
+    run_strict(1000.0);
+
+    // retrain on request
+    reg_write(REG_IRQ_STATUS, 32'hF);
+    disturb();
+    reg_write(REG_CTRL, ctrl_value | 32'h2);
+    wait_lockn(1'b1, 200, "CTRL.retrain");
+    expect_reg(REG_CTRL, ctrl_value, 32'hFF, "CTRL after retrain");
+    wait_link_up("CTRL.retrain");
+    run_strict(1500.0);
+
+    // lost bit lock on one lane
+    reg_write(REG_IRQ_STATUS, 32'hF);
+    u_sb.level = 2;
+    disturb();
+    u_tx.noise[noisy] = 1'b1;
+    wait_lockn(1'b1, 3000, "noise on one lane");
+    #1500;
+    u_tx.noise[noisy] = 1'b0;
+    expect_reg(REG_IRQ_STATUS, 32'h4, 32'h4, "IRQ_STATUS lock lost");
+    wait_link_up("noise on one lane");
+    u_sb.level = 1;
+    run_strict(1000.0);
+
+    // a dead line on one lane: its bit lock goes
+    u_sb.level = 2;
+    disturb();
+    u_tx.idle[noisy] = 1'b1;
+    wait_lockn(1'b1, 3000, "a dead line on one lane");
+    bit_lock_seen = 1'b1;
+    for (int i = 0; i < 20 && bit_lock_seen; i++) begin
+      reg_read(REG_BIT_LOCK, data);
+      bit_lock_seen = data[2 * lanes_per_quad + 1];
+      aclk_cycles(50);
+    end
+    if (bit_lock_seen) begin
+      fail($sformatf("BIT_LOCK 0x%08h: lane %0d keeps bit lock on a dead line", data, 2 * lanes_per_quad + 1));
+    end
+    u_tx.idle[noisy] = 1'b0;
+    wait_link_up("a dead line on one lane");
+    u_sb.level = 1;
+    run_strict(1000.0);
+
+    // lock loss while one lane has no markers: no output may appear
+    reg_read(REG_ALIGN_ERRORS, align_before);
+    u_sb.level = 2;
+    disturb();
+    plan.corrupt_slot = broken;
+    reg_write(REG_CTRL, ctrl_value | 32'h2);
+    wait_lockn(1'b1, 200, "CTRL.retrain");
+    u_sb.expect_idle = 1'b1;
+    wait_lockn(1'b0, 20000, "retraining with corrupt markers");
+    #3000;
+    expect_reg(REG_STATUS, 32'(LINK_ALIGNING), 32'h7, "STATUS while markers are missing on one lane");
+    reg_read(REG_ALIGN_ERRORS, data);
+    if (data[15:0] == align_before[15:0]) begin
+      fail("no alignment error while one lane has no markers");
+    end
+    u_tx.noise[noisy] = 1'b1;
+    wait_lockn(1'b1, 3000, "noise during alignment");
+    #1000;
+    u_tx.noise[noisy] = 1'b0;
+    wait_lockn(1'b0, 20000, "retraining after noise during alignment");
+    #2000;
+    u_sb.expect_idle = 1'b0;
+    plan.corrupt_slot = -1;
+    wait_link_up("markers restored");
+    u_sb.level = 1;
+    run_strict(1000.0);
+
+    // another receiver holds the line low through a retrain, so the
+    // transmitter never goes back to D10.2
+    u_sb.level = 2;
+    disturb();
+    other_lockn = 1'b0;
+    reg_write(REG_CTRL, ctrl_value | 32'h2);
+    wait_lockn(1'b1, 200, "CTRL.retrain with the line held low");
+    wait_link_up("a retrain with the line held low");
+    other_lockn = 1'b1;
+    u_sb.level = 1;
+    run_strict(1000.0);
+  endtask
+
+  // Marker faults: one corrupted marker, and one lane that meets markers early
+  task automatic run_marker();
+    logic [31:0] data;
+    int first_errors;
+    u_sb.level = 1;
+    run_strict(500.0);
+    reg_write(REG_COUNTER_CLEAR, 32'h1);
+    aclk_cycles(8);
+    expect_reg(REG_ALIGN_ERRORS, 32'h0, 32'hFFFF, "ALIGN_ERRORS after COUNTER_CLEAR");
+
+    // one corrupted marker while up: one alignment error, then up again
+    u_sb.level = 2;
+    disturb();
+    corrupt_markers(slot_of(lanes - 1), 1);
+    wait_link_up("a corrupted marker");
+    u_sb.level = 1;
+    run_strict(1000.0);
+    reg_read(REG_ALIGN_ERRORS, data);
+    if (data[15:0] != 16'd1) begin
+      fail($sformatf("ALIGN_ERRORS %0d after one corrupted marker, expected 1", data[15:0]));
+    end
+    first_errors = int'(data[15:0]);
+
+    // two extra markers a block on one lane: a marker mismatch while up, then
+    // a stall with more than 16 words behind the early marker
+    u_sb.level = 2;
+    disturb();
+    extra_markers(slot_of(lanes_per_quad + 2), 3);
+    wait_link_up("extra markers");
+    u_sb.level = 1;
+    run_strict(2000.0);
+    reg_read(REG_ALIGN_ERRORS, data);
+    if (int'(data[15:0]) - first_errors < 6 || int'(data[15:0]) - first_errors > 7) begin
+      fail($sformatf("%0d alignment errors from 3 blocks with two extra markers, expected 6 or 7",
+                     int'(data[15:0]) - first_errors));
+    end
+    expect_reg(REG_IRQ_STATUS, 32'h2, 32'h2, "IRQ_STATUS alignment error");
+  endtask
+
+  // One write and one read of one address, and the outcome by the order of acceptance
+  int same_cycle_collisions = 0;
+
+  task automatic collide(input logic [31:0] old_value, input logic [31:0] new_value, input int w_delay,
+                         input int ar_delay);
+    axi_request write_item;
+    axi_request read_item;
+    longint effect;
+    write_item = u_axi.post_write(REG_IRQ_ENABLE, new_value, 4'hF, 0, w_delay);
+    aclk_cycles(ar_delay);
+    read_item = u_axi.post_read(REG_IRQ_ENABLE);
+    u_axi.wait_done(write_item);
+    u_axi.wait_done(read_item);
+    effect = write_item.aw_cycle > write_item.w_cycle ? write_item.aw_cycle : write_item.w_cycle;
+    if (read_item.ar_cycle >= effect && read_item.data !== new_value) begin
+      fail($sformatf("read accepted %0d cycles after the write returned 0x%08h, expected 0x%08h",
+                     read_item.ar_cycle - effect, read_item.data, new_value));
+    end
+    if (read_item.ar_cycle < effect && read_item.data !== old_value) begin
+      fail($sformatf("read accepted before the write returned 0x%08h, expected 0x%08h", read_item.data, old_value));
+    end
+    $display("write taken at cycle %0d (AW %0d, W %0d), read at %0d, read 0x%08h",
+             effect, write_item.aw_cycle, write_item.w_cycle, read_item.ar_cycle, read_item.data);
+    if (read_item.ar_cycle == effect) begin
+      same_cycle_collisions++;
+    end
+  endtask
+
+  // W1C writes back to back while an alignment error and a link-up arrive
+  task automatic w1c_against_events(input int slot);
+    longint rises;
+    longint writes;
+    longint start;
+    bit stop;
+    rises = u_axi.irq_rises;
+    writes = u_axi.writes_done;
+    start = u_axi.cycle;
+    stop = 1'b0;
+    disturb();
+    fork
+      begin
+        corrupt_markers(slot, 1);
+        wait_link_up("a corrupted marker");
+        aclk_cycles(100);
+        stop = 1'b1;
+      end
+      begin
+        while (!stop) begin
+          while (u_axi.aw_queue.size() < 2) begin
+            void'(u_axi.post_write(REG_IRQ_STATUS, 32'hA, 4'hF, 0, 0));
+          end
+          @(posedge aclk);
+        end
+        while (u_axi.aw_queue.size() != 0 || u_axi.b_pending.size() != 0) begin
+          @(posedge aclk);
+        end
+      end
+    join
+    $display("%0d W1C writes in %0d aclk cycles; %0d irq pulses", u_axi.writes_done - writes,
+             u_axi.cycle - start, u_axi.irq_rises - rises);
+    if (u_axi.irq_rises - rises < 2) begin
+      fail($sformatf("%0d irq pulses from an alignment error and a link-up under W1C writes, expected 2",
+                     u_axi.irq_rises - rises));
+    end
+  endtask
+
+  task automatic run_axi();
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [11:0] unlisted [8];
+    axi_request item;
+    int quad_lane;
+    longint mark;
+
+    // reset values, unlisted addresses, read-only registers, strobes
+    u_sb.level = 2;
+    expect_reg(REG_CTRL, CTRL_RESET & ~32'hE0, 32'hFFFF_FFFF, "CTRL as written");
+    expect_reg(REG_IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, "IRQ_ENABLE reset value");
+    expect_reg(REG_POLARITY, 32'h0, 32'hFFFF_FFFF, "POLARITY reset value");
+    expect_reg(REG_OVERFLOW, 32'h0, 32'hFFFF_FFFF, "OVERFLOW reset value");
+    expect_reg(REG_COUNTER_CLEAR, 32'h0, 32'hFFFF_FFFF, "COUNTER_CLEAR");
+    unlisted[0] = 12'h030;
+    unlisted[1] = 12'h0FC;
+    unlisted[2] = 12'h108;
+    unlisted[3] = 12'h10C;
+    unlisted[4] = 12'(12'h100 + 16 * lanes);
+    unlisted[5] = 12'h800;
+    unlisted[6] = 12'hFFC;
+    unlisted[7] = 12'h0F8;
+    foreach (unlisted[i]) begin
+      reg_write(unlisted[i], 32'hFFFF_FFFF);
+      expect_reg(unlisted[i], 32'h0, 32'hFFFF_FFFF, "unlisted address");
+    end
+    reg_write(REG_ID, 32'h0);
+    expect_reg(REG_ID, {16'h5642, 8'(lanes), 8'h01}, 32'hFFFF_FFFF, "ID after a write");
+    reg_write(REG_ALIGN_ERRORS, 32'hFFFF);
+    reg_write(REG_SNAPSHOT_AGE, 32'hFFFF_FFFF);
+    reg_write(REG_IRQ_ENABLE, 32'hF, 4'b0001);
+    expect_reg(REG_IRQ_ENABLE, 32'hF, 32'hFFFF_FFFF, "IRQ_ENABLE after a byte write");
+    reg_write(REG_IRQ_ENABLE, 32'h0, 4'b0010);
+    expect_reg(REG_IRQ_ENABLE, 32'hF, 32'hFFFF_FFFF, "IRQ_ENABLE after a write to another byte");
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+    reg_write(REG_CTRL, 32'h0, 4'b1100);
+    expect_reg(REG_CTRL, ctrl_value, 32'hFFFF_FFFF, "CTRL after a write to its upper bytes");
+    reg_write(REG_POLARITY, 32'hFFFF_FFFF, 4'b0010);
+    expect_reg(REG_POLARITY, 32'h0000_FF00 & lane_mask(), 32'hFFFF_FFFF, "POLARITY after a byte write");
+    reg_write(REG_POLARITY, 32'h0);
+    expect_reg(REG_POLARITY, 32'h0, 32'hFFFF_FFFF, "POLARITY cleared");
+
+    // the channels are independent
+    item = u_axi.post_write(REG_IRQ_ENABLE, 32'h5, 4'hF, 0, 4);
+    u_axi.wait_done(item);
+    expect_reg(REG_IRQ_ENABLE, 32'h5, 32'hFFFF_FFFF, "IRQ_ENABLE after address before data");
+    item = u_axi.post_write(REG_IRQ_ENABLE, 32'hA, 4'hF, 4, 0);
+    u_axi.wait_done(item);
+    expect_reg(REG_IRQ_ENABLE, 32'hA, 32'hFFFF_FFFF, "IRQ_ENABLE after data before address");
+
+    // write and read of one address together
+    collide(32'hA, 32'h3, 0, 0);
+    collide(32'h3, 32'h6, 1, 1);
+    collide(32'h6, 32'h9, 2, 0);
+    collide(32'h9, 32'h0, 0, 1);
+    if (same_cycle_collisions == 0) begin
+      $display("note: no write and read were accepted in the same cycle");
+    end
+
+    wait_link_up("first training");
+    u_sb.level = 1;
+    reg_read(REG_STATUS, status);
+    if (status[2:0] !== 3'(LINK_UP) || status[3] !== lockn_in || status[4] !== lockn || status[5] !== htpdn) begin
+      fail($sformatf("STATUS 0x%08h with lockn_in %b lockn %b htpdn %b", status, lockn_in, lockn, htpdn));
+    end
+    expect_reg(REG_BIT_LOCK, lane_mask(), 32'hFFFF_FFFF, "BIT_LOCK");
+    expect_reg(REG_WORD_LOCK, lane_mask(), 32'hFFFF_FFFF, "WORD_LOCK");
+    expect_reg(REG_IRQ_STATUS, 32'h8, 32'h8, "IRQ_STATUS link up");
+
+    // interrupt line
+    reg_write(REG_IRQ_ENABLE, 32'h8);
+    aclk_cycles(3);
+    if (irq !== 1'b1) begin
+      fail("irq low with link up enabled and set");
+    end
+    reg_write(REG_IRQ_STATUS, 32'h0);
+    aclk_cycles(3);
+    if (irq !== 1'b1) begin
+      fail("irq cleared by a write of 0");
+    end
+    reg_write(REG_IRQ_STATUS, 32'h8);
+    aclk_cycles(3);
+    if (irq !== 1'b0) begin
+      fail("irq high after W1C");
+    end
+    expect_reg(REG_IRQ_STATUS, 32'h0, 32'h8, "IRQ_STATUS after W1C");
+
+    // W1C in the cycle of a new event
+    reg_write(REG_IRQ_ENABLE, 32'hA);
+    reg_write(REG_IRQ_STATUS, 32'hF);
+    for (int round = 0; round < 4; round++) begin
+      u_sb.level = 2;
+      w1c_against_events(slot_of(round % 2 == 0 ? lanes - 1 : 1));
+      u_sb.level = 1;
+      run_strict(300.0);
+    end
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+    reg_write(REG_IRQ_STATUS, 32'hF);
+
+    // a write while quad 1's qclk is stopped: the answer comes at once, the
+    // other lanes overflow, and the quad takes the new setting when its
+    // clock runs again
+    quad_lane = lanes_per_quad;
+    u_sb.level = 2;
+    disturb();
+    u_tx.stopped[1] = 1'b1;
+    #100;
+    mark = u_axi.cycle;
+    plan.scramble = 1'b0;
+    reg_write(REG_CTRL, ctrl_value & ~32'h10);
+    if (u_axi.cycle - mark > 40) begin
+      fail($sformatf("write answered %0d aclk cycles after it started while a qclk was stopped", u_axi.cycle - mark));
+    end
+    mark = u_axi.cycle;
+    reg_read(REG_LANE_ERRORS + 12'(16 * quad_lane), data);
+    if (u_axi.cycle - mark > 40) begin
+      fail($sformatf("read answered %0d aclk cycles after it started while a qclk was stopped", u_axi.cycle - mark));
+    end
+    #1400;
+    reg_read(REG_SNAPSHOT_AGE, data);
+    if (data[15:8] == 8'h0) begin
+      fail($sformatf("SNAPSHOT_AGE 0x%08h: quad 1's snapshot does not age while its qclk is stopped", data));
+    end
+    u_tx.stopped[1] = 1'b0;
+    aclk_cycles(20);
+
+    // the first overflow drops the alignment and empties every buffer, so
+    // only the lanes that passed 62 words first are flagged
+    reg_read(REG_OVERFLOW, data);
+    if (data == 32'h0 || (data & ~lane_mask()) != 32'h0 ||
+        (data & (((32'h1 << lanes_per_quad) - 32'h1) << lanes_per_quad)) != 32'h0) begin
+      fail($sformatf("OVERFLOW 0x%08h after quad 1 stopped while the other lanes ran", data));
+    end
+    expect_reg(REG_IRQ_STATUS, 32'h1, 32'h1, "IRQ_STATUS overflow");
+    reg_write(REG_OVERFLOW, 32'hFFFF_FFFF);
+    expect_reg(REG_OVERFLOW, 32'h0, 32'hFFFF_FFFF, "OVERFLOW after W1C");
+    wait_link_up("qclk1 stopped");
+    u_sb.level = 1;
+    run_strict(1000.0);
+    ctrl_change(ctrl_value | 32'h10, "descrambler on again");
+    u_sb.level = 2;
+
+    // HTPDN follows CTRL.enable
+    u_sb.enabled = 1'b0;
+    reg_write(REG_CTRL, ctrl_value & ~32'h1);
+    aclk_cycles(20);
+    if (htpdn !== 1'b1) begin
+      fail("htpdn low with CTRL.enable clear");
+    end
+    u_sb.enabled = 1'b1;
+    reg_write(REG_CTRL, ctrl_value);
+    wait_link_settled("CTRL.enable");
+    reg_write(REG_IRQ_STATUS, 32'hF);
+    u_sb.level = 1;
+    run_strict(1000.0);
+  endtask
+
+  // Each domain's reset alone in mid-traffic, with an access right after it
+  task automatic run_resets();
+    logic [31:0] data;
+    logic [31:0] counts [20];
+    axi_request write_item;
+    axi_request read_item;
+    longint mark;
+    longint cycle_at;
+    int lane_quad0;
+    int lane_quad2;
+    u_sb.level = 1;
+    run_strict(500.0);
+    lane_quad0 = 1;
+    lane_quad2 = 2 * lanes_per_quad + 1;
+
+    // quad 2: its lanes' counters clear, the others keep theirs
+    reg_write(REG_COUNTER_CLEAR, 32'h1);
+    plan.request(INJECT_CODE_ERROR, slot_of(lane_quad0), plan.newest_block() + 2, 4);
+    plan.request(INJECT_CODE_ERROR, slot_of(lane_quad2), plan.newest_block() + 2, 4);
+    run_strict(1500.0);
+    disturb();
+    #3.3;
+    qrst_n[2] = 1'b0;
+    cycle_at = u_sb.cycle;
+    wait_lockn(1'b1, 200, "qrst2_n");
+    #200.1;
+    qrst_n[2] = 1'b1;
+    @(posedge aclk);
+    #0.1;
+    read_item = u_axi.post_read(REG_LANE_STATE + 12'(16 * lane_quad2));
+    u_axi.wait_done(read_item);
+    if (u_sb.last_pair_cycle > cycle_at + 40) begin
+      fail($sformatf("pixels sent %0d cycles after qrst2_n fell", u_sb.last_pair_cycle - cycle_at));
+    end
+    wait_link_up("qrst2_n");
+    run_strict(1000.0);
+    mark = u_axi.cycle;
+    fresh_snapshots(mark);
+    read_lane_errors(counts);
+    if (counts[lane_quad2] !== 32'h0 || counts[lane_quad0] !== 32'h1) begin
+      fail($sformatf("LANE_ERRORS after qrst2_n: quad 0 lane 0x%08h (expected 1), quad 2 lane 0x%08h (expected 0)",
+                     counts[lane_quad0], counts[lane_quad2]));
+    end
+
+    // cclk domain: pixel port idle in reset, registers keep their values
+    reg_write(REG_IRQ_ENABLE, 32'h4);
+    disturb();
+    #2.7;
+    crst_n = 1'b0;
+    #100.3;
+    crst_n = 1'b1;
+    @(posedge aclk);
+    #0.1;
+    read_item = u_axi.post_read(REG_IRQ_ENABLE);
+    u_axi.wait_done(read_item);
+    if (read_item.data !== 32'h4) begin
+      fail($sformatf("IRQ_ENABLE 0x%08h after crst_n, expected 0x4", read_item.data));
+    end
+    wait_link_up("crst_n");
+    run_strict(1000.0);
+
+    // aclk domain: no transfer taken in reset, the ones held over it go
+    // through after it, and the link runs on
+    u_sb.level = 0;
+    #1.9;
+    aresetn = 1'b0;
+    aclk_cycles(3);
+    u_axi.drive_in_reset = 1'b1;
+    write_item = u_axi.post_write(REG_IRQ_ENABLE, 32'h5, 4'hF, 0, 0);
+    read_item = u_axi.post_read(REG_ID);
+    #80.5;
+    aresetn = 1'b1;
+    u_axi.wait_done(write_item);
+    u_axi.wait_done(read_item);
+    u_axi.drive_in_reset = 1'b0;
+    if (read_item.aborted || read_item.data !== {16'h5642, 8'(lanes), 8'h01}) begin
+      fail($sformatf("ID read held over aresetn gives 0x%08h", read_item.data));
+    end
+    expect_reg(REG_IRQ_ENABLE, 32'h5, 32'hFFFF_FFFF, "IRQ_ENABLE written just after aresetn");
+    expect_reg(REG_CTRL, CTRL_RESET, 32'hFFFF_FFFF, "CTRL after aresetn");
+    if (irq !== 1'b0) begin
+      fail("irq high after aresetn");
+    end
+    #1.3;
+    aresetn = 1'b0;
+    #40.2;
+    aresetn = 1'b1;
+    @(posedge aclk);
+    #0.1;
+    read_item = u_axi.post_read(REG_IRQ_ENABLE);
+    u_axi.wait_done(read_item);
+    if (read_item.data !== 32'h0) begin
+      fail($sformatf("IRQ_ENABLE 0x%08h in the first read after aresetn, expected 0", read_item.data));
+    end
+    run_strict(1000.0);
+
+    // mclk domain
+    #0.9;
+    mrst_n = 1'b0;
+    #20.4;
+    mrst_n = 1'b1;
+    run_strict(1000.0);
+    if (u_sb.fm_checked < 1000) begin
+      fail($sformatf("only %0d frame-memory words checked", u_sb.fm_checked));
+    end
+  endtask
+
+  // Quad resets after odd and even numbers of configuration writes, and aresetn alone
+  task automatic quad_reset(input int quad, input string what);
+    u_sb.level = 1;
+    disturb();
+    #5.1;
+    qrst_n[quad] = 1'b0;
+    #150.3;
+    qrst_n[quad] = 1'b1;
+    wait_link_up(what);
+    run_strict(800.0);
+  endtask
+
+  // Configuration transfers so far: CTRL and POLARITY at bring-up
+  task automatic run_cfgreset();
+    u_sb.level = 1;
+    run_strict(500.0);
+    quad_reset(0, "qrst0_n after two writes");
+    ctrl_change(ctrl_value | 32'h10, "a third write, descrambler on");
+    quad_reset(0, "qrst0_n after three writes");
+    ctrl_change(ctrl_value & ~32'h10, "a fourth write, descrambler off");
+    quad_reset(3, "qrst3_n after four writes");
+    quad_reset(1, "qrst1_n after four writes");
+
+    // aresetn alone: every quad goes back to the reset configuration
+    u_sb.level = 2;
+    disturb();
+    #2.3;
+    aresetn = 1'b0;
+    plan.scramble = CTRL_RESET[4];
+    apply_polarity(32'h0);
+    #60.1;
+    aresetn = 1'b1;
+    ctrl_value = CTRL_RESET;
+    wait_link_up("aresetn with a changed configuration");
+    u_sb.level = 1;
+    run_strict(800.0);
+    expect_reg(REG_POLARITY, 32'h0, 32'hFFFF_FFFF, "POLARITY after aresetn");
+    expect_reg(REG_CTRL, CTRL_RESET, 32'hFFFF_FFFF, "CTRL after aresetn");
+    ctrl_change(CTRL_RESET & ~32'h10, "one write after aresetn, descrambler off");
+    quad_reset(1, "qrst1_n after aresetn and one write");
+  endtask
+
+  // POLARITY set on a lane whose line is not inverted: that lane's pixels
+  // must be wrong, so no group matches once the setting has arrived
+  task automatic polarity_without_inversion(input int lane);
+    longint groups;
+    u_sb.level = 2;
+    disturb();
+    reg_write(REG_POLARITY, polarity_value | (32'h1 << lane));
+    #2000;
+    groups = u_sb.groups_checked;
+    #1000;
+    if (u_sb.groups_checked - groups > 5) begin
+      fail($sformatf("POLARITY bit %0d set on a line that is not inverted, and %0d groups still match",
+                     lane, u_sb.groups_checked - groups));
+    end
+    reg_write(REG_POLARITY, polarity_value);
+    wait_link_up("POLARITY restored");
+  endtask
+
+  // ---------------------------------------------------------------------------
+
+  task automatic finish_run();
+    int total;
+    total = errors + u_sb.errors + u_axi.errors + u_tx.model_faults + plan.false_commas;
+    $display("FIGURE cycles %0d", u_sb.cycle);
+    $display("run %s: %0d groups checked (%0d marker groups, %0d flagged pairs, %0d syncs), %0d frame-memory words, %0d LOCKN pulses (shortest %0d cycles), %0d errors",
+             test_name, u_sb.groups_checked, u_sb.marker_groups, u_sb.flagged_pairs, u_sb.resyncs, u_sb.fm_checked,
+             u_sb.lockn_pulses, u_sb.shortest_lockn_pulse, total);
+    if (u_tx.model_faults != 0 || plan.false_commas != 0) begin
+      $display("transmitter model: %0d faults, %0d false commas", u_tx.model_faults, plan.false_commas);
+    end
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  initial begin
+    real period;
+    int broken;
+    if ($value$plusargs("period_ns=%f", period)) begin
+      cclk_ns = period;
+    end
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    broken = 0;
+    void'($value$plusargs("break=%d", broken));
+    random_state = 64'h2545_F491_4F6C_DD1D ^ (64'(seed) << 20);
+
+    case (test_name)
+      "workload": begin
+      end
+      "bpp3": begin
+        bpp = 3;
+        ctrl_value = CTRL_RESET & ~32'hC;
+      end
+      "bpp5": begin
+        bpp = 5;
+        ctrl_value = (CTRL_RESET & ~32'h1C) | 32'h8;
+      end
+      "lowrate": begin
+        rate_cap_gbps = 1.0;
+        ctrl_value = CTRL_RESET & ~32'hE0;
+        link_timeout_ns = 60000.0;
+        watchdog_us = 150.0;
+      end
+      "wraps": begin
+        wide_offset = 1'b1;
+        ctrl_value = (CTRL_RESET & ~32'hE0) | 32'h20;
+      end
+      "errors", "resets": begin
+      end
+      "retrain", "marker", "axi": begin
+        ctrl_value = CTRL_RESET & ~32'hE0;
+      end
+      "cfgreset": begin
+        ctrl_value = CTRL_RESET & ~32'hF0;
+        polarity_value = 32'h2;
+      end
+      default: begin
+        $display("unknown run %s", test_name);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    endcase
+
+    $display("run %s, seed %0d, cclk %0.3f ns, %0d bytes a pixel, CTRL 0x%08h", test_name, seed, cclk_ns, bpp, ctrl_value);
+    bring_up(test_name != "axi");
+    if (broken != 0) begin
+      plan.silent_slot = slot_of(1);
+    end
+
+    case (test_name)
+      "workload": run_workload();
+      "bpp3": run_rate("bpp3", 6000.0);
+      "bpp5": begin
+        run_rate("bpp5", 6000.0);
+        polarity_without_inversion(6);
+        u_sb.level = 1;
+        run_strict(1000.0);
+      end
+      "lowrate": run_rate("lowrate", 8000.0);
+      "wraps": run_wraps();
+      "errors": run_errors();
+      "retrain": run_retrain();
+      "marker": run_marker();
+      "axi": run_axi();
+      "resets": run_resets();
+      "cfgreset": run_cfgreset();
+      default: begin
+      end
+    endcase
+    finish_run();
+  end
+
+  initial begin
+    #1;
+    #(watchdog_us * 1000.0);
+    fail($sformatf("watchdog: run %s still going after %0.0f us", test_name, watchdog_us));
+    finish_run();
+  end
+
+endmodule
