@@ -148,6 +148,71 @@ is ``qclk``; in scan shift it carries ``tclk``.
 
 Every quad output comes straight from a register clocked by ``qclk``.
 
+Quad handshakes
+---------------
+
+Both handshakes are four-phase, with data held by the sender. ``cfg_req`` and
+``stat_req`` each enter the quad through a 2-flop synchronizer, and the quad
+answers neither for 16 ``qclk`` cycles after its reset is released. The
+requester changes ``cfg_data`` only while ``cfg_req`` and ``cfg_ack`` are both
+low, holds its request high until it sees the acknowledge high, and starts
+the next transfer only after the acknowledge has fallen.
+
+.. list-table:: Configuration word ``cfg_data``
+   :header-rows: 1
+   :widths: 14 58 28
+
+   * - bits
+     - field
+     - value after quad reset
+   * - ``[L-1:0]``
+     - polarity, lane ``k`` of the quad in bit ``k``
+     - 0
+   * - ``[6:5]``
+     - bytes per pixel, coded as ``CTRL.bpp``
+     - 1 (4 bytes)
+   * - ``[7]``
+     - descramble
+     - 1
+   * - ``[10:8]``
+     - commas for word lock minus 1
+     - 3
+   * - ``[14:11]``
+     - phase picker threshold
+     - 8
+   * - ``[15]``
+     - counter clear toggle
+     - 0
+   * - ``[16]``
+     - first word since the register side's reset
+     - 0
+   * - ``[31:17]``, and ``[4:L]`` below 5 lanes
+     - 0
+     - 
+
+Configuration
+   On the first ``qclk`` edge at which the synchronized ``cfg_req`` is high,
+   ``cfg_ack`` is low and the hold-off is over, the quad takes ``cfg_data``
+   and raises ``cfg_ack``. The settings apply from the next cycle.
+   ``cfg_ack`` falls after the synchronized ``cfg_req`` has fallen.
+   ``cfg_want`` is high from reset until the quad has taken a word. The
+   lane error counters clear when the quad takes a word whose toggle differs
+   from the last toggle it took, when it takes its first word after its own
+   reset, and when it takes a word with bit 16 set, which the register side
+   sends once after its own reset (its toggle restarts at 0 then). A word
+   sent again with the same toggle never clears them.
+
+Status snapshot
+   On the first ``qclk`` edge at which the synchronized ``stat_req`` is
+   high, ``stat_ack`` is low and the hold-off is over, the quad loads every
+   lane's status into ``stat_data`` and raises ``stat_ack`` one cycle later.
+   ``stat_data`` then holds until the next snapshot, and ``stat_ack`` falls
+   after the synchronized ``stat_req`` has fallen. Lane ``k``'s status is
+   ``stat_data[48k+47:48k]``: ``[15:0]`` code errors, ``[31:16]`` disparity
+   errors, ``[32]`` bit lock, ``[33]`` word lock, ``[35:34]`` phase,
+   ``[39:36]`` symbol boundary and ``[47:40]`` phase steps, the fields of
+   ``LANE_ERRORS`` and ``LANE_STATE``.
+
 Line coding
 -----------
 
@@ -160,7 +225,10 @@ Samples
 Symbols
    The line carries 8b/10b symbols. The first bit on the line is bit ``a`` of
    the 10-bit code ``abcdei fghj``, which carries byte bit 0 (``A``). The
-   running disparity starts negative after reset and after word lock.
+   running disparity starts negative after reset and at word lock, and the
+   first symbol after word lock (the locking K28.5, in either form) takes its
+   own column without a disparity error. Symbols that arrive before word
+   lock are neither decoded nor counted.
 
 Lane rates
    1.0 Gbps to 4.0 Gbps (``qclk`` 250 MHz to 1.0 GHz). The lane rate may
@@ -200,12 +268,18 @@ Pixels
    A pixel is 3, 4 or 5 consecutive data bytes of one lane (``CTRL.bpp``), the
    first received in bits ``[7:0]``. K28.5 and K28.3 restart the byte count.
    If one of them arrives inside a pixel, the partial pixel is still written,
-   with its missing bytes 0 and their error flags set.
+   with its missing bytes 0 and their error flags set. A K28.5 between a
+   K28.3 and the next data byte leaves the marker flag for that pixel. When
+   a lane loses word lock, the pixel being filled and any pending marker
+   flag are dropped.
 
 Errors
    A 10-bit code outside the table is a code error: its byte is 0 with the
-   error flag set. A valid code of the wrong disparity is a disparity error:
-   its byte is decoded and its error flag set. Each lane counts both kinds in
+   error flag set, and the running disparity follows the code's own weight
+   (6 or more ones positive, 4 or fewer negative, 5 unchanged). A valid code
+   of the wrong disparity is a disparity error: its byte is decoded and its
+   error flag set, and the running disparity takes the ending value of the
+   column in which the code is valid. Each lane counts both kinds in
    16-bit counters that saturate at 65535.
 
 SRAM word
@@ -226,9 +300,11 @@ Throughput
    A lane at rate ``R`` gives ``R / (10 * bpp)`` pixels a second, and the
    output takes up to 2 pixels a ``cclk`` cycle. The supported combinations
    keep the input at or below 1.9 pixels a cycle:
-   ``N * R / (10 * bpp * 1.0 GHz) <= 1.9``. At 16 lanes that is 4.0 Gbps in
-   4- and 5-byte modes and 3.56 Gbps in 3-byte mode; at 20 lanes 3.8 Gbps in
-   4-byte mode; at 12 lanes 4.0 Gbps in every mode.
+   ``N * R / (10 * bpp * 1.0 GHz) <= 1.9``. The block has 20 lanes
+   (``LANES_PER_QUAD`` = 5), which allows 2.85 Gbps in 3-byte mode,
+   3.8 Gbps in 4-byte mode and 4.0 Gbps in 5-byte mode. At 16 lanes the rule
+   would allow 4.0 Gbps in 4- and 5-byte modes and 3.56 Gbps in 3-byte mode,
+   and at 12 lanes 4.0 Gbps in every mode.
 
 Transmitter rules that the receiver relies on
    After ``lockn_in`` falls, each lane sends K28.5, then K28.3, then at least
@@ -258,7 +334,20 @@ design "ISERDES training (bit, word and channel alignment)".
    in the same cycle and the link is up.
 6. ``lockn`` goes high again, for at least 256 ``cclk`` cycles, when any lane
    loses bit lock or word lock, when a quad or ``crst_n`` is reset, or on
-   ``CTRL.retrain``. Training then restarts at step 2.
+   ``CTRL.retrain``. Training then restarts at step 2. The 256 cycles count
+   from the rising edge of ``lockn``, and also from the release of
+   ``crst_n``. Word lock counts as lost when a lane's word lock falls during
+   steps 4 and 5, or when any lane lacks it during lane alignment or while
+   the link is up. A lock loss is reported as lock lost in ``IRQ_STATUS``.
+
+Special cases
+   - ``lockn_in`` seen high while waiting for word lock, aligning or up
+     sends training back to waiting for ``lockn_in`` to fall, with ``lockn``
+     still low. This is not a lock loss.
+   - ``CTRL.enable`` at 0 returns training to link state 0 from any state,
+     with ``lockn`` and ``htpdn`` high and no lock-lost interrupt.
+   - ``CTRL.retrain`` has no effect in link states 0 and 1.
+   - Every entry to link state 5 (up) sets link up in ``IRQ_STATUS``.
 
 Deskew rules
    A marker at a lane's head stops that lane's read pointer within 4 ``cclk``
@@ -273,7 +362,8 @@ Deskew rules
 Buffer overflow
    Writes never stall. When the synchronized occupancy of a lane passes 62
    words the lane is flagged in ``OVERFLOW``, the alignment is dropped and
-   training restarts at step 5.
+   training restarts at step 5. An overflow does not count in
+   ``ALIGN_ERRORS``.
 
 Pixel output
 ------------
@@ -298,9 +388,18 @@ While ``mrst_n`` is low the output is 0.
 Registers
 ---------
 
-32-bit registers in a 4 KB window. Reads of unlisted addresses return 0 and
-writes to them are ignored, both with an OKAY response. Byte strobes are
-honoured on writable fields.
+32-bit registers in a 4 KB window. Address bits ``[1:0]`` are ignored.
+Reads of unlisted addresses return 0 and writes to them are ignored, both
+with an OKAY response. Byte strobes are honoured on writable fields.
+
+The slave takes one write and one read at a time. ``axi_awready`` and
+``axi_wready`` stay low from the acceptance of their channel until the write
+response has been taken, and ``axi_arready`` stays low until the read data
+has been taken. A write takes effect in the cycle after both its address and
+its data have arrived, and ``axi_bvalid`` rises in that cycle.
+``axi_rvalid`` rises 3 ``aclk`` cycles after the read address is accepted.
+Each quad's snapshot is requested again 32 ``aclk`` cycles after the
+previous one completed.
 
 .. list-table::
    :header-rows: 1
@@ -318,7 +417,8 @@ honoured on writable fields.
      - ``CTRL``
      - RW
      - ``[0]`` enable (1), ``[1]`` retrain (write 1, reads 0),
-       ``[3:2]`` bpp: 0 = 3 bytes, 1 = 4 bytes (reset), 2 = 5 bytes,
+       ``[3:2]`` bpp: 0 = 3 bytes, 1 = 4 bytes (reset), 2 = 5 bytes, 3 is
+       taken as 5 bytes and reads back as 3,
        ``[4]`` descramble (1), ``[7:5]`` commas for word lock minus 1 (3),
        ``[11:8]`` phase picker threshold (8)
    * - 0x008
@@ -365,7 +465,8 @@ honoured on writable fields.
      - ``SNAPSHOT_AGE``
      - RO
      - ``[8q+7:8q]`` age of quad ``q``'s snapshot in units of 256
-       ``aclk`` cycles, saturating at 255
+       ``aclk`` cycles (exact to one unit), saturating at 255, and 255
+       after reset
    * - 0x100 + 16i
      - ``LANE_ERRORS[i]``
      - RO
@@ -379,8 +480,11 @@ honoured on writable fields.
 ``irq`` rises the cycle after a cause is set in ``IRQ_STATUS`` while enabled.
 
 Where requests meet
-   - A write and a read accepted in the same ``aclk`` cycle: the write takes
-     effect first, and the read returns the written value.
+   - A read whose address is accepted in the same ``aclk`` cycle as the
+     later of a write's two channels, or after it, returns the written
+     value.
+   - An alignment error in the same cycle as a ``COUNTER_CLEAR`` write counts
+     after the clear, so ``ALIGN_ERRORS`` reads 1.
    - A W1C write to ``IRQ_STATUS`` or ``OVERFLOW`` in the same cycle as a new
      event of the same bit: the bit stays set.
    - ``COUNTER_CLEAR`` and a snapshot in flight: the snapshot that completes
@@ -392,12 +496,15 @@ Where requests meet
      come first; the write happens when both have arrived.
 
 Configuration to the quads
-   The quads' settings (bpp, descramble, commas, polarity, counter clear) are
-   sent by a request and acknowledge handshake with held data. A quad asks
-   for its whole configuration whenever it leaves reset (``cfg_want``); the
-   register side sends it again after its own reset and after every change,
-   and drops a transfer to a quad that is in reset. A quad applies a new
-   configuration at a symbol boundary.
+   The quads' settings (bpp, descramble, commas, phase threshold, polarity,
+   counter clear) are sent by a request and acknowledge handshake with held
+   data. A quad asks for its whole configuration whenever it leaves reset
+   (``cfg_want``); the register side sends it again after its own reset and
+   after every change, and drops a transfer to a quad that is in reset. A
+   quad applies a new configuration in the ``qclk`` cycle after it takes it,
+   wherever its symbol stream stands, so a pixel that is being packed when
+   ``bpp`` or ``descramble`` changes can be wrong. The lane error counters
+   clear when the quad takes the clear; ``ALIGN_ERRORS`` clears at once.
 
 Resets
 ------
@@ -406,7 +513,13 @@ Each domain's reset is asynchronous and active low, synchronized inside its
 domain. A reset that reaches another, running domain is synchronized there on
 both edges. No port accepts a transfer while the logic behind it is in reset:
 the AXI channels hold their ready and valid outputs low while ``aresetn`` is
-low, and ``pix_valid`` is low while ``crst_n`` is low.
+low and until the second ``aclk`` edge after it rises, and ``pix_valid`` is
+low while ``crst_n`` is low.
+
+Each reset pin must stay low for at least 4 cycles of the slowest clock that
+samples it: 16 ns for ``qrstN_n`` (``qclkN`` at the lowest lane rate), 8 ns
+for ``crst_n`` and ``aresetn`` (``aclk``), and 5 ns for ``mrst_n``. Resets may
+assert and release in any order.
 
 .. list-table::
    :header-rows: 1
@@ -429,7 +542,7 @@ low, and ``pix_valid`` is low while ``crst_n`` is low.
    * - ``aresetn``
      - Registers return to their reset values, interrupts clear and
        snapshots are discarded. The configuration is sent to every quad again
-       after release. The cclk side sees the register values change in one
+       after release, and its first word clears every lane's error counters. The cclk side sees the register values change in one
        cycle; the link keeps running if the reset values match what it uses.
    * - ``mrst_n``
      - The pass-through registers clear; nothing else is affected.

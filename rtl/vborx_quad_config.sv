@@ -88,9 +88,10 @@ module vborx_quad_config #(
         phase_threshold <= cfg_data[14:11];
         clear_toggle <= cfg_data[15];
       end
-      // The first word after reset clears as well, whatever its toggle, to
-      // drop counts taken with the reset settings.
-      counter_clear <= take & (cfg_want | (cfg_data[15] != clear_toggle));
+      // The first word after either side's reset clears as well, whatever
+      // its toggle: after ours to drop counts taken with the reset settings,
+      // after the register side's because its toggle restarts at 0.
+      counter_clear <= take & (cfg_want | cfg_data[16] | (cfg_data[15] != clear_toggle));
     end
   end
 

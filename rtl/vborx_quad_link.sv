@@ -45,6 +45,7 @@ module vborx_quad_link #(
   localparam int CFG_COMMAS          = 8;
   localparam int CFG_PHASE_THRESHOLD = 11;
   localparam int CFG_CLEAR_TOGGLE    = 15;
+  localparam int CFG_FIRST_WORD      = 16;
 
   // quad response time at the lowest qclk, with margin
   localparam int SETTLE_BITS = 5;
@@ -103,6 +104,7 @@ module vborx_quad_link #(
   logic        sent_toggle;
   logic        clear_in_flight;
   logic        cfg_send;
+  logic        first_word;
 
   always_comb begin
     settings_word = '0;
@@ -112,6 +114,7 @@ module vborx_quad_link #(
     settings_word[CFG_COMMAS +: 3]                = commas;
     settings_word[CFG_PHASE_THRESHOLD +: 4]       = phase_threshold;
     settings_word[CFG_CLEAR_TOGGLE]               = clear_toggle;
+    settings_word[CFG_FIRST_WORD]                 = first_word;
   end
 
   assign cfg_idle = ~cfg_req & ~cfg_ack_sync;
@@ -125,6 +128,15 @@ module vborx_quad_link #(
       clear_toggle <= 1'b0;
     end else if (counter_clear) begin
       clear_toggle <= ~clear_toggle;
+    end
+  end
+
+  // the first word taken after our reset tells the quad to clear its counters
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_word <= 1'b1;
+    end else if (cfg_done) begin
+      first_word <= 1'b0;
     end
   end
 
@@ -160,7 +172,7 @@ module vborx_quad_link #(
   // a clear is pending until a word with its toggle has been taken
   logic clear_pending;
 
-  assign clear_pending = (sent_toggle != clear_toggle) | clear_in_flight;
+  assign clear_pending = (sent_toggle != clear_toggle) | clear_in_flight | first_word;
 
   // status snapshots
   logic                     stat_idle;

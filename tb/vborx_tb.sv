@@ -1180,6 +1180,7 @@ module vborx_tb;
 
   // Configuration transfers so far: CTRL and POLARITY at bring-up
   task automatic run_cfgreset();
+    logic [31:0] counts [20];
     u_sb.level = 1;
     run_strict(500.0);
     quad_reset(0, "qrst0_n after two writes");
@@ -1204,6 +1205,14 @@ module vborx_tb;
     run_strict(800.0);
     expect_reg(REG_POLARITY, 32'h0, 32'hFFFF_FFFF, "POLARITY after aresetn");
     expect_reg(REG_CTRL, CTRL_RESET, 32'hFFFF_FFFF, "CTRL after aresetn");
+    // aresetn alone clears every lane's error counters with its first word
+    fresh_snapshots(u_axi.cycle);
+    read_lane_errors(counts);
+    for (int i = 0; i < lanes; i++) begin
+      if (counts[i] !== 32'h0) begin
+        fail($sformatf("LANE_ERRORS[%0d] = 0x%08h after aresetn, expected 0", i, counts[i]));
+      end
+    end
     ctrl_change(CTRL_RESET & ~32'h10, "one write after aresetn, descrambler off");
     quad_reset(1, "qrst1_n after aresetn and one write");
   endtask
