@@ -1,23 +1,29 @@
 Rovereto-VBORX specification
 ============================
 
-Rovereto-VBORX is the receive link layer of a 16-lane V-by-One HS input for a
-4K 120 Hz timing controller, in ASAP7 at 1.0 GHz. Each lane arrives from its
-analog front end (AFE) as 16 oversampled bits per ``qclk`` cycle. We recover
-the bits, find the 10-bit symbols, decode 8b/10b, descramble, pack bytes into
-pixels, buffer each lane in its own two-clock SRAM, deskew the lanes on
-markers and hand two pixels per ``cclk`` cycle to the pixel pipeline on the
-east edge. A 144-bit frame-memory read bus passes from the north edge to the
-south edge through exactly two ``mclk`` registers.
+Rovereto-VBORX is the receive link layer of a V-by-One HS input for a 4K
+120 Hz timing controller, built in ASAP7 for 1.0 GHz. Each lane arrives from
+its analog front end (AFE) as 16 samples per ``qclk`` cycle, four per bit. On
+the lane's own receive clock we pick the bits, find the 10-bit symbols, decode
+8b/10b, descramble and pack the bytes into pixels, and write one pixel a word
+into the lane's own two-clock SRAM. On ``cclk`` the lanes are deskewed on
+markers and read in lock step, and two pixels a cycle leave at the east edge.
+A 144-bit frame-memory read bus passes from the north edge to the south edge
+through exactly two ``mclk`` registers.
 
-What is seen at the ports and registers is in :doc:`interface`. This page
-explains how the block is built, and derives its main sizes and margins.
+The ports, registers and line coding as a user sees them are specified in
+"Rovereto-VBORX interface". This document explains how the block works, and
+derives its main sizes and margins. Figures marked "first synthesis" or
+"first placement" come from the first runs of the flow, before any clock tree
+was built. Top-level timing figures rest on the quad's timing abstract and
+the SRAM's typical-only view, so they are estimates.
 
-Levels
-------
+Levels and size
+---------------
 
 .. list-table::
    :header-rows: 1
+   :widths: 12 14 18 56
 
    * - level
      - module
@@ -26,109 +32,554 @@ Levels
    * - partition
      - ``vborx_quad``
      - ``u_quad0`` to ``u_quad3``
-     - ``LANES_PER_QUAD`` lane receivers, the SRAM write side, configuration
-       and status handshakes
+     - the lane receivers of ``LANES_PER_QUAD`` lanes on the quad's ``qclk``,
+       the SRAM write side of each lane, and the quad's end of the
+       configuration and status handshakes
    * - top
      - ``vborx``
      - one
-     - clock muxes, one SRAM per lane, read slices, deskew, reassembly, link
-       control, registers, frame-memory pass-through
+     - clock root muxes, reset synchronizers, one SRAM and one read slice per
+       lane, deskew, reassembly, link control, registers, frame-memory
+       pass-through
 
-The quad is hardened once and placed four times, so ``LANES_PER_QUAD`` is set
-once for the whole block. Lane ``L*q + k`` is lane ``k`` of quad ``q``.
+The quad's lane count ``LANES_PER_QUAD`` may be 3, 4 or 5. The rule was to set
+it, at the first synthesis, to the value whose quad comes nearest 24,000 cells.
+The first synthesis (SS corner, registers kept) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - lanes per quad
+     - quad cells
+     - quad flops
+     - top's own cells (quad as a black box)
+   * - 3
+     - 5,896
+     - 1,473
+     - 10,610
+   * - 4
+     - 7,782
+     - 1,955
+     - about 13,500
+   * - 5
+     - 9,935
+     - 2,437
+     - 15,804
+
+The planned 24,000 cells a quad was about three times too high, and the rule
+picks ``LANES_PER_QUAD = 5``. The block therefore has 20 lanes and 20 SRAMs,
+each quad takes 80 samples a cycle, and the whole block comes to about 55,500
+cells at first synthesis (4 x 9,935 + 15,804). Port widths, the SRAM count
+and arrangement, the reassembly group and the throughput rule all follow from
+the parameter. The quad is hardened once and placed four times, so the value
+is set once, in the RTL, and no instance overrides it. Lane ``L*q + k`` is
+lane ``k`` of quad ``q`` (with ``L = 5``, lane 7 is lane 2 of quad 1).
 
 Throughput
 ----------
 
-A lane at rate ``R`` in ``b``-byte mode gives ``R / (10 b)`` pixels a second.
-At 4.0 Gbps in 4-byte mode that is 100 Mpixel/s, or 0.1 pixel per ``cclk``
-cycle, and 1.6 for 16 lanes. The output takes 2 pixels a cycle, so it has
-idle cycles and never needs back-pressure. We keep 5% of the output for clock
-offset and marker stalls, so the input is limited to 1.9 pixels a cycle
-(the supported combinations are listed in :doc:`interface`). 4K at 120 Hz
-with standard blanking (4400 x 2250 x 120) needs 1.19 pixels a cycle.
+A lane at rate ``R`` in ``b``-byte mode delivers ``R / (10 b)`` pixels a
+second, so ``N`` lanes give ``N R / (10 b f)`` pixels per ``cclk`` cycle at
+``f`` = 1.0 GHz. The output takes at most 2 pixels a cycle and never pushes
+back. We limit the input to 1.9 pixels a cycle and keep 5% so that the
+buffers drain after every alignment and a lane that runs 1000 ppm fast never
+fills its buffer. At 20 lanes the rule gives:
 
-Data path in a quad
--------------------
+.. list-table::
+   :header-rows: 1
 
-Every unit below runs on the quad's ``qclk``, one instance per lane.
+   * - bytes per pixel
+     - highest lane rate
+     - pixels per cycle at that rate
+     - lowest lane rate for 4K 120 Hz
+   * - 3
+     - 2.85 Gbps
+     - 1.90
+     - 1.79 Gbps
+   * - 4
+     - 3.8 Gbps
+     - 1.90
+     - 2.38 Gbps
+   * - 5
+     - 4.0 Gbps
+     - 1.60
+     - 2.97 Gbps
 
-Sample capture
-   The 16 samples are captured on the falling edge of ``qclk`` and retimed to
-   the rising edge. Sample transitions reach the pin 30 to 380 ps after the
-   rising edge, so the falling edge samples the middle of the stable window
-   when the capture flops' clock insertion ``I`` is small. With a duty cycle
-   of 45 to 55%, setup needs ``450 + 0.95 I - 30 - t_su > 380`` and hold needs
-   ``550 + 1.05 I + 10 + t_h < 1030`` (ps, 5% OCV on the insertion). With
-   ``t_su`` and ``t_h`` near 20 ps this holds for ``I`` from about 0 to
-   430 ps. We hold the capture flops' insertion between 100 and 430 ps at every
-   corner. The inputs then need no hold buffers in spite of the tree behind
-   them.
+4K at 120 Hz with standard blanking (4400 x 2250 x 120) needs 1.19 pixels a
+cycle, so every byte mode carries it at 20 lanes. The lowest supported lane
+rate is 1.0 Gbps (``qclk`` at 250 MHz), and the write pointer's timing and
+the handshakes' wait times are worked out for it. The receive core's unit
+bench delivered 1.905, 1.914 and 1.916 pixels a cycle at 12, 16 and 20 lanes
+with 1.9 offered, and the top-level testbench's workload run measures 1.88 at
+20 lanes.
+
+Each lane buffer holds 64 words. Once the link is up a lane's occupancy is
+its skew (at most 8 pixels) plus a few words of synchronizer latency. During
+alignment a stalled lane is stopped at 17 words behind its marker at the
+latest, and overflow is flagged above 62 words, so more than 40 words are
+spare in either case.
+
+Lane receiver
+-------------
+
+Everything in this section runs on the quad's ``qclk`` and is built once per
+lane. The lane is a pipeline without stalls:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 56
+
+   * - stage
+     - qclk cycles
+     - function
+   * - sample capture, phase picker, gearbox, comma aligner
+     - 8 to 9
+     - from the cycle in which a symbol's last bit arrives to the aligned
+       symbol
+   * - decoder
+     - 2
+     - 8b/10b, running disparity, error flags
+   * - descrambler
+     - 1
+     - additive descrambler on data bytes
+   * - packer and write side
+     - 1, then 1 more for the pointer
+     - pixel word to the SRAM pins, Gray pointer one cycle later
+
+Sample capture and bit order
+   The 16 samples are captured on the falling edge of ``qclk``, retimed on
+   the rising edge and inverted when the lane's ``POLARITY`` bit is set.
+   These flops have no reset, because they refill every cycle and a reset
+   mux would lie on the input path. Sample 0 is the oldest. Time then runs
+   from bit 0 upward through the phase picker, the gearbox and the symbol, so
+   bit 0 of every word is the earliest on the line. For example, K28.5 of
+   negative disparity is ``001111 1010`` in line order (``abcdei fghj``). It
+   arrives as ``a`` first and leaves the gearbox as the 10-bit value
+   ``0101111100``, bit ``a`` in bit 0.
 
 Phase picker
-   See "Phase picker" below.
+   Transition ``i`` is the XOR of samples ``i-1`` and ``i`` (sample -1 is
+   the previous cycle's sample 15), and its position is ``i mod 4``. Each
+   cycle counts the transitions at each position (0 to 4). With sampling
+   phase ``p``, transitions at position ``p`` lie just before the sample and
+   vote "later", those at ``p+1`` lie just after it and vote "earlier"
+   (positions mod 4). A vote needs more transitions on one side than on the
+   other, and positions ``p+2`` and ``p+3`` vote for nothing. The votes for
+   all four phases are registered one cycle after the retime stage.
 
-Gearbox and comma aligner
-   A bit accumulator takes 3 to 5 bits a cycle and emits a 10-bit symbol when
-   ten bits at the current boundary are held (0.4 symbols a cycle on
-   average). The aligner searches K28.5 in both disparities at all ten
-   offsets and locks the boundary after ``CTRL.commas`` consistent commas.
+   The decision loop is a signed 5-bit integrator with limit
+   ``M = max(T, 1) - 1`` for threshold ``T`` (``CTRL[11:8]``, 8 at reset, so
+   ``M = 7``). A "later" vote with the integrator at ``M`` or above moves the
+   phase one sample later and clears the integrator, otherwise it adds 1. An
+   "earlier" vote mirrors this at ``-M``. The phase therefore moves after
+   ``T`` net votes in one direction. The phase register steers the next
+   cycle's selection, so the loop is a single-cycle path with no timing
+   exception. It holds the vote select, the compare and the step, 8 cell
+   levels and about 460 ps in a first estimate (SS, RVT, ideal clocks).
 
-Decoder, descrambler, packer
-   8b/10b decoding with running disparity and error flags, the additive
-   descrambler, and the byte-mode packer that writes one SRAM word a pixel,
-   as :doc:`interface` states.
+   Bits are selected with the new phase. The phase used for the previous
+   word tells a wrap from a plain step:
 
-SRAM write side
-   The write data register, the 6-bit write address and the 7-bit binary and
-   Gray write pointers. The Gray pointer is loaded one stage after the word
-   is presented to the SRAM, so it never announces a word before the SRAM
-   holds it, at any lane rate (design review R4). At 1.0 Gbps the write edge
-   comes 2 ns after the word is presented, and the pointer one cycle (4 ns)
-   after the word, so the read side, two synchronizer stages and two delay
-   stages later, always finds the word written.
+   .. list-table::
+      :header-rows: 1
 
-Top level
----------
+      * - case
+        - samples taken, oldest first
+        - bits
+      * - no wrap, phase ``p``
+        - ``p``, ``p+4``, ``p+8``, ``p+12``
+        - 4
+      * - forward wrap, phase 3 to 0
+        - 4, 8, 12
+        - 3
+      * - backward wrap, phase 0 to 3
+        - previous cycle's 15, then 3, 7, 11, 15
+        - 5
 
-SRAMs
-   One ``fakeregfile_64x64`` per lane behind ``vborx_lane_ram``. Both ports
-   are clocked on the falling edge through an inverter in the wrapper. A
-   write launched by the quad's rising edge then has half a cycle of setup and
-   about half a cycle of hold margin, so the macro's 50 ps hold, from a
-   typical-only view that holds at every corner, needs no hold buffers.
+   On a forward wrap sample 0 lies in the bit that the previous cycle's
+   sample 15 already took, and on a backward wrap the previous sample 15
+   lies in a bit that phase 0 skipped.
+
+Bit lock
+   A free-running window of 256 cycles starts at reset release. Bit lock is
+   set at the end of a window in which no run of 16 transition-free cycles
+   ended and the phase moved at most 6 times. It drops in the cycle after the
+   16th consecutive transition-free cycle, or after the 7th step in one
+   window. 8b/10b never runs more than 5 bits without a transition, so 16
+   empty cycles (64 bits) mean no signal. An offset of 1000 ppm moves the
+   sampling point 4.1 samples in a window, which is at most 5 steps, and we
+   allow one more for jitter. The front-end unit bench takes bit lock 256 to
+   512 cycles after transitions begin and relocks about 420 cycles after a
+   loss.
+
+Gearbox
+   A 14-bit register and a count. New bits are appended above the held
+   ones, and the lowest ten leave as a symbol when ten or more are held (0.4
+   symbols a cycle on average). A slip pulse drops the oldest bit, one bit a
+   cycle, which moves the symbol boundary one bit later.
+
+Comma aligner and word lock
+   Each new symbol and the one before it form a 20-bit pair, and both forms
+   of K28.5 are searched at offsets 0 to 9 of the older symbol. A comma at
+   offset ``o`` slips the gearbox by ``o`` bits over ``o`` cycles. Search
+   results count only from pairs cut after the last slipped bit, so up to
+   about 6 symbols after a slipping comma are skipped. ``LANE_STATE``
+   reports the total slip mod 10 since reset as the symbol boundary.
+
+   Let ``N`` be ``CTRL.commas + 1`` (4 at reset). Word lock needs bit lock,
+   and without it the counts are cleared and nothing slips. A comma at offset
+   0 adds to a count, and the lane locks at a comma that finds ``N - 1``
+   commas already counted. A comma at any other offset slips and sets the
+   count to 1, because that comma will be aligned once the slip is done. A
+   misaligned start therefore needs ``N`` commas in all (2 when ``N`` = 1).
+   The first symbol passed on is always the locking K28.5.
+
+   Word lock is lost after ``N`` consecutive commas at one other offset
+   (the last of them slips at once and counts as 1 toward relocking), or
+   after 4 consecutive invalid codes. A comma at offset 0 clears the first
+   count and a valid code the second. The validity check uses the exact
+   table of the 464 valid codes without the running disparity, which the
+   decoder checks.
+
+Decoder
+   Symbols are neither decoded nor counted before word lock, and the running
+   disparity is held negative while unlocked. The first symbol after word
+   lock (the locking comma, which may come in either form) takes its own
+   column without a disparity error. After that each code is judged against
+   the running disparity:
+
+   .. list-table::
+      :header-rows: 1
+      :widths: 34 12 12 42
+
+      * - code
+        - byte
+        - error flag
+        - running disparity after it
+      * - valid in the current column
+        - decoded
+        - clear
+        - the code's ending value
+      * - valid only in the other column (disparity error)
+        - decoded
+        - set
+        - the ending value of the other column
+      * - valid in neither (code error)
+        - 0
+        - set
+        - positive with 6 or more ones, negative with 4 or fewer, unchanged
+          with 5
+
+   Each lane counts both kinds of error in saturating 16-bit counters,
+   which the status snapshots carry to the registers.
+
+Descrambler
+   Additive, polynomial ``x^16 + x^5 + x^4 + x^3 + 1``, 16-bit state set to
+   all ones by every K28.5. Every other symbol advances it by eight steps,
+   whatever it carries, and its key is XORed into data bytes only. K codes
+   and code-error bytes pass unchanged. The bit-exact step is in
+   "Rovereto-VBORX interface" ("Line coding").
+
+Marker and packer
+   The marker is K28.3. The packer fills a pixel of 3, 4 or 5 bytes
+   (``CTRL.bpp``, where the value 3 is taken as 5 bytes) from data bytes and
+   K codes other than K28.5 and K28.3, and writes it as one SRAM word in the
+   cycle of its last byte. K28.5 and K28.3 restart the byte count, and a
+   pixel they cut short is written at once with its missing bytes 0 and
+   flagged as errors. K28.3 flags the next pixel as a marker. A K28.5
+   between K28.3 and that pixel leaves the marker pending. When word lock is
+   lost, the pixel being filled and any pending marker are dropped.
+
+SRAM word
+   One word a pixel: pixel bytes in ``[39:0]`` (byte ``i`` in
+   ``[8i+7:8i]``), K flags in ``[44:40]``, error flags in ``[49:45]``, the
+   marker in ``[50]``, and ``[63:51]`` always 0. For example a 4-byte pixel
+   ``0x44332211`` with a disparity error in its third byte is written as
+   ``0x0000_8000_4433_2211`` (error flag 2 is bit 47). Bits ``[50:0]`` are
+   registered behind a clock gate that opens only for a word, and have no
+   reset.
+
+Write side
+   The write side drives ``wr_en``, the 6-bit ``wr_addr`` and ``wr_data``
+   from registers, and keeps a 7-bit binary write pointer. Its Gray copy
+   ``wr_gray`` is loaded one cycle after the word is presented, so the SRAM
+   has taken the word on the falling edge in between before any reader can
+   see the pointer. At 1.0 Gbps the write edge comes 2 ns after the word is
+   presented and the pointer 4 ns after it, and the read side adds two
+   synchronizer and two delay stages on top. Writes never stall. Counted
+   from the aligned symbol, the word reaches the SRAM pins 4 cycles later and
+   the pointer 5.
+
+Lane buffers and read side
+--------------------------
+
+Lane buffer
+   Each lane has one ``fakeregfile_64x64`` behind the wrapper
+   ``vborx_lane_ram``, with its write port on the lane's ``qclk`` and its read
+   port on ``cclk``. Both ports are clocked on the falling edge through an
+   inverter inside the wrapper, so paths into and out of the macro are
+   half-cycle paths (see "Half-cycle paths"). The kit's Verilog model has the
+   wrong ports, so the project has its own model, written from the LEF's
+   pins. A read of the word that is being written in the same instant returns
+   either the old or the new word. The design never reads a word before its
+   synchronized pointer has passed it, and the pointer trails the write by a
+   full ``qclk`` cycle, so the case arises only after an overflow, which is
+   flagged.
 
 Read slice
-   One per lane, in front of its SRAM's pins: the Gray write pointer
-   synchronizer, two more delay stages, the occupancy, the read pointer and
-   address, the read data register and marker detection. A read address
-   launched at a rising edge is sampled by the SRAM at the next falling edge,
-   and its data is captured at the rising edge after that.
+   One slice per lane stands in front of its SRAM's pins. The Gray pointer
+   goes through a 2-flop synchronizer and two more register stages, the
+   second of which converts it to binary. The extra stages make sure that a
+   quad reset, whose lane-down flag takes a 2-flop synchronizer, always
+   arrives ahead of the cleared pointer. The pointer counts as stable when
+   three consecutive synchronized samples are equal. Occupancy (write
+   pointer less read pointer) and a not-empty flag are registered from the
+   binary pointer.
+
+   The read address comes straight from the read pointer register. The SRAM
+   samples it on the falling edge and the slice registers the word on the
+   next rising edge, so the head word in cycle ``t+1`` is the SRAM word at
+   the read pointer of cycle ``t``. The slice keeps 42 bits of it: the
+   pixel, the OR of its K and error flags, and the marker. The head is
+   valid when the slice is loaded, the head word belongs to the current read
+   pointer and the buffer is not empty.
+
+   A slice is loaded once its pointer is stable, and unloaded whenever its
+   lane is down (its quad in reset). While not aligning and not up (flush),
+   a loaded slice copies the write pointer into the read pointer every
+   cycle. While aligning it drops a non-marker head, at most one word every
+   two cycles because a new head takes a cycle to appear, and stops at a
+   marker in the same cycle that the marker shows at its valid head. While
+   up it steps on every group read. Overflow pulses once each time the
+   occupancy rises above 62 while aligning or up.
 
 Deskew
-   During alignment each lane drops words until a marker is at its head and
-   stalls there. The release, once all lanes hold a marker, comes from a
-   pipelined AND over the lanes with equal latency to every lane, so all
-   lanes leave the marker in the same cycle.
+   The deskew controller sees every lane through trees of two register
+   stages (one register per quad, then one across the quads) over six flags:
+   all loaded, all holding a marker, any holding, all heads valid, any too
+   deep and any overflow. Every lane's flag reaches it with the same latency,
+   and its mode goes back to every lane as one register, so all lanes see a
+   decision in the same cycle.
+
+   .. list-table::
+      :header-rows: 1
+      :widths: 14 86
+
+      * - state
+        - behaviour
+      * - idle
+        - Entered whenever the link control stops alignment or a slice is
+          unloaded. Lanes follow their write pointers.
+      * - flush
+        - Exactly 4 cycles, so that cleared lane flags cross both tree
+          stages. Lanes follow their write pointers.
+      * - align
+        - Lanes drop words up to a marker and hold there. When all hold, the
+          state goes to up.
+      * - up
+        - Lanes step on group reads, and ``aligned`` is high.
+
+   The release, cycle by cycle, counting from cycle ``m`` in which the last
+   lane's marker is in its read data register:
+
+   .. list-table::
+      :header-rows: 1
+      :widths: 12 88
+
+      * - cycle
+        - event
+      * - ``m``
+        - the marker is at the lane's valid head, so its pointer stays on it
+      * - ``m+1``
+        - the lane's holding flag is set
+      * - ``m+2``
+        - the quad's register of the tree sees all its lanes holding
+      * - ``m+3``
+        - the second tree register sees all lanes holding, and the state
+          machine decides on up
+      * - ``m+4``
+        - every lane and the reassembly see up, holding flags clear, and the
+          reassembly decides a group read
+      * - ``m+5``
+        - the group read reaches every lane: all read pointers step off the
+          marker together at the end of the cycle, and the marker words go
+          into the group buffer
+      * - ``m+7``
+        - the first pixel pair of the marker group is at the pins
+
+   Two time-outs end a stall in align, each with an alignment error
+   (``ALIGN_ERRORS``), a flush and a new alignment:
+
+   - A holding lane with 18 or more words in its buffer, that is, more than
+     16 behind its marker. Lane skew is at most 8 pixels and markers are at
+     least 48 pixels apart, so a lane that holds a marker one block early
+     always trips this within about 17 pixel times.
+   - Any lane holding for 1024 cycles. This covers stalls in which the words
+     stop coming, such as a quad whose clock has stopped. At the lowest rate
+     in 5-byte mode (0.02 pixels a cycle) a lane 8 pixels behind needs about
+     400 cycles to reach its marker, so a healthy alignment is never cut
+     short.
+
+   Once up, the markers must reach every lane in the same group. A group
+   whose lanes disagree is dropped, counts as an alignment error and
+   restarts alignment. An overflow in align or up also restarts alignment,
+   without counting as an alignment error.
 
 Reassembly
-   All lanes are read in lock step into a double-buffered group register and
-   sent two pixels a cycle.
+   When the link is up, the reassembly decides a group read when every head
+   is valid and one of its two group buffers is free, and at most once in 5
+   cycles, because the moved pointers take that long to show at the tree
+   output. The group read is broadcast to every lane, and the same cycle's
+   head words go into the free buffer, pixel ``i`` from lane ``i``. The full
+   buffer is sent two pixels a cycle, ``N/2`` cycles a group (10 at 20
+   lanes), and groups follow back to back. Reads may come every 5 cycles,
+   which is faster than the 10 cycles a group takes to leave, so the output
+   is the bottleneck and never starves while the input stays under its
+   limit. ``pix_ctrl[0]`` is the AND of the group's markers on its first
+   pair, and ``pix_ctrl[1]`` the OR of the pair's K and error flags.
 
-Link control
-   Gathers bit and word lock through synchronizers, drives ``lockn`` and
-   ``htpdn``, reads the line back on ``lockn_in`` and sequences training.
+Training and link control
+-------------------------
 
-Registers
-   32-bit AXI4-Lite on ``aclk``, with the configuration handshake to each
-   quad and the status snapshots back.
+Training follows the order of the reference design "ISERDES training (bit,
+word and channel alignment)": bit lock on every lane, then word lock, then
+lane alignment. The link control runs on ``cclk``. It takes each lane's bit
+and word lock and the LOCKN line (``lockn_in``) through synchronizers, drives
+``lockn`` and ``htpdn``, and starts the deskew controller.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 10 66
+
+   * - state
+     - name
+     - ``lockn``
+     - leaves for
+   * - 0
+     - down
+     - high
+     - 1 when ``CTRL.enable`` is set
+   * - 1
+     - bit lock wait
+     - high
+     - 2 when every lane has bit lock and ``lockn`` has been high for 256
+       cycles
+   * - 2
+     - line wait
+     - low
+     - 3 when ``lockn_in`` is low
+   * - 3
+     - word lock wait
+     - low
+     - 4 when every lane has word lock
+   * - 4
+     - aligning
+     - low
+     - 5 when the deskew controller reports aligned
+   * - 5
+     - up
+     - low
+     - 4 when the alignment restarts
+
+A normal start runs like this. ``htpdn`` goes low once the block is enabled
+and both ``crst_n`` and ``aresetn`` are released. The transmitter sends D10.2
+while the line is high, and each lane's phase picker settles and takes bit
+lock. When every lane has bit lock, ``lockn`` goes low, before any lane has
+word lock: D10.2 has no comma, so word lock can only come once the
+transmitter answers the line with its alignment blocks. When ``lockn_in`` is
+seen low the control waits for word lock on every lane, and then runs lane
+alignment until the deskew controller reports the lanes aligned.
+
+Special cases:
+
+- Lock loss sends the control back to state 1 and raises ``lockn``: loss of
+  bit lock on any lane in states 2 to 5, loss of word lock (a falling word
+  lock in states 3 to 5, or missing word lock in 4 or 5), a quad reset, or
+  ``CTRL.retrain``. ``lockn`` then stays high for at least 256 cycles, counted
+  from its rising edge, which covers the transmitter's reaction and every
+  synchronizer in the loop. The count also runs after reset.
+- ``lockn_in`` seen high in states 3 to 5 means another receiver released
+  the line or the transmitter restarted. The control returns to state 2
+  with ``lockn`` still low, and this is not a lock loss.
+- ``CTRL.enable`` at 0 forces state 0 from any state without a lock-lost
+  interrupt. ``CTRL.retrain`` in states 0 and 1 has no effect.
+- A link-up interrupt is raised on every entry to state 5.
+- Events for the registers (lock lost, link up, alignment error, overflow)
+  are stretched to two ``cclk`` cycles, so the register block on ``aclk``
+  samples each of them once.
+
+Registers and quad handshakes
+-----------------------------
+
+The register block is a 32-bit AXI4-Lite slave on ``aclk`` with a 4 KB
+window. It takes one write and one read at a time. A write takes effect in
+the cycle after both its channels have arrived, and read data is returned
+3 ``aclk`` cycles after the address is accepted. Status from ``cclk`` is read
+as ordinary synchronous signals, since ``aclk`` is ``cclk`` divided by two
+and edge-aligned. No AXI transfer ever waits on a quad, whose clock may have
+stopped.
+
+The quads' settings travel by a four-phase handshake with held data, and
+their status comes back by a second one. Every quad input goes through a
+2-flop synchronizer, and no multi-bit value crosses unqualified. The quad's
+side of both, with the configuration word and the status layout, is stated
+in "Rovereto-VBORX interface" ("Quad handshakes").
+
+Configuration
+   The register side keeps one link per quad. It sends the configuration word
+   after its own reset, whenever the quad asks for it (``cfg_want``) and
+   whenever the word would change (a ``CTRL`` setting that the quads use, the
+   quad's ``POLARITY`` bits, or a ``COUNTER_CLEAR`` write, which flips the
+   word's clear toggle). To send, it waits until ``cfg_req`` and the
+   synchronized ``cfg_ack`` are both low, loads ``cfg_data`` and raises
+   ``cfg_req``. It lowers ``cfg_req`` when the synchronized ``cfg_ack`` is
+   high, and the transfer is done when that is low again. Nothing is sent for
+   32 ``aclk`` cycles after its own reset or after the quad's reset (seen
+   through a synchronizer), so that any answer to a transfer cut short by a
+   reset is over. While the quad is in reset, ``cfg_req`` is held low and
+   nothing is sent. ``cfg_data`` has no reset, so a reset never changes data
+   that a quad may be taking.
+
+   These rules keep the two sides in step across one-sided resets. After a
+   quad reset the quad has its defaults and asks, and gets the whole current
+   word. After ``aresetn`` alone the registers are back at their defaults
+   and the word is sent again, so the quads follow the registers. A write
+   to a quad whose clock has stopped is answered at once, and the quad takes
+   the word when its clock runs again.
+
+   For example, a ``CTRL`` write that changes ``bpp`` takes effect in the
+   registers one ``aclk`` cycle after both channels arrived, and ``cfg_req``
+   rises one cycle later. Each quad sees it after its synchronizer, takes
+   the word and applies it in its next cycle, about 8 ns after the write at
+   the full lane rate. The quads apply it independently, wherever their
+   symbol streams stand.
+
+Snapshots
+   The register side asks each quad for a snapshot 32 ``aclk`` cycles after
+   the previous one completed. The quad loads every lane's status into a
+   held register behind a clock gate, and acknowledges one cycle later. The
+   register side copies the held word when the synchronized ``stat_ack`` is
+   first high, and sets that quad's ``SNAPSHOT_AGE`` to 0. The age counts in
+   units of 256 ``aclk`` cycles from a counter shared by all quads (so it is
+   exact to one unit), saturates at 255 and is 255 after reset. A read
+   returns the last snapshot and never waits.
+
+   No snapshot is asked for while a counter clear is on its way to the quad,
+   and a snapshot that was in flight across a ``COUNTER_CLEAR`` write is
+   dropped. The first snapshot taken after a clear therefore shows only
+   counts made after it.
 
 Frame-memory pass-through
-   144 bits, two ``mclk`` register stages, the first at the north edge and
-   the second at the south edge, so each long wire has a whole cycle.
+-------------------------
 
-Clocks
-------
+The 144-bit bus takes exactly two ``mclk`` registers, the first in a 1.08 um
+band along the north edge and the second in one along the south edge. Each
+long wire between them then has a whole ``mclk`` cycle (1.25 ns) for about
+300 um. The output is ANDed with the synchronized reset, so it is 0 from the
+moment ``mrst_n`` asserts.
+
+Clocks and crossings
+--------------------
 
 .. list-table::
    :header-rows: 1
@@ -137,80 +588,435 @@ Clocks
      - period
      - source
      - relation
+     - enters
    * - ``qclk0`` .. ``qclk3``
-     - 1.0 ns
-     - quad's receive PLL
+     - 1.0 to 4.0 ns
+     - each quad's receive PLL
      - asynchronous to all, each other included
+     - west, level with its quad
    * - ``cclk``
      - 1.0 ns
      - system PLL
-     - synchronous to ``aclk``
+     - ``aclk`` is derived from it
+     - east, mid height
    * - ``aclk``
      - 2.0 ns
      - ``cclk`` / 2, edge-aligned
-     - generated clock of ``cclk``
+     - synchronous to ``cclk``
+     - south
    * - ``mclk``
      - 1.25 ns
      - frame-memory controller
      - asynchronous
+     - north
    * - ``tclk``
      - 10 ns
      - scan shift
-     - shift mode only
+     - replaces every clock in test mode
+     - west, mid height
 
-Setup uncertainty is 3% of each period and hold uncertainty 10 ps. A clock
-mux behind ``vborx_clock_mux`` at each of the seven functional roots selects
-``tclk`` in test mode, so the quad's ``qclk`` pin carries ``tclk`` in shift
-mode. The modes are ``func`` (``test_mode`` and ``scan_en`` 0) and ``shift``
-(both 1).
-
-Crossings
----------
+Setup uncertainty is 3% of each period and hold uncertainty 10 ps. The
+half-cycle paths of ``qclk`` and ``cclk`` get 50 ps more for the duty cycle.
+A clock mux behind ``vborx_clock_mux`` at each of the seven functional roots
+selects ``tclk`` when ``test_mode`` is high, so the quad's ``qclk`` pin
+carries ``tclk`` in shift. The mux is built of kit cells so that case
+analysis on ``test_mode`` cuts the unused input. The modes are ``func``
+(``test_mode`` and ``scan_en`` at 0) and ``shift`` (both at 1).
 
 .. list-table::
    :header-rows: 1
 
    * - from
      - to
-     - signal
+     - signals
      - scheme
    * - ``qclkN``
      - ``cclk``
-     - Gray write pointers, lane lock bits, quad reset
-     - synchronizer
+     - Gray write pointers, lane lock bits
+     - 2-flop synchronizers
    * - ``qclkN``
      - ``cclk``
      - SRAM words
-     - memory, qualified by the synchronized pointer
+     - memory, read only behind the synchronized pointer
    * - ``aclk``
      - ``qclkN``
      - configuration
-     - held data qualified by a synchronized request
+     - held word qualified by a synchronized request
    * - ``qclkN``
      - ``aclk``
-     - counters and lane state
+     - error counts and lane state
      - held snapshot qualified by a synchronized acknowledge
    * - ``aclk``
      - ``cclk`` and back
-     - registers, status
-     - synchronous, timed
+     - settings, status, events
+     - synchronous, timed as ordinary paths
    * - pins
-     - each domain
+     - every domain that uses them
      - resets, ``lockn_in``
-     - synchronizer
+     - reset synchronizers and 2-flop synchronizers
 
-Every asynchronous crossing is bounded by ``set_max_delay
--ignore_clock_latency`` of at most 1.0 ns with ``set_false_path -hold``.
-``aclk`` is a divide-by-2 generated clock of ``cclk``, so their paths are
-ordinary timed paths (design review R8).
+Every asynchronous crossing is held to 1.0 ns by ``set_max_delay
+-ignore_clock_latency`` with ``set_false_path -hold``, and nothing else is
+excepted. ``aclk`` is a divide-by-2 generated clock of ``cclk`` in the
+constraints, so the paths between them are timed for setup and hold like any
+other.
 
 Resets
 ------
 
-Each domain has its own asynchronous active-low reset, synchronized inside
-its domain by ``vborx_reset_sync``. Registers outside the synchronizers use
-synchronous reset, since ASAP7's scan flops have no asynchronous reset. A
-reset that must reach another running domain goes through a ``vborx_sync``
-there, so both its assertion and its release are synchronized; an
-asynchronous clear never reaches running logic of another clock. The effect
-of each reset alone is in :doc:`interface`.
+Each domain has its own asynchronous active-low reset pin: ``qrst0_n`` to
+``qrst3_n`` (the quad's ``qrst_n``), ``crst_n``, ``aresetn`` and ``mrst_n``.
+Inside its own domain a reset asserts at once and is released on the second
+clock edge by ``vborx_reset_sync``. Registers elsewhere use synchronous
+reset, because the kit's scan flops have no asynchronous one. Where another
+domain must know about a reset, it samples the pin through an ordinary
+``vborx_sync``, so that both the assertion and the release are synchronized
+there and no asynchronous clear ever reaches running logic of another clock.
+In test mode the pins drive the resets directly, so the tester controls them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - reset alone
+     - what it does
+   * - ``qrstN_n``
+     - Quad N's lanes lose their locks, counters, phases and write pointers,
+       and its settings return to their defaults. On ``cclk`` its lanes are
+       down within 3 cycles of the pin: their slices unload and ignore the
+       pointers, and the link control treats the quad's lanes as unlocked, so
+       ``lockn`` rises and the whole link retrains. On ``aclk`` the quad's
+       handshakes stop and its snapshot ages. After the release the quad
+       ignores requests for 16 ``qclk`` cycles and asks for its
+       configuration, which comes after the register side's 32-cycle wait.
+       Each slice reloads its read pointer once the pointer is stable, and
+       the lanes align again in the next lane alignment. The other quads run
+       on.
+   * - ``crst_n``
+     - The read slices, deskew, reassembly and link control reset. The pixel
+       outputs go to 0 and ``lockn`` and ``htpdn`` high as the pin falls,
+       without waiting for a clock. The quads keep writing into their
+       buffers, and the registers keep their values but ignore events from
+       ``cclk`` until their view of ``crst_n`` is high again. After the
+       release the link control starts from state 0 and training begins
+       again, with ``lockn`` held high for 256 cycles.
+   * - ``aresetn``
+     - The registers return to their reset values, pending interrupts and
+       snapshots are cleared, and the AXI outputs go quiet as the pin
+       falls. The link keeps running on the reset values, which the
+       ``cclk`` side sees one cycle later, and ``htpdn`` is high while the
+       register block is in reset. After the release the configuration is
+       sent to every quad again.
+   * - ``mrst_n``
+     - The two pass-through stages clear and the output is 0 while the pin
+       is low. Nothing else is affected.
+
+No port accepts a transfer while the logic behind it is in reset. The AXI
+ready and valid outputs are ANDed with the register block's synchronized
+reset, so they are low from the moment ``aresetn`` falls until the second
+``aclk`` edge after it rises. ``pix_valid`` and ``fm_rdata_out`` are ANDed
+with their domains' resets in the same way, and ``lockn`` and ``htpdn`` are
+ORed high. The AFE samples have no handshake, and a quad in reset simply
+discards them. A configuration transfer to a quad in reset is withdrawn and
+sent again when the quad asks. Each reset pin must stay low for at least 4
+cycles of the slowest clock that samples it, because a plain synchronizer
+can miss a shorter pulse (the figures are in "Rovereto-VBORX interface",
+"Resets").
+
+Floorplan
+---------
+
+The block is a tall rectangle, about 3:1, on the west side of the receiver
+beside its AFEs.
+
+.. code-block:: text
+
+          north: frame-memory bus in, first mclk stage along the edge
+    +-----+--------+-------------------------------+-------+
+    |     | quad 0 | SRAMs of lanes 0 to 4         |       |
+    |     +--------+ . . . . channel . . . . . . . |       |
+    |  W  | quad 1 | SRAMs of lanes 5 to 9         |       |
+    |     +--------+ . . . . channel . . . . . . . | spine |--> pixels
+    |     | quad 2 | SRAMs of lanes 10 to 14       |       |    (east, mid
+    |     +--------+ . . . . channel . . . . . . . |       |    height)
+    |     | quad 3 | SRAMs of lanes 15 to 19       |       |
+    +-----+--------+-------------------------------+-------+
+          south: registers, link lines, scan, frame-memory bus out
+    (W: west strip with the AFE input buffers and qclk root muxes)
+
+A strip about 5 um wide (4.86 um of rows) along the west edge holds the top's
+AFE input buffers and the four ``qclk`` root muxes, fenced, so that each
+sample crosses straight into its quad. The quads stand in a column beside
+it, ``u_quad0`` to the north, each with its samples on its west edge and its
+write, lock and handshake pins on its east edge in lane order. Inside a quad
+each lane is a horizontal band and data flows west to east. East of each
+quad, in the same band, stand its lanes' SRAMs. The spine east of the SRAMs
+holds deskew, reassembly and the output register beside the east pins, and
+the register block and link control sit near the south edge.
+
+Sizes
+   Both levels are sized from their netlist's cell area, with every flop
+   counted at its scan twin's size, plus an allowance for growth (port
+   buffers, repair, clock tree and hold buffers), at the target utilization
+   less the tap cells' share (about 1%). At 5 lanes (first floorplan):
+
+   .. list-table::
+      :header-rows: 1
+      :widths: 40 30 30
+
+      * - 
+        - quad
+        - top
+      * - cells (um2), plus scan twins
+        - 1,309.6 + 166.9
+        - 2,719.5 + 406.9
+      * - growth allowance
+        - 10%
+        - 30%
+      * - SRAMs (um2, 20 of 8.36 x 28 um)
+        - 
+        - 4,681.6
+      * - utilization target
+        - 58%
+        - 52% of the core less the quads
+      * - core
+        - 46.22 x 61.56 um
+        - 99.09 x 297.54 um (3.00:1)
+      * - die
+        - 48.38 x 63.72 um
+        - 101.25 x 299.70 um
+
+   The quad's area alone would make it square. Its height is set instead by the
+   SRAMs that share its band: two rows of 28 um with a 2.16 um gap and 2.7 um
+   margins make 63.56 um, and the core is that less its 1.08 um margins,
+   rounded up to whole row pairs (61.56 um). The top's core area is the four
+   quads (12,331 um2) plus its own cells with their allowance and the SRAMs at
+   52%, about 29,500 um2, shaped 3:1. The quad column with its channels and 5.4
+   um end margins is 290 um tall and fits that height. The allowances come from
+   the first placement at 4 lanes, where cell area grew 5% in the quad and 26%
+   at the top from the netlist to placement, and utilization was 55.3% and
+   51.8% against the 58% and 52% targets.
+
+SRAM arrangement
+   Every pin of the fakeregfile, read port included, is on its west edge on
+   M4, and the macro blocks M1 to M4 only. The SRAMs therefore stand in
+   back-to-back column pairs, the first column R0 with its pins to the west,
+   the second MY with its pins to the east, and no pin edge faces a macro.
+   At 5 lanes a band has three columns in two rows: lanes 0 to 2 of the quad
+   in the north row, west to east, and lanes 3 and 4 below the first two.
+   The third column starts a new pair (R0), and its back faces the spine.
+
+   .. code-block:: text
+
+        quad  |pc|  R0      MY  |pc pc|  R0      spine
+              |  |< lane 0  lane 1 >|  |< lane 2
+              |  |< lane 3  lane 4 >|  |
+        (< and > mark the pin edges, pc a 3.24 um pin channel)
+
+   The pin channel between the quad and the first column is 3.24 um, and the
+   one between the pairs takes the pins of both columns and is twice as
+   wide. Macro corners snap to a 2.16 um grid, where rows (0.27 um) and M4
+   tracks (0.048 um) meet, so every macro pin lands on a track. Wires that
+   cross a macro use M5 to M7.
+
+Channels and pins
+   The channels between quads are plain and 8.1 um wide (30 rows), within
+   the 12 um limit. M7 runs north to south, so top-level wires cross a quad
+   only in that direction, and the channels carry the top's east-west
+   wires: each quad's clock branch from the west strip to its SRAM write
+   clocks, the quad resets, and at mid height the ``tclk`` trunk. The quad's
+   east edge holds 687 pins at 5 lanes. Pins on one layer stay two tracks
+   apart, so M4 alone would need 66 um against 61.56 um of edge, and the
+   east pins alternate between M4 and M6. The top's west and east pins are
+   on M4, its north and south pins on M5.
+
+Routing layers
+   Quads route M2 to M6 and the top M2 to M7, with clocks from M4 up. M8 and
+   M9 carry power only.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - where
+     - width (um)
+     - pitch (um)
+     - role
+   * - M1, M2
+     - both levels
+     - 0.018
+     - 0.54
+     - cell rails
+   * - M5
+     - both levels
+     - 0.12, in pairs
+     - 2.7
+     - reaches every rail within 1.35 um
+   * - M6
+     - both levels
+     - 0.288, in pairs
+     - 5.4
+     - the quad's supply pins
+   * - M7
+     - top
+     - 0.544
+     - 10.8
+     - crosses each quad's M6 pins, cut pitch 0.078 um
+   * - M8, M9
+     - top
+     - 1.6
+     - 16.2
+     - spread the bump current (cut pitch 0.114 um between them), and M9
+       holds the block's supply pins
+
+The SRAMs' M4 supply bars join the M5 straps that cross them. The kit's via
+rules need the wider cut pitches between the upper straps.
+
+The static IR drop limit of 3% per rail (18.9 mV at 0.63 V) is shared between
+the levels, because their drops add: 0.8% (5.0 mV) inside a quad, from its M6
+pins to its cells, and 2.2% (13.9 mV) at the top, from the bump sites to every
+pin of the top's cells, SRAMs and quads. The quad's current reaches an M6 pin
+within 2.7 um everywhere, while the top carries the whole block's current from
+bumps up to about 35 um away, so the top gets the larger share. The top is fed
+only at bump sites on M9, each rail on a staggered 50 um array, and never at
+every strap. Each SRAM is taken at 4 mW, an estimate, since the kit has no
+power view of it. No IR analysis has been run yet.
+
+Clock trees
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - target
+     - figure
+   * - insertion inside a quad, from its ``qclk`` pin
+     - 350 ps at most
+   * - insertion of the sample capture flops, from the top's ``qclkN`` pin
+     - 100 to 430 ps at every corner
+   * - insertion from a block pin to any sink, SRAM write pins included
+     - 600 ps at most
+   * - skew within a domain
+     - 80 ps at each level, 100 ps flat across the hierarchy
+   * - common insertion below every root mux
+     - about 350 ps (about 50 in the top, 300 in a quad)
+
+``qclkN`` runs from its pin through the pin buffer and root mux in the west
+strip to the quad's clock pin, and from the mux through a channel to its
+lanes' SRAM write clocks. Because the SRAM ports take the falling edge, that
+branch needs no delay matching beyond the skew target. ``cclk`` and ``aclk``
+are built and balanced as one group. The ``mclk`` tree reaches both edges
+with its two stages balanced.
+
+Every functional tree is built to one common insertion below its root mux.
+``tclk`` enters at mid height on the west edge, in the channel between quads
+1 and 2, and reaches all seven root muxes through a trunk matched in delay,
+which gets what the 600 ps leave after the common insertion and the pin
+buffer, about 200 ps. Shift mode is then one balanced tree that meets the
+same skew and insertion targets, and the domains that scan shift joins
+arrive together. No clock tree
+has been built yet. The flow stops at detailed placement.
+
+Sample capture window
+   The samples change 30 to 380 ps after the rising edge of ``qclkN`` at the
+   block's pin. The capture flops take them on the falling edge, whose
+   insertion from the pin is ``I``. With a duty cycle of 45 to 55% that edge
+   comes 450 to 550 ps after the rising edge, plus ``I``. In picoseconds,
+   with ``d`` the data's delay from the pin to the flop (the top's input
+   buffer, the strip and the quad's input buffer, about 50 ps in the first
+   placement), a flop setup time of about 40 ps and hold time of about
+   20 ps, and 5% OCV on the tree:
+
+   - setup, earliest edge and latest data:
+     ``380 + d + 40 + 30 <= 450 + 0.95 I``, so ``I >= 53``;
+   - hold, latest edge and the next cycle's earliest data, taking ``d`` as
+     0: ``550 + 1.05 I + 10 + 20 <= 1030``, so ``I <= 428``.
+
+   We hold ``I`` between 100 and 430 ps at every corner, which keeps 45 ps
+   of setup margin for a tree that comes out short. The inputs then need no
+   hold buffers in spite of the tree behind them. Of the 430 ps, the top's
+   pin buffer, root mux and branch may take up to 100 ps, which leaves the
+   quad about 330 ps ("Port budgets of the quad").
+
+Half-cycle paths
+   Each SRAM port takes the falling edge of a clock whose registers work on
+   the rising edge. The constraints model the 45 to 55% duty cycle of
+   ``qclk`` and ``cclk`` as 50 ps of extra uncertainty on every
+   rise-to-fall and fall-to-rise path (80 ps for setup, 60 ps for hold at
+   1.0 GHz). At lower ``qclk`` rates both the half period and the duty-cycle
+   error grow, and the margins grow faster. The SRAM's timing view is
+   typical only (setup and hold 50 ps, clock to output 218 ps) and is
+   derated by 10% either way, so its figures below are estimates.
+
+   .. list-table::
+      :header-rows: 1
+      :widths: 22 24 30 24
+
+      * - path
+        - launch to capture
+        - setup budget at SS (ps)
+        - first placement, 4 lanes
+      * - write port (``wr_en``, ``wr_addr``, ``wr_data``)
+        - quad register, rising ``qclk``, to the SRAM's falling edge
+        - 500 - 80 - 55 = 365 for clock to output, wire and clock skew
+        - setup +101.6 ps, hold at FF +441 ps
+      * - read address (``ren``, ``raddr``)
+        - read slice, rising ``cclk``, to the SRAM's falling edge
+        - 365, as for the write port
+        - included in the figures above
+      * - read data
+        - SRAM's falling edge to the slice's rising edge
+        - 500 - 80 - 240 - 25 = 155 for wire and clock skew
+        - setup +31 ps, the worst ``cclk`` path
+
+   Hold on every path into the SRAM is checked against the falling edge half
+   a cycle before the launch, so it has about 500 - 60 - 55 ps plus the
+   launch's clock to output, some 430 ps at FF, and needs no hold buffers
+   at any corner. The first placement figures were taken with ideal clocks.
+
+Scan
+----
+
+The block has 20 scan chains, each on one clock and within one level, so no
+chain crosses a clock domain or a level and none needs a lockup latch:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - level
+     - clock in function
+     - flops a chain (first placement, 5 lanes)
+   * - 0 to 3 of quad ``q`` (top ``scan_in[4q+3:4q]``)
+     - quad
+     - the quad's ``qclkN``
+     - 572 or 573, about 20 of them falling-edge
+   * - 16, 17
+     - top
+     - ``cclk``
+     - 1,933 and 1,934
+   * - 18
+     - top
+     - ``aclk``
+     - 1,427
+   * - 19
+     - top
+     - ``mclk``
+     - 288
+
+In shift every root mux passes ``tclk``, so each chain shifts on ``tclk``
+through its own domain's tree. The chains are stitched after placement by
+location, in a serpentine through 5.4 um strips from north to south, so that
+neighbours in a chain are neighbours on the die. The RTL ties ``scan_out``
+to 0 until then. Falling-edge flops (the sample capture flops) lead their
+chain. A falling-edge flop between rising-edge flops would copy its
+neighbour's bit half a cycle later and could not be loaded on its own. No
+chain ends on a flop within three gates of a port, a macro or another
+clock's flop, so that the scan-out wire loads none of those paths. The flops
+of the reset synchronizers have an asynchronous reset, are not scan flops
+and stay out of the chains, and every clock gate is held open by
+``test_mode``.
