@@ -74,3 +74,5 @@ define eqcheck
 	  status=$$?; tail -5 eqcheck.out; exit $$status
 endef
 comma := ,
+
+include tools/eqcheck.mk
