@@ -3,6 +3,7 @@ BUILD := $(CURDIR)/build
 
 -include tools/synth.mk
 include tools/flow.mk
+include mk/ci.mk
 
 .DEFAULT_GOAL := place
 
