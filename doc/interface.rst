@@ -130,9 +130,10 @@ is ``qclk``; in scan shift it carries ``tclk``.
    * - ``wr_addr[6L-1:0]``
      - out
      - write address, lane ``k`` in ``[6k+5:6k]``
-   * - ``wr_data[64L-1:0]``
+   * - ``wr_data[51L-1:0]``
      - out
-     - write word (format below), lane ``k`` in ``[64k+63:64k]``
+     - bits ``[50:0]`` of the SRAM word (format below), lane ``k`` in
+       ``[51k+50:51k]``; the top writes bits ``[63:51]`` as 0
    * - ``wr_gray[7L-1:0]``
      - out
      - Gray-coded 7-bit write pointer, lane ``k`` in ``[7k+6:7k]``

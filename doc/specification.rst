@@ -300,8 +300,10 @@ SRAM word
    reset.
 
 Write side
-   The write side drives ``wr_en``, the 6-bit ``wr_addr`` and ``wr_data``
-   from registers, and keeps a 7-bit binary write pointer. Its Gray copy
+   The write side drives ``wr_en``, the 6-bit ``wr_addr`` and the 51 used
+   bits of the word on ``wr_data`` from registers (the SRAM wrapper writes
+   the top 13 bits as 0 with tie cells, since a constant leaving the quad
+   would reach the SRAM pins with no timing arc), and keeps a 7-bit binary write pointer. Its Gray copy
    ``wr_gray`` is loaded one cycle after the word is presented, so the SRAM
    has taken the word on the falling edge in between before any reader can
    see the pointer. At 1.0 Gbps the write edge comes 2 ns after the word is

@@ -194,7 +194,7 @@ module vborx #(
   // quads
   logic [LANES-1:0]       wr_en;
   logic [6*LANES-1:0]     wr_addr;
-  logic [64*LANES-1:0]    wr_data;
+  logic [51*LANES-1:0]    wr_data;
   logic [7*LANES-1:0]     wr_gray;
   logic [LANES-1:0]       lane_bit_lock;
   logic [LANES-1:0]       lane_word_lock;
@@ -216,7 +216,7 @@ module vborx #(
     .afe_data       (afe0_data),
     .wr_en          (wr_en[0*LANES_PER_QUAD +: LANES_PER_QUAD]),
     .wr_addr        (wr_addr[6*0*LANES_PER_QUAD +: 6*LANES_PER_QUAD]),
-    .wr_data        (wr_data[64*0*LANES_PER_QUAD +: 64*LANES_PER_QUAD]),
+    .wr_data        (wr_data[51*0*LANES_PER_QUAD +: 51*LANES_PER_QUAD]),
     .wr_gray        (wr_gray[7*0*LANES_PER_QUAD +: 7*LANES_PER_QUAD]),
     .lane_bit_lock  (lane_bit_lock[0*LANES_PER_QUAD +: LANES_PER_QUAD]),
     .lane_word_lock (lane_word_lock[0*LANES_PER_QUAD +: LANES_PER_QUAD]),
@@ -239,7 +239,7 @@ module vborx #(
     .afe_data       (afe1_data),
     .wr_en          (wr_en[1*LANES_PER_QUAD +: LANES_PER_QUAD]),
     .wr_addr        (wr_addr[6*1*LANES_PER_QUAD +: 6*LANES_PER_QUAD]),
-    .wr_data        (wr_data[64*1*LANES_PER_QUAD +: 64*LANES_PER_QUAD]),
+    .wr_data        (wr_data[51*1*LANES_PER_QUAD +: 51*LANES_PER_QUAD]),
     .wr_gray        (wr_gray[7*1*LANES_PER_QUAD +: 7*LANES_PER_QUAD]),
     .lane_bit_lock  (lane_bit_lock[1*LANES_PER_QUAD +: LANES_PER_QUAD]),
     .lane_word_lock (lane_word_lock[1*LANES_PER_QUAD +: LANES_PER_QUAD]),
@@ -262,7 +262,7 @@ module vborx #(
     .afe_data       (afe2_data),
     .wr_en          (wr_en[2*LANES_PER_QUAD +: LANES_PER_QUAD]),
     .wr_addr        (wr_addr[6*2*LANES_PER_QUAD +: 6*LANES_PER_QUAD]),
-    .wr_data        (wr_data[64*2*LANES_PER_QUAD +: 64*LANES_PER_QUAD]),
+    .wr_data        (wr_data[51*2*LANES_PER_QUAD +: 51*LANES_PER_QUAD]),
     .wr_gray        (wr_gray[7*2*LANES_PER_QUAD +: 7*LANES_PER_QUAD]),
     .lane_bit_lock  (lane_bit_lock[2*LANES_PER_QUAD +: LANES_PER_QUAD]),
     .lane_word_lock (lane_word_lock[2*LANES_PER_QUAD +: LANES_PER_QUAD]),
@@ -285,7 +285,7 @@ module vborx #(
     .afe_data       (afe3_data),
     .wr_en          (wr_en[3*LANES_PER_QUAD +: LANES_PER_QUAD]),
     .wr_addr        (wr_addr[6*3*LANES_PER_QUAD +: 6*LANES_PER_QUAD]),
-    .wr_data        (wr_data[64*3*LANES_PER_QUAD +: 64*LANES_PER_QUAD]),
+    .wr_data        (wr_data[51*3*LANES_PER_QUAD +: 51*LANES_PER_QUAD]),
     .wr_gray        (wr_gray[7*3*LANES_PER_QUAD +: 7*LANES_PER_QUAD]),
     .lane_bit_lock  (lane_bit_lock[3*LANES_PER_QUAD +: LANES_PER_QUAD]),
     .lane_word_lock (lane_word_lock[3*LANES_PER_QUAD +: LANES_PER_QUAD]),
@@ -311,7 +311,7 @@ module vborx #(
       .wclk  (qclk_root[lane / LANES_PER_QUAD]),
       .wen   (wr_en[lane]),
       .waddr (wr_addr[6*lane +: 6]),
-      .wdata (wr_data[64*lane +: 64]),
+      .wdata (wr_data[51*lane +: 51]),
       .rclk  (cclk_root),
       .ren   (ren[lane]),
       .raddr (raddr[6*lane +: 6]),

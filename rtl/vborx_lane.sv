@@ -17,7 +17,7 @@ module vborx_lane (
   // SRAM write side
   output logic        wr_en,
   output logic [5:0]  wr_addr,
-  output logic [63:0] wr_data,
+  output logic [50:0] wr_data,
   output logic [6:0]  wr_gray,
 
   // state

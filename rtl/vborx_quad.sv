@@ -15,7 +15,7 @@ module vborx_quad #(
   // SRAM write side
   output logic [LANES_PER_QUAD-1:0]      wr_en,
   output logic [6*LANES_PER_QUAD-1:0]    wr_addr,
-  output logic [64*LANES_PER_QUAD-1:0]   wr_data,
+  output logic [51*LANES_PER_QUAD-1:0]   wr_data,
   output logic [7*LANES_PER_QUAD-1:0]    wr_gray,
 
   // lane lock state
@@ -94,7 +94,7 @@ module vborx_quad #(
       .counter_clear    (counter_clear),
       .wr_en            (wr_en[k]),
       .wr_addr          (wr_addr[6*k +: 6]),
-      .wr_data          (wr_data[64*k +: 64]),
+      .wr_data          (wr_data[51*k +: 51]),
       .wr_gray          (wr_gray[7*k +: 7]),
       .bit_lock         (lane_bit_lock[k]),
       .word_lock        (lane_word_lock[k]),

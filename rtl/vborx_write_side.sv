@@ -12,7 +12,7 @@ module vborx_write_side (
 
   output logic        wr_en,
   output logic [5:0]  wr_addr,
-  output logic [63:0] wr_data,
+  output logic [50:0] wr_data,
   output logic [6:0]  wr_gray
 );
 
@@ -51,6 +51,6 @@ module vborx_write_side (
     data <= word[50:0];
   end
 
-  assign wr_data = {13'd0, data};
+  assign wr_data = data;
 
 endmodule

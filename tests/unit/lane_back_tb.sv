@@ -415,7 +415,7 @@ module lane_back_tb #(
 
   logic        wr_en;
   logic [5:0]  wr_addr;
-  logic [63:0] wr_data;
+  logic [50:0] wr_data;
   logic [6:0]  wr_gray;
 
   vborx_write_side u_write (
@@ -795,7 +795,7 @@ module lane_back_tb #(
   logic [16*LANES-1:0]   afe_data;
   logic [LANES-1:0]      quad_wr_en;
   logic [6*LANES-1:0]    quad_wr_addr;
-  logic [64*LANES-1:0]   quad_wr_data;
+  logic [51*LANES-1:0]   quad_wr_data;
   logic [7*LANES-1:0]    quad_wr_gray;
   logic [LANES-1:0]      lane_bit_lock;
   logic [LANES-1:0]      lane_word_lock;
@@ -921,7 +921,7 @@ module lane_back_tb #(
         lane_matched[k] = 1'b0;
       end else if (quad_wr_en[k]) begin
         logic [63:0] observed;
-        observed = quad_wr_data[64*k +: 64];
+        observed = {13'd0, quad_wr_data[51*k +: 51]};
         if (!lane_matched[k]) begin
           if (observed[50]) begin
             int found;
