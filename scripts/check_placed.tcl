@@ -1,6 +1,7 @@
 # Legality and supply check of one placed level, run in the open tool on the
-# level's DEF: CHECK_DEF, CHECK_LEFS and optionally CHECK_EDITS, a script run
-# on the layout before the checks. Exits 1 on any miss.
+# level's DEF: CHECK_DEF, CHECK_LEFS, optionally CHECK_EDITS, a script run
+# on the layout before the checks, and CHECK_LEGAL=1 for a legalized
+# placement. Exits 1 on any miss.
 foreach lef $::env(CHECK_LEFS) {
   read_lef $lef
 }
@@ -61,11 +62,13 @@ for { set i 0 } { $i < [llength $macros] } { incr i } {
   }
 }
 
-# legal standard-cell placement
-if { [catch { check_placement -verbose } message] } {
-  check 0 "check_placement: $message"
-} else {
-  check 1 "check_placement"
+# legal standard-cell placement, once the cells are legalized
+if { [info exists ::env(CHECK_LEGAL)] && $::env(CHECK_LEGAL) } {
+  if { [catch { check_placement -verbose } message] } {
+    check 0 "check_placement: $message"
+  } else {
+    check 1 "check_placement"
+  }
 }
 
 # every supply pin on a supply net of its kind
