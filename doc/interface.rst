@@ -336,8 +336,9 @@ design "ISERDES training (bit, word and channel alignment)".
 6. ``lockn`` goes high again, for at least 256 ``cclk`` cycles, when any lane
    loses bit lock or word lock, when a quad or ``crst_n`` is reset, or on
    ``CTRL.retrain``. Training then restarts at step 2. The 256 cycles count
-   from the rising edge of ``lockn``, and also from the release of
-   ``crst_n``. Word lock counts as lost when a lane's word lock falls during
+   from the rising edge of ``lockn``, from the release of ``crst_n``, and
+   from every fall of ``htpdn``, so that a transmitter that saw a hot-plug
+   pulse has time to return to D10.2 before ``lockn`` can fall again. Word lock counts as lost when a lane's word lock falls during
    steps 4 and 5, or when any lane lacks it during lane alignment or while
    the link is up. A lock loss is reported as lock lost in ``IRQ_STATUS``.
 

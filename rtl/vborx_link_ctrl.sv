@@ -123,13 +123,15 @@ module vborx_link_ctrl #(
   end
 
   // lock line hold time
+  // It counts from lockn rising and from htpdn falling, so that the
+  // transmitter has seen a hot-plug pulse before lockn can fall again.
   logic [7:0] hold_count;
   logic       hold_done;
 
   assign hold_done = &hold_count;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !lockn_driven) begin
+    if (!rst_n || !lockn_driven || htpdn_driven) begin
       hold_count <= '0;
     end else if (!hold_done) begin
       hold_count <= hold_count + 8'd1;
