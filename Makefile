@@ -1,15 +1,23 @@
-# Rovereto-VBORX: synthesis, placement and their checks
+# Rovereto-VBORX: synthesis, placement, routing and their checks
 BUILD := $(CURDIR)/build
 
 -include tools/synth.mk
 include tools/flow.mk
 include mk/ci.mk
+include mk/checks.mk
+include tools/poppy.mk
 
 .DEFAULT_GOAL := place
 
 # both levels placed; the top reads the quad's abstract
 .PHONY: place
 place: quad-detail-place quad-abstract top-detail-place
+
+# both levels routed, streamed and abstracted: the quad first, then the
+# top on the routed quad's views
+.PHONY: layout final-pictures
+layout: quad-final quad-abstract top-final
+final-pictures: $(BUILD)/quad/final.png $(BUILD)/top/final.png
 
 # reports, pictures and the floorplan check of each placed level
 .PHONY: place-reports pictures check-floorplan
@@ -60,3 +68,8 @@ bench: $(BENCH_DIR)/Vvborx_tb
 	  else fail=$$((fail+1)); echo "FAIL $$run"; tail -5 $(BENCH_DIR)/$$run.log; fi; \
 	done; \
 	echo "bench: $$pass passed, $$fail failed"; test $$fail -eq 0
+
+# the Murphi models of the training handshake and the deskew pipeline
+.PHONY: model
+model:
+	$(MAKE) -C model/murphi
