@@ -1,0 +1,29 @@
+# Netlist of one level from its DEF, for the project's own checks, in the
+# open tool: CHECK_LEFS, CHECK_DEF, NETLIST_FILE, and optionally SPEF_FILE
+# with CHECK_LIBS and CHECK_RC (parasitics estimated from the placement) and
+# CHECK_EDITS, a script run on the layout before anything is written.
+set estimate [expr { [info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne "" }]
+
+foreach lef $::env(CHECK_LEFS) {
+  read_lef $lef
+}
+if { $estimate } {
+  foreach lib $::env(CHECK_LIBS) {
+    read_liberty $lib
+  }
+}
+read_def $::env(CHECK_DEF)
+
+if { [info exists ::env(CHECK_EDITS)] && $::env(CHECK_EDITS) ne "" } {
+  source $::env(CHECK_EDITS)
+}
+
+write_verilog $::env(NETLIST_FILE)
+puts "netlist: $::env(CHECK_DEF) -> $::env(NETLIST_FILE)"
+
+# wire parasitics from the placement, for levels without an extracted SPEF
+if { $estimate } {
+  source $::env(CHECK_RC)
+  estimate_parasitics -placement -spef_file $::env(SPEF_FILE)
+  puts "parasitics estimated from the placement -> $::env(SPEF_FILE)"
+}
