@@ -37,16 +37,17 @@ run that covers it. Bench runs are named by their ``+test=`` argument.
      - Both SRAM ports on the falling edge through an inverter in
        ``vborx_lane_ram``, so paths into and out of the macro are half-cycle
        paths with about 500 ps of hold margin.
-     - placed hold at FF on the SRAM pins (runs/); the hold-buffer share at
-       the top
+     - placed hold at FF on the SRAM pins (+441 ps at the first
+       placement); ``make check-cell-share`` for the hold-buffer share
    * - R3
      - Every SRAM pin is on its west edge (M4); two R0 columns put the east
        column's pins against the back of the west column.
      - blocks sign-off
      - Back-to-back columns, R0 west and MY east, each pin edge facing a
        channel that holds its read slices; wires over the macros on M5 to M7.
-     - floorplan check (macro orientation, pin channels); global route with
-       no overflow at the SRAMs
+     - ``scripts/check_floorplan.tcl`` (macro orientation, pin channels),
+       run in CI with a damaged case; global route with no overflow at the
+       SRAMs
    * - R4
      - At 1.485 Gbps the Gray pointer announced a word one ``qclk`` edge
        before the SRAM wrote it, so the read side returned the old word.
@@ -91,15 +92,16 @@ run that covers it. Bench runs are named by their ``+test=`` argument.
      - hides hold misses
      - ``aclk`` is a generated clock of ``cclk`` and their paths are timed
        normally; the crossing exception is only on asynchronous crossings.
-     - sign-off's exceptions and slack items; flat hold at FF on aclk and
-       cclk paths
+     - sign-off's exceptions and slack items; ``make check-flat-timing``
+       (aclk and cclk paths at FF shown on their own)
    * - R9
      - With ``tclk`` from the south, shift insertion to quad 0 reached 610 to
        720 ps and skew across ``tclk`` 145 to 255 ps.
      - blocks the insertion and skew targets
      - ``tclk`` at mid height on the west edge, a trunk matched in delay to
        all seven root muxes, one common insertion below every root.
-     - the insertion and skew script in shift mode (second milestone)
+     - ``make check-clocks`` in shift mode; it still misses at the top
+       (skew 97 ps against 80 at SS, first clock tree), listed as open
    * - R10
      - Falling-edge sample capture: hold slack at SS is about
        531 - 1.05 L ps for insertion L, failing above about 505 ps, which the
@@ -107,7 +109,8 @@ run that covers it. Bench runs are named by their ``+test=`` argument.
      - risk
      - The capture flops' insertion from the ``qclk`` pin is held between
        100 and 430 ps at every corner.
-     - quad input hold at SS, TT and FF; the insertion script
+     - ``make check-clocks`` (capture flops at 225 to 266 ps after the first
+       quad tree); the quad's input hold at SS, TT and FF
    * - R11
      - If the 450 ps output delay counted from the ``cclk`` pin, the output
        registers' insertion would be capped near 365 ps.
@@ -131,8 +134,9 @@ run that covers it. Bench runs are named by their ``+test=`` argument.
      - training deadlock
      - ``lockn`` goes low when every lane has bit lock; the transmitter
        models send no comma before LOCKN is low.
-     - training model (model checking); bench ``retrain`` and every run's
-       start-up
+     - training model and its variant ``lockn_after_word_lock``, which
+       deadlocks; every bench run's start-up, whose transmitter sends D10.2
+       until LOCKN is low
    * - C3
      - With no minimum marker spacing, a lane one marker period early aligns
        a period off, and the in-group check never notices.
@@ -140,7 +144,8 @@ run that covers it. Bench runs are named by their ``+test=`` argument.
      - Markers at least 48 pixels apart, skew at most 8 pixels, and a stall
        that ends in an alignment error once a stalled lane holds more than
        16 words behind its marker, which scales with rate and byte mode.
-     - bench ``marker`` (a lane one period early)
+     - bench ``marker`` (extra markers on one lane must never align it a
+       period off); the deskew model's variant ``behind_limit``
    * - C4
      - Half-cycle paths depend on a duty cycle that was not specified: at
        45% high time the SRAM write data and read address lose 50 ps.
