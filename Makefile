@@ -5,6 +5,7 @@ BUILD := $(CURDIR)/build
 include tools/flow.mk
 include mk/ci.mk
 include mk/checks.mk
+include mk/signoff.mk
 include tools/poppy.mk
 
 .DEFAULT_GOAL := place
