@@ -140,7 +140,7 @@ is ``qclk``; in scan shift it carries ``tclk``.
    * - ``lane_bit_lock[L-1:0]``, ``lane_word_lock[L-1:0]``
      - out
      - lock state of each lane, from registers
-   * - ``cfg_req``, ``cfg_data[31:0]``, ``cfg_ack``, ``cfg_want``
+   * - ``cfg_req``, ``cfg_data[16:0]``, ``cfg_ack``, ``cfg_want``
      - in/in/out/out
      - configuration handshake
    * - ``stat_req``, ``stat_ack``, ``stat_data[48L-1:0]``
@@ -187,7 +187,7 @@ the next transfer only after the acknowledge has fallen.
    * - ``[16]``
      - first word since the register side's reset
      - 0
-   * - ``[31:17]``, and ``[4:L]`` below 5 lanes
+   * - ``[4:L]`` below 5 lanes
      - 0
      - 
 

@@ -199,7 +199,7 @@ module vborx #(
   logic [LANES-1:0]       lane_bit_lock;
   logic [LANES-1:0]       lane_word_lock;
   logic [3:0]             cfg_req;
-  logic [4*32-1:0]        cfg_data;
+  logic [4*17-1:0]        cfg_data;
   logic [3:0]             cfg_ack;
   logic [3:0]             cfg_want;
   logic [3:0]             stat_req;
@@ -221,7 +221,7 @@ module vborx #(
     .lane_bit_lock  (lane_bit_lock[0*LANES_PER_QUAD +: LANES_PER_QUAD]),
     .lane_word_lock (lane_word_lock[0*LANES_PER_QUAD +: LANES_PER_QUAD]),
     .cfg_req        (cfg_req[0]),
-    .cfg_data       (cfg_data[0*32 +: 32]),
+    .cfg_data       (cfg_data[0*17 +: 17]),
     .cfg_ack        (cfg_ack[0]),
     .cfg_want       (cfg_want[0]),
     .stat_req       (stat_req[0]),
@@ -244,7 +244,7 @@ module vborx #(
     .lane_bit_lock  (lane_bit_lock[1*LANES_PER_QUAD +: LANES_PER_QUAD]),
     .lane_word_lock (lane_word_lock[1*LANES_PER_QUAD +: LANES_PER_QUAD]),
     .cfg_req        (cfg_req[1]),
-    .cfg_data       (cfg_data[1*32 +: 32]),
+    .cfg_data       (cfg_data[1*17 +: 17]),
     .cfg_ack        (cfg_ack[1]),
     .cfg_want       (cfg_want[1]),
     .stat_req       (stat_req[1]),
@@ -267,7 +267,7 @@ module vborx #(
     .lane_bit_lock  (lane_bit_lock[2*LANES_PER_QUAD +: LANES_PER_QUAD]),
     .lane_word_lock (lane_word_lock[2*LANES_PER_QUAD +: LANES_PER_QUAD]),
     .cfg_req        (cfg_req[2]),
-    .cfg_data       (cfg_data[2*32 +: 32]),
+    .cfg_data       (cfg_data[2*17 +: 17]),
     .cfg_ack        (cfg_ack[2]),
     .cfg_want       (cfg_want[2]),
     .stat_req       (stat_req[2]),
@@ -290,7 +290,7 @@ module vborx #(
     .lane_bit_lock  (lane_bit_lock[3*LANES_PER_QUAD +: LANES_PER_QUAD]),
     .lane_word_lock (lane_word_lock[3*LANES_PER_QUAD +: LANES_PER_QUAD]),
     .cfg_req        (cfg_req[3]),
-    .cfg_data       (cfg_data[3*32 +: 32]),
+    .cfg_data       (cfg_data[3*17 +: 17]),
     .cfg_ack        (cfg_ack[3]),
     .cfg_want       (cfg_want[3]),
     .stat_req       (stat_req[3]),
@@ -477,7 +477,7 @@ module vborx #(
       .counter_clear (counter_clear),
       .age_tick      (age_tick),
       .cfg_req       (cfg_req[quad]),
-      .cfg_data      (cfg_data[32*quad +: 32]),
+      .cfg_data      (cfg_data[17*quad +: 17]),
       .cfg_ack       (cfg_ack[quad]),
       .cfg_want      (cfg_want[quad]),
       .stat_req      (stat_req[quad]),

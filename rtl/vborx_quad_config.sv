@@ -12,7 +12,7 @@ module vborx_quad_config #(
 
   // handshake
   input  logic                       cfg_req,
-  input  logic [31:0]                cfg_data,
+  input  logic [16:0]                cfg_data,
   output logic                       cfg_ack,
   output logic                       cfg_want,
   output logic                       ready,

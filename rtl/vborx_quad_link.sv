@@ -24,7 +24,7 @@ module vborx_quad_link #(
 
   // configuration handshake
   output logic                           cfg_req,
-  output logic [31:0]                    cfg_data,
+  output logic [16:0]                    cfg_data,
   input  logic                           cfg_ack,
   input  logic                           cfg_want,
 
@@ -96,7 +96,7 @@ module vborx_quad_link #(
   end
 
   // configuration transfer
-  logic [31:0] settings_word;
+  logic [16:0] settings_word;
   logic        clear_toggle;
   logic        cfg_idle;
   logic        cfg_done;
