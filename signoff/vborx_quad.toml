@@ -77,3 +77,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "Scan flops and chains are put in after placement"
+
+# power from the run at 4.0 Gbps, whose qclk period is the specification's 1.0 ns;
+# the workload run at 3.8 Gbps gives the throughput figure with a slower qclk
+[power]
+workload = "test=bpp5"
