@@ -17,6 +17,7 @@ package vborx_model_pkg;
   localparam logic [7:0] K28_0 = 8'h1C;
   localparam logic [7:0] K28_3 = 8'h7C;
   localparam logic [7:0] K28_5 = 8'hBC;
+  localparam logic [7:0] K28_7 = 8'hFC;
 
   // Block format
   localparam int BLOCK_MIN_PIXELS = 48;
@@ -41,12 +42,14 @@ package vborx_model_pkg;
 
   localparam int LINK_UP = 5;
   localparam int LINK_ALIGNING = 4;
+  localparam int LINK_BIT_LOCK_WAIT = 1;
 
   // Injected faults
   typedef enum int {
     INJECT_CODE_ERROR,
     INJECT_DISPARITY_ERROR,
-    INJECT_K_CODE
+    INJECT_K_CODE,
+    INJECT_DATA_VALUE
   } inject_kind_t;
 
   // 5b/6b code of D.x at negative disparity, as abcdei
@@ -337,7 +340,7 @@ package vborx_model_pkg;
     // Fault requests and what was placed
     inject_request_t requests [$];
     pixel_change_t changes [longint];
-    int placed [3];
+    int placed [4];
 
     // Marker faults on one slot while set
     int premature_slot;
@@ -346,10 +349,30 @@ package vborx_model_pkg;
     int premature_blocks;
     int corrupt_slot;
     int corrupt_blocks;
+    int corrupt_except_quad;
     int false_commas;
 
     // A code error that is not recorded, so that the checks can be seen to fail
     int silent_slot;
+
+    // Code errors on every lane, one every burst_stride bytes of the blocks
+    // from burst_first to burst_last
+    int unsigned burst_first;
+    int unsigned burst_last;
+    int burst_stride;
+    int burst_placed [MAX_SLOTS];
+
+    // Commas at the wrong boundary on every lane: in block comma_block,
+    // K28.7 and a data code at pixels 4, 10, 16 and so on, comma_pairs times
+    int unsigned comma_block;
+    int comma_pairs;
+    int comma_placed [MAX_SLOTS];
+
+    // Consecutive invalid codes on every lane from pixel 20 of invalid_block:
+    // sub-blocks that are valid alone, in pairs that no column allows
+    int unsigned invalid_block;
+    int invalid_count;
+    int invalid_placed [MAX_SLOTS];
 
     function new(input logic [63:0] seed_value);
       seed = seed_value;
@@ -365,11 +388,23 @@ package vborx_model_pkg;
       premature_blocks = 0;
       corrupt_slot = -1;
       corrupt_blocks = 0;
+      corrupt_except_quad = -1;
       false_commas = 0;
       silent_slot = -1;
+      burst_first = 0;
+      burst_last = 0;
+      burst_stride = 0;
+      burst_placed = '{default: 0};
+      comma_block = 0;
+      comma_pairs = 0;
+      comma_placed = '{default: 0};
+      invalid_block = 0;
+      invalid_count = 0;
+      invalid_placed = '{default: 0};
       placed[0] = 0;
       placed[1] = 0;
       placed[2] = 0;
+      placed[3] = 0;
       build_decode_table();
     endfunction
 
@@ -466,7 +501,11 @@ package vborx_model_pkg;
       pixel_change_t change;
       longint key;
       key = change_key(slot, block, index);
-      change = changes.exists(key) ? changes[key] : '0;
+      // read only an entry that exists: a read of a missing one may add it
+      change = '0;
+      if (changes.exists(key)) begin
+        change = changes[key];
+      end
       case (kind)
         INJECT_CODE_ERROR: begin
           change.zero_mask[8 * byte_index +: 8] = 8'hFF;
@@ -475,6 +514,10 @@ package vborx_model_pkg;
         end
         INJECT_DISPARITY_ERROR: begin
           change.error_flag[byte_index] = 1'b1;
+        end
+        INJECT_DATA_VALUE: begin
+          change.zero_mask[8 * byte_index +: 8] = 8'hFF;
+          change.k_value[8 * byte_index +: 8] = value;
         end
         default: begin
           change.zero_mask[8 * byte_index +: 8] = 8'hFF;
@@ -505,6 +548,7 @@ package vborx_model_pkg;
     bit premature_done_second;
     logic [19:0] history;
     int request_index [$];
+    bit comma_second;
 
     // Phases inside a block
     localparam int PHASE_COMMA = 0;
@@ -525,6 +569,7 @@ package vborx_model_pkg;
       byte_index = 0;
       phase = PHASE_COMMA;
       history = '0;
+      comma_second = 1'b0;
     endfunction
 
     function bit comma_free(input logic [9:0] code);
@@ -535,10 +580,10 @@ package vborx_model_pkg;
 
     // Every symbol leaves here. A comma anywhere but in a K28.5 at its own
     // boundary would be a fault of this model, so it is counted.
-    function logic [9:0] emit(input logic [9:0] code, input bit comma_symbol);
+    function logic [9:0] emit(input logic [9:0] code, input bit comma_symbol, input bit comma_wanted = 1'b0);
       logic [19:0] trial;
       trial = {history[9:0], code};
-      if (comma_in_window(trial, 10, comma_symbol ? 3 : -1)) begin
+      if (!comma_wanted && comma_in_window(trial, 10, comma_symbol ? 3 : -1)) begin
         plan.false_commas++;
       end
       history = trial;
@@ -584,6 +629,7 @@ package vborx_model_pkg;
       logic [9:0] code;
       logic [9:0] fault;
       bit fits;
+      bit forced;
       int taken;
       int partial;
 
@@ -608,7 +654,7 @@ package vborx_model_pkg;
       if (phase == PHASE_MARKER) begin
         phase = PHASE_DATA;
         key = scrambler_key(scrambler);
-        if (plan.corrupt_slot == slot) begin
+        if (plan.corrupt_slot == slot || (plan.corrupt_except_quad >= 0 && slot / MAX_LANES_PER_QUAD != plan.corrupt_except_quad)) begin
           plan.corrupt_blocks++;
           return emit(rd ? ~CODE_ERROR_MINUS : CODE_ERROR_MINUS, 1'b0);
         end
@@ -637,9 +683,40 @@ package vborx_model_pkg;
       value = plan.scramble ? (plain ^ key) : plain;
       code = encode(value, 1'b0, rd);
 
+      // A K28.7 and a data code that starts with 00101 (D20 at negative
+      // disparity) or 11010 (D11 at positive) hold a K28.5 that starts five
+      // bits into the K28.7, a comma at the wrong boundary.
+      forced = 1'b0;
+      if (comma_second) begin
+        comma_second = 1'b0;
+        value = rd ? 8'h0B : 8'h14;
+        code = encode(value, 1'b0, rd);
+        plan.record_change(INJECT_DATA_VALUE, slot, block, pixel, byte_index, plan.scramble ? (value ^ key) : value);
+        plan.comma_placed[slot]++;
+        forced = 1'b1;
+      end else if (plan.comma_pairs > 0 && block == plan.comma_block && byte_index == 0 && plan.bpp > 1 &&
+                   pixel >= 4 && (pixel - 4) % 6 == 0 && (pixel - 4) / 6 < plan.comma_pairs && pixel < length) begin
+        code = encode(K28_7, 1'b1, rd);
+        plan.record_change(INJECT_K_CODE, slot, block, pixel, byte_index, K28_7);
+        comma_second = 1'b1;
+        forced = 1'b1;
+      end else if (plan.invalid_count > 0 && block == plan.invalid_block && pixel < length &&
+                   pixel * plan.bpp + byte_index >= 20 * plan.bpp &&
+                   pixel * plan.bpp + byte_index < 20 * plan.bpp + plan.invalid_count) begin
+        // D7's 000111 ends positive and 111000 negative, and each is
+        // followed here by the x.0 form of the other disparity
+        code = ((pixel * plan.bpp + byte_index) % 2 == 0) ? 10'b000111_1011 : 10'b111000_0100;
+        if (!comma_free(code)) begin
+          code = ~code;
+        end
+        plan.record_change(INJECT_CODE_ERROR, slot, block, pixel, byte_index, K28_0);
+        plan.invalid_placed[slot]++;
+        forced = 1'b1;
+      end
+
       // faults asked for this slot, placed at the first byte that takes them
       taken = -1;
-      for (int i = 0; i < plan.requests.size() && taken < 0; i++) begin
+      for (int i = 0; i < plan.requests.size() && taken < 0 && !forced; i++) begin
         if (plan.requests[i].slot == slot && pixel < length &&
             (block > plan.requests[i].block || (block == plan.requests[i].block && pixel >= plan.requests[i].pixel))) begin
           fits = 1'b1;
@@ -660,9 +737,17 @@ package vborx_model_pkg;
       end
       if (taken >= 0) begin
         plan.requests.delete(taken);
+      end else if (!forced && plan.burst_stride > 0 && block >= plan.burst_first && block <= plan.burst_last && pixel < length &&
+                   (pixel * plan.bpp + byte_index) % plan.burst_stride == 0) begin
+        fault = rd ? ~CODE_ERROR_MINUS : CODE_ERROR_MINUS;
+        if (comma_free(fault)) begin
+          plan.record_change(INJECT_CODE_ERROR, slot, block, pixel, byte_index, K28_0);
+          plan.burst_placed[slot]++;
+          code = fault;
+        end
       end
 
-      if (plan.silent_slot == slot && pixel < length) begin
+      if (!forced && plan.silent_slot == slot && pixel < length) begin
         plan.silent_slot = -1;
         code = rd ? ~CODE_ERROR_MINUS : CODE_ERROR_MINUS;
       end
@@ -682,7 +767,7 @@ package vborx_model_pkg;
         start_block(block + 1);
       end
 
-      return emit(code, 1'b0);
+      return emit(code, 1'b0, forced && plan.invalid_count == 0);
     endfunction
   endclass
 

@@ -329,7 +329,30 @@ module vborx_tb;
     end
     u_tx.skew_ps[1] = 0.0;
     u_tx.skew_ps[11] = 8.0 * pixel_ps;
+    // buffers: one leader a quad, 2 pixels or more ahead of every other
+    // lane, and lane 0 the last of all, 2.5 pixels or more behind
+    if (test_name == "buffers") begin
+      for (int i = 0; i < lanes; i++) begin
+        u_tx.skew_ps[slot_of(i)] = (2.0 + real'(draw() % 64'd1000) / 1000.0 * 3.5) * pixel_ps;
+      end
+      for (int q = 0; q < 4; q++) begin
+        u_tx.skew_ps[slot_of(leader_lane(q))] = 0.0;
+      end
+      u_tx.skew_ps[slot_of(0)] = 8.0 * pixel_ps;
+    end
+    // lowrate: the output is four times faster than the input, so each group
+    // read waits for the last lane, here lane 0, 2.5 pixels behind the others
+    if (test_name == "lowrate") begin
+      for (int s = 0; s < MAX_SLOTS; s++) begin
+        u_tx.skew_ps[s] = u_tx.skew_ps[s] * 5.5 / 8.0;
+      end
+      u_tx.skew_ps[slot_of(0)] = 8.0 * pixel_ps;
+    end
   endtask
+
+  function automatic int leader_lane(input int quad);
+    return quad * lanes_per_quad + (lanes_per_quad - 1 - quad + 4 * lanes_per_quad) % lanes_per_quad;
+  endfunction
 
   // Resets, lane count from ID, line rate by the rate rule, quads out of
   // reset, configuration, and training
@@ -611,7 +634,130 @@ module vborx_tb;
     end
     $display("phase steps in 4 us: lane 0 %0d, lane %0d %0d", 8'(second[0][15:8] - first[0][15:8]),
              lanes_per_quad, 8'(second[lanes_per_quad][15:8] - first[lanes_per_quad][15:8]));
-    run_strict(4000.0);
+    follow_phase_steps(4000.0, 1'b1);
+    run_strict(1000.0);
+    offset_beyond_lock();
+    u_sb.level = 1;
+    run_strict(1000.0);
+    steps_on_clock_pattern();
+  endtask
+
+  // With CTRL.enable clear the line carries D10.2, four edges a cycle at one
+  // position, and the phase must still follow the offset in both directions
+  task automatic steps_on_clock_pattern();
+    int saved;
+    u_sb.level = 2;
+    disturb();
+    u_sb.enabled = 1'b0;
+    reg_write(REG_CTRL, ctrl_value & ~32'h1);
+    wait_lockn(1'b1, 200, "CTRL.enable clear");
+    #1000;
+    follow_phase_steps(3000.0, 1'b0);
+
+    // offsets of the other sign
+    saved = u_tx.period_ps[0];
+    u_tx.period_ps[0] = u_tx.period_ps[1];
+    u_tx.period_ps[1] = saved;
+    saved = u_tx.period_ps[2];
+    u_tx.period_ps[2] = u_tx.period_ps[3];
+    u_tx.period_ps[3] = saved;
+    #1000;
+    follow_phase_steps(3000.0, 1'b0);
+    u_sb.enabled = 1'b1;
+    reg_write(REG_CTRL, ctrl_value);
+    wait_link_up("CTRL.enable set again");
+    u_sb.level = 1;
+    run_strict(1000.0);
+  endtask
+
+  // Every snapshot of every lane, read in sweeps: the phase step count moves
+  // by what the clock offset allows since the last sweep, and never back.
+  // The sampling point drifts 16 samples times the offset a qclk cycle.
+  task automatic follow_phase_steps(input real duration_ns, input bit locked);
+    logic [31:0] state;
+    logic [7:0] last [20];
+    real last_ns [20];
+    real start;
+    real drift;
+    real offset;
+    int moved [20];
+    int step;
+    int allowed;
+    drift = 0.0;
+    for (int q = 0; q < 4; q++) begin
+      offset = real'(u_tx.period_ps[q]) / (4.0 * u_tx.bit_ps) - 1.0;
+      offset = (offset < 0.0) ? -offset : offset;
+      if (16.0 * offset / (1.0e-3 * real'(u_tx.period_ps[q])) > drift) begin
+        drift = 16.0 * offset / (1.0e-3 * real'(u_tx.period_ps[q]));
+      end
+    end
+    for (int i = 0; i < lanes; i++) begin
+      reg_read(REG_LANE_STATE + 12'(16 * i), state);
+      last[i] = state[15:8];
+      last_ns[i] = now_ns();
+      moved[i] = 0;
+    end
+    start = now_ns();
+    while (now_ns() - start < duration_ns) begin
+      for (int i = 0; i < lanes; i++) begin
+        reg_read(REG_LANE_STATE + 12'(16 * i), state);
+        if ((locked && state[1:0] !== 2'b11) || state[7:4] > 4'd9) begin
+          fail($sformatf("LANE_STATE[%0d] 0x%08h while following phase steps", i, state));
+        end
+        // the snapshot may be up to about 300 ns older than the read
+        step = int'(8'(state[15:8] - last[i]));
+        allowed = int'($ceil(drift * (now_ns() - last_ns[i] + 300.0))) + 3;
+        if (step > allowed) begin
+          fail($sformatf("LANE_STATE[%0d] phase steps went from %0d to %0d in %0.0f ns (at most %0d expected)",
+                         i, last[i], state[15:8], now_ns() - last_ns[i], allowed));
+        end
+        moved[i] += step;
+        last[i] = state[15:8];
+        last_ns[i] = now_ns();
+      end
+    end
+    for (int i = 0; i < lanes; i++) begin
+      if (real'(moved[i]) < 0.75 * drift * duration_ns) begin
+        fail($sformatf("LANE_STATE[%0d] phase steps moved %0d in %0.0f ns, expected about %0.0f", i, moved[i],
+                       duration_ns, drift * duration_ns));
+      end
+    end
+    $display("phase steps followed for %0.0f ns: lane 0 moved %0d, about %0.0f expected", duration_ns, moved[0],
+             drift * duration_ns);
+  endtask
+
+  // Clock offsets of 6000 ppm move the phase about 24 times a 256-cycle
+  // window, beyond the 6 steps that bit lock allows, so no lane may hold
+  // bit lock, even for a moment, until the offsets return.
+  task automatic offset_beyond_lock();
+    int saved [4];
+    logic [31:0] data;
+    real start;
+    int reads;
+    u_sb.level = 2;
+    disturb();
+    for (int q = 0; q < 4; q++) begin
+      saved[q] = u_tx.period_ps[q];
+      u_tx.period_ps[q] = int'(4.0 * u_tx.bit_ps) + ((q % 2 == 0) ? -6 : 6) * int'(4.0 * u_tx.bit_ps) / 1000;
+    end
+    wait_lockn(1'b1, 3000, "clock offsets of 6000 ppm");
+    #1000;
+    start = now_ns();
+    reads = 0;
+    while (now_ns() - start < 3000.0) begin
+      reg_read(REG_BIT_LOCK, data);
+      reads++;
+      if (data != 32'h0) begin
+        fail($sformatf("BIT_LOCK 0x%08h with clock offsets of 6000 ppm", data));
+        break;
+      end
+    end
+    expect_reg(REG_STATUS, 32'(LINK_BIT_LOCK_WAIT), 32'h7, "STATUS with clock offsets of 6000 ppm");
+    $display("BIT_LOCK read 0 %0d times over 3 us with offsets of 6000 ppm", reads);
+    for (int q = 0; q < 4; q++) begin
+      u_tx.period_ps[q] = saved[q];
+    end
+    wait_link_up("clock offsets back to 1000 ppm");
   endtask
 
   // Code, disparity and K faults, a partial pixel, counters and their clear
@@ -701,6 +847,191 @@ module vborx_tb;
                "last LANE_ERRORS after one disparity error");
     expect_reg(REG_IRQ_STATUS, 32'h0, 32'h7, "IRQ_STATUS");
     expect_reg(REG_ALIGN_ERRORS, 32'h0, 32'hFFFF, "ALIGN_ERRORS");
+    counts_past_1024();
+  endtask
+
+  // A code error in every other byte for 17 blocks takes every lane's code
+  // error counter past 1024, and each must show exactly what was sent
+  task automatic counts_past_1024();
+    logic [31:0] counts [20];
+    longint mark;
+    reg_write(REG_COUNTER_CLEAR, 32'h1);
+    plan.burst_placed = '{default: 0};
+    plan.burst_first = plan.newest_block() + 2;
+    plan.burst_last = plan.burst_first + 16;
+    plan.burst_stride = 2;
+    while (plan.newest_block() <= plan.burst_last + 1) begin
+      run_strict(500.0);
+    end
+    plan.burst_stride = 0;
+    mark = u_axi.cycle;
+    fresh_snapshots(mark);
+    read_lane_errors(counts);
+    for (int i = 0; i < lanes; i++) begin
+      if (plan.burst_placed[slot_of(i)] <= 1024) begin
+        fail($sformatf("only %0d code errors placed on lane %0d", plan.burst_placed[slot_of(i)], i));
+      end
+      if (counts[i] !== {16'h0, 16'(plan.burst_placed[slot_of(i)])}) begin
+        fail($sformatf("LANE_ERRORS[%0d] 0x%08h after %0d code errors, expected 0x%08h", i, counts[i],
+                       plan.burst_placed[slot_of(i)], {16'h0, 16'(plan.burst_placed[slot_of(i)])}));
+      end
+    end
+    $display("%0d code errors on lane 0 and %0d on lane %0d counted", plan.burst_placed[slot_of(0)],
+             plan.burst_placed[slot_of(lanes - 1)], lanes - 1);
+    clear_while_stopped();
+  endtask
+
+  // COUNTER_CLEAR while a quad's qclk is stopped, just after one of its
+  // snapshots, so that the next snapshot request falls due while the clear
+  // still waits at the quad. When the clock runs again the quad must take
+  // the clear before any snapshot: its first snapshot after that (age 0)
+  // shows only the few errors made since, never the 1024 and more before.
+  task automatic clear_while_stopped();
+    logic [31:0] age;
+    logic [31:0] data;
+    logic [31:0] first;
+    longint start;
+    int lane;
+    bit seen;
+    plan.burst_first = plan.newest_block() + 1;
+    plan.burst_last = 32'hFFFF_FFFF;
+    plan.burst_stride = 2;
+    run_strict(500.0);
+    u_sb.level = 2;
+    disturb();
+    for (int q = 0; q < 4; q++) begin
+      lane = q * lanes_per_quad + (q + 2) % lanes_per_quad;
+      reg_read(REG_LANE_ERRORS + 12'(16 * lane), first);
+      start = u_axi.cycle;
+      data = first;
+      while (data == first && u_axi.cycle - start < 200) begin
+        reg_read(REG_LANE_ERRORS + 12'(16 * lane), data);
+      end
+      if (data == first) begin
+        fail($sformatf("LANE_ERRORS[%0d] stays at 0x%08h while its lane takes code errors", lane, data));
+      end
+      u_tx.stopped[q] = 1'b1;
+      reg_write(REG_COUNTER_CLEAR, 32'h1);
+      #1200;
+      reg_read(REG_SNAPSHOT_AGE, age);
+      if (age[8 * q +: 8] == 8'd0) begin
+        fail($sformatf("SNAPSHOT_AGE 0x%08h: quad %0d's snapshot does not age while its qclk is stopped", age, q));
+      end
+      u_tx.stopped[q] = 1'b0;
+      start = u_axi.cycle;
+      seen = 1'b0;
+      while (u_axi.cycle - start < 300) begin
+        reg_read(REG_SNAPSHOT_AGE, age);
+        if (age[8 * q +: 8] == 8'd0) begin
+          reg_read(REG_LANE_ERRORS + 12'(16 * lane), data);
+          seen = 1'b1;
+          if (data[15:0] > 16'd255 || data[31:16] > 16'd255) begin
+            fail($sformatf("LANE_ERRORS[%0d] 0x%08h in a snapshot taken after COUNTER_CLEAR", lane, data));
+          end
+        end
+      end
+      if (!seen) begin
+        fail($sformatf("no snapshot of quad %0d within 300 aclk cycles of its qclk starting", q));
+      end
+      wait_link_up($sformatf("COUNTER_CLEAR with qclk%0d stopped", q));
+      disturb();
+    end
+    plan.burst_stride = 0;
+    u_sb.level = 1;
+    run_strict(500.0);
+    commas_elsewhere();
+  endtask
+
+  // Commas at the wrong boundary in one block of every lane (K28.7 and a
+  // data code). CTRL.commas + 1 = 4 of them drop word lock; 3 do not, and
+  // their pixels arrive with the K28.7 flagged. While lockn is high the line
+  // carries D10.2, which has no comma, so no lane may show word lock then.
+  task automatic commas_elsewhere();
+    logic [31:0] data;
+    u_sb.level = 0;
+    plan.comma_placed = '{default: 0};
+    plan.comma_block = plan.newest_block() + 2;
+    plan.comma_pairs = 3;
+    while (plan.newest_block() <= plan.comma_block + 1) begin
+      run_strict(500.0);
+    end
+    for (int i = 0; i < lanes; i++) begin
+      if (plan.comma_placed[slot_of(i)] != 3) begin
+        fail($sformatf("%0d of 3 commas at the wrong boundary placed on lane %0d", plan.comma_placed[slot_of(i)], i));
+      end
+    end
+
+    reg_write(REG_IRQ_STATUS, 32'hF);
+    u_sb.level = 2;
+    disturb();
+    plan.comma_placed = '{default: 0};
+    plan.comma_block = plan.newest_block() + 2;
+    plan.comma_pairs = 4;
+    wait_lockn(1'b1, 3000, "4 commas at the wrong boundary");
+    #150;
+    for (int k = 0; k < 3; k++) begin
+      reg_read(REG_WORD_LOCK, data);
+      if (data !== 32'h0) begin
+        fail($sformatf("WORD_LOCK 0x%08h after 4 commas at the wrong boundary, with D10.2 on the line", data));
+      end
+      #20;
+    end
+    plan.comma_pairs = 0;
+    for (int i = 0; i < lanes; i++) begin
+      if (plan.comma_placed[slot_of(i)] != 4) begin
+        fail($sformatf("%0d of 4 commas at the wrong boundary placed on lane %0d", plan.comma_placed[slot_of(i)], i));
+      end
+    end
+    expect_reg(REG_IRQ_STATUS, 32'h4, 32'h4, "IRQ_STATUS lock lost");
+    wait_link_up("4 commas at the wrong boundary");
+    u_sb.level = 1;
+    run_strict(500.0);
+    invalid_codes();
+  endtask
+
+  // Consecutive invalid codes on every lane, whose sub-blocks are each
+  // valid alone: 3 keep word lock, 4 drop it
+  task automatic invalid_codes();
+    logic [31:0] data;
+    u_sb.level = 0;
+    plan.invalid_placed = '{default: 0};
+    plan.invalid_block = plan.newest_block() + 2;
+    plan.invalid_count = 3;
+    while (plan.newest_block() <= plan.invalid_block + 1) begin
+      run_strict(500.0);
+    end
+    plan.invalid_count = 0;
+    for (int i = 0; i < lanes; i++) begin
+      if (plan.invalid_placed[slot_of(i)] != 3) begin
+        fail($sformatf("%0d of 3 invalid codes placed on lane %0d", plan.invalid_placed[slot_of(i)], i));
+      end
+    end
+
+    reg_write(REG_IRQ_STATUS, 32'hF);
+    u_sb.level = 2;
+    disturb();
+    plan.invalid_placed = '{default: 0};
+    plan.invalid_block = plan.newest_block() + 2;
+    plan.invalid_count = 4;
+    wait_lockn(1'b1, 3000, "4 invalid codes");
+    #150;
+    for (int k = 0; k < 3; k++) begin
+      reg_read(REG_WORD_LOCK, data);
+      if (data !== 32'h0) begin
+        fail($sformatf("WORD_LOCK 0x%08h after 4 invalid codes, with D10.2 on the line", data));
+      end
+      #20;
+    end
+    plan.invalid_count = 0;
+    for (int i = 0; i < lanes; i++) begin
+      if (plan.invalid_placed[slot_of(i)] != 4) begin
+        fail($sformatf("%0d of 4 invalid codes placed on lane %0d", plan.invalid_placed[slot_of(i)], i));
+      end
+    end
+    expect_reg(REG_IRQ_STATUS, 32'h4, 32'h4, "IRQ_STATUS lock lost");
+    wait_link_up("4 invalid codes");
+    u_sb.level = 1;
+    run_strict(500.0);
   endtask
 
   // Retraining on request, on lost bit lock, and lock loss during alignment
@@ -833,6 +1164,53 @@ module vborx_tb;
                      int'(data[15:0]) - first_errors));
     end
     expect_reg(REG_IRQ_STATUS, 32'h2, 32'h2, "IRQ_STATUS alignment error");
+    quad_reset_under_aresetn(2);
+  endtask
+
+  // A quad reset while the register side is held in reset: htpdn stays
+  // high, so lockn must stay high and training waits. After the release
+  // every quad gets the reset configuration, whose CTRL.commas + 1 = 4
+  // commas for word lock put the first marker group in the fourth block
+  // of the training or later.
+  task automatic quad_reset_under_aresetn(input int quad);
+    int unsigned first_block;
+    int epoch;
+    real start;
+    u_sb.level = 2;
+    disturb();
+    #1.7;
+    aresetn = 1'b0;
+    #30.1;
+    qrst_n[quad] = 1'b0;
+    #150.3;
+    qrst_n[quad] = 1'b1;
+    wait_lockn(1'b1, 300, $sformatf("qrst%0d_n", quad));
+    start = now_ns();
+    while (now_ns() - start < 2000.0) begin
+      @(posedge cclk);
+      if (lockn !== 1'b1 || htpdn !== 1'b1) begin
+        fail($sformatf("lockn %b htpdn %b while aresetn is low after qrst%0d_n", lockn, htpdn, quad));
+        break;
+      end
+    end
+    epoch = plan.epoch;
+    aresetn = 1'b1;
+    ctrl_value = CTRL_RESET;
+    wait_lockn(1'b0, 20000, $sformatf("aresetn released after qrst%0d_n", quad));
+    while (plan.epoch == epoch) begin
+      #10;
+    end
+    first_block = plan.newest_block();
+    wait_link_up($sformatf("aresetn released after qrst%0d_n", quad));
+    if (u_sb.sync_block < first_block + 3) begin
+      fail($sformatf("first marker group from block %0d of the training, but the reset configuration needs 4 commas",
+                     u_sb.sync_block - first_block));
+    end
+    $display("first marker group from block %0d of the training with the reset configuration",
+             u_sb.sync_block - first_block);
+    u_sb.level = 1;
+    run_strict(1000.0);
+    expect_reg(REG_CTRL, CTRL_RESET, 32'hFFFF_FFFF, "CTRL after aresetn");
   endtask
 
   // One write and one read of one address, and the outcome by the order of acceptance
@@ -1059,6 +1437,104 @@ module vborx_tb;
     run_strict(1000.0);
   endtask
 
+  // Each quad runs alone while the others' qclk stop: its lanes fill, and
+  // its leader passes 62 words first and is the only one flagged, because
+  // the overflow empties every buffer.
+  task automatic run_buffers();
+    logic [31:0] data;
+    int leader;
+    u_sb.level = 0;
+    run_strict(3000.0);
+    for (int q = 0; q < 4; q++) begin
+      leader = leader_lane(q);
+      u_sb.level = 2;
+      disturb();
+      reg_write(REG_IRQ_STATUS, 32'hF);
+      for (int p = 0; p < 4; p++) begin
+        u_tx.stopped[p] = (p != q);
+      end
+      #1500;
+      reg_read(REG_OVERFLOW, data);
+      if (data !== 32'h1 << leader) begin
+        fail($sformatf("OVERFLOW 0x%08h with quad %0d running alone, expected lane %0d only", data, q, leader));
+      end
+      expect_reg(REG_IRQ_STATUS, 32'h1, 32'h1, "IRQ_STATUS overflow");
+      for (int p = 0; p < 4; p++) begin
+        u_tx.stopped[p] = 1'b0;
+      end
+      reg_write(REG_OVERFLOW, 32'hFFFF_FFFF);
+      wait_link_up($sformatf("quad %0d running alone", q));
+      expect_reg(REG_OVERFLOW, 32'h0, 32'hFFFF_FFFF, "OVERFLOW after W1C");
+      u_sb.level = 1;
+      run_strict(500.0);
+    end
+    for (int q = 0; q < 4; q++) begin
+      stall_without_words(q);
+    end
+    plan.corrupt_except_quad = -1;
+    wait_link_up("markers on every lane again");
+    u_sb.level = 1;
+    run_strict(1000.0);
+  endtask
+
+  // Markers only on quad q's lanes, so alignment never completes. Just
+  // after those lanes hold a marker, their qclk stops: no lane gets too deep
+  // and only the 1024-cycle stall limit can end the stall, with exactly one
+  // alignment error while the clock is stopped.
+  task automatic stall_without_words(input int quad);
+    logic [31:0] status;
+    real start;
+    real steady;
+    logic [31:0] count_start;
+    logic [31:0] count_end;
+    int unsigned target;
+    bit done;
+    int slot;
+    u_sb.level = 2;
+    disturb();
+    plan.corrupt_except_quad = quad;
+    // aligning without a break for 3 us: a quad restarted just before may
+    // take 4 blocks to give up a wrong boundary
+    start = now_ns();
+    steady = now_ns();
+    while (now_ns() - steady < 3000.0 && now_ns() - start < 20000.0) begin
+      #50;
+      reg_read(REG_STATUS, status);
+      if (status[2:0] != 3'(LINK_ALIGNING)) begin
+        steady = now_ns();
+      end
+    end
+    expect_reg(REG_STATUS, 32'(LINK_ALIGNING), 32'h7, "STATUS with markers on one quad only");
+    u_sb.expect_idle = 1'b1;
+
+    // the last lane of the quad past its marker and two pixels
+    target = plan.newest_block() + 1;
+    done = 1'b0;
+    while (!done) begin
+      #2;
+      done = 1'b1;
+      for (int k = 0; k < lanes_per_quad; k++) begin
+        slot = quad * MAX_LANES_PER_QUAD + k;
+        if (u_tx.lanes[slot] == null || u_tx.lanes[slot].block < target ||
+            (u_tx.lanes[slot].block == target && u_tx.lanes[slot].pixel < 2)) begin
+          done = 1'b0;
+        end
+      end
+    end
+    #40;
+    u_tx.stopped[quad] = 1'b1;
+    #20;
+    reg_read(REG_ALIGN_ERRORS, count_start);
+    #1800;
+    reg_read(REG_ALIGN_ERRORS, count_end);
+    if (count_end[15:0] - count_start[15:0] != 16'd1) begin
+      fail($sformatf("%0d alignment errors while quad %0d held its markers with its qclk stopped, expected 1",
+                     count_end[15:0] - count_start[15:0], quad));
+    end
+    u_tx.stopped[quad] = 1'b0;
+    u_sb.expect_idle = 1'b0;
+  endtask
+
   // Each domain's reset alone in mid-traffic, with an access right after it
   task automatic run_resets();
     logic [31:0] data;
@@ -1095,6 +1571,7 @@ module vborx_tb;
     end
     wait_link_up("qrst2_n");
     run_strict(1000.0);
+    expect_reg(REG_OVERFLOW, 32'h0, 32'hFFFF_FFFF, "OVERFLOW after qrst2_n");
     mark = u_axi.cycle;
     fresh_snapshots(mark);
     read_lane_errors(counts);
@@ -1176,11 +1653,14 @@ module vborx_tb;
     qrst_n[quad] = 1'b1;
     wait_link_up(what);
     run_strict(800.0);
+    // the quad's lanes are down at once, so their cleared pointers never count
+    expect_reg(REG_OVERFLOW, 32'h0, 32'hFFFF_FFFF, $sformatf("OVERFLOW after %s", what));
   endtask
 
   // Configuration transfers so far: CTRL and POLARITY at bring-up
   task automatic run_cfgreset();
     logic [31:0] counts [20];
+    logic [31:0] flipped;
     u_sb.level = 1;
     run_strict(500.0);
     quad_reset(0, "qrst0_n after two writes");
@@ -1196,6 +1676,8 @@ module vborx_tb;
     #2.3;
     aresetn = 1'b0;
     plan.scramble = CTRL_RESET[4];
+    flipped = polarity_value;
+    polarity_value = 32'h0;
     apply_polarity(32'h0);
     #60.1;
     aresetn = 1'b1;
@@ -1205,16 +1687,25 @@ module vborx_tb;
     run_strict(800.0);
     expect_reg(REG_POLARITY, 32'h0, 32'hFFFF_FFFF, "POLARITY after aresetn");
     expect_reg(REG_CTRL, CTRL_RESET, 32'hFFFF_FFFF, "CTRL after aresetn");
-    // aresetn alone clears every lane's error counters with its first word
+    // aresetn alone clears every lane's error counters with its first word.
+    // That word also clears POLARITY, which applies from the next cycle, so
+    // a lane whose bit changes may count the few symbols still in its
+    // pipeline, inverted codes being valid codes of the wrong disparity.
     fresh_snapshots(u_axi.cycle);
     read_lane_errors(counts);
     for (int i = 0; i < lanes; i++) begin
-      if (counts[i] !== 32'h0) begin
+      if (counts[i] !== 32'h0 && !(flipped[i] && counts[i][15:0] == 16'h0 && counts[i][31:16] <= 16'd4)) begin
         fail($sformatf("LANE_ERRORS[%0d] = 0x%08h after aresetn, expected 0", i, counts[i]));
       end
     end
     ctrl_change(CTRL_RESET & ~32'h10, "one write after aresetn, descrambler off");
     quad_reset(1, "qrst1_n after aresetn and one write");
+
+    // quad 0 reset at four points of the read pointer's lap, a quarter apart
+    for (int k = 0; k < 4; k++) begin
+      #(real'(k) * 32.0 * 10.0 * real'(bpp) * u_tx.bit_ps / 1000.0);
+      quad_reset(0, $sformatf("qrst0_n %0d of 4 around the buffer", k + 1));
+    end
   endtask
 
   // POLARITY set on a lane whose line is not inverted: that lane's pixels
@@ -1288,7 +1779,7 @@ module vborx_tb;
         wide_offset = 1'b1;
         ctrl_value = (CTRL_RESET & ~32'hE0) | 32'h20;
       end
-      "errors", "resets": begin
+      "errors", "resets", "buffers": begin
       end
       "retrain", "marker", "axi": begin
         ctrl_value = CTRL_RESET & ~32'hE0;
@@ -1327,6 +1818,7 @@ module vborx_tb;
       "axi": run_axi();
       "resets": run_resets();
       "cfgreset": run_cfgreset();
+      "buffers": run_buffers();
       default: begin
       end
     endcase
