@@ -53,7 +53,7 @@ BENCH_RUNS = $(shell jq -r '.bench.plusargs[] | sub("\\+test=";"")' design.json)
 
 $(BENCH_DIR)/Vvborx_tb: $(BENCH_FILES) design.json
 	mkdir -p $(BENCH_DIR)
-	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --x-initial unique \
 	  --timescale 1ns/1ps --top-module vborx_tb -Mdir $(BENCH_DIR)/obj \
 	  -o ../Vvborx_tb $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
 	  || { tail -30 $(BENCH_DIR)/build.log; exit 1; }
@@ -62,7 +62,7 @@ $(BENCH_DIR)/Vvborx_tb: $(BENCH_FILES) design.json
 bench: $(BENCH_DIR)/Vvborx_tb
 	@pass=0; fail=0; \
 	for run in $(BENCH_RUNS); do \
-	  $(BENCH_DIR)/Vvborx_tb +test=$$run +period_ns=1.0 > $(BENCH_DIR)/$$run.log 2>&1; \
+	  $(BENCH_DIR)/Vvborx_tb +test=$$run +period_ns=1.0 +verilator+rand+reset+2 +verilator+seed+1 > $(BENCH_DIR)/$$run.log 2>&1; \
 	  last=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/$$run.log | tail -1); \
 	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/$$run.log; then \
 	    pass=$$((pass+1)); echo "pass $$run $$(grep -h '^FIGURE pixels_per_cycle' $(BENCH_DIR)/$$run.log)"; \

@@ -70,7 +70,8 @@
       "+test=marker",
       "+test=axi",
       "+test=resets",
-      "+test=cfgreset"
+      "+test=cfgreset",
+      "+test=buffers"
     ]
   },
   "spec": "doc/specification.rst",
