@@ -46,23 +46,34 @@ scheme = "synchroniser"
 from = ["u_quad*"]
 reason = "Gray write pointers, lane lock bits, cfg_ack, cfg_want and stat_ack, each into a two-flop synchronizer"
 
-[[crossing]]
-scheme = "qualified"
-from = ["g_lane*.u_ram.u_mem"]
-reason = "SRAM words, read only behind the synchronized Gray write pointer"
+# The SRAM words need no entry: the macro's write and read ports are timed
+# against their own clocks through its Liberty view, and its inside is not
+# traced, so no crossing leaves it.
 
 # crossings into the quads
+# Each of these ends on a pin of the hardened quad, whose own run checks the
+# synchronizers and held data behind its inputs (cfg_req and stat_req into
+# two-flop synchronizers, cfg_data taken only on the synchronized request).
 [[crossing]]
-scheme = "qualified"
-from = ["g_quad_link*.u_quad_link.cfg_data*"]
-reason = "Configuration word, held while cfg_req is high and taken on the synchronized request"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["g_quad_link*.u_quad_link.cfg_req", "g_quad_link*.u_quad_link.stat_req"]
-reason = "Request levels of the configuration and snapshot handshakes"
+scheme = "other"
+from = ["g_quad_link*.u_quad_link.cfg_data*", "g_quad_link*.u_quad_link.cfg_req", "g_quad_link*.u_quad_link.stat_req"]
+to = ["u_quad*"]
+reason = "Configuration word and request levels into the quad; its synchronizers and held-data capture are checked in the quad's own run"
 
 # pins
+[[crossing]]
+scheme = "other"
+from = ["qrst0_n", "qrst1_n", "qrst2_n", "qrst3_n"]
+to = ["u_quad*"]
+modes = ["func"]
+reason = "Each quad's reset pin goes straight to the quad, which synchronizes it behind its own reset synchronizer, checked in the quad's own run"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in*"]
+modes = ["func"]
+reason = "Scan inputs carry nothing in function: scan_en is held at 0, so they reach only the test inputs of scan flops inside the quads"
+
 [[crossing]]
 scheme = "reset"
 from = ["qrst0_n", "qrst1_n", "qrst2_n", "qrst3_n", "crst_n", "aresetn", "mrst_n"]
@@ -79,6 +90,17 @@ reason = "In scan shift the reset pins drive the resets directly and are timed a
 scheme = "synchroniser"
 from = ["lockn_in"]
 reason = "The shared LOCKN line as read back"
+
+# AXI4-Lite details that the specification fixes
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp", "axi_rresp"]
+reason = "Every access is answered OKAY, unlisted addresses too, as the register map specifies"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_wdata", "axi_wstrb[3]"]
+reason = "Registers are 32-bit words, so address bits [1:0] are ignored, and write data bits and the byte strobe that no register field uses are not read"
 
 # scan is stitched after placement
 [[inserted]]
