@@ -1,8 +1,9 @@
-# Quad abstract from the placed database: the timing model of the one corner
-# loaded, and with the slow one the LEF
+# Quad abstract from the routed database: the timing model of the one corner
+# loaded, on extracted wires, and with the slow corner the LEF
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place_abstract.sdc
-estimate_parasitics -placement
+load_design 6_final.odb 6_final_abstract.sdc
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $::env(RCX_RULES)
 
 # The top adds its own clock latency to the model's
 set_clock_latency -source 0 [all_clocks]

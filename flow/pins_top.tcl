@@ -43,7 +43,11 @@ foreach place [dict get $plan quad_places] {
 # tclk at mid height, in the channel between the middle quads, so that its
 # trunk to the seven root muxes is balanced
 set middle [expr { ($ly + $uy) / 2.0 }]
-place_pin -pin_name tclk -layer M4 -force_to_die_boundary -location [list $die_lx $middle]
+set quad_places [dict get $plan quad_places]
+set half [expr { [llength $quad_places] / 2 }]
+set channel_y [expr { ([lindex $quad_places [expr { $half - 1 }] 1] \
+  + [lindex $quad_places $half 1] + $quad_height) / 2.0 }]
+place_pin -pin_name tclk -layer M4 -force_to_die_boundary -location [list $die_lx $channel_y]
 
 # east: pixel output and its clock, centred on the die's height
 set east [concat [bus_bits pix_data] [bus_bits pix_ctrl] [bus_bits pix_valid] \

@@ -94,3 +94,18 @@ foreach { name insts edge } [list frame_memory_in $first north frame_memory_out 
     fence $name [list $left $ly $ux [expr { $ly + $depth }]] $insts
   }
 }
+
+# Channels between the quads carry the top's east-west wires and the quads'
+# pin escapes at their east mouths; cells placed there overflowed the global
+# routes, so the placer keeps out of them. The blockage is soft, because the
+# channels' taps stand in it.
+set quad_places [dict get $plan quad_places]
+lassign [dict get $plan quad_size] quad_width quad_height
+for { set q 1 } { $q < [llength $quad_places] } { incr q } {
+  lassign [lindex $quad_places [expr { $q - 1 }]] x0 north_y
+  lassign [lindex $quad_places $q] x1 south_y
+  set box [list $x0 [expr { $south_y + $quad_height }] [expr { $x0 + $quad_width }] $north_y]
+  set blockage [odb::dbBlockage_create $block {*}[lmap value $box { expr { round($value * $dbu) } }]]
+  $blockage setSoft
+  utl::report [format "Channel %d: %.2f um, kept free of cells" $q [expr { $north_y - $south_y - $quad_height }]]
+}

@@ -51,8 +51,6 @@ proc top_plan { } {
   lassign [sram_grid $lanes] sram_rows sram_columns
 
   set channel $::env(QUAD_CHANNEL)
-  set column [expr { $quads * $quad_height + ($quads - 1) * $channel }]
-  set north [expr { $uy - ($uy - $ly - $column) / 2.0 }]
 
   # Columns stand in back-to-back pairs, R0 then MY; a channel between two
   # pairs takes the pins of both, so it is twice as wide as the first.
@@ -76,12 +74,21 @@ proc top_plan { } {
     strip [list $lx $ly [expr { $quad_x - $::env(MACRO_ROWS_HALO_X) }] $uy] \
     sram_columns $columns]
 
+  # A quad's east pins on M6 lie on the top's M6 tracks only where its
+  # origin is a multiple of the M6 pitch (64 nm) as well: rows, M4 and M6
+  # tracks meet every 8.64 um, so the quads stand on that grid.
+  set quad_grid 8.64
+  # The column is centred and then moved north onto the grid, since the
+  # south edge has the most pins.
+  set quad_pitch [snap_up [expr { $quad_height + $channel }] $quad_grid]
+  set column_height [expr { ($quads - 1) * $quad_pitch + $quad_height }]
+  set south_y [snap_up [expr { $ly + ($uy - $ly - $column_height) / 2.0 }] $quad_grid]
+  set first_y [expr { $south_y + ($quads - 1) * $quad_pitch }]
   set quad_places {}
   set sram_places {}
   set stack [expr { $sram_rows * $sram_height + ($sram_rows - 1) * $::env(SRAM_GAP) }]
   for { set q 0 } { $q < $quads } { incr q } {
-    set top_edge [expr { $north - $q * ($quad_height + $channel) }]
-    set quad_y [snap_down [expr { $top_edge - $quad_height }] $grid]
+    set quad_y [expr { $first_y - $q * $quad_pitch }]
     lappend quad_places [list $quad_x $quad_y]
 
     # Lanes fill the band's rows from the north, west to east: at 4 lanes

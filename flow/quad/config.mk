@@ -47,7 +47,34 @@ export GPL_TIMING_DRIVEN  = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 1
 
-# repair
+# repair (ps)
+# Flat timing reads hold inside the quad a few ps worse than the quad alone,
+# so the quad keeps 10 ps in hand.
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN  = 0.015
+export HOLD_SLACK_MARGIN  = 10
 export TNS_END_PERCENT    = 100
+
+# clock tree
+# The committed SDC is read again once the tree is built, so that the port
+# budgets count from the registers' mean clock arrival.
+export FLOW_SDC               = $(SDC_FILE)
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+# Shift hold on the tree; what the routes take of it is mended on the
+# routed layout (eco.tcl). A margin of 25 ps took 1,606 buffers in the quad.
+export SHIFT_HOLD_MARGIN      = 10
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 40 -no_gate_clones
+export PORT_BUFFER_CELL       = BUFx2_ASAP7_75t_R
+# Sample capture: latency from the qclk pin of 100 to 430 ps at every
+# corner. The tree alone gives about 75 ps at the fast corner, so buffers at
+# its root take the earliest capture flop to 115 ps.
+export CAPTURE_PINS           = qclk *u_capture.captured*/CLK 115
+export CLOCK_DELAY_CELL       = BUFx4_ASAP7_75t_R
+
+# routing: to M6, the quad's supply pins' layer
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# ECO on the routed layout (ps)
+export ECO_HOLD_MARGIN = 5

@@ -30,7 +30,7 @@ export UTILIZATION_TARGET  = 52
 export GROWTH_ALLOWANCE    = 30
 export DIE_ASPECT          = 3.0
 export STRIP_WIDTH         = 5.0
-export QUAD_CHANNEL        = 8.1
+export QUAD_CHANNEL        = 5.4
 export SRAM_GAP            = 2.16
 export PIN_CHANNEL         = 3.24
 export EDGE_MARGIN         = 5.4
@@ -57,10 +57,53 @@ export GPL_TIMING_DRIVEN  = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 1
 
-# repair
+# repair (ps)
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN  = 0.015
+export HOLD_SLACK_MARGIN  = 10
 export TNS_END_PERCENT    = 100
+
+# clock tree
+# The committed SDC is read again once the tree is built, so that the port
+# budgets count from the registers' mean clock arrival.
+export FLOW_SDC               = $(SDC_FILE)
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+# Shift hold on the tree; what the routes take of it is mended on the
+# routed layout (eco.tcl). A margin of 25 ps took 1,606 buffers in the quad.
+export SHIFT_HOLD_MARGIN      = 10
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 40 -no_gate_clones
+export PORT_BUFFER_CELL       = BUFx2_ASAP7_75t_R
+export CLOCK_DELAY_CELL       = BUFx4_ASAP7_75t_R
+# SRAM read clocks (pin, clock) hang on the cclk register tree; the write
+# clocks stay on their quad's tree, since the falling-edge write needs no
+# matching.
+export SRAM_CLOCK_PINS        = rclk cclk
+export SRAM_CLOCK_INVERTER    = INVx6_ASAP7_75t_R
+export SRAM_CLOCK_TAP_LEVEL   = 2
+# functional trees matched below their root muxes, the quads' insertion
+# taken from their slow timing model
+export ROOT_CLOCKS            = qclk0 qclk1 qclk2 qclk3 cclk aclk mclk
+export QUAD_SLOW_LIB          = $(QUAD_ABSTRACT)/vborx_quad_slow.lib
+# scan clock trunk: port, tolerance (ps), repeater step (um), root,
+# repeater and delay cells
+export SCAN_TRUNK             = tclk 8 40 BUFx12_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx2_ASAP7_75t_R
+
+# routing: signals to M7
+# The stock repair after global routing buffers nets over the blocks for
+# sharper edges, which no limit asks for, and overflowed: the top repairs
+# timing alone in its own hook.
+export SKIP_INCREMENTAL_REPAIR = 1
+export FASTROUTE_TCL           = $(FLOW_DIR)/fastroute_top.tcl
+export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/grt_post.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export ADDITIONAL_GDS = $(QUAD_ABSTRACT)/../final.gds
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc_top.tcl
+
+# ECO on the routed layout (ps)
+# Sign-off read shift hold at the reset synchronizers 11 ps below the ECO's
+# own figure, so the top keeps 12 ps in hand.
+export ECO_HOLD_MARGIN = 12

@@ -1,0 +1,359 @@
+# Procedures of the clock tree stage
+
+# Clock net of the built tree nearest to an instance, among those that drive
+# register clock pins in the polarity of the root net; the root net itself
+# where the tree reaches no register.
+proc tree_leaf_net { root inst } {
+  set box [$inst getBBox]
+  set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  set best $root
+  set best_distance ""
+  set pending [list [list $root 0]]
+  set seen [dict create]
+  while { [llength $pending] > 0 } {
+    lassign [lindex $pending end] net inverted
+    set pending [lrange $pending 0 end-1]
+    if { [dict exists $seen [$net getName]] } {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set drives_register 0
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set load [$iterm getInst]
+      set name [[$load getMaster] getName]
+      if { [regexp {^(BUF|INV|CLKBUF|HB)} $name] } {
+        set out [$load findITerm Y]
+        if { $out ne "NULL" && [$out getNet] ne "NULL" } {
+          lappend pending [list [$out getNet] [expr { $inverted ^ [string match INV* $name] }]]
+        }
+      } elseif { [regexp {^(DFF|SDF)} $name] } {
+        set drives_register 1
+      }
+    }
+    if { !$drives_register || $inverted } {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      continue
+    }
+    lassign [$driver getAvgXY] found dx dy
+    set distance [expr { abs($dx - $x) + abs($dy - $y) }]
+    if { $best_distance eq "" || $distance < $best_distance } {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# Inversions between a clock net and the first cell back toward its source
+# that is no buffer or inverter, and the buffers and inverters passed
+proc clock_polarity { net } {
+  set inverted 0
+  set chain {}
+  while { [set driver [$net getFirstOutput]] ne "NULL" } {
+    set inst [$driver getInst]
+    set name [[$inst getMaster] getName]
+    if { ![regexp {^(BUF|INV)} $name] } {
+      break
+    }
+    set inverted [expr { $inverted ^ [string match INV* $name] }]
+    lappend chain $inst
+    set net [[$inst findITerm A] getNet]
+  }
+  return [list $inverted $chain]
+}
+
+# Removes the cells of the list that no longer drive anything
+proc remove_unloaded { insts } {
+  set removed 0
+  foreach inst [lsort -unique $insts] {
+    set net [[$inst findITerm Y] getNet]
+    if { $net ne "NULL" && [llength [$net getITerms]] > 1 } {
+      continue
+    }
+    odb::dbInst_destroy $inst
+    if { $net ne "NULL" } {
+      odb::dbNet_destroy $net
+    }
+    incr removed
+  }
+  return $removed
+}
+
+# Insertion and skew of each clock at both corners
+proc report_clock_tree_summary { } {
+  foreach corner { slow fast } {
+    report_clock_latency -corner $corner -digits 1
+    report_clock_skew -corner $corner -digits 1
+  }
+}
+
+# Earliest clock latency at the pins over all corners, early derates
+# included: the arrival of each clock edge less its time in the waveform
+proc earliest_latency { pins rise fall } {
+  set earliest ""
+  foreach pin $pins {
+    foreach edge { rise fall } {
+      set latency [expr { [get_property $pin arrival_min_$edge] - [set $edge] }]
+      if { $earliest eq "" || $latency < $earliest } {
+        set earliest $latency
+      }
+    }
+  }
+  return $earliest
+}
+
+# Buffers between a clock port and its tree until the earliest latency at
+# the pins reaches the floor. The tree builder takes no target for
+# insertion, and a delay at the root moves every sink alike, so the skew
+# stays as built.
+proc delay_clock_root { port_name pins floor buffer_cell } {
+  lassign [[lindex [get_clocks $port_name] 0] waveform] rise fall
+  for { set count 0 } { $count < 16 } { incr count } {
+    estimate_parasitics -placement
+    if { [earliest_latency $pins $rise $fall] >= $floor } {
+      break
+    }
+    set net [get_name [get_nets -of_objects [get_ports $port_name]]]
+    keep_cell [insert_buffer -buffer_cell $buffer_cell -net $net \
+      -buffer_name clock_delay -net_name clock_delay]
+  }
+  utl::report [format "Clock root of %s: %d delay buffers, earliest latency at %d pins %.1f ps" \
+    $port_name $count [llength $pins] [earliest_latency $pins $rise $fall]]
+}
+
+# Net behind a clock port's root mux, where the clock's own tree begins;
+# the port's buffer is passed
+proc clock_root_net { port_name } {
+  set net [[[ord::get_db_block] findBTerm $port_name] getNet]
+  for { set depth 0 } { $depth < 4 } { incr depth } {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      foreach output [$inst getITerms] {
+        if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+          if { ![regexp {^BUF} [[$inst getMaster] getName]] } {
+            return [$output getNet]
+          }
+          set next [$output getNet]
+        }
+      }
+    }
+    if { $next eq "NULL" } {
+      break
+    }
+    set net $next
+  }
+  utl::error FLW 950 "The clock port $port_name drives no root cell."
+}
+
+# The quad's own insertion, as its timing model gives it for a sharp edge
+proc block_clock_latency { liberty pin_name } {
+  set file [open $liberty]
+  set text [read $file]
+  close $file
+  set at [string first "pin(\"$pin_name\")" $text]
+  set at [string first "max_clock_tree_path" $text $at]
+  if { $at < 0 || ![regexp -start $at {cell_rise[^\"]*\"([0-9.]+)} $text -> latency] } {
+    utl::error FLW 951 "$liberty gives no clock tree path for $pin_name."
+  }
+  return $latency
+}
+
+# Late latency of a clock's rising edge at a pin at the slow corner
+proc pin_latency { clock_name pin } {
+  with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
+  set head "($clock_name ^) r "
+  set at [string first $head $text]
+  if { $at < 0 || [scan [string range $text [expr { $at + [string length $head] }] end] %f:%f early late] != 2 } {
+    return ""
+  }
+  return $late
+}
+
+# Mean late latency of a clock at its sinks at the slow corner, from up to
+# 200 of them: registers, and the quads with their own insertion added; the
+# SRAMs are left out
+proc mean_sink_latency { clock_name } {
+  set pins {}
+  foreach pin [all_registers -clock [get_clocks $clock_name] -clock_pins] {
+    set master [get_property [get_property $pin instance] ref_name]
+    if { $master ne $::env(SRAM_MASTER) } {
+      lappend pins [list $pin $master]
+    }
+  }
+  set stride [expr { max(1, [llength $pins] / 200) }]
+  set total 0.0
+  set count 0
+  for { set index 0 } { $index < [llength $pins] } { incr index $stride } {
+    lassign [lindex $pins $index] pin master
+    set latency [pin_latency $clock_name $pin]
+    if { $latency eq "" } {
+      continue
+    }
+    if { $master eq $::env(QUAD_MASTER) } {
+      set latency [expr { $latency + $::quad_latency }]
+    }
+    set total [expr { $total + $latency }]
+    incr count
+  }
+  return [expr { $count ? $total / $count : 0.0 }]
+}
+
+# Every functional tree to one common insertion: buffers behind the root
+# mux of each faster tree until it is within the tolerance of the slowest
+proc match_clock_roots { clocks tolerance buffer_cell } {
+  estimate_parasitics -placement
+  set target 0.0
+  foreach clock $clocks {
+    set target [expr { max($target, [mean_sink_latency $clock]) }]
+  }
+  foreach clock $clocks {
+    set added 0
+    while { $added < 12 && [mean_sink_latency $clock] < $target - $tolerance } {
+      set root [clock_root_net $clock]
+      keep_cell [insert_buffer -buffer_cell $buffer_cell -net [$root getName] \
+        -buffer_name ${clock}_delay -net_name ${clock}_delay]
+      incr added
+      estimate_parasitics -placement
+    }
+    utl::report [format "Clock root of %s: %d delay buffers, mean insertion %.1f ps (target %.1f)" \
+      $clock $added [mean_sink_latency $clock] $target]
+  }
+}
+
+# Database instance of a cell that insert_buffer returned
+proc inserted_instance { buffer } {
+  if { [catch { get_full_name $buffer } name] } {
+    set name $buffer
+  }
+  return [[ord::get_db_block] findInst $name]
+}
+
+# Keeps a cell that the flow put in on purpose, inside a fence where its
+# place lies in one; the trunk's cells are kept from changes only once it
+# is whole, because a buffer can't go in front of a kept cell.
+proc keep_cell { buffer { touch 0 } } {
+  set inst [inserted_instance $buffer]
+  if { $touch } {
+    lappend ::trunk_cells $inst
+  } else {
+    $inst setDoNotTouch 1
+  }
+  lassign [$inst getLocation] x y
+  foreach region [[ord::get_db_block] getRegions] {
+    foreach box [$region getBoundaries] {
+      if { $x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax] } {
+        $region addInst $inst
+        return $inst
+      }
+    }
+  }
+  return $inst
+}
+
+# Repeaters from a root place to a pin, one every step along an L-shaped
+# way: upright first where the pin lies in the root's column, else across
+# first. Returns the input pin of the first repeater.
+proc repeater_chain { root_x root_y pin_name step cell } {
+  set inst [[ord::get_db_block] findInst [get_full_name [get_property [get_pins $pin_name] instance]]]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$inst getLocation] x y
+  set x [expr { $x / double($dbu) }]
+  set y [expr { $y / double($dbu) }]
+  if { abs($x - $root_x) < 10.0 } {
+    set corner [list $root_x $y]
+  } else {
+    set corner [list $x $root_y]
+  }
+  set first [expr { abs([lindex $corner 0] - $root_x) + abs([lindex $corner 1] - $root_y) }]
+  set length [expr { $first + abs($x - [lindex $corner 0]) + abs($y - [lindex $corner 1]) }]
+  set points {}
+  for { set along $step } { $along < $length - 10.0 } { set along [expr { $along + $step }] } {
+    if { $along <= $first } {
+      set share [expr { $first > 0 ? $along / $first : 0 }]
+      lappend points [list [expr { $root_x + $share * ([lindex $corner 0] - $root_x) }] \
+        [expr { $root_y + $share * ([lindex $corner 1] - $root_y) }]]
+    } else {
+      set share [expr { ($along - $first) / ($length - $first) }]
+      lappend points [list [expr { [lindex $corner 0] + $share * ($x - [lindex $corner 0]) }] \
+        [expr { [lindex $corner 1] + $share * ($y - [lindex $corner 1]) }]]
+    }
+  }
+  set load $pin_name
+  foreach point [lreverse $points] {
+    set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $load] -location $point \
+      -buffer_name scan_trunk -net_name scan_trunk]
+    set load "[[keep_cell $buffer 1] getName]/A"
+  }
+  return $load
+}
+
+# Scan clock trunk: repeater chains from a root buffer at the port to each
+# root mux, then delay buffers in front of the nearer muxes until every mux
+# input is reached within the tolerance of the latest. The scan clock is
+# held at 0 in function, so a probe clock on its port times the trunk.
+proc build_scan_trunk { port_name tolerance step root_cell repeater_cell delay_cell } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set ::trunk_cells {}
+  set port [$block findBTerm $port_name]
+  set box [$port getBBox]
+  set root_x [expr { [$box xMax] / double($dbu) + 2.0 }]
+  set root_y [expr { [$box yMin] / double($dbu) }]
+  set pins {}
+  foreach iterm [[$port getNet] getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach pin $pins {
+    repeater_chain $root_x $root_y $pin $step $repeater_cell
+  }
+  keep_cell [insert_buffer -buffer_cell $root_cell -net [[$port getNet] getName] \
+    -location [list $root_x $root_y] -buffer_name scan_trunk_root -net_name scan_trunk_root] 1
+
+  [$port getNet] setSigType CLOCK
+  foreach inst $::trunk_cells {
+    [[$inst findITerm Y] getNet] setSigType CLOCK
+  }
+  unset_case_analysis [get_ports $port_name]
+  create_clock -name scan_trunk_probe -period 10000 [get_ports $port_name]
+  set_propagated_clock [get_clocks scan_trunk_probe]
+  for { set round 0 } { $round < 10 } { incr round } {
+    estimate_parasitics -placement
+    set latest 0.0
+    foreach pin $pins {
+      set latest [expr { max($latest, [get_property [get_pins $pin] arrival_max_rise]) }]
+    }
+    set added 0
+    foreach pin $pins {
+      if { [get_property [get_pins $pin] arrival_max_rise] < $latest - $tolerance } {
+        set inst [[ord::get_db_block] findInst [get_full_name [get_property [get_pins $pin] instance]]]
+        lassign [$inst getLocation] x y
+        keep_cell [insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $pin] \
+          -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
+          -buffer_name scan_trunk_delay -net_name scan_trunk_delay] 1
+        incr added
+      }
+    }
+    if { $added == 0 } {
+      break
+    }
+  }
+  foreach pin $pins {
+    utl::report [format "Scan trunk: %s at %.1f ps" $pin [get_property [get_pins $pin] arrival_max_rise]]
+  }
+  # The trunk is routed and estimated as a clock.
+  [$port getNet] setSigType CLOCK
+  foreach inst $::trunk_cells {
+    $inst setDoNotTouch 1
+    [[$inst findITerm Y] getNet] setSigType CLOCK
+  }
+  delete_clock [get_clocks scan_trunk_probe]
+  set_case_analysis 0 [get_ports $port_name]
+}

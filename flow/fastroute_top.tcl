@@ -1,0 +1,8 @@
+# Global routing layers and capacity of the top
+# The quads' east pins stand two to a track pitch on M4 and M6, and every
+# one is reached within the gcell that straddles the quad's edge. At the
+# platform's 25% reserve those gcells overflow while their tracks are free,
+# so the top keeps 15%.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.15
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
