@@ -17,6 +17,8 @@ quad_NETLIST ?= $(QUAD_NETLIST)
 quad_SDC     ?= $(QUAD_SDC_FUNC)
 top_NETLIST  ?= $(TOP_NETLIST)
 top_SDC      ?= $(TOP_SDC_FUNC)
+quad_SHIFT_SDC ?= $(QUAD_SDC_SHIFT)
+top_SHIFT_SDC  ?= $(TOP_SDC_SHIFT)
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 QUAD_ABSTRACT := $(BUILD)/quad/abstract
@@ -46,7 +48,15 @@ scan_swap_VARS = DESIGN_NAME
 global_place_VARS = PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN \
 	CELL_PAD_IN_SITES_GLOBAL_PLACEMENT DONT_BUFFER_PORTS
 scan_stitch_VARS = SCAN_CHAINS SCAN_CLOCK
-detail_place_VARS = SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN CELL_PAD_IN_SITES_DETAIL_PLACEMENT
+detail_place_VARS = CELL_PAD_IN_SITES_DETAIL_PLACEMENT
+cts_VARS = CORNERS PORT_BUFFER_CELL SHIFT_HOLD_MARGIN CTS_ARGS CAPTURE_PINS CLOCK_DELAY_CELL SRAM_CLOCK_PINS SRAM_CLOCK_INVERTER SRAM_CLOCK_TAP_LEVEL ROOT_CLOCKS SCAN_TRUNK SKIP_CTS_REPAIR_TIMING SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
+	TNS_END_PERCENT SRAM_MASTER DONT_USE_CELLS
+global_route_VARS = GLOBAL_ROUTE_ARGS FASTROUTE_TCL PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+	MIN_CLK_ROUTING_LAYER SKIP_INCREMENTAL_REPAIR SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
+	MAX_REPAIR_ANTENNAS_ITER_GRT
+detail_route_VARS = DETAILED_ROUTE_ARGS MAX_REPAIR_ANTENNAS_ITER_DRT FILL_CELLS
+eco_VARS = ECO_HOLD_MARGIN FILL_CELLS DONT_USE_CELLS
+final_VARS = PRE_FINAL_REPORT_TCL USE_FILL GDS_ALLOW_EMPTY ADDITIONAL_GDS
 
 floorplan_FILES = $(addprefix flow/,floorplan_$(1).tcl pins_$(1).tcl pdn_$(1).tcl pin_util.tcl \
 	netlist_util.tcl tapcell.tcl $(if $(filter top,$(1)),macros_top.tcl regions_top.tcl top_plan.tcl)) \
@@ -57,6 +67,14 @@ global_place_FILES = $(call results,$(1))/2_floorplan.odb $(call results,$(1))/2
 scan_stitch_FILES = flow/scan_stitch.tcl flow/netlist_util.tcl \
 	$(call results,$(1))/3_3_place_gp_unstitched.odb
 detail_place_FILES = $(call results,$(1))/3_3_place_gp.odb
+cts_FILES = flow/cts_pre.tcl flow/cts_post.tcl flow/cts_shift.tcl flow/clock_util.tcl \
+	$($(1)_SDC) $($(1)_SHIFT_SDC) \
+	$(call results,$(1))/3_place.odb $(call results,$(1))/3_place.sdc
+global_route_FILES = flow/grt_post.tcl $(if $(filter top,$(1)),flow/fastroute_top.tcl) $(call results,$(1))/4_cts.odb $(call results,$(1))/4_cts.sdc
+detail_route_FILES = $(call results,$(1))/5_1_grt.odb $(call results,$(1))/5_1_grt.sdc
+eco_FILES = flow/eco.tcl flow/eco_func.tcl $($(1)_SDC) $($(1)_SHIFT_SDC) $(call results,$(1))/5_3_fillcell.odb
+final_FILES = $(call results,$(1))/5_route.odb $(call results,$(1))/5_route.sdc \
+	$(if $(filter top,$(1)),$(BUILD)/quad/final.gds flow/layer_rc_top.tcl)
 
 # $(1) level, $(2) stage, $(3) the stage before, $(4) commands
 define stage
@@ -89,6 +107,22 @@ $(call stage,$(1),scan_stitch,global_place,\
 	$(call run_script,$(1),scan_stitch,3_3_scan_stitch))
 $(call stage,$(1),detail_place,scan_stitch,\
 	$(call orfs,$(1)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+$(call stage,$(1),cts,detail_place,\
+	$(call orfs,$(1)) do-4_1_cts && \
+	SHIFT_SDC=$($(1)_SHIFT_SDC) $(call run_script,$(1),cts_shift,4_2_cts_shift) && \
+	cp $(call results,$(1))/4_2_cts_shift.odb $(call results,$(1))/4_cts.odb)
+$(call stage,$(1),global_route,cts,\
+	$(call orfs,$(1)) do-5_1_grt)
+$(call stage,$(1),detail_route,global_route,\
+	$(call orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+$(call stage,$(1),eco,detail_route,\
+	$(call run_script,$(1),eco_func,5_4_eco_func) && \
+	SHIFT_SDC=$($(1)_SHIFT_SDC) $(call run_script,$(1),eco,5_4_eco) && \
+	cp $(call results,$(1))/5_4_eco.odb $(call results,$(1))/5_route.odb)
+$(call stage,$(1),final,eco,\
+	$(call orfs,$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
+	cp $(call results,$(1))/6_final.def $(BUILD)/$(1)/final.def && \
+	cp $(call results,$(1))/6_final.gds $(BUILD)/$(1)/final.gds)
 
 # placed layout as DEF, for the open tools and the floorplan check
 $(BUILD)/$(1)/place.def: $(call stamp,$(1),detail_place).done
@@ -112,13 +146,14 @@ endef
 
 $(foreach name,quad top,$(eval $(call level,$(name))))
 
-# Quad abstract: one session a corner, from an SDC without driving cells,
-# because the timing model would count the driver into every arc.
-$(call results,quad)/3_place_abstract.sdc: $(call stamp,quad,detail_place).done
-	grep -v '^set_driving_cell' $(call results,quad)/3_place.sdc > $@
+# Quad abstract from the routed quad: one session a corner, from an SDC
+# without driving cells, because the timing model would count the driver
+# into every arc.
+$(call results,quad)/6_final_abstract.sdc: $(call stamp,quad,final).done
+	grep -v '^set_driving_cell' $(call results,quad)/6_final.sdc > $@
 
-$(QUAD_ABSTRACT)/vborx_quad_%.lib: $(call results,quad)/3_place_abstract.sdc flow/abstract.tcl
-	ABSTRACT_DIR=$(QUAD_ABSTRACT) $(call run_script,quad,abstract,3_abstract_$*) CORNERS=$*
+$(QUAD_ABSTRACT)/vborx_quad_%.lib: $(call results,quad)/6_final_abstract.sdc flow/abstract.tcl
+	ABSTRACT_DIR=$(QUAD_ABSTRACT) $(call run_script,quad,abstract,6_abstract_$*) CORNERS=$*
 
 $(QUAD_ABSTRACT)/vborx_quad.lef: $(QUAD_ABSTRACT)/vborx_quad_slow.lib
 
@@ -130,6 +165,8 @@ $(foreach name,quad top,$(eval .PHONY: $(name)-def $(name)-report $(name)-pictur
 $(foreach name,quad top,$(eval $(name)-def: $(BUILD)/$(name)/place.def))
 $(foreach name,quad top,$(eval $(name)-report: $(BUILD)/$(name)/reports/place.rpt))
 $(foreach name,quad top,$(eval $(name)-picture: $(BUILD)/$(name)/place.png))
+$(foreach name,quad top,$(eval .PHONY: $(name)-final-picture))
+$(foreach name,quad top,$(eval $(name)-final-picture: $(BUILD)/$(name)/final.png))
 
 # pictures with the open tool, which reads the DEF
 picture_lefs = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -143,6 +180,15 @@ $(BUILD)/quad/place.png: $(BUILD)/quad/place.def flow/picture.tcl
 $(BUILD)/top/place.png: $(BUILD)/top/place.def flow/picture.tcl $(QUAD_ABSTRACT)/vborx_quad.lef
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(picture_lefs) $(QUAD_ABSTRACT)/vborx_quad.lef" \
 	  PICTURE_DEF=$< PICTURE_PNG=$@ $(VIEWER_EXE) -no_splash -exit flow/picture.tcl
+
+# routed layouts, with the clock nets drawn
+$(BUILD)/quad/final.png: $(call stamp,quad,final).done flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(picture_lefs)" PICTURE_CLOCKS=1 \
+	  PICTURE_DEF=$(BUILD)/quad/final.def PICTURE_PNG=$@ $(VIEWER_EXE) -no_splash -exit flow/picture.tcl
+
+$(BUILD)/top/final.png: $(call stamp,top,final).done flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(picture_lefs) $(QUAD_ABSTRACT)/vborx_quad.lef" PICTURE_CLOCKS=1 \
+	  PICTURE_DEF=$(BUILD)/top/final.def PICTURE_PNG=$@ $(VIEWER_EXE) -no_splash -exit flow/picture.tcl
 
 # floorplan and scan check, on the DEF in the open tool
 check_floorplan = CHECK_LEVEL=$(1) CHECK_DEF=$(2) CHECK_SETTINGS=$(BUILD)/$(1)/pnr/settings.txt \
