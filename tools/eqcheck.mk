@@ -58,3 +58,8 @@ placed_eqcheck = status=5; sed -e "s|@TOP@|$(synth_module_quad)|" \
 	    -e "s|@GOLDEN_X@|$$(grep -qs '^x ' $(1)/reference.findings && echo dont_care || echo free)|" \
 	    tools/eqcheck/placed.yaml.in > $(1)/job.yaml && \
 	cd $$(realpath $(1)) && { eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; tail -5 eqcheck.out; }
+
+# tool-neutral names for the rest of the project
+.PHONY: equivalence-quad-placed equivalence-quad-placed-bad
+equivalence-quad-placed: eqcheck-quad-placed
+equivalence-quad-placed-bad: eqcheck-quad-placed-bad
