@@ -6,7 +6,7 @@ include tools/flow.mk
 include mk/ci.mk
 include mk/checks.mk
 include mk/signoff.mk
-include tools/poppy.mk
+include tools/four_state.mk
 
 .DEFAULT_GOAL := place
 

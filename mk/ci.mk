@@ -14,7 +14,7 @@ ci-function:
 
 # the quad through global placement and scan stitch, with its floorplan
 # check, proved against the RTL; the top synthesized
-ci-flow: ci-quad eqcheck-quad-placed synth-top
+ci-flow: ci-quad equivalence-quad-placed synth-top
 
 # the early sign-off checks: the quad on its placed layout, the top on its
 # synthesized netlist (the top is not placed in CI)
@@ -47,4 +47,4 @@ ci-checks-bad: $(BUILD)/quad/global_place.def $(BUILD)/quad/pnr/settings.txt
 	    { echo "check_floorplan did not report: $$what"; tail -5 $(CI_OUT)/check_floorplan_bad.log; exit 1; }; \
 	done
 	@echo "check_floorplan fails on the damaged layout, as it must"
-	$(MAKE) --no-print-directory eqcheck-quad-placed-bad
+	$(MAKE) --no-print-directory equivalence-quad-placed-bad
