@@ -822,8 +822,10 @@ SRAM arrangement
    cross a macro use M5 to M7.
 
 Channels and pins
-   The channels between quads are plain and 8.1 um wide (30 rows), within
-   the 12 um limit. M7 runs north to south, so top-level wires cross a quad
+   The quads stand on an 8.64 um grid, where rows, M4 and M6 tracks meet, so
+   that the top's M6 wires land on the quads' east pins (on the 2.16 um grid
+   of the first floorplan, 622 of those pins had no access). The channels
+   between quads are plain and 5.4 um wide, within the 12 um limit. M7 runs north to south, so top-level wires cross a quad
    only in that direction, and the channels carry the top's east-west
    wires: each quad's clock branch from the west strip to its SRAM write
    clocks, the quad resets, and at mid height the ``tclk`` trunk. The quad's
@@ -920,8 +922,18 @@ Every functional tree is built to one common insertion below its root mux.
 which gets what the 600 ps leave after the common insertion and the pin
 buffer, about 200 ps. Shift mode is then one balanced tree that meets the
 same skew and insertion targets, and the domains that scan shift joins
-arrive together. No clock tree
-has been built yet. The flow stops at detailed placement.
+arrive together.
+
+The SRAM clock pins are taken off before the tree is built, since the tree
+builder would put them on a macro tree of their own, and are hung on the
+register tree after it: each write clock on its quad's tree, each read clock
+on its own inverter tapped two levels above the cclk leaves, so the read
+port keeps its falling edge. In the first routed top the quads' trees reached
+their flops at 202 ps (the quad's timing model), and delay buffers behind the
+cclk, aclk and mclk muxes brought every functional tree to a mean insertion
+of 333 to 344 ps at SS. The tclk trunk reaches the seven muxes at 226 to
+242 ps, which puts the shift-mode insertion near 570 to 585 ps by the flow's
+estimate (run records in runs/).
 
 Sample capture window
    The samples change 30 to 380 ps after the rising edge of ``qclkN`` at the
