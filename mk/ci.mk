@@ -6,11 +6,11 @@ CI_OUT := $(BUILD)/ci
 ci: ci-function ci-flow ci-early ci-checks ci-checks-bad
 	@echo "ci: all checks passed"
 
-# lock, design description, bench and mutants
+# lock, design description, bench, coverage (from RTL freeze on) and mutants
 ci-function:
 	signoff lock
-	signoff run signoff/vborx.toml --only lock,design,bench,mutants --out $(CI_OUT)/top_function
-	signoff run signoff/vborx_quad.toml --only lock,design,bench --out $(CI_OUT)/quad_function
+	signoff run signoff/vborx.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top_function
+	signoff run signoff/vborx_quad.toml --only lock,design,bench,mutants --out $(CI_OUT)/quad_function
 
 # the quad through global placement and scan stitch, with its floorplan
 # check, proved against the RTL; the top synthesized
