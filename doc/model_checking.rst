@@ -294,8 +294,8 @@ Counterexamples and tests
 Each variant below fails as expected, and its trace is in
 ``build/model/murphi/NAME.log`` after ``make model``. The deskew traces show
 pointers and tags shifted by a multiple of the marker spacing, since the
-model stores each state in that form. The last column names the testbench
-test that each should become.
+model stores each state in that form. The last column names the test of
+the top-level testbench that each has become, and the run that holds it.
 
 .. list-table::
    :header-rows: 1
@@ -349,38 +349,52 @@ and an overflow limit of 5 fails.
        ``lockn`` stays high, and the transmitter never sends a comma, so the
        link never comes up (liveness).
      - Training from power-up: ``lockn`` must fall while ``WORD_LOCK`` is
-       still 0 and the lanes carry D10.2.
+       still 0 and the lanes carry D10.2. Every run but ``axi``, at its
+       first training.
    * - ``hold_after_htpdn``
      - ``CTRL.enable`` is cleared and set while the lanes hold bit lock. The
        hold is already over, ``lockn`` falls at once, the link comes up, and
        then the transmitter acts on the old HTPDN high and stops sending.
-     - ``CTRL.enable`` cleared for one cycle while waiting for bit lock with
-       the hold time over: ``lockn`` must stay high for 256 cycles after
-       ``htpdn`` falls, and the link must come up once.
+     - ``CTRL.enable`` cleared until the hold time is over, with every lane
+       in bit lock on D10.2, and set again: ``lockn`` must stay high for 256
+       cycles after ``htpdn`` falls, and the link must come up once (run
+       ``axi``). Every run checks the 256 cycles after each fall of
+       ``htpdn``, which also covers the short clear in run ``axi`` and the
+       long one in run ``wraps``.
    * - ``hold_latency``
      - The hold ends before ``lockn_in`` has followed. A retrain during line
        wait leaves the old low edge of ``lockn_in`` arriving after the hold.
-     - ``CTRL.retrain`` in the cycle after ``lockn`` falls: ``lockn`` stays
-       high 256 cycles, and ``STATUS`` does not pass line wait before
-       ``lockn_in`` has risen and fallen again.
+     - ``CTRL.retrain`` taking effect at each ``aclk`` edge from 4 ns before
+       to 6 ns after ``lockn`` falls: ignored in bit lock wait, taken in line
+       wait, ``lockn`` high 256 cycles again, and ``STATUS``, read back to
+       back until the link is up, never past line wait before it has shown
+       ``lockn_in`` high and then low, never back in line wait while the line
+       stays low, and showing the line's level once it has been steady for
+       256 cycles (run ``retrain``).
    * - ``unequal_broadcast``
      - The last lane sees ``mode_up`` and ``group_read`` one cycle late, so
        it steps one cycle after the others.
-     - Every link-up, at lane skews of 0 and 8 pixel times: the first group
-       has ``pix_ctrl[0]`` and every pixel from the same block.
+     - Link-ups with the last lane late by 0, 2, 4, 6 and 8 pixel times or
+       early by 8: the first group has ``pix_ctrl[0]`` and every pixel from
+       the same block (run ``marker``). The scoreboard applies the same rule
+       to every link-up after which the data must be right.
    * - ``behind_limit``
      - With a limit of 2 words (``B - S - 1``), the flush lands between the
        two lanes' copies of marker 0. One lane holds marker 0, the other
        finds marker 4, the first lane's 2 words behind its marker don't trip
        the limit, and the lanes are released one marker apart.
-     - Alignment started at every phase of the maximum skew against the
-       markers (the flush falling between the lanes' copies of one marker):
-       the link must come up with all pixels of a group from one block.
+     - The same link-ups, in blocks of 48 pixels. Alignment starts just
+       after the last lane's first comma, so at the larger skews it falls
+       between the lanes' copies of one marker, and the sweep must show
+       alignment errors. The link must come up with all pixels of a group
+       from one block (run ``marker``).
    * - ``read_gap``
      - With a gap of 2, the head valid flags still in the tree after a group
        read decide a second read before the lanes' new heads are valid.
      - Group reads at the lowest lane rate, where heads are empty between
-       groups: every group must match the reference.
+       groups: every group must match the reference. Covered before these
+       models by run ``lowrate`` (1.0 Gbps, lane 0 last by 2.5 pixels, every
+       group compared), so no test was added.
    * - ``flush_length``
      - With ``FLUSH_LAST`` of 1, the stall time limit restarts alignment while
        both lanes hold their markers. The stale "all holding" reaches the
@@ -388,4 +402,27 @@ and an overflow limit of 5 fails.
        are ordinary words.
      - A restart (words behind the marker or the stall time limit) in the
        cycle the last lane reaches its marker: the first group after the next
-       link-up must be a marker group.
+       link-up must be a marker group (run ``marker``). Runs of K28.5 behind
+       every other lane's marker pixel stop their words, so the stall limit
+       ends the stall, and the last lane's marker is moved one symbol at a
+       time from about 10 cycles before the time-out to 10 after it. A lane
+       17.5 pixel times late, whose skew shrinks by 1 ps a ns, does the same
+       for the words-behind limit.
+
+Each test was run on a copy of the RTL with the fault of its variant, and
+fails there: ``lockn`` held until word lock (no fall at power-up), the hold
+not restarted by ``htpdn`` (``lockn`` falls 208 cycles after ``htpdn`` in run
+``axi`` and 1 cycle after it in runs ``axi`` and ``wraps``), ``lockn_in``
+seen 320 cycles late (run ``retrain``), a words-behind limit of 39 (in run
+``marker`` the link never comes up with the last lane early by 8 pixel
+times), a read gap of 2 (every run) and a flush of 2 cycles (run ``marker``
+sends an ordinary group as the first of a link-up at the stall time-out).
+A copy in which the last lane sees ``mode_align``, ``mode_up`` and
+``group_read`` one cycle late passes every run, and one with a lag of two
+cycles passes runs ``marker``, ``workload`` and ``lowrate``. The read slice
+takes a group only from head words that belong to its current read
+pointer, and a late lane still holds its last head when the group is taken,
+so the lag only delays the next group read. That variant is a fault of the
+model's timing that the RTL does not have. A copy in which only ``mode_up``
+is late fails runs ``marker`` and ``workload`` at the second group of each
+link-up.

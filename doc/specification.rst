@@ -499,7 +499,12 @@ Special cases:
   lock in states 3 to 5, or missing word lock in 4 or 5), a quad reset, or
   ``CTRL.retrain``. ``lockn`` then stays high for at least 256 cycles, counted
   from its rising edge, which covers the transmitter's reaction and every
-  synchronizer in the loop. The count also runs after reset.
+  synchronizer in the loop. The count also runs after reset and restarts at
+  every fall of ``htpdn``, so that a transmitter that saw a hot-plug pulse
+  has returned to D10.2 before ``lockn`` can fall (the training model's
+  counterexample ``hold_after_htpdn``). ``STATUS[3]`` follows ``lockn_in``
+  through a two-stage synchronizer and shows a line level within a few
+  cycles; the bench allows 256.
 - ``lockn_in`` seen high in states 3 to 5 means another receiver released
   the line or the transmitter restarted. The control returns to state 2
   with ``lockn`` still low, and this is not a lock loss.

@@ -368,6 +368,18 @@ package vborx_model_pkg;
     int comma_pairs;
     int comma_placed [MAX_SLOTS];
 
+    // Blocks of the minimum length, from short_first to short_last
+    int unsigned short_first;
+    int unsigned short_last;
+
+    // Runs of K28.5 in block fill_block: fill_before[slot] of them before
+    // the marker pixel and fill_after[slot] after it. They write no pixel
+    // and leave the data as it was, since the descrambler restarts at each
+    // of them on both sides. Equal totals keep the lanes' skew.
+    int unsigned fill_block;
+    int fill_before [MAX_SLOTS];
+    int fill_after [MAX_SLOTS];
+
     // Consecutive invalid codes on every lane from pixel 20 of invalid_block:
     // sub-blocks that are valid alone, in pairs that no column allows
     int unsigned invalid_block;
@@ -401,6 +413,11 @@ package vborx_model_pkg;
       invalid_block = 0;
       invalid_count = 0;
       invalid_placed = '{default: 0};
+      short_first = 0;
+      short_last = 0;
+      fill_block = 0;
+      fill_before = '{default: 0};
+      fill_after = '{default: 0};
       placed[0] = 0;
       placed[1] = 0;
       placed[2] = 0;
@@ -410,6 +427,9 @@ package vborx_model_pkg;
 
     function int block_length(input int unsigned block);
       logic [63:0] h;
+      if (short_first != 0 && block >= short_first && block <= short_last) begin
+        return BLOCK_MIN_PIXELS;
+      end
       h = mix64(seed ^ 64'h5A5A_0000_0000_0000 ^ {32'h0, block});
       return BLOCK_MIN_PIXELS + int'(h[3:0]);
     endfunction
@@ -549,6 +569,8 @@ package vborx_model_pkg;
     logic [19:0] history;
     int request_index [$];
     bit comma_second;
+    int fill_started;
+    int fill_left;
 
     // Phases inside a block
     localparam int PHASE_COMMA = 0;
@@ -570,6 +592,8 @@ package vborx_model_pkg;
       phase = PHASE_COMMA;
       history = '0;
       comma_second = 1'b0;
+      fill_started = 0;
+      fill_left = 0;
     endfunction
 
     function bit comma_free(input logic [9:0] code);
@@ -617,6 +641,8 @@ package vborx_model_pkg;
       pixel = 0;
       byte_index = 0;
       phase = PHASE_COMMA;
+      fill_started = 0;
+      fill_left = 0;
       premature_done_first = 1'b0;
       premature_done_second = 1'b0;
       plan.note_block(number);
@@ -659,6 +685,17 @@ package vborx_model_pkg;
           return emit(rd ? ~CODE_ERROR_MINUS : CODE_ERROR_MINUS, 1'b0);
         end
         return emit_k(K28_3);
+      end
+
+      // comma fill at a pixel boundary
+      if (byte_index == 0 && block == plan.fill_block && pixel < 2 && fill_started == pixel) begin
+        fill_left = (pixel == 0) ? plan.fill_before[slot] : plan.fill_after[slot];
+        fill_started++;
+      end
+      if (fill_left > 0) begin
+        fill_left--;
+        scrambler = 16'hFFFF;
+        return emit_k(K28_5);
       end
 
       // extra marker inside the block

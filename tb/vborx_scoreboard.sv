@@ -10,6 +10,7 @@ module vborx_scoreboard
   input logic [1:0]   pix_ctrl,
   input logic         pix_valid,
   input logic         lockn,
+  input logic         lockn_in,
   input logic         htpdn,
   input logic         mclk,
   input logic         mrst_n,
@@ -44,6 +45,12 @@ module vborx_scoreboard
   longint last_pair_cycle = 0;
   longint lockn_pulses = 0;
   longint shortest_lockn_pulse = 0;
+  longint lockn_falls = 0;
+  longint htpdn_low = 0;
+  longint htpdn_low_at_fall = 0;
+  real lockn_rose_ns = 0.0;
+  real lockn_fell_ns = 0.0;
+  real lockn_in_changed_ns = 0.0;
   int unsigned block = 0;
   int unsigned sync_block = 0;
   int unsigned last_block = 0;
@@ -65,6 +72,8 @@ module vborx_scoreboard
   int disabled_for = 0;
   longint lockn_high = 0;
   bit lockn_was_low = 1'b0;
+  logic lockn_last = 1'b1;
+  logic lockn_in_last = 1'b1;
   bit stall_reported = 1'b0;
   bit wait_marker = 1'b0;
   int printed = 0;
@@ -224,6 +233,31 @@ module vborx_scoreboard
     aresetn_high = aresetn ? aresetn_high + 1 : 0;
     enabled_for = enabled ? enabled_for + 1 : 0;
     disabled_for = enabled ? 0 : disabled_for + 1;
+
+    // lock line edges, for the tests
+    if (lockn !== lockn_last) begin
+      if (lockn === 1'b1) begin
+        lockn_rose_ns = $realtime;
+      end else begin
+        lockn_fell_ns = $realtime;
+      end
+    end
+    if (lockn_in !== lockn_in_last) begin
+      lockn_in_changed_ns = $realtime;
+    end
+    lockn_last = lockn;
+    lockn_in_last = lockn_in;
+
+    // lockn falls only once htpdn has been low for 256 cycles, so that the
+    // transmitter has seen a hot-plug pulse before training goes on
+    if (lockn === 1'b0 && lockn_high > 0) begin
+      lockn_falls++;
+      htpdn_low_at_fall = htpdn_low;
+      if (htpdn !== 1'b0 || htpdn_low < 256) begin
+        fail($sformatf("lockn fell %0d cycles after htpdn, less than 256", htpdn_low));
+      end
+    end
+    htpdn_low = (htpdn === 1'b0) ? htpdn_low + 1 : 0;
 
     if (lanes != 0) begin
       // LOCKN high again lasts at least 256 cycles

@@ -155,6 +155,7 @@ module vborx_tb;
     .pix_ctrl     (pix_ctrl),
     .pix_valid    (pix_valid),
     .lockn        (lockn),
+    .lockn_in     (lockn_in),
     .htpdn        (htpdn),
     .mclk         (mclk),
     .mrst_n       (mrst_n),
@@ -410,8 +411,24 @@ module vborx_tb;
       reg_write(REG_POLARITY, polarity_value);
     end
     if (wait_up) begin
+      first_lockn_fall();
       wait_link_up("first training");
     end
+  endtask
+
+  // At power-up lockn falls once every lane has bit lock, while the line
+  // still carries D10.2. D10.2 has no comma, so no lane has word lock yet.
+  task automatic first_lockn_fall();
+    logic [31:0] data;
+    wait_lockn(1'b0, int'(link_timeout_ns / cclk_ns), "power-up");
+    reg_read(REG_WORD_LOCK, data);
+    if (u_tx.mode != 0) begin
+      fail("the transmitter left D10.2 before WORD_LOCK was read");
+    end
+    if (data != 32'h0) begin
+      fail($sformatf("WORD_LOCK 0x%08h when lockn fell at power-up", data));
+    end
+    expect_reg(REG_BIT_LOCK, lane_mask(), 32'hFFFF_FFFF, "BIT_LOCK when lockn fell at power-up");
   endtask
 
   function automatic void apply_polarity(input logic [31:0] mask);
@@ -525,6 +542,13 @@ module vborx_tb;
         return;
       end
     end
+  endtask
+
+  // The same, and the scoreboard has noted the edge time
+  task automatic wait_lockn_seen(input logic level, input int limit_cycles, input string what);
+    wait_lockn(level, limit_cycles, what);
+    @(negedge cclk);
+    #0.1;
   endtask
 
   // Marker faults on one slot until the transmitter has placed enough
@@ -1125,6 +1149,165 @@ module vborx_tb;
     other_lockn = 1'b1;
     u_sb.level = 1;
     run_strict(1000.0);
+    retrain_in_line_wait();
+  endtask
+
+  // STATUS watch, started and stopped by the test
+  bit status_watch = 1'b0;
+  bit status_watching = 1'b0;
+  int status_reads = 0;
+
+  // CTRL.retrain in the first cycles of line wait, while the low edge of
+  // lockn_in is still in its synchronizer. Each write takes effect at one
+  // aclk edge from about 4 ns before the fall of lockn to 6 ns after it,
+  // placed by the hold time that a first retrain shows, so the sweep must
+  // find the retrain ignored in bit lock wait and taken in line wait.
+  // Training must then see the line rise and fall again before it passes
+  // line wait (watch_status).
+  task automatic retrain_in_line_wait();
+    axi_request item;
+    real hold_ns;
+    real fall_ns;
+    real base_ns;
+    real effect_ns;
+    longint base_cycle;
+    longint handshake;
+    int delay;
+    int taken;
+    int ignored;
+    int shortest;
+    int low_cycles;
+    u_sb.level = 2;
+    disturb();
+    reg_write(REG_CTRL, ctrl_value | 32'h2);
+    wait_lockn_seen(1'b1, 200, "CTRL.retrain");
+    wait_lockn_seen(1'b0, 3000, "the hold after CTRL.retrain");
+    hold_ns = u_sb.lockn_fell_ns - u_sb.lockn_rose_ns;
+    status_watch = 1'b1;
+    fork
+      watch_status();
+    join_none
+    taken = 0;
+    ignored = 0;
+    shortest = 0;
+    for (int k = 0; k < 6; k++) begin
+      if (lockn !== 1'b1) begin
+        reg_write(REG_CTRL, ctrl_value | 32'h2);
+        wait_lockn_seen(1'b1, 200, "CTRL.retrain");
+      end
+      fall_ns = u_sb.lockn_rose_ns + hold_ns;
+
+      // handshake at the aclk edge at or after the target
+      @(posedge aclk);
+      #0.05;
+      base_cycle = u_axi.cycle;
+      base_ns = now_ns() - 0.05;
+      handshake = base_cycle + longint'($ceil((fall_ns + real'(2 * k - 7) - base_ns) / (2.0 * cclk_ns)));
+      delay = int'(handshake - 1 - base_cycle);
+      item = u_axi.post_write(REG_CTRL, ctrl_value | 32'h2, 4'hF, delay, delay);
+      wait_lockn_seen(1'b0, 3000, "the hold");
+      u_axi.wait_done(item);
+      if (item.aw_cycle != handshake || item.w_cycle != handshake) begin
+        fail($sformatf("retrain write taken at aclk cycles %0d and %0d, planned %0d (posted in %0d, ready from %0d)",
+                       item.aw_cycle, item.w_cycle, handshake, item.posted, item.aw_from));
+      end
+      while (now_ns() < u_sb.lockn_fell_ns + 60.0 * cclk_ns) begin
+        @(posedge cclk);
+      end
+
+      // the write takes effect one aclk cycle after its handshake; the
+      // scoreboard notes edges half a cycle late
+      effect_ns = base_ns + 2.0 * cclk_ns * real'(handshake + 1 - base_cycle) - (u_sb.lockn_fell_ns - 0.5 * cclk_ns);
+      if (u_sb.lockn_rose_ns > u_sb.lockn_fell_ns) begin
+        low_cycles = int'((u_sb.lockn_rose_ns - u_sb.lockn_fell_ns) / cclk_ns);
+        $display("CTRL.retrain %0.1f ns after lockn fell: lockn low for %0d cycles", effect_ns, low_cycles);
+        if (effect_ns < -4.0 * cclk_ns) begin
+          fail($sformatf("CTRL.retrain %0.1f ns before lockn fell, in bit lock wait, raised lockn again", -effect_ns));
+        end
+        if (taken == 0 || low_cycles < shortest) begin
+          shortest = low_cycles;
+        end
+        taken++;
+      end else begin
+        $display("CTRL.retrain %0.1f ns after lockn fell: no effect", effect_ns);
+        if (effect_ns > 2.0 * cclk_ns) begin
+          fail($sformatf("CTRL.retrain %0.1f ns after lockn fell, in line wait, had no effect", effect_ns));
+        end
+        ignored++;
+      end
+    end
+    if (taken == 0 || ignored == 0) begin
+      fail($sformatf("retrains around the fall of lockn: %0d taken and %0d ignored, expected some of each", taken,
+                     ignored));
+    end
+    wait_link_up("CTRL.retrain in line wait");
+    status_watch = 1'b0;
+    wait (!status_watching);
+    $display("%0d retrains in line wait, lockn low for %0d cycles at least; %0d STATUS reads", taken, shortest,
+             status_reads);
+    u_sb.level = 1;
+    run_strict(1000.0);
+  endtask
+
+  // STATUS read back to back against the lock lines. A read's value is
+  // taken between its posting and its answer, so each rule applies only
+  // where the lines were steady over that span (with 4 ns to spare).
+  task automatic watch_status();
+    logic [31:0] status;
+    real posted;
+    real rise_ns;
+    real beyond_ns;
+    bit line_high_seen;
+    int state;
+    status_watching = 1'b1;
+    rise_ns = u_sb.lockn_rose_ns;
+    line_high_seen = 1'b1;
+    beyond_ns = -1.0;
+    while (status_watch) begin
+      posted = now_ns() - 4.0;
+      reg_read(REG_STATUS, status);
+      status_reads++;
+      state = int'(status[2:0]);
+      if (u_sb.lockn_rose_ns != rise_ns) begin
+        rise_ns = u_sb.lockn_rose_ns;
+        line_high_seen = 1'b0;
+        beyond_ns = -1.0;
+      end
+
+      // lockn is driven high in link states 0 and 1 only
+      if (u_sb.lockn_rose_ns < posted && u_sb.lockn_fell_ns < posted &&
+          (status[4] !== lockn || (state <= 1) != (status[4] === 1'b1))) begin
+        fail($sformatf("STATUS 0x%08h with lockn %b", status, lockn));
+      end
+
+      // the synchronized line follows lockn_in within the 256-cycle hold
+      if (u_sb.lockn_in_changed_ns < posted - 256.0 * cclk_ns && status[3] !== lockn_in) begin
+        fail($sformatf("STATUS 0x%08h shows lockn_in %b, and the line has been %b for %0.0f ns", status, status[3],
+                       lockn_in, now_ns() - u_sb.lockn_in_changed_ns));
+      end
+
+      // word lock wait, aligning and up only with the line seen low, and
+      // only after it was seen high since lockn last rose
+      if (state >= 3 && status[3] !== 1'b0) begin
+        fail($sformatf("STATUS 0x%08h: link state %0d with lockn_in seen high", status, state));
+      end
+      if (posted > rise_ns) begin
+        if (state == 1 && status[3] === 1'b1) begin
+          line_high_seen = 1'b1;
+        end
+        if (state >= 3 && !line_high_seen) begin
+          fail($sformatf("STATUS 0x%08h: past line wait without lockn_in seen high since lockn rose at %0.1f ns",
+                         status, rise_ns));
+        end
+        if (state >= 3 && beyond_ns < 0.0) begin
+          beyond_ns = posted;
+        end
+        if (state == 2 && beyond_ns >= 0.0 && u_sb.lockn_in_changed_ns < beyond_ns) begin
+          fail($sformatf("STATUS 0x%08h: back in line wait while lockn_in stayed low", status));
+        end
+      end
+    end
+    status_watching = 1'b0;
   endtask
 
   // Marker faults: one corrupted marker, and one lane that meets markers early
@@ -1164,7 +1347,204 @@ module vborx_tb;
                      int'(data[15:0]) - first_errors));
     end
     expect_reg(REG_IRQ_STATUS, 32'h2, 32'h2, "IRQ_STATUS alignment error");
+    for (int s = 0; s < MAX_SLOTS; s++) begin
+      saved_skew[s] = u_tx.skew_ps[s];
+    end
+    skew_sweep();
+    stall_at_last_marker();
+    restart_at_last_marker();
+    u_sb.level = 1;
+    disturb();
+    move_lanes(saved_skew, "lane skews restored");
+    wait_link_up("lane skews restored");
+    run_strict(500.0);
     quad_reset_under_aresetn(2);
+  endtask
+
+  real saved_skew [MAX_SLOTS];
+
+  // New lane skews are taken while CTRL.enable is clear and the line carries
+  // D10.2. A moved lane's symbol source starts again at its new place once
+  // every lane, at its old and its new skew, has passed the transmitter's
+  // change to D10.2. The lines then go quiet for 100 ns, which drops every
+  // lane's locks, so that each lane takes word lock at its first comma as
+  // after power-up. A lane that keeps word lock through D10.2 would start
+  // alignment before the first marker of every lane.
+  task automatic move_lanes(input real skew [MAX_SLOTS], input string what);
+    real longest;
+    u_sb.enabled = 1'b0;
+    reg_write(REG_CTRL, ctrl_value & ~32'h1);
+    wait_lockn(1'b1, 200, what);
+    while (u_tx.mode != 0) begin
+      #10;
+    end
+    longest = 0.0;
+    for (int s = 0; s < MAX_SLOTS; s++) begin
+      if (u_tx.skew_ps[s] > longest) begin
+        longest = u_tx.skew_ps[s];
+      end
+      if (skew[s] > longest) begin
+        longest = skew[s];
+      end
+    end
+    #(longest / 1000.0 + 50.0);
+    for (int s = 0; s < MAX_SLOTS; s++) begin
+      if (skew[s] != u_tx.skew_ps[s]) begin
+        u_tx.skew_ps[s] = skew[s];
+        u_tx.lanes[s] = null;
+      end
+      u_tx.idle[s] = 1'b1;
+    end
+    #100;
+    for (int s = 0; s < MAX_SLOTS; s++) begin
+      u_tx.idle[s] = 1'b0;
+    end
+    u_sb.enabled = 1'b1;
+    reg_write(REG_CTRL, ctrl_value);
+  endtask
+
+  // Link-ups in minimum-length blocks with the last lane late by 0, 2, 4, 6
+  // and 8 pixel times and every other lane at 0, then early by 8. Alignment
+  // starts just after the last lane to get word lock has sent its comma, so
+  // at the larger skews the other lanes' copy of the marker behind it is
+  // already flushed and they stop at the next one. The lane that holds the
+  // earlier marker must then pass 16 words behind it first. Every link-up
+  // must start on a marker group with every pixel from one block.
+  task automatic skew_sweep();
+    real skew [MAX_SLOTS];
+    real pixel_ps;
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    int late;
+    int restarts;
+    pixel_ps = 10.0 * real'(bpp) * u_tx.bit_ps;
+    late = slot_of(lanes - 1);
+    plan.short_first = plan.newest_block() + 1;
+    plan.short_last = 32'hFFFF_FFFF;
+    restarts = 0;
+    for (int step = 0; step <= 10; step += 2) begin
+      for (int s = 0; s < MAX_SLOTS; s++) begin
+        skew[s] = (step == 10) ? 8.0 * pixel_ps : 0.0;
+      end
+      skew[late] = (step == 10) ? 0.0 : real'(step) * pixel_ps;
+      reg_read(REG_ALIGN_ERRORS, count_before);
+      u_sb.level = 1;
+      disturb();
+      move_lanes(skew, "CTRL.enable clear for new lane skews");
+      wait_link_up($sformatf("lane %0d moved to %0d pixel times from the others", lanes - 1,
+                             (step == 10) ? -8 : step));
+      run_strict(300.0);
+      reg_read(REG_ALIGN_ERRORS, count_after);
+      restarts += int'(count_after[15:0] - count_before[15:0]);
+      $display("%0d alignment errors before the link came up", count_after[15:0] - count_before[15:0]);
+    end
+    plan.short_last = plan.newest_block() + 1;
+    if (restarts == 0) begin
+      fail("no alignment error in the skew sweep, so no flush fell between the lanes' copies of a marker");
+    end
+  endtask
+
+  // Stall time-outs in the cycle that the last lane reaches its marker. In
+  // one minimum-length block every lane but the last sends 500 K28.5 after
+  // its marker pixel, so the lanes that hold that marker get no words and
+  // only the 1024-cycle stall limit ends their stall. The last lane sends
+  // part of its 500 before its marker pixel, one symbol more at each try
+  // (about 2.6 cycles), so that its marker reaches the head from about 10
+  // cycles before the time-out to 10 after it. A corrupted marker on that
+  // lane in the block before restarts alignment just ahead of the block.
+  // Every link-up must start on a marker group with every pixel from one
+  // block, the one after the time-out too.
+  task automatic stall_at_last_marker();
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    real symbol_ps;
+    real lead_ps;
+    int slot;
+    int fill;
+    int unsigned block;
+    slot = slot_of(lanes - 1);
+    symbol_ps = 10.0 * u_tx.bit_ps;
+    lead_ps = u_tx.skew_ps[slot_of(0)];
+    for (int i = 0; i < lanes - 1; i++) begin
+      if (u_tx.skew_ps[slot_of(i)] < lead_ps) begin
+        lead_ps = u_tx.skew_ps[slot_of(i)];
+      end
+    end
+    fill = int'((1024.0 * cclk_ns * 1000.0 - (u_tx.skew_ps[slot] - lead_ps)) / symbol_ps);
+    plan.short_first = plan.newest_block() + 1;
+    plan.short_last = 32'hFFFF_FFFF;
+    for (int k = -4; k <= 3; k++) begin
+      u_sb.level = 1;
+      reg_read(REG_ALIGN_ERRORS, count_before);
+      disturb();
+
+      // the last lane inside a block, so that the next one is the first it corrupts
+      while (u_tx.lanes[slot].pixel < 8 || u_tx.lanes[slot].pixel > 40) begin
+        #5;
+      end
+      block = u_tx.lanes[slot].block + 2;
+      for (int s = 0; s < MAX_SLOTS; s++) begin
+        plan.fill_before[s] = 0;
+        plan.fill_after[s] = 500;
+      end
+      plan.fill_before[slot] = fill + k;
+      plan.fill_after[slot] = 500 - fill - k;
+      plan.fill_block = block;
+      corrupt_markers(slot, 1);
+      wait_link_up($sformatf("a K28.5 run of %0d symbols before the last lane's marker", fill + k));
+      run_strict(300.0);
+      reg_read(REG_ALIGN_ERRORS, count_after);
+      $display("K28.5 run of %0d symbols: %0d alignment errors, first group from block %0h (the run in %0h)", fill + k,
+               count_after[15:0] - count_before[15:0], u_sb.sync_block, block);
+    end
+    plan.fill_block = 0;
+    plan.short_last = plan.newest_block() + 1;
+  endtask
+
+  // Restarts in the cycle that the last lane reaches its marker. One lane of
+  // quad 2 is 17.5 pixel times behind the others, beyond the transmitter's
+  // skew rule, so each alignment ends when the others pass 16 words behind
+  // their marker at about the time that its marker arrives. Its skew then
+  // shrinks by 1 ps a ns (its lane rate 1000 ppm faster, still within the
+  // rate tolerance against quad 2's qclk, which runs a little fast), which
+  // moves the two events past each other over successive restarts until
+  // the lane's marker comes first and the link comes up. That link-up must
+  // start on a marker group with every pixel from one block.
+  bit drifting = 1'b0;
+
+  task automatic restart_at_last_marker();
+    real skew [MAX_SLOTS];
+    real pixel_ps;
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    int slot;
+    pixel_ps = 10.0 * real'(bpp) * u_tx.bit_ps;
+    slot = slot_of(3 * lanes_per_quad - 1);
+    for (int s = 0; s < MAX_SLOTS; s++) begin
+      skew[s] = 0.0;
+    end
+    skew[slot] = 17.5 * pixel_ps;
+    reg_read(REG_ALIGN_ERRORS, count_before);
+    u_sb.level = 1;
+    disturb();
+    move_lanes(skew, "CTRL.enable clear for a lane beyond the skew limit");
+    drifting = 1'b1;
+    fork
+      while (drifting && u_tx.skew_ps[slot] > 15.0 * pixel_ps) begin
+        #1;
+        u_tx.skew_ps[slot] -= 1.0;
+      end
+    join_none
+    wait_link_up("a lane beyond the skew limit");
+    drifting = 1'b0;
+    reg_read(REG_ALIGN_ERRORS, count_after);
+    $display("lane %0d up at %0.2f pixel times behind after %0d alignment errors", 3 * lanes_per_quad - 1,
+             u_tx.skew_ps[slot] / pixel_ps, count_after[15:0] - count_before[15:0]);
+    if (count_after[15:0] - count_before[15:0] < 4) begin
+      fail($sformatf("%0d alignment errors before the late lane came up, expected a restart a block",
+                     count_after[15:0] - count_before[15:0]));
+    end
+    run_strict(300.0);
   endtask
 
   // A quad reset while the register side is held in reset: htpdn stays
@@ -1435,6 +1815,35 @@ module vborx_tb;
     reg_write(REG_IRQ_STATUS, 32'hF);
     u_sb.level = 1;
     run_strict(1000.0);
+    enable_after_hold();
+  endtask
+
+  // CTRL.enable cleared until lockn's hold is long over, while every lane
+  // keeps bit lock on D10.2, and set again. htpdn falls, and lockn must stay
+  // high for another 256 cycles (the scoreboard counts them) so that the
+  // transmitter sees the hot-plug pulse first. The link then comes up once.
+  task automatic enable_after_hold();
+    longint falls;
+    longint syncs;
+    u_sb.level = 2;
+    disturb();
+    u_sb.enabled = 1'b0;
+    reg_write(REG_CTRL, ctrl_value & ~32'h1);
+    wait_lockn(1'b1, 200, "CTRL.enable clear");
+    #600;
+    expect_reg(REG_BIT_LOCK, lane_mask(), 32'hFFFF_FFFF, "BIT_LOCK on D10.2 with CTRL.enable clear");
+    falls = u_sb.lockn_falls;
+    syncs = u_sb.resyncs;
+    u_sb.enabled = 1'b1;
+    reg_write(REG_CTRL, ctrl_value);
+    wait_link_up("CTRL.enable set after the hold");
+    $display("lockn fell %0d cycles after htpdn", u_sb.htpdn_low_at_fall);
+    u_sb.level = 1;
+    run_strict(1500.0);
+    if (u_sb.lockn_falls - falls != 1 || u_sb.resyncs - syncs != 1) begin
+      fail($sformatf("lockn fell %0d times and the output started %0d times after CTRL.enable was set, expected once",
+                     u_sb.lockn_falls - falls, u_sb.resyncs - syncs));
+    end
   endtask
 
   // Each quad runs alone while the others' qclk stop: its lanes fill, and
