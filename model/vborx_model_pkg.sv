@@ -386,6 +386,15 @@ package vborx_model_pkg;
     int invalid_count;
     int invalid_placed [MAX_SLOTS];
 
+    // With invalid_stride above 0, the run repeats every invalid_stride
+    // bytes to the end of each block up to invalid_last
+    int invalid_stride;
+    int unsigned invalid_last;
+
+    // With invalid_table set, the invalid codes after the first two are
+    // codes next to the table's edge instead (lane_source's edge_code)
+    bit invalid_table;
+
     function new(input logic [63:0] seed_value);
       seed = seed_value;
       bpp = 4;
@@ -413,6 +422,9 @@ package vborx_model_pkg;
       invalid_block = 0;
       invalid_count = 0;
       invalid_placed = '{default: 0};
+      invalid_table = 1'b0;
+      invalid_stride = 0;
+      invalid_last = 0;
       short_first = 0;
       short_last = 0;
       fill_block = 0;
@@ -616,6 +628,37 @@ package vborx_model_pkg;
       return code;
     endfunction
 
+    // Whether the byte at offset from pixel 20 takes an invalid code
+    function bit invalid_here(input int offset);
+      if (plan.invalid_count == 0 || pixel >= length || offset < 0) begin
+        return 1'b0;
+      end
+      if (plan.invalid_stride > 0) begin
+        return block >= plan.invalid_block && block <= plan.invalid_last && offset % plan.invalid_stride < plan.invalid_count;
+      end
+      return block == plan.invalid_block && offset < plan.invalid_count;
+    endfunction
+
+    // Invalid codes next to the table's edge, the first that is comma free
+    // after this lane's last symbol. Kind 0: a 6-bit code that ends positive
+    // and takes the alternate x.7, then a 4-bit code of the negative column
+    // only. Kind 1: the alternate x.7 (0111) after a 6-bit code that does not
+    // take it.
+    function logic [9:0] edge_code(input int kind);
+      logic [9:0] choices [4];
+      if (kind == 0) begin
+        choices = '{10'b011110_1011, 10'b101110_1101, 10'b110110_1011, 10'b111010_1101};
+      end else begin
+        choices = '{10'b010101_0111, 10'b101001_0111, 10'b001101_0111, 10'b100101_0111};
+      end
+      for (int i = 0; i < 4; i++) begin
+        if (comma_free(choices[i])) begin
+          return choices[i];
+        end
+      end
+      return choices[0];
+    endfunction
+
     function logic [9:0] emit_k(input logic [7:0] value);
       return emit(encode(value, 1'b1, rd), value == K28_5);
     endfunction
@@ -737,12 +780,13 @@ package vborx_model_pkg;
         plan.record_change(INJECT_K_CODE, slot, block, pixel, byte_index, K28_7);
         comma_second = 1'b1;
         forced = 1'b1;
-      end else if (plan.invalid_count > 0 && block == plan.invalid_block && pixel < length &&
-                   pixel * plan.bpp + byte_index >= 20 * plan.bpp &&
-                   pixel * plan.bpp + byte_index < 20 * plan.bpp + plan.invalid_count) begin
+      end else if (invalid_here(pixel * plan.bpp + byte_index - 20 * plan.bpp)) begin
         // D7's 000111 ends positive and 111000 negative, and each is
         // followed here by the x.0 form of the other disparity
         code = ((pixel * plan.bpp + byte_index) % 2 == 0) ? 10'b000111_1011 : 10'b111000_0100;
+        if (plan.invalid_table && pixel * plan.bpp + byte_index - 20 * plan.bpp >= 2) begin
+          code = edge_code((pixel * plan.bpp + byte_index - 20 * plan.bpp) % 2);
+        end
         if (!comma_free(code)) begin
           code = ~code;
         end

@@ -1014,22 +1014,34 @@ module vborx_tb;
   endtask
 
   // Consecutive invalid codes on every lane, whose sub-blocks are each
-  // valid alone: 3 keep word lock, 4 drop it
+  // valid alone: 3 keep word lock, 4 drop it. Runs of 3 every 16 bytes of 8
+  // blocks meet the symbol spacing changed by phase wraps. The last 2 of
+  // the 4 are codes next to the table's edge, which a looser check would pass.
   task automatic invalid_codes();
     logic [31:0] data;
+    logic [31:0] square_lanes;
     u_sb.level = 0;
+    reg_write(REG_IRQ_STATUS, 32'hF);
     plan.invalid_placed = '{default: 0};
     plan.invalid_block = plan.newest_block() + 2;
+    plan.invalid_last = plan.invalid_block + 7;
+    plan.invalid_stride = 16;
     plan.invalid_count = 3;
-    while (plan.newest_block() <= plan.invalid_block + 1) begin
+    while (plan.newest_block() <= plan.invalid_last + 1) begin
       run_strict(500.0);
     end
     plan.invalid_count = 0;
+    plan.invalid_stride = 0;
     for (int i = 0; i < lanes; i++) begin
-      if (plan.invalid_placed[slot_of(i)] != 3) begin
-        fail($sformatf("%0d of 3 invalid codes placed on lane %0d", plan.invalid_placed[slot_of(i)], i));
+      if (plan.invalid_placed[slot_of(i)] < 3 * 8 * 6) begin
+        fail($sformatf("%0d of at least 144 invalid codes placed on lane %0d", plan.invalid_placed[slot_of(i)], i));
       end
     end
+    if (lockn !== 1'b0) begin
+      fail("lockn high after 3 invalid codes");
+    end
+    expect_reg(REG_WORD_LOCK, 32'(~(64'hFFFF_FFFF << lanes)), 32'hFFFF_FFFF, "WORD_LOCK after 3 invalid codes");
+    expect_reg(REG_IRQ_STATUS, 32'h0, 32'h4, "IRQ_STATUS lock lost after 3 invalid codes");
 
     reg_write(REG_IRQ_STATUS, 32'hF);
     u_sb.level = 2;
@@ -1037,6 +1049,7 @@ module vborx_tb;
     plan.invalid_placed = '{default: 0};
     plan.invalid_block = plan.newest_block() + 2;
     plan.invalid_count = 4;
+    plan.invalid_table = 1'b1;
     wait_lockn(1'b1, 3000, "4 invalid codes");
     #150;
     for (int k = 0; k < 3; k++) begin
@@ -1047,6 +1060,21 @@ module vborx_tb;
       #20;
     end
     plan.invalid_count = 0;
+    plan.invalid_table = 1'b0;
+
+    // One edge in 15 cycles, between samples 2 and 3, keeps bit lock
+    for (int q = 0; q < 4; q++) begin
+      u_tx.square[slot_of(q * lanes_per_quad + 2)] = 1'b1;
+    end
+    repeat (900) @(posedge cclk);
+    square_lanes = '0;
+    for (int q = 0; q < 4; q++) begin
+      square_lanes[q * lanes_per_quad + 2] = 1'b1;
+    end
+    expect_reg(REG_BIT_LOCK, square_lanes, square_lanes, "BIT_LOCK with one edge in 15 cycles on lane 2 of each quad");
+    for (int q = 0; q < 4; q++) begin
+      u_tx.square[slot_of(q * lanes_per_quad + 2)] = 1'b0;
+    end
     for (int i = 0; i < lanes; i++) begin
       if (plan.invalid_placed[slot_of(i)] != 4) begin
         fail($sformatf("%0d of 4 invalid codes placed on lane %0d", plan.invalid_placed[slot_of(i)], i));

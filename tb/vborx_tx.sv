@@ -31,6 +31,8 @@ module vborx_tx
   bit stopped [MAX_QUADS] = '{default: 1'b0};
   bit noise [MAX_SLOTS] = '{default: 1'b0};
   bit idle [MAX_SLOTS] = '{default: 1'b0};
+  // Square wave of 15 cycles high and 15 low, each edge between samples 2 and 3
+  bit square [MAX_SLOTS] = '{default: 1'b0};
 
   // Seen by the test
   int mode = 0;
@@ -100,6 +102,14 @@ module vborx_tx
       end
       if (idle[slot]) begin
         value[16 * k +: 16] = '0;
+        continue;
+      end
+      if (square[slot]) begin
+        case (qclk_cycles[q] % 30)
+          0: value[16 * k +: 16] = 16'hFFF8;
+          15: value[16 * k +: 16] = 16'h0007;
+          default: value[16 * k +: 16] = (qclk_cycles[q] % 30 < 15) ? 16'hFFFF : 16'h0000;
+        endcase
         continue;
       end
       position = (edge_ps - origin_ps - skew_ps[slot]) / bit_ps;
