@@ -56,3 +56,8 @@ foreach bterm [$block getBTerms] {
   }
 }
 utl::report "Port buffers: $buffered added."
+
+# the scan enable's buffers by place, before the tree (top)
+if { [info exists ::env(SCAN_ENABLE_TREE)] } {
+  source [file join [file dirname [info script]] scan_enable.tcl]
+}

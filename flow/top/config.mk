@@ -81,6 +81,11 @@ export CLOCK_DELAY_CELL       = BUFx4_ASAP7_75t_R
 export SRAM_CLOCK_PINS        = rclk cclk
 export SRAM_CLOCK_INVERTER    = INVx6_ASAP7_75t_R
 export SRAM_CLOCK_TAP_LEVEL   = 2
+# The scan enable's buffers are rebuilt by place before the tree: those
+# that came from placement spanned several lanes a leaf and broke the slew
+# limit (0.48 ns against 0.32). The margin (%) is kept for the routes.
+export SCAN_ENABLE_TREE        = scan_en
+export SCAN_ENABLE_SLEW_MARGIN = 20
 # functional trees matched below their root muxes, the quads' insertion
 # taken from their slow timing model
 export ROOT_CLOCKS            = qclk0 qclk1 qclk2 qclk3 cclk aclk mclk
@@ -107,3 +112,9 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc_top.tcl
 # Sign-off read shift hold at the reset synchronizers 11 ps below the ECO's
 # own figure, so the top keeps 12 ps in hand.
 export ECO_HOLD_MARGIN = 12
+# Shift hold and removal from the ports into the synchronizers' first
+# stage (crst_n, lockn_in) read about 16 ps worse at sign-off's fast corner
+# than in the ECO, whose session loads both corners. A shift margin of
+# 20 ps on every path took 4,537 buffers and broke 69 limits; these paths
+# alone get 12 ps more.
+export ECO_PORT_HOLD_MARGIN = 12
