@@ -49,13 +49,13 @@ global_place_VARS = PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN \
 	CELL_PAD_IN_SITES_GLOBAL_PLACEMENT DONT_BUFFER_PORTS
 scan_stitch_VARS = SCAN_CHAINS SCAN_CLOCK
 detail_place_VARS = CELL_PAD_IN_SITES_DETAIL_PLACEMENT
-cts_VARS = CORNERS PORT_BUFFER_CELL SHIFT_HOLD_MARGIN CTS_ARGS CAPTURE_PINS CLOCK_DELAY_CELL SRAM_CLOCK_PINS SRAM_CLOCK_INVERTER SRAM_CLOCK_TAP_LEVEL ROOT_CLOCKS SCAN_TRUNK SKIP_CTS_REPAIR_TIMING SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
+cts_VARS = CORNERS PORT_BUFFER_CELL SHIFT_HOLD_MARGIN CTS_ARGS CAPTURE_PINS CLOCK_DELAY_CELL SRAM_CLOCK_PINS SRAM_CLOCK_INVERTER SRAM_CLOCK_TAP_LEVEL SCAN_ENABLE_TREE SCAN_ENABLE_SLEW_MARGIN ROOT_CLOCKS SCAN_TRUNK SKIP_CTS_REPAIR_TIMING SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
 	TNS_END_PERCENT SRAM_MASTER DONT_USE_CELLS
 global_route_VARS = GLOBAL_ROUTE_ARGS FASTROUTE_TCL PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
 	MIN_CLK_ROUTING_LAYER SKIP_INCREMENTAL_REPAIR SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
 	MAX_REPAIR_ANTENNAS_ITER_GRT
 detail_route_VARS = DETAILED_ROUTE_ARGS MAX_REPAIR_ANTENNAS_ITER_DRT FILL_CELLS
-eco_VARS = ECO_HOLD_MARGIN FILL_CELLS DONT_USE_CELLS
+eco_VARS = ECO_HOLD_MARGIN ECO_PORT_HOLD_MARGIN FILL_CELLS DONT_USE_CELLS
 final_VARS = PRE_FINAL_REPORT_TCL USE_FILL GDS_ALLOW_EMPTY ADDITIONAL_GDS
 
 floorplan_FILES = $(addprefix flow/,floorplan_$(1).tcl pins_$(1).tcl pdn_$(1).tcl pin_util.tcl \
@@ -67,7 +67,7 @@ global_place_FILES = $(call results,$(1))/2_floorplan.odb $(call results,$(1))/2
 scan_stitch_FILES = flow/scan_stitch.tcl flow/netlist_util.tcl \
 	$(call results,$(1))/3_3_place_gp_unstitched.odb
 detail_place_FILES = $(call results,$(1))/3_3_place_gp.odb
-cts_FILES = flow/cts_pre.tcl flow/cts_post.tcl flow/cts_shift.tcl flow/clock_util.tcl \
+cts_FILES = flow/cts_pre.tcl flow/scan_enable.tcl flow/cts_post.tcl flow/cts_shift.tcl flow/clock_util.tcl \
 	$($(1)_SDC) $($(1)_SHIFT_SDC) \
 	$(call results,$(1))/3_place.odb $(call results,$(1))/3_place.sdc
 global_route_FILES = flow/grt_post.tcl $(if $(filter top,$(1)),flow/fastroute_top.tcl) $(call results,$(1))/4_cts.odb $(call results,$(1))/4_cts.sdc
