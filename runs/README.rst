@@ -119,6 +119,42 @@ brackets.
      - 0
      - 30,258
      - `<layout_top.rst>`_
+   * - quad 3
+     - sign-off
+     - +75.7
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 3,083 (1,589)
+     - `<quad_3.rst>`_
+   * - top 11
+     - slack, electrical, clocks, ir
+     - +14.0
+     - 0
+     - -2.8
+     - 184
+     - 0
+     - 30,258
+     - `<top_11.rst>`_
+   * - top 12
+     - ECO
+     -
+     -
+     -
+     - 154
+     - 0
+     - 30,258
+     - `<top_12.rst>`_
+   * - top 14
+     - sign-off
+     - +18.6
+     - 0
+     - +11.0
+     - 154
+     - 0
+     - 30,258 (4,667)
+     - `<top_12.rst>`_
 
 Quad 1 is the first routed quad, quad 2 the one with port buffers and the
 shift-mode hold repair and ECO. Tops 1 to 3 failed or overflowed in global
@@ -131,10 +167,19 @@ functional and a shift session. Top 10 keeps 12 ps of shift hold in the ECO;
 28 scan enable pins still break the slew limit there (0.48 ns against
 0.32).
 
+Quad 3 is the whole, recorded sign-off of the quad, whose layout came out
+identical in every rebuild since quad 2. Top 11 rebuilds the scan enable's
+buffers by place before the clock tree and adds M6 and M7 straps over the
+SRAMs; electrical and the clock slew at TT pass, the drop fell only at most
+SRAMs, and shift hold from two reset and handshake inputs missed by 2.8 ps.
+Top 12 halves the M8 and M9 pitch and tried a 20 ps shift margin in the ECO
+(4,537 buffers, 69 broken limits, dropped); top 14 keeps the 12 ps margin and
+gives only the inputs into synchronizers 12 ps more.
+
 .. image:: quad_routed.png
    :width: 300
 
 .. image:: top_routed.png
    :width: 150
 
-The pictures are of quad 2 and top 10, with the clock nets drawn.
+The pictures are of quad 2 and top 14, with the clock nets drawn.

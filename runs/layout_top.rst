@@ -147,3 +147,4 @@ Left open: the scan enable's tree (its buffers still follow synthesis's
 clusters, so one leaf spans several lanes: rebuilding it by place before
 the clock tree should cure it), the IR drop at the SRAMs, and a whole
 sign-off of top 10.
+Tops 11 to 14 take these up (`<top_11.rst>`_, `<top_12.rst>`_).
