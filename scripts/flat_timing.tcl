@@ -30,6 +30,11 @@ if { $spef ne "" && $quad_spef ne "" } {
     read_spef -path [get_full_name $quad] $quad_spef
   }
   set_propagated_clock [all_clocks]
+  # The port budgets count from the mean clock arrival at the port
+  # registers, which the constraints can measure only on the built tree with
+  # its parasitics, so they are read again now.
+  read_sdc $::env(CHECK_SDC)
+  set_propagated_clock [all_clocks]
   set view "parasitics $spef, and $quad_spef under each quad; propagated clocks"
 } elseif { $spef eq "" && $quad_spef eq "" } {
   set view "no parasitics (placed netlists, no wires) and ideal clocks"
