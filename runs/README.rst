@@ -155,6 +155,15 @@ brackets.
      - 0
      - 30,258 (4,667)
      - `<top_12.rst>`_
+   * - quad 4
+     - sign-off, PASS
+     - +75.7
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 3,083 (1,589)
+     - `<quad_4.rst>`_
 
 Quad 1 is the first routed quad, quad 2 the one with port buffers and the
 shift-mode hold repair and ECO. Tops 1 to 3 failed or overflowed in global

@@ -12,57 +12,62 @@ and AXI4-Lite registers.
 
 <img src="runs/top_routed_small.png" width="150" alt="routed top: four quads in a column on the west edge, their SRAMs east of them, the receive core along the east edge">
 
-The picture is the routed top (run "top 5" in runs/): the quads in a column
+The picture is the routed top (run "top 14" in runs/): the quads in a column
 on the west edge beside the input strip, each quad's SRAMs east of it in
 back-to-back columns, the receive core along the east edge, clock nets drawn.
 
-**The design is not signed off.** Both levels are routed and streamed, and
-each has had a whole sign-off run; the misses are listed below and in
-`signoff/pending`.
+**The design is not signed off.** Both levels are routed and streamed. The
+quad's last whole sign-off run says SIGNOFF PASS (quad 4). The top's last
+whole run (top 14) failed only on a pending row since removed and on the
+quad's earlier OPEN, and has not been rerun whole. The project's own checks
+miss three targets, listed in `signoff/pending`.
 
 ## Targets and results
 
-Figures are from the layouts of commit `ffb55dd` (runs/README.rst, runs
-"quad 2" and "top 5") and the bench at commit `6d1a6ea`. SRAM timing and
-power rest on the kit's typical-only view with a 10% derate, so those
-figures are estimates.
+Layout figures are from the layouts of commit `27c5cc3` (runs/README.rst,
+runs "quad 4" and "top 14", and `runs/signoff.csv`); the project's own
+checks ran on those final layouts with sign-off's parasitics. SRAM timing and
+power rest on the kit's typical-only view with a 10% derate, so those figures
+are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | pixels a cycle, sustained | at least 1.6 | 1.88 (20 lanes, 3.8 Gbps, 4-byte mode) | bench `workload` |
-| cells (estimate) | about 112,000 (24,000 a quad) | about 74,000 placed (10,638 a quad, 31,437 at the top) | sign-off, quad 2 and top 5 |
-| setup, both modes, SS | met | quad +81.4 ps, top +17.2 ps | sign-off slack |
-| hold, both modes, SS TT FF, flat | met | quad +8.5 ps, top +3.8 ps by level; flat run on routed data not yet made | sign-off slack; `make check-flat-timing` |
-| hold buffers | quad < 8%, top < 10% | quad 1.5%, top 2.4% of cell area | `make check-cell-share` (routed quad, top after its tree) |
-| insertion | 350 ps quad, 600 ps pin to any sink | quad 205 to 269 ps at SS; top about 340 ps (func), 570 to 585 ps (shift, estimate) | runs/layout_quad.rst, runs/layout_top.rst |
-| skew | 80 ps a level, 100 ps flat | quad 46 ps; top 87 ps by sign-off's count; shift at the top 97 ps (miss) | sign-off clocks; `make check-clocks` |
-| clock-pin slew (sign-off) | 60 ps at TT | top 106 ps on 204 pins (miss) | sign-off clocks, top 5 |
-| SLVT share | at most 32% | quad 0.4%, top 3.5% | `make check-cell-share` |
-| utilization | quad 58%, top 52% | quad 56.3%, top 51.8% at placement | sign-off placement; floorplan check |
-| static IR drop | under 3% (0.8% quad, 2.2% top) | top 2.80% (miss) | sign-off ir, top 5 |
-| mutants caught | 85% and 70% | top 27 of 30 and 17 of 20; quad 23 to 24 of 30 (miss) | sign-off mutants |
+| cells (estimate) | about 112,000 (24,000 a quad) | 53,236 at all levels after layout (10,638 a quad) | sign-off, top 14 |
+| setup, both modes, SS | met | quad +75.7 ps, top +18.6 ps | sign-off slack |
+| hold, both modes, SS TT FF | met | quad +8.3 ps, top +11.0 ps | sign-off slack |
+| hold, flat across the hierarchy | met | setup met; hold -262 ps on AXI inputs in the project's flat run, which sign-off's top timing passes (open, see pending) | `make check-flat-timing` |
+| hold buffers | quad < 8%, top < 10% | quad 2.02%, top 10.74% (miss) | `make check-cell-share` |
+| insertion | 350 ps quad, 600 ps pin to any sink | quad 259 ps at SS; top 408 ps (func), 621 ps in shift at SS (miss) | `make check-clocks` |
+| skew | 80 ps a level, 100 ps flat | quad 25 ps, top 68 ps (shift), flat 90 ps (shift) | `make check-clocks` |
+| capture flops' insertion | 100 to 430 ps at every corner | 119 to 259 ps | `make check-clocks` |
+| SLVT share | at most 32% | quad 0.2%, top 4.0% | `make check-cell-share` |
+| utilization | quad 58%, top 52% | quad 56.3%, top 51.8% | sign-off placement; floorplan check |
+| static IR drop | under 3% (0.8% quad, 2.2% top) | quad 0.16%, top 1.20% | sign-off ir |
+| mutants caught | 85% and 70% | top 27 of 30 and 17 of 20; quad 28 of 30 and 16 of 20 | sign-off mutants |
 | coverage | 90% lines and branches | 98.5% and 97.7% | sign-off coverage |
 
 ## What is closed and what is open
 
 Closed: the specification, interface and integration notes (doc/), the
 design review table, the Murphi models of the training handshake and the
-deskew pipeline, the whole RTL with `LANES_PER_QUAD = 5`, the
-self-checking testbench (12 runs, passing in Verilator and in the four-state
-simulator, and in sign-off's gate simulation of the synthesized netlists and
-the routed quad), constraints
-for both levels and modes, synthesis, scan, clock trees, routing and GDS of
-both levels, the project's own checks (scan shift, unknown outputs after
-reset, cell shares, clocks, flat timing), and CI.
+deskew pipeline with their counterexamples as bench tests, the whole RTL with
+`LANES_PER_QUAD = 5`, the self-checking testbench (12 runs, passing in
+Verilator from random start values and in the four-state simulator, and in
+sign-off's gate simulation), constraints for both levels and modes,
+synthesis, scan, clock trees, routing and GDS of both levels, the project's
+own checks, and CI.
 
 RTL freeze: the RTL is frozen at commit `52d19a5`; a later RTL change needs a
 reason from a report, a review or a failing test, named in its commit.
 
-Open at the top: the scan-enable tree breaks the slew limit on 28 pins, the
-clock-pin slew at TT, the IR drop (2.80% against 2.2%), skew in shift mode,
-the crossings and structure items fixed in the configuration but not yet
-rerun whole, and the record file (runs/signoff.csv). Open at the quad: the
-mutant check. Each is the next work; `make signoff` reruns everything.
+Open: the whole top run (top 14) failed only on a pending row since removed
+and on the quad's then-open mutant check; the quad now passes whole (quad 4),
+and the top has not been run whole again. The project's own checks miss the top's
+hold-buffer share (10.74%), the shift-mode insertion at SS (621 ps) and flat
+hold on the AXI inputs (a fault of the flat script's port budgets, since
+sign-off's timing of the same paths passes). `make signoff` reruns
+everything from a clean checkout.
 
 ## Using it
 
