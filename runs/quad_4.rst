@@ -37,4 +37,9 @@ The control-logic draw caught one fewer than before (16 against 17 of 20,
 above the 14 needed); the draw is the same, and the difference is in which
 runs the sharper checks changed. The top has not been run whole since; its
 last whole run (top 14) failed only on the pending row for its drop, since
-removed, and on this level's earlier OPEN.
+removed, and on this level's earlier OPEN. Those two items, rerun alone on
+the same top layout (``signoff run signoff/vborx.toml --only levels,ir``),
+pass::
+
+    PASS  ir           2 of 2 items passed, 484 s
+    PASS  levels       1 of 1 items passed, 0 s

@@ -19,7 +19,9 @@ back-to-back columns, the receive core along the east edge, clock nets drawn.
 **The design is not signed off.** Both levels are routed and streamed. The
 quad's last whole sign-off run says SIGNOFF PASS (quad 4). The top's last
 whole run (top 14) failed only on a pending row since removed and on the
-quad's earlier OPEN, and has not been rerun whole. The project's own checks
+quad's earlier OPEN; those two items, rerun alone on the same layout
+(`--only levels,ir`), pass, but the top has not had a whole run that says
+SIGNOFF PASS. The project's own checks
 miss three targets, listed in `signoff/pending`.
 
 ## Targets and results
@@ -63,7 +65,8 @@ reason from a report, a review or a failing test, named in its commit.
 
 Open: the whole top run (top 14) failed only on a pending row since removed
 and on the quad's then-open mutant check; the quad now passes whole (quad 4),
-and the top has not been run whole again. The project's own checks miss the top's
+those two items pass when rerun alone, and the top has not been run whole
+again. The project's own checks miss the top's
 hold-buffer share (10.74%), the shift-mode insertion at SS (621 ps) and flat
 hold on the AXI inputs (a fault of the flat script's port budgets, since
 sign-off's timing of the same paths passes). `make signoff` reruns
