@@ -85,3 +85,9 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_pixels_per_cycle"
 min = 1.6
+
+# Outline at 52% utilization: the top's final standard cells and its SRAMs
+# over the core less the quads, with each quad at its own outline.
+[[goal]]
+figure = "die_area_um2"
+max = 30700

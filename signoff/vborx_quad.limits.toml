@@ -1,7 +1,7 @@
 # Rovereto-VBORX quad partition (vborx_quad): the specification's limits.
 kind = "block"
 kit = "asap7"
-cells = 48000
+cells = 20000
 
 [limits]
 ir_drop_pct = 0.8
@@ -24,3 +24,9 @@ name = ["tclk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.300]
+
+# Outline at 58% utilization: final standard cells (taps, clock tree and hold
+# buffers included) over the core, SRAM band height kept.
+[[goal]]
+figure = "die_area_um2"
+max = 3000
