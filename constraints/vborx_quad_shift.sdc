@@ -13,9 +13,12 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # mode
-# Scan shift: chains selected and the reset pin driving the resets directly.
+# Scan shift: chains selected, and the reset pin held deasserted by the
+# tester (in test mode it reaches the resets directly, and a reset pulse
+# would clear the chains).
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports qrst_n]
 
 # drive and load
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -25,7 +28,7 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival tclk]
 set inputs [all_inputs -no_clocks]
-set inputs [delete_from_list $inputs [get_ports {test_mode scan_en}]]
+set inputs [delete_from_list $inputs [get_ports {test_mode scan_en qrst_n}]]
 set_input_delay {*}$outside -max 2000 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 2000 [all_outputs]

@@ -17,10 +17,13 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
 
 # mode
-# Scan shift: tclk at every root, chains selected and the reset pins driving
-# the resets directly.
+# Scan shift: tclk at every root and the chains selected. The tester holds
+# every reset pin deasserted while it shifts (the pins reach the resets
+# directly in test mode, and a reset pulse would clear the chains), so the
+# reset nets are constant here and take no hold repair.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports {qrst0_n qrst1_n qrst2_n qrst3_n crst_n aresetn mrst_n}]
 
 # drive and load
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -32,7 +35,7 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival tclk]
 set inputs [all_inputs -no_clocks]
-set inputs [delete_from_list $inputs [get_ports {test_mode scan_en}]]
+set inputs [delete_from_list $inputs [get_ports {test_mode scan_en qrst0_n qrst1_n qrst2_n qrst3_n crst_n aresetn mrst_n}]]
 set_input_delay {*}$outside -max 2000 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 2000 [all_outputs]

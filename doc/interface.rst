@@ -549,6 +549,14 @@ assert and release in any order.
    * - ``mrst_n``
      - The pass-through registers clear; nothing else is affected.
 
+In test mode (``test_mode`` high) the reset synchronizers are bypassed, so each
+reset pin reaches its domain's registers directly and a capture cycle can
+reset them. During scan shift (``scan_en`` high) the tester must hold every
+reset pin high: a reset pulse there would clear the chains, and the shift
+constraints hold the reset pins at 1 by case analysis, so the reset nets are
+constant in that mode and carry no hold repair. A reset asserted between two
+shift sequences is allowed; the chains are then reloaded from ``scan_in``.
+
 Clocks
 ------
 

@@ -1,4 +1,4 @@
-# Top level (vborx): four quads, sixteen lane buffers and the top's own logic
+# Top level (vborx): four quads, twenty lane buffers and the top's own logic
 include = "signoff/vborx.limits.toml"
 design = "design.json"
 patience = 2
@@ -84,7 +84,7 @@ reason = "Domain resets: released through reset synchronizers, and seen by the o
 scheme = "other"
 from = ["qrst0_n", "qrst1_n", "qrst2_n", "qrst3_n", "crst_n", "aresetn", "mrst_n"]
 modes = ["shift"]
-reason = "In scan shift the reset pins drive the resets directly and are timed against tclk"
+reason = "In scan shift the tester holds every reset pin deasserted, and the shift constraints hold them at 1 by case analysis"
 
 [[crossing]]
 scheme = "synchroniser"

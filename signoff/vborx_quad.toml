@@ -59,7 +59,7 @@ reason = "The quad's reset pin, released through its reset synchronizer"
 scheme = "other"
 from = ["qrst_n"]
 modes = ["shift"]
-reason = "In scan shift the reset pin drives the resets directly and is timed against tclk"
+reason = "In scan shift the tester holds the reset pin deasserted, and the shift constraints hold it at 1 by case analysis"
 
 [[crossing]]
 scheme = "synchroniser"
