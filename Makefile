@@ -6,6 +6,7 @@ include tools/flow.mk
 include mk/ci.mk
 include mk/checks.mk
 include mk/signoff.mk
+include tools/handoff.mk
 include tools/four_state.mk
 
 .DEFAULT_GOAL := place
@@ -26,19 +27,27 @@ place-reports: $(BUILD)/quad/reports/place.rpt $(BUILD)/top/reports/place.rpt
 pictures: $(BUILD)/quad/place.png $(BUILD)/top/place.png
 check-floorplan: $(BUILD)/quad/place.def $(BUILD)/top/place.def \
 		$(BUILD)/quad/pnr/settings.txt $(BUILD)/top/pnr/settings.txt
-	$(call check_floorplan,quad,$(BUILD)/quad/place.def)
-	$(call check_floorplan,top,$(BUILD)/top/place.def)
+	$(call check_floorplan,quad,$(BUILD)/quad/place.def,place)
+	$(call check_floorplan,top,$(BUILD)/top/place.def,place)
+
+# the same on the final layouts, where utilization must be within a point
+.PHONY: check-floorplan-final
+check-floorplan-final: $(BUILD)/quad/pnr/settings.txt $(BUILD)/top/pnr/settings.txt
+	@status=0; \
+	$(call check_floorplan,quad,$(BUILD)/quad/final.def,final) || status=1; \
+	$(call check_floorplan,top,$(BUILD)/top/final.def,final) || status=1; \
+	exit $$status
 
 # The quad through scan stitch, as CI runs it, with its check
 .PHONY: ci-quad
 ci-quad: $(BUILD)/quad/global_place.def $(BUILD)/quad/pnr/settings.txt
-	$(call check_floorplan,quad,$(BUILD)/quad/global_place.def)
+	$(call check_floorplan,quad,$(BUILD)/quad/global_place.def,global_place)
 
 # The check must fail on a damaged layout: tests/cases/check_floorplan_bad.tcl
 # turns an SRAM, moves a pin and a cell and raises the top routing layer.
 .PHONY: check-floorplan-bad
 check-floorplan-bad: $(BUILD)/top/place.def $(BUILD)/top/pnr/settings.txt
-	@CHECK_EDITS=tests/cases/check_floorplan_bad.tcl $(call check_floorplan,top,$(BUILD)/top/place.def) \
+	@CHECK_EDITS=tests/cases/check_floorplan_bad.tcl $(call check_floorplan,top,$(BUILD)/top/place.def,place) \
 	  > $(BUILD)/top/check_floorplan_bad.log 2>&1; status=$$?; grep '^FAIL\|passed' $(BUILD)/top/check_floorplan_bad.log; \
 	  test $$status -ne 0 && for what in 'route up to M7' 'stands MY' \
 	    'pix_data|pix_ctrl|pix_valid' 'the strip holds no other cell'; do \

@@ -40,9 +40,9 @@ ci-checks-bad: $(BUILD)/quad/global_place.def $(BUILD)/quad/pnr/settings.txt
 	  { echo "check_placed failed for another reason"; tail -5 $(CI_OUT)/check_placed_bad.log; exit 1; }
 	@echo "check_placed fails on the damaged layout, as it must"
 	@if CHECK_EDITS=tests/cases/check_floorplan_quad_bad.tcl \
-	    $(call check_floorplan,quad,$(BUILD)/quad/global_place.def) > $(CI_OUT)/check_floorplan_bad.log 2>&1; then \
+	    $(call check_floorplan,quad,$(BUILD)/quad/global_place.def,global_place) > $(CI_OUT)/check_floorplan_bad.log 2>&1; then \
 	  echo "check_floorplan passed a damaged layout"; exit 1; fi; \
-	for what in 'afe_data' 'M7'; do \
+	for what in 'afe_data' 'M7' 'utilization'; do \
 	  grep -q "^FAIL.*$$what" $(CI_OUT)/check_floorplan_bad.log || \
 	    { echo "check_floorplan did not report: $$what"; tail -5 $(CI_OUT)/check_floorplan_bad.log; exit 1; }; \
 	done

@@ -9,4 +9,5 @@ signoff: quad-final quad-abstract top-final
 	signoff run signoff/vborx_quad.toml || status=1; \
 	signoff run signoff/vborx.toml || status=1; \
 	$(MAKE) --no-print-directory -k checks CHECK_STAGE=final || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-final || status=1; \
 	exit $$status

@@ -1,7 +1,8 @@
 # Floorplan and scan check of one placed level, run in the open tool on the
 # level's DEF: CHECK_LEVEL (quad or top), CHECK_DEF, CHECK_LEFS,
-# CHECK_SETTINGS (the flow's settings, a "NAME: value" line each) and
-# optionally CHECK_EDITS, a script run on the layout before the checks.
+# CHECK_SETTINGS (the flow's settings, a "NAME: value" line each),
+# CHECK_STAGE (place or final; place when unset) and optionally CHECK_EDITS,
+# a script run on the layout before the checks.
 source [file join [file dirname [info script]] .. flow netlist_util.tcl]
 
 set level $::env(CHECK_LEVEL)
@@ -149,7 +150,8 @@ proc check_side { pattern side } {
     "[llength $names] pins of $pattern on the $side edge [lrange $wrong 0 3]"
 }
 
-# utilization: cells and taps, and at the top SRAMs, over the core less blocks
+# utilization: cells and taps, and at the top SRAMs, over the core less
+# blocks; fillers are not cells
 set cells 0.0
 set blocks 0.0
 foreach inst [$block getInsts] {
@@ -157,7 +159,7 @@ foreach inst [$block getInsts] {
   set area [master_area_um2 $master]
   if { [$master getName] eq "vborx_quad" } {
     set blocks [expr { $blocks + $area }]
-  } else {
+  } elseif { [$master getType] ne "CORE_SPACER" } {
     set cells [expr { $cells + $area }]
   }
 }
@@ -176,11 +178,30 @@ foreach inst [$block getInsts] {
 check [expr { $count > 0 && 100.0 * $slvt / $count <= 32.0 }] \
   [format "SLVT is %.1f%% of %d cells, at most 32%%" [expr { $count ? 100.0 * $slvt / $count : 0 }] $count]
 
-# Placed, a level stays under its target and at most 10 points below it,
-# which leaves room for the clock tree and hold buffers.
+# The final layout holds its target within a point. A placed one still
+# lacks repair, the clock tree and hold buffers, so its cell area is taken
+# forward by the growth to the final layout that earlier runs measured from
+# its stage (FINAL_GROWTH, percent a stage), and that figure must hold it.
 set target [dict get $figures utilization]
-check [expr { $utilization <= $target + 1.0 && $utilization >= $target - 10.0 }] \
-  [format "placed utilization %.1f%%, up to 10 points under the %d%% target" $utilization $target]
+set stage [expr { [info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) ne "" ? $::env(CHECK_STAGE) : "place" }]
+if { $stage eq "final" } {
+  set expected $utilization
+  set what [format "final utilization %.2f%%" $utilization]
+} else {
+  set growths [setting FINAL_GROWTH]
+  set growth ""
+  if { [llength $growths] % 2 == 0 && [dict exists $growths $stage] } {
+    set growth [dict get $growths $stage]
+  }
+  if { ![string is double -strict $growth] } {
+    check 0 "FINAL_GROWTH gives the growth after stage $stage"
+    set growth 0.0
+  }
+  set expected [expr { $utilization * (1.0 + $growth / 100.0) }]
+  set what [format "placed utilization %.2f%%, %.2f%% with the measured growth of %s%% to the final layout" \
+    $utilization $expected $growth]
+}
+check [expr { abs($expected - $target) <= 1.0 }] "$what, within a point of the $target% target"
 
 # Scan chains, traced from each scan_in through the SI pins to scan_out.
 # Buffers and inverters on the way, from repair or at the ports, are passed

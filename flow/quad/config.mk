@@ -22,9 +22,15 @@ export SRAM_MASTER     = fakeregfile_64x64
 export PRE_FLOORPLAN_TCL  = $(FLOW_DIR)/floorplan_quad.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/pins_quad.tcl
 export UTILIZATION_TARGET = 58
-# Cell area grew 5% from the netlist to placement in the first runs; the
-# rest is for the clock tree and hold buffers.
-export GROWTH_ALLOWANCE   = 10
+# Growth from the netlist (flops at their scan twins' size) to the final
+# layout, taps aside. Quad 5 went from 1,477 to 1,603 um2 with the taps;
+# at 6% the final layout comes to about 58.5%, which keeps the die under
+# 3,000 um2 with the SRAM band's height.
+export GROWTH_ALLOWANCE   = 6
+# Cell area from each placed stage to the final layout, as quad 6 measured
+# it (56.80% placed, 58.63% final); the floorplan check takes a placed
+# layout forward by it.
+export FINAL_GROWTH       = global_place 3.2 place 3.2
 export QUAD_ASPECT        = 1.0
 export SRAM_GAP           = 2.16
 export SRAM_MARGIN        = 2.7
