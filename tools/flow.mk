@@ -139,8 +139,8 @@ $(BUILD)/$(1)/reports/place.rpt: $(call stamp,$(1),detail_place).done flow/repor
 	REPORT_FILE=$$@ $(call run_script,$(1),report_place,3_report_place)
 
 # flow settings that the floorplan check reads
-$(BUILD)/$(1)/pnr/settings.txt: $(call stamp,$(1),floorplan).key
-	$(call orfs,$(1)) $(addprefix print-,$(floorplan_VARS) SCAN_CHAINS SCAN_CLOCK MIN_CLK_ROUTING_LAYER) \
+$(BUILD)/$(1)/pnr/settings.txt: $(call stamp,$(1),floorplan).key flow/$(1)/config.mk
+	$(call orfs,$(1)) $(addprefix print-,$(floorplan_VARS) SCAN_CHAINS SCAN_CLOCK MIN_CLK_ROUTING_LAYER FINAL_GROWTH) \
 	  | grep -v '^make' > $$@
 endef
 
@@ -191,7 +191,7 @@ $(BUILD)/top/final.png: $(call stamp,top,final).done flow/picture.tcl
 	  PICTURE_DEF=$(BUILD)/top/final.def PICTURE_PNG=$@ $(VIEWER_EXE) -no_splash -exit flow/picture.tcl
 
 # floorplan and scan check, on the DEF in the open tool
-check_floorplan = CHECK_LEVEL=$(1) CHECK_DEF=$(2) CHECK_SETTINGS=$(BUILD)/$(1)/pnr/settings.txt \
+check_floorplan = CHECK_LEVEL=$(1) CHECK_DEF=$(2) CHECK_SETTINGS=$(BUILD)/$(1)/pnr/settings.txt CHECK_STAGE=$(3) \
 	CHECK_LEFS="$(picture_lefs) $(if $(filter top,$(1)),$(QUAD_ABSTRACT)/vborx_quad.lef)" \
 	$(VIEWER_EXE) -no_splash -exit scripts/check_floorplan.tcl
 
