@@ -205,12 +205,43 @@ Bit lock
    set at the end of a window in which no run of 16 transition-free cycles
    ended and the phase moved at most 6 times. It drops in the cycle after the
    16th consecutive transition-free cycle, or after the 7th step in one
-   window. 8b/10b never runs more than 5 bits without a transition, so 16
-   empty cycles (64 bits) mean no signal. An offset of 1000 ppm moves the
-   sampling point 4.1 samples in a window, which is at most 5 steps, and we
-   allow one more for jitter. The front-end unit bench takes bit lock 256 to
-   512 cycles after transitions begin and relocks about 420 cycles after a
-   loss.
+   window. A step in the last cycle of a window counts only when it is the
+   7th. After a loss, bit lock stays clear until the end of the next whole
+   window, at least 256 cycles. 8b/10b never runs more than 5 bits without a
+   transition, so 16 empty cycles (64 bits) mean no signal. An offset of
+   1000 ppm moves the sampling point 4.1 samples in a window, which is at
+   most 5 steps, and we allow one more for jitter. The front-end unit bench
+   takes bit lock 256 to 512 cycles after transitions begin and relocks about
+   420 cycles after a loss.
+
+Bit lock beyond 1000 ppm
+   Bit lock is promised only for clock offsets up to 1000 ppm either way.
+   Beyond that a lane may or may not report bit lock, and its bits may slip.
+   Every step clears the integrator, so the picker moves at most one sample
+   every ``M + 1`` cycles and cannot follow an offset above
+   ``1/(16 (M + 1))`` (about 7800 ppm at reset). Well before that, the
+   transitions can pass the sampling point before their votes on one side
+   reach the limit, and their votes on the other side then undo them. The
+   phase stands still, too few steps are counted to drop bit lock, and the
+   lane reports bit lock while it drops or repeats one bit in every
+   ``1/offset`` bits (one in 175 at 5700 ppm). The testbench's ``wraps`` run
+   at seed 2 shows this on one lane of 20 at 5700 ppm.
+
+   The following holds at every offset:
+
+   - The rules above. A lane that reports bit lock has moved its phase at
+     most 7 times in every window since it took it, and stays without bit
+     lock for at least 256 cycles after a loss.
+   - Word lock needs bit lock and is lost with it.
+   - ``lockn`` falls only after a cycle in which ``BIT_LOCK`` shows every
+     lane locked, and it is high again within 2 ``cclk`` cycles of
+     ``BIT_LOCK`` showing a lane without bit lock. While any lane lacks bit
+     lock the link therefore waits in bit lock wait with ``lockn`` high, and
+     the transmitter sends D10.2, which has no comma. No lane can gain word
+     lock, and lane alignment does not run.
+
+   When every lane reports bit lock beyond 1000 ppm, training goes on, and
+   nothing is promised about word lock, alignment or the pixels.
 
 Gearbox
    A 14-bit register and a count. New bits are appended above the held

@@ -44,6 +44,33 @@ package vborx_model_pkg;
   localparam int LINK_ALIGNING = 4;
   localparam int LINK_BIT_LOCK_WAIT = 1;
 
+  // Bit lock and the lock line
+  localparam int OFFSET_LIMIT_PPM = 1000;
+  localparam int BIT_LOCK_WINDOW = 256;
+  localparam int BIT_LOCK_STEPS = 6;
+  localparam int LOCKN_RISE_CYCLES = 2;
+
+  // Bit lock is promised only within the offset limit. Beyond it a lane may
+  // report bit lock or not.
+  function automatic bit bit_lock_promised(input real offset_ppm);
+    return offset_ppm <= real'(OFFSET_LIMIT_PPM) && offset_ppm >= -real'(OFFSET_LIMIT_PPM);
+  endfunction
+
+  // The most phase steps of a lane that holds bit lock for the given qclk
+  // cycles: every window it touches, each with the uncounted step of its
+  // last cycle.
+  function automatic int steps_under_bit_lock(input longint cycles);
+    return (BIT_LOCK_STEPS + 1) * int'(cycles / BIT_LOCK_WINDOW + 2);
+  endfunction
+
+  // At every offset lockn may be low only while BIT_LOCK shows every lane
+  // locked, and it rises within LOCKN_RISE_CYCLES of a clear bit.
+  function automatic bit lockn_may_be_low(input logic [31:0] bit_lock, input int lanes);
+    logic [31:0] mask;
+    mask = (lanes >= 32) ? 32'hFFFF_FFFF : (32'h1 << lanes) - 32'h1;
+    return (bit_lock & mask) == mask;
+  endfunction
+
   // Injected faults
   typedef enum int {
     INJECT_CODE_ERROR,
