@@ -81,12 +81,6 @@ modes = ["func"]
 reason = "Domain resets: released through reset synchronizers, and seen by the other domains through level synchronizers"
 
 [[crossing]]
-scheme = "other"
-from = ["qrst0_n", "qrst1_n", "qrst2_n", "qrst3_n", "crst_n", "aresetn", "mrst_n"]
-modes = ["shift"]
-reason = "In scan shift the tester holds every reset pin deasserted, and the shift constraints hold them at 1 by case analysis"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["lockn_in"]
 reason = "The shared LOCKN line as read back"

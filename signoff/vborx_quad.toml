@@ -56,12 +56,6 @@ modes = ["func"]
 reason = "The quad's reset pin, released through its reset synchronizer"
 
 [[crossing]]
-scheme = "other"
-from = ["qrst_n"]
-modes = ["shift"]
-reason = "In scan shift the tester holds the reset pin deasserted, and the shift constraints hold it at 1 by case analysis"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["cfg_req", "stat_req"]
 reason = "Request levels of the configuration and snapshot handshakes, sent from aclk"
