@@ -49,9 +49,10 @@ foreach bterm [$block getBTerms] {
       set bare 1
     }
   }
+  # kept, and fenced where it lands in a fence (the AFE ports' in the strip)
   if { $bare } {
-    [inserted_instance [insert_buffer -buffer_cell $::env(PORT_BUFFER_CELL) -net [$net getName] \
-      -buffer_name port_buffer -net_name port_buffer]] setDoNotTouch 1
+    keep_cell [insert_buffer -buffer_cell $::env(PORT_BUFFER_CELL) -net [$net getName] \
+      -buffer_name port_buffer -net_name port_buffer]
     incr buffered
   }
 }

@@ -40,10 +40,13 @@ add_pdn_connect -grid quads -layers {M6 M7} -cut_pitch 0.078
 # SRAMs: their M4 supply bars join the M5 straps that cross them. Each
 # draws about 14 mA, which the core grid's two-cut M5 to M6 vias and M6
 # straps out to the nearest M7 pair dropped by 19 mV; over the SRAMs the M6
-# straps come every 2.16 um and an M7 pair every 5.4 um.
+# straps come every 4.32 um and an M7 pair every 5.4 um. M6 is the only
+# horizontal layer that crosses an SRAM, and at a 2.16 um pitch the straps
+# took a third of its tracks there, where the write and read buses cross
+# the columns (154 tracks over at the columns' pin edges).
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells $::env(SRAM_MASTER) \
   -halo {0.54 0.54 0.54 0.54}
-add_pdn_stripe -grid srams -layer M6 -width 0.288 -spacing 0.096 -pitch 2.16 -offset 0.513
+add_pdn_stripe -grid srams -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.513
 add_pdn_stripe -grid srams -layer M7 -width 0.544 -spacing 0.224 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}

@@ -91,9 +91,9 @@ proc top_plan { } {
     set quad_y [expr { $first_y - $q * $quad_pitch }]
     lappend quad_places [list $quad_x $quad_y]
 
-    # Lanes fill the band's rows from the north, west to east: at 4 lanes
-    # lanes 0 and 1 share the north row, the even one R0 with its pins
-    # toward the quad and the odd one MY with its pins toward the spine.
+    # Lanes fill the band's rows from the north, west to east: at 5 lanes
+    # lanes 0 to 2 share the north row and lanes 3 and 4 stand below the
+    # first two. Columns go R0, MY, R0, so each pin edge faces a channel.
     set stack_top [expr { $quad_y + ($quad_height + $stack) / 2.0 }]
     for { set k 0 } { $k < $lanes } { incr k } {
       set row [expr { $k / $sram_columns }]

@@ -501,7 +501,7 @@ if { $level eq "top" } {
     foreach inst [$block getInsts] {
       set box [$inst getBBox]
       if { [$box xMax] <= [$fence xMax] && [$inst getRegion] eq "NULL"
-           && [[$inst getMaster] getType] ne "CORE_WELLTAP" && ![[$inst getMaster] isBlock] } {
+           && [[$inst getMaster] getType] ni { CORE_WELLTAP CORE_SPACER } && ![[$inst getMaster] isBlock] } {
         lappend strangers [$inst getName]
       }
     }

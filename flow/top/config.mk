@@ -25,9 +25,10 @@ export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/pins_top.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros_top.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/regions_top.tcl
 export UTILIZATION_TARGET  = 52
-# Cell area grew 26% from the netlist to placement in the first runs (port
-# buffers, repair); the rest is for the clock tree and hold buffers.
-export GROWTH_ALLOWANCE    = 30
+# Growth of the top's own cells from the netlist (flops at their scan
+# twins' size) to the final layout: port buffers, repair, the scan enable's
+# tree, the clock trees and hold buffers, as measured in the top's runs.
+export GROWTH_ALLOWANCE    = 38
 export DIE_ASPECT          = 3.0
 export STRIP_WIDTH         = 5.0
 export QUAD_CHANNEL        = 5.4
@@ -70,8 +71,10 @@ export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # Shift hold on the tree; what the routes take of it is mended on the
-# routed layout (eco.tcl). A margin of 25 ps took 1,606 buffers in the quad.
-export SHIFT_HOLD_MARGIN      = 10
+# routed layout (eco.tcl). At the top a margin of 10 ps took 1,955 buffers,
+# most of them on the quads' status and pointer outputs into the top's
+# flops, which tclk clocks alike in shift.
+export SHIFT_HOLD_MARGIN      = 4
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 40 -no_gate_clones
 export PORT_BUFFER_CELL       = BUFx2_ASAP7_75t_R
 export CLOCK_DELAY_CELL       = BUFx4_ASAP7_75t_R
@@ -109,9 +112,10 @@ export ADDITIONAL_GDS = $(QUAD_ABSTRACT)/../final.gds
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc_top.tcl
 
 # ECO on the routed layout (ps)
-# Sign-off read shift hold at the reset synchronizers 11 ps below the ECO's
-# own figure, so the top keeps 12 ps in hand.
-export ECO_HOLD_MARGIN = 12
+# A margin of 12 ps was kept because sign-off read shift hold at the reset
+# synchronizers 11 ps below the ECO's own figure; the reset pins are now
+# constant in shift, and that margin alone took 2,901 buffers.
+export ECO_HOLD_MARGIN = 4
 # Shift hold and removal from the ports into the synchronizers' first
 # stage (crst_n, lockn_in) read about 16 ps worse at sign-off's fast corner
 # than in the ECO, whose session loads both corners. A shift margin of
