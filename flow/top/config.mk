@@ -29,6 +29,10 @@ export UTILIZATION_TARGET  = 52
 # twins' size) to the final layout: port buffers, repair, the scan enable's
 # tree, the clock trees and hold buffers, as measured in the top's runs.
 export GROWTH_ALLOWANCE    = 38
+# Cell area from the placed layout to the final one, as top 4 measured it
+# (50.20% placed, 52.34% final); the floorplan check takes a placed layout
+# forward by it.
+export FINAL_GROWTH        = place 4.3
 export DIE_ASPECT          = 3.0
 export STRIP_WIDTH         = 5.0
 export QUAD_CHANNEL        = 5.4
