@@ -3,7 +3,14 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final_abstract.sdc
 set_propagated_clock [all_clocks]
+
+# The timer sees the extracted wires only once they are read back as SPEF;
+# without that the models left wire delay out, and the top read hold into
+# the quads up to 26 ps better than flat timing.
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/6_abstract_$::env(CORNERS).spef
+write_spef $spef
+read_spef $spef
 
 # The top adds its own clock latency to the model's
 set_clock_latency -source 0 [all_clocks]
