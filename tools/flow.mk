@@ -43,7 +43,7 @@ floorplan_VARS = PLATFORM DESIGN_NAME ASAP7_USE_VT CORNERS SLOW_LIB_FILES FAST_L
 	ADDITIONAL_LEFS DONT_USE_CELLS UTILIZATION_TARGET GROWTH_ALLOWANCE QUAD_ASPECT \
 	DIE_ASPECT SRAM_GAP SRAM_MARGIN CORE_MARGIN_UM STRIP_WIDTH QUAD_CHANNEL PIN_CHANNEL EDGE_MARGIN \
 	MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y TAP_DISTANCE TAP_CELL_NAME \
-	MIN_ROUTING_LAYER MAX_ROUTING_LAYER SRAM_MASTER QUAD_MASTER
+	MIN_ROUTING_LAYER MAX_ROUTING_LAYER SRAM_MASTER QUAD_MASTER FASTROUTE_TCL
 scan_swap_VARS = DESIGN_NAME
 global_place_VARS = PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN \
 	CELL_PAD_IN_SITES_GLOBAL_PLACEMENT DONT_BUFFER_PORTS
@@ -51,7 +51,7 @@ scan_stitch_VARS = SCAN_CHAINS SCAN_CLOCK
 detail_place_VARS = CELL_PAD_IN_SITES_DETAIL_PLACEMENT
 cts_VARS = CORNERS PORT_BUFFER_CELL SHIFT_HOLD_MARGIN CTS_ARGS CAPTURE_PINS CLOCK_DELAY_CELL SRAM_CLOCK_PINS SRAM_CLOCK_INVERTER SRAM_CLOCK_TAP_LEVEL SCAN_ENABLE_TREE SCAN_ENABLE_SLEW_MARGIN ROOT_CLOCKS SCAN_TRUNK SKIP_CTS_REPAIR_TIMING SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
 	TNS_END_PERCENT SRAM_MASTER DONT_USE_CELLS
-global_route_VARS = GLOBAL_ROUTE_ARGS FASTROUTE_TCL PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+global_route_VARS = GLOBAL_ROUTE_ARGS PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
 	MIN_CLK_ROUTING_LAYER SKIP_INCREMENTAL_REPAIR SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
 	MAX_REPAIR_ANTENNAS_ITER_GRT
 detail_route_VARS = DETAILED_ROUTE_ARGS MAX_REPAIR_ANTENNAS_ITER_DRT FILL_CELLS
@@ -59,7 +59,7 @@ eco_VARS = ECO_HOLD_MARGIN ECO_PORT_HOLD_MARGIN FILL_CELLS DONT_USE_CELLS
 final_VARS = PRE_FINAL_REPORT_TCL USE_FILL GDS_ALLOW_EMPTY ADDITIONAL_GDS
 
 floorplan_FILES = $(addprefix flow/,floorplan_$(1).tcl pins_$(1).tcl pdn_$(1).tcl pin_util.tcl \
-	netlist_util.tcl tapcell.tcl $(if $(filter top,$(1)),macros_top.tcl regions_top.tcl top_plan.tcl)) \
+	netlist_util.tcl tapcell.tcl $(if $(filter top,$(1)),macros_top.tcl regions_top.tcl top_plan.tcl fastroute_top.tcl)) \
 	$($(1)_NETLIST) $($(1)_SDC) \
 	$(if $(filter top,$(1)),$(addprefix $(QUAD_ABSTRACT)/vborx_quad,.lef _slow.lib _fast.lib))
 scan_swap_FILES = flow/scan_swap.tcl flow/netlist_util.tcl $(call results,$(1))/2_4_floorplan_pdn.odb
@@ -70,7 +70,7 @@ detail_place_FILES = $(call results,$(1))/3_3_place_gp.odb
 cts_FILES = flow/cts_pre.tcl flow/scan_enable.tcl flow/cts_post.tcl flow/cts_shift.tcl flow/clock_util.tcl \
 	$($(1)_SDC) $($(1)_SHIFT_SDC) \
 	$(call results,$(1))/3_place.odb $(call results,$(1))/3_place.sdc
-global_route_FILES = flow/grt_post.tcl $(if $(filter top,$(1)),flow/fastroute_top.tcl) $(call results,$(1))/4_cts.odb $(call results,$(1))/4_cts.sdc
+global_route_FILES = flow/grt_post.tcl $(call results,$(1))/4_cts.odb $(call results,$(1))/4_cts.sdc
 detail_route_FILES = $(call results,$(1))/5_1_grt.odb $(call results,$(1))/5_1_grt.sdc
 eco_FILES = flow/eco.tcl flow/eco_func.tcl $($(1)_SDC) $($(1)_SHIFT_SDC) $(call results,$(1))/5_3_fillcell.odb
 final_FILES = $(call results,$(1))/5_route.odb $(call results,$(1))/5_route.sdc \
