@@ -7,11 +7,14 @@
 #   make check-cell-share     hold-buffer share of cell area, SLVT share of cells
 #   make check-clocks         insertion and skew per clock, level, mode and corner
 #   make check-flat-timing    setup and hold across the hierarchy, both modes, SS TT FF
+#   make hold-report          hold and hold buffers per level, mode and corner, written
+#                             to doc/hold_closure.rst (HOLD_RUN names the layout run)
 #   make checks-bad           each check on its damaged input, where it must fail
 #
 # They read the layouts of CHECK_STAGE: final (routed, with the parasitics
 # that sign-off extracted for each corner) or place (placed DEFs; the clock
-# check then estimates wires from the placement, flat timing goes without).
+# check then estimates wires from the placement, flat timing goes without,
+# and the hold report, which needs the extracted parasitics, fails).
 
 BUILD          ?= $(CURDIR)/build
 FLOW_HOME      ?= /opt/orfs/flow
@@ -58,10 +61,12 @@ level_sdc = constraints/$(if $(filter quad,$(1)),vborx_quad,vborx)_$(2).sdc
 level_spef = $(subst %,$(2),$(if $(filter top,$(1)),$(TOP_SPEF),$(QUAD_SPEF)))
 
 .PHONY: checks checks-bad check-scan check-scan-quad check-scan-top check-reset-x \
-	check-cell-share check-clocks check-flat-timing \
-	check-scan-bad check-reset-x-bad check-cell-share-bad check-clocks-bad check-flat-timing-bad
-checks: check-scan check-reset-x check-cell-share check-clocks check-flat-timing
-checks-bad: check-scan-bad check-reset-x-bad check-cell-share-bad check-clocks-bad check-flat-timing-bad
+	check-cell-share check-clocks check-flat-timing hold-report \
+	check-scan-bad check-reset-x-bad check-cell-share-bad check-clocks-bad check-flat-timing-bad \
+	hold-report-bad
+checks: check-scan check-reset-x check-cell-share check-clocks check-flat-timing hold-report
+checks-bad: check-scan-bad check-reset-x-bad check-cell-share-bad check-clocks-bad check-flat-timing-bad \
+	hold-report-bad
 
 # A damaged input must make the check fail, and for the damage's reason:
 # $(1) log, $(2) the check's command, $(3) extended regular expressions that
@@ -247,6 +252,20 @@ check-clocks-bad:
 	  $(call clock_session,quad-func-FF,tests/cases/clock_bad.tcl),\
 	  '^FAIL capture flops' '^FAIL qclk: skew')
 
+# The kit's clock gates pass no clock in the timer while their test enable
+# is held at 1, because the arc from CLK to GCLK has a condition, and the
+# gated registers would go untimed in scan shift. Path timing reads copies
+# of the sequential libraries with that one condition taken out.
+$(CHECKS)/liberty/asap7sc7p5t_SEQ_%.lib: $(KIT_LIB)/asap7sc7p5t_SEQ_%.lib
+	@mkdir -p $(@D)
+	sed '/timing_type : combinational_fall;/{n;/when : "(ENA) + (!ENA \* SE)";/d;}' $< > $@.new
+	test $$(grep -c 'when : "(ENA) + (!ENA \* SE)";' $< $@.new | sed 's/.*://' | paste -sd-) = 40-30
+	mv $@.new $@
+
+timing_libs = $(patsubst $(KIT_LIB)/asap7sc7p5t_SEQ_%,$(CHECKS)/liberty/asap7sc7p5t_SEQ_%,$(call level_libs,$(1),$(2)))
+TIMING_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach corner,$(CHECK_CORNERS),\
+	$(CHECKS)/liberty/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+
 # flat timing across the hierarchy: a session for each mode and corner
 
 FLAT_SESSIONS := $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),flat-$(mode)-$(corner)))
@@ -254,22 +273,76 @@ FLAT_SESSIONS := $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS)
 # $(1) session, $(2) edits
 flat_session = CHECK_MODE=$(call session_mode,$(1)) CHECK_CORNER=$(call session_corner,$(1)) \
 	CHECK_SDC=$(call level_sdc,top,$(call session_mode,$(1))) \
-	CHECK_LIBS="$(call corner_libs,$(call session_corner,$(1)))" \
+	CHECK_LIBS="$(call timing_libs,flat,$(call session_corner,$(1)))" \
 	CHECK_NETLISTS="$(CHECKS)/top/netlist.v $(CHECKS)/quad/netlist.v" \
 	CHECK_SPEF=$(call level_spef,top,$(call session_corner,$(1))) \
 	QUAD_SPEF=$(call level_spef,quad,$(call session_corner,$(1))) \
 	CHECK_EDITS=$(2) \
 	timeout $(CHECK_TIMEOUT) $(CHECK_STA) -no_splash -threads 1 -exit scripts/flat_timing.tcl
 
-check-flat-timing: $(CHECKS)/top/netlist.v $(CHECKS)/quad/netlist.v
+check-flat-timing: $(CHECKS)/top/netlist.v $(CHECKS)/quad/netlist.v $(TIMING_LIBS)
 	$(call run_sessions,flat_timing,$(FLAT_SESSIONS),flat_session)
 	@$(call summarize,flat_timing,$(FLAT_SESSIONS))
 
 # a nanosecond of hold asked at the pixel ports (tests/cases/flat_timing_bad.tcl)
-check-flat-timing-bad: $(CHECKS)/top/netlist.v $(CHECKS)/quad/netlist.v
+check-flat-timing-bad: $(CHECKS)/top/netlist.v $(CHECKS)/quad/netlist.v $(TIMING_LIBS)
 	$(call expect_failure,$(CHECKS)/flat_timing_bad/flat-func-FF.log,\
 	  $(call flat_session,flat-func-FF,tests/cases/flat_timing_bad.tcl),\
 	  '^FAIL hold  pix_ ports +-[5-9][0-9][0-9]\.[0-9] ps')
+
+# hold report: a session for each level, mode and corner, then the table
+
+HOLD_SESSIONS := $(CLOCK_SESSIONS)
+HOLD_TABLE    ?= doc/hold_closure.rst
+HOLD_RUN      ?=
+
+# $(1) session, $(2) edits, $(3) result folder
+hold_session = CHECK_LEVEL=$(call session_level,$(1)) CHECK_MODE=$(call session_mode,$(1)) \
+	CHECK_CORNER=$(call session_corner,$(1)) \
+	CHECK_SDC=$(call level_sdc,$(call session_level,$(1)),$(call session_mode,$(1))) \
+	CHECK_LIBS="$(call timing_libs,$(call session_level,$(1)),$(call session_corner,$(1)))" \
+	CHECK_NETLISTS="$(if $(filter quad,$(call session_level,$(1))),,$(CHECKS)/top/netlist.v) \
+	  $(if $(filter top,$(call session_level,$(1))),,$(CHECKS)/quad/netlist.v)" \
+	CHECK_SPEF=$(call level_spef,$(if $(filter flat,$(call session_level,$(1))),top,$(call session_level,$(1))),$(call session_corner,$(1))) \
+	QUAD_SPEF=$(if $(filter flat,$(call session_level,$(1))),$(call level_spef,quad,$(call session_corner,$(1)))) \
+	CHECK_EDITS=$(2) CHECK_RESULT=$(or $(3),$(CHECKS)/hold)/$(1).txt \
+	timeout $(CHECK_TIMEOUT) $(CHECK_STA) -no_splash -threads 1 -exit scripts/hold_report.tcl
+
+# $(1) session folder, $(2) table, $(3) make target, $(4) layout run
+hold_table = tclsh scripts/hold_table.tcl $(1) $(2) "$(4)" $(3)
+
+hold-report: $(CHECKS)/top/netlist.v $(CHECKS)/quad/netlist.v $(TIMING_LIBS)
+	@test -n "$(HOLD_RUN)" || { echo "FAIL HOLD_RUN must name the layout run, such as HOLD_RUN='quad 5, top 15'"; exit 1; }
+	@rm -f $(CHECKS)/hold/*.txt
+	$(call run_sessions,hold,$(HOLD_SESSIONS),hold_session)
+	@for session in $(HOLD_SESSIONS); do \
+	  test "$$(cat $(CHECKS)/hold/$$session.status 2>/dev/null)" = 0 \
+	  || { echo "FAIL session $$session:"; grep -E '^(FAIL|Error)' $(CHECKS)/hold/$$session.log || tail -3 $(CHECKS)/hold/$$session.log; }; \
+	done
+	$(call hold_table,$(CHECKS)/hold,$(HOLD_TABLE),hold-report,$(HOLD_RUN))
+
+# Damaged inputs, on a copy of the last hold report's sessions: the quad's
+# func FF session again with tests/cases/hold_report_bad.tcl (a nanosecond of
+# hold asked at the sample inputs, and unconnected hold buffers), then the
+# same set less one session and with a line cut short.
+HOLD_BAD := $(CHECKS)/hold_bad
+
+hold-report-bad: $(CHECKS)/quad/netlist.v $(TIMING_LIBS)
+	@mkdir -p $(HOLD_BAD)/judged $(HOLD_BAD)/broken
+	@rm -f $(HOLD_BAD)/judged/*.txt $(HOLD_BAD)/broken/*.txt
+	@cp $(HOLD_SESSIONS:%=$(CHECKS)/hold/%.txt) $(HOLD_BAD)/judged/ \
+	  || { echo "FAIL no complete hold report in $(CHECKS)/hold to damage"; exit 1; }
+	@$(call hold_session,quad-func-FF,tests/cases/hold_report_bad.tcl,$(HOLD_BAD)/judged) \
+	  > $(HOLD_BAD)/quad-func-FF.log 2>&1 || { tail -5 $(HOLD_BAD)/quad-func-FF.log; exit 1; }
+	$(call expect_failure,$(HOLD_BAD)/judged.log,\
+	  $(call hold_table,$(HOLD_BAD)/judged,$(HOLD_BAD)/hold_closure.rst,hold-report-bad,damaged copy),\
+	  '^FAIL hold quad func FF: -[0-9]{3}[0-9]*\.[0-9] ps. input port to register' '^FAIL hold buffers quad: ')
+	@cp $(HOLD_BAD)/judged/*.txt $(HOLD_BAD)/broken/
+	@rm $(HOLD_BAD)/broken/quad-shift-SS.txt
+	@echo "group same_clock -1.0" >> $(HOLD_BAD)/broken/top-func-TT.txt
+	$(call expect_failure,$(HOLD_BAD)/broken.log,\
+	  $(call hold_table,$(HOLD_BAD)/broken,$(HOLD_BAD)/hold_closure.rst,hold-report-bad,damaged copy),\
+	  '^FAIL missing session quad shift SS' '^FAIL unparsed line at .*top-func-TT.txt line [0-9]+: group same_clock -1.0$$')
 
 # Sessions run CHECK_JOBS at a time, one thread each, from a script apiece
 # that the recipe writes; each records its exit status and never stops the

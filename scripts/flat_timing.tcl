@@ -1,51 +1,11 @@
 # Flat timing of the top with every quad copy in place, in one mode and
-# corner, in the timer: the netlists of both levels (CHECK_NETLISTS, the
-# top's first) and their SPEF, the quad's read under each u_quadN. Placed
-# netlists come without SPEF and are timed without wires and with ideal
-# clocks. mk/checks.mk sets the CHECK_* inputs; CHECK_EDITS, if set, runs
-# once the constraints are read. Setup counts at SS, hold at every corner.
-# Exits 1 on a miss, or when nothing is timed.
+# corner: the netlists of both levels (CHECK_NETLISTS, the top's first) and
+# their SPEF, the quad's under each u_quadN. Setup is judged at SS, hold at
+# every corner. Exits 1 on a miss, or when nothing is timed.
 set mode $::env(CHECK_MODE)
 set corner $::env(CHECK_CORNER)
-set spef [expr { [info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : "" }]
-set quad_spef [expr { [info exists ::env(QUAD_SPEF)] ? $::env(QUAD_SPEF) : "" }]
-
-foreach lib $::env(CHECK_LIBS) {
-  read_liberty $lib
-}
-foreach netlist $::env(CHECK_NETLISTS) {
-  read_verilog $netlist
-}
-link_design vborx
-read_sdc $::env(CHECK_SDC)
-
-set quads [get_cells u_quad*]
-if { [llength $quads] != 4 } {
-  puts "FAIL the top holds [llength $quads] quads, not four"
-  exit 1
-}
-if { $spef ne "" && $quad_spef ne "" } {
-  read_spef $spef
-  foreach quad $quads {
-    read_spef -path [get_full_name $quad] $quad_spef
-  }
-  set_propagated_clock [all_clocks]
-  # The port budgets count from the mean clock arrival at the port
-  # registers, which the constraints can measure only on the built tree with
-  # its parasitics, so they are read again now.
-  read_sdc $::env(CHECK_SDC)
-  set_propagated_clock [all_clocks]
-  set view "parasitics $spef, and $quad_spef under each quad; propagated clocks"
-} elseif { $spef eq "" && $quad_spef eq "" } {
-  set view "no parasitics (placed netlists, no wires) and ideal clocks"
-} else {
-  puts "FAIL parasitics given for one level only"
-  exit 1
-}
-
-if { [info exists ::env(CHECK_EDITS)] && $::env(CHECK_EDITS) ne "" } {
-  source $::env(CHECK_EDITS)
-}
+set ::env(CHECK_LEVEL) flat
+source [file join [file dirname [info script]] timing_view.tcl]
 
 puts "flat $mode $corner: [join $::env(CHECK_NETLISTS) {, }]"
 puts "  $view"
