@@ -228,6 +228,23 @@ proc match_clock_roots { clocks tolerance buffer_cell } {
   }
 }
 
+# Mean latency of each root clock's sinks below its mux, by the mux's scan
+# clock pin (B1), for the scan trunk to aim at the sinks
+proc below_mux_latencies { clocks } {
+  estimate_parasitics -placement
+  set below [dict create]
+  foreach clock $clocks {
+    foreach iterm [[clock_root_net $clock] getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set mux [$iterm getInst]
+      }
+    }
+    set at_mux [pin_latency $clock "[$mux getName]/Y"]
+    dict set below "[$mux getName]/B1" [expr { [mean_sink_latency $clock] - $at_mux }]
+  }
+  return $below
+}
+
 # Database instance of a cell that insert_buffer returned
 proc inserted_instance { buffer } {
   if { [catch { get_full_name $buffer } name] } {
@@ -299,7 +316,7 @@ proc repeater_chain { root_x root_y pin_name step cell } {
 # root mux, then delay buffers in front of the nearer muxes until every mux
 # input is reached within the tolerance of the latest. The scan clock is
 # held at 0 in function, so a probe clock on its port times the trunk.
-proc build_scan_trunk { port_name tolerance step root_cell repeater_cell delay_cell } {
+proc build_scan_trunk { port_name tolerance step root_cell repeater_cell delay_cell { below {} } } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set ::trunk_cells {}
@@ -324,15 +341,29 @@ proc build_scan_trunk { port_name tolerance step root_cell repeater_cell delay_c
   unset_case_analysis [get_ports $port_name]
   create_clock -name scan_trunk_probe -period 10000 [get_ports $port_name]
   set_propagated_clock [get_clocks scan_trunk_probe]
+
+  # Each leg aims at one sink arrival: a mux pin's target is the latest leg
+  # as built plus that leg's mean latency below its mux (BELOW, by pin),
+  # less its own. The targets are fixed before any delay goes in. Taken
+  # afresh each round, the latest leg climbed: a padded leg that overshot
+  # became the new latest and every other leg was padded again, which took
+  # the trunk from about 130 ps to 230 ps at SS.
+  estimate_parasitics -placement
+  set latest 0.0
+  foreach pin $pins {
+    set offset [expr { [dict exists $below $pin] ? [dict get $below $pin] : 0.0 }]
+    set latest [expr { max($latest, [get_property [get_pins $pin] arrival_max_rise] + $offset) }]
+    utl::report [format "Scan trunk: %s at %.1f ps as built, %.1f ps below its mux" $pin \
+      [get_property [get_pins $pin] arrival_max_rise] $offset]
+  }
+  set target [dict create]
+  foreach pin $pins {
+    dict set target $pin [expr { $latest - ([dict exists $below $pin] ? [dict get $below $pin] : 0.0) }]
+  }
   for { set round 0 } { $round < 10 } { incr round } {
-    estimate_parasitics -placement
-    set latest 0.0
-    foreach pin $pins {
-      set latest [expr { max($latest, [get_property [get_pins $pin] arrival_max_rise]) }]
-    }
     set added 0
     foreach pin $pins {
-      if { [get_property [get_pins $pin] arrival_max_rise] < $latest - $tolerance } {
+      if { [get_property [get_pins $pin] arrival_max_rise] < [dict get $target $pin] - $tolerance } {
         set inst [[ord::get_db_block] findInst [get_full_name [get_property [get_pins $pin] instance]]]
         lassign [$inst getLocation] x y
         keep_cell [insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $pin] \
@@ -344,9 +375,11 @@ proc build_scan_trunk { port_name tolerance step root_cell repeater_cell delay_c
     if { $added == 0 } {
       break
     }
+    estimate_parasitics -placement
   }
   foreach pin $pins {
-    utl::report [format "Scan trunk: %s at %.1f ps" $pin [get_property [get_pins $pin] arrival_max_rise]]
+    utl::report [format "Scan trunk: %s at %.1f ps (target %.1f)" $pin \
+      [get_property [get_pins $pin] arrival_max_rise] [dict get $target $pin]]
   }
   # The trunk is routed and estimated as a clock.
   [$port getNet] setSigType CLOCK

@@ -34,17 +34,23 @@ foreach entry $::sram_clock_pins {
   }
 }
 
-# Scan clock trunk to the root muxes, matched in delay
-if { [info exists ::env(SCAN_TRUNK)] } {
-  lassign $::env(SCAN_TRUNK) port tolerance step root_cell repeater_cell delay_cell
-  build_scan_trunk $port $tolerance $step $root_cell $repeater_cell $delay_cell
-}
 
 # Every functional tree to one common insertion below its root mux; a
 # quad's insertion counts as its timing model gives it.
 if { [info exists ::env(ROOT_CLOCKS)] } {
   set ::quad_latency [block_clock_latency [lindex $::env(QUAD_SLOW_LIB) 0] qclk]
   match_clock_roots $::env(ROOT_CLOCKS) 10 $::env(CLOCK_DELAY_CELL)
+}
+
+# Scan clock trunk to the root muxes, each leg matched so that the sinks
+# behind every mux arrive together in shift. Matched at the muxes alone,
+# the quads' sinks came about 75 ps after the top's registers: the qclk
+# pins stand beside their muxes, while aclk and mclk come from pins up to
+# 140 um from theirs, so less of their insertion lies below the mux.
+if { [info exists ::env(SCAN_TRUNK)] } {
+  lassign $::env(SCAN_TRUNK) port tolerance step root_cell repeater_cell delay_cell
+  build_scan_trunk $port $tolerance $step $root_cell $repeater_cell $delay_cell \
+    [below_mux_latencies $::env(ROOT_CLOCKS)]
 }
 
 # Port budgets count from the mean arrival at the registers, which the tree

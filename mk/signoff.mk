@@ -3,11 +3,14 @@
 # takes most of the machine's memory), then the project's own checks on the
 # final layouts and sign-off's parasitics. Every step runs even after a miss,
 # and the target fails if any of them did.
+SIGNOFF_JOBS ?= 8
+
 .PHONY: signoff
 signoff: quad-final quad-abstract top-final
 	@status=0; \
-	signoff run signoff/vborx_quad.toml || status=1; \
-	signoff run signoff/vborx.toml || status=1; \
-	$(MAKE) --no-print-directory -k checks CHECK_STAGE=final || status=1; \
+	signoff run signoff/vborx_quad.toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	signoff run signoff/vborx.toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	$(MAKE) --no-print-directory -k checks CHECK_STAGE=final CHECK_JOBS=$(SIGNOFF_JOBS) \
+	  HOLD_RUN="make signoff at commit $$(git rev-parse --short HEAD)" || status=1; \
 	$(MAKE) --no-print-directory check-floorplan-final || status=1; \
 	exit $$status

@@ -574,44 +574,51 @@ if { $level eq "top" } {
   # The shift constraints take no hold check through the quads' crossing
   # outputs, because every flop behind them takes SI in shift. Each must be
   # a scan flop whose SE pin scan_en drives through buffers alone.
+  # The frame-memory bus's inputs are held to the same rule.
   set crossing_pins {wr_gray lane_bit_lock lane_word_lock cfg_ack cfg_want stat_ack stat_data}
-  set receivers 0
-  set wrong {}
+  set starts {}
   dict for { q inst } $quads {
     foreach iterm [$inst getITerms] {
-      if { [lsearch -exact $crossing_pins [regsub {\[[0-9]+\]$} [[$iterm getMTerm] getName] ""]] < 0
-           || [$iterm getNet] eq "NULL" } {
-        continue
-      }
-      set nets [list [$iterm getNet]]
-      for { set depth 0 } { [llength $nets] > 0 && $depth < 8 } { incr depth } {
-        set next {}
-        foreach net $nets {
-          foreach sink [$net getITerms] {
-            if { ![$sink isInputSignal] } {
-              continue
-            }
-            set cell [$sink getInst]
-            set master [$cell getMaster]
-            if { [$master isSequential] } {
-              incr receivers
-              set enable [$cell findITerm SE]
-              set driver [expr { $enable eq "NULL" ? "NULL" : [source_of $enable] }]
-              if { ![string match SDFH* [$master getName]] || ![string match *dbBTerm* $driver]
-                   || [$driver getName] ne "scan_en" } {
-                lappend wrong [$cell getName]
-              }
-            } elseif { ![$master isBlock] && [$cell getFirstOutput] ne "NULL" } {
-              lappend next [[$cell getFirstOutput] getNet]
-            }
-          }
-        }
-        set nets [lsort -unique $next]
+      if { [lsearch -exact $crossing_pins [regsub {\[[0-9]+\]$} [[$iterm getMTerm] getName] ""]] >= 0
+           && [$iterm getNet] ne "NULL" } {
+        lappend starts [$iterm getNet]
       }
     }
   }
+  foreach name [ports_like fm_rdata_in] {
+    lappend starts [[$block findBTerm $name] getNet]
+  }
+  set receivers 0
+  set wrong {}
+  foreach start $starts {
+    set nets [list $start]
+    for { set depth 0 } { [llength $nets] > 0 && $depth < 8 } { incr depth } {
+      set next {}
+      foreach net $nets {
+        foreach sink [$net getITerms] {
+          if { ![$sink isInputSignal] } {
+            continue
+          }
+          set cell [$sink getInst]
+          set master [$cell getMaster]
+          if { [$master isSequential] } {
+            incr receivers
+            set enable [$cell findITerm SE]
+            set driver [expr { $enable eq "NULL" ? "NULL" : [source_of $enable] }]
+            if { ![string match SDFH* [$master getName]] || ![string match *dbBTerm* $driver]
+                 || [$driver getName] ne "scan_en" } {
+              lappend wrong [$cell getName]
+            }
+          } elseif { ![$master isBlock] && [$cell getFirstOutput] ne "NULL" } {
+            lappend next [[$cell getFirstOutput] getNet]
+          }
+        }
+      }
+      set nets [lsort -unique $next]
+    }
+  }
   check [expr { $receivers > 0 && [llength $wrong] == 0 }] \
-    "the $receivers flops behind the quads' crossing outputs are scan flops enabled by scan_en [lrange $wrong 0 2]"
+    "the $receivers flops behind the quads' crossing outputs and the frame-memory inputs are scan flops enabled by scan_en [lrange $wrong 0 2]"
 
   # the quads' chains run from the top's scan ports straight to each quad
   dict for { q inst } $quads {

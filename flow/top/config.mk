@@ -98,8 +98,8 @@ export SCAN_ENABLE_SLEW_MARGIN = 20
 export ROOT_CLOCKS            = qclk0 qclk1 qclk2 qclk3 cclk aclk mclk
 export QUAD_SLOW_LIB          = $(QUAD_ABSTRACT)/vborx_quad_slow.lib
 # scan clock trunk: port, tolerance (ps), repeater step (um), root,
-# repeater and delay cells
-export SCAN_TRUNK             = tclk 8 40 BUFx12_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx2_ASAP7_75t_R
+# repeater and delay cells; the tolerance is half a delay cell at SS
+export SCAN_TRUNK             = tclk 12 40 BUFx12_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx2_ASAP7_75t_R
 
 # routing: signals to M7
 # The stock repair after global routing buffers nets over the blocks for
