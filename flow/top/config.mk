@@ -87,7 +87,10 @@ export CLOCK_DELAY_CELL       = BUFx4_ASAP7_75t_R
 # matching.
 export SRAM_CLOCK_PINS        = rclk cclk
 export SRAM_CLOCK_INVERTER    = INVx6_ASAP7_75t_R
-export SRAM_CLOCK_TAP_LEVEL   = 2
+# Three levels above the leaves: from two, the read data into the read
+# slices had 3 to 8 ps of setup at SS (tops 18 to 24) while the read
+# address and enable into the SRAMs kept over 60 ps; from three, +20.6 ps.
+export SRAM_CLOCK_TAP_LEVEL   = 3
 # The scan enable's buffers are rebuilt by place before the tree: those
 # that came from placement spanned several lanes a leaf and broke the slew
 # limit (0.48 ns against 0.32). The margin (%) is kept for the routes.
