@@ -50,11 +50,3 @@ set_output_delay {*}$outside -min 0 [all_outputs]
 # checks at those D pins are not shift paths. Without this about 3,000 hold
 # buffers went onto these pins.
 set_false_path -hold -through [get_pins {u_quad*/wr_gray* u_quad*/lane_bit_lock* u_quad*/lane_word_lock* u_quad*/cfg_ack u_quad*/cfg_want u_quad*/stat_ack u_quad*/stat_data*}]
-
-# frame-memory bus into its first stage
-# The bus reaches only the D pins of the first-stage flops, scan flops that
-# take SI in shift, so it has no shift path. Its hold at FF read 9 ps short
-# there once the mclk leg of the scan trunk was matched at its sinks, and
-# hold buffers on these inputs would come out of the bus's functional setup
-# budget (about 15 to 35 ps).
-set_false_path -hold -from [get_ports fm_rdata_in*]

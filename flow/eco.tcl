@@ -53,8 +53,16 @@ if { [info exists ::env(ECO_PORT_HOLD_MARGIN)] && $::env(ECO_PORT_HOLD_MARGIN) n
       incr depth
     }
   }
+  # and the data inputs named for it, whose port paths read alike
+  if { [info exists ::env(ECO_HOLD_PORTS)] } {
+    foreach pattern $::env(ECO_HOLD_PORTS) {
+      foreach port [get_ports -quiet $pattern] {
+        lappend ports [get_full_name $port]
+      }
+    }
+  }
   set ports [lsort -unique $ports]
-  utl::report "ECO: [llength $ports] ports into synchronizers get $::env(ECO_PORT_HOLD_MARGIN) ps more hold margin: $ports"
+  utl::report "ECO: [llength $ports] ports get $::env(ECO_PORT_HOLD_MARGIN) ps more hold margin: $ports"
   if { [llength $ports] > 0 } {
     set_input_delay {*}$::outside -min [expr { -$::env(ECO_PORT_HOLD_MARGIN) }] [get_ports $ports]
   }

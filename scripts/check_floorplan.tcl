@@ -574,7 +574,6 @@ if { $level eq "top" } {
   # The shift constraints take no hold check through the quads' crossing
   # outputs, because every flop behind them takes SI in shift. Each must be
   # a scan flop whose SE pin scan_en drives through buffers alone.
-  # The frame-memory bus's inputs are held to the same rule.
   set crossing_pins {wr_gray lane_bit_lock lane_word_lock cfg_ack cfg_want stat_ack stat_data}
   set starts {}
   dict for { q inst } $quads {
@@ -584,9 +583,6 @@ if { $level eq "top" } {
         lappend starts [$iterm getNet]
       }
     }
-  }
-  foreach name [ports_like fm_rdata_in] {
-    lappend starts [[$block findBTerm $name] getNet]
   }
   set receivers 0
   set wrong {}
@@ -618,7 +614,7 @@ if { $level eq "top" } {
     }
   }
   check [expr { $receivers > 0 && [llength $wrong] == 0 }] \
-    "the $receivers flops behind the quads' crossing outputs and the frame-memory inputs are scan flops enabled by scan_en [lrange $wrong 0 2]"
+    "the $receivers flops behind the quads' crossing outputs are scan flops enabled by scan_en [lrange $wrong 0 2]"
 
   # the quads' chains run from the top's scan ports straight to each quad
   dict for { q inst } $quads {

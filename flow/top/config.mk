@@ -129,3 +129,8 @@ export ECO_HOLD_MARGIN = 4
 # 20 ps on every path took 4,537 buffers and broke 69 limits; these paths
 # alone get 12 ps more.
 export ECO_PORT_HOLD_MARGIN = 12
+# The frame-memory inputs read shift hold at FF 13 ps worse at sign-off than
+# in the ECO as well (top 23: -9.1 ps), and their functional setup has 277
+# ps in hand at SS, so they take the same margin. A clocked port keeps its
+# hold check in sign-off, so shift can't leave them out.
+export ECO_HOLD_PORTS = fm_rdata_in*
