@@ -793,47 +793,56 @@ holds deskew, reassembly and the output register beside the east pins, and
 the register block and link control sit near the south edge.
 
 Sizes
+   Utilization is the area of a level's standard cells (logic, taps, clock
+   tree, port and hold buffers, but not fillers or decaps) and, at the top,
+   its SRAMs, over the core area less the quads. The targets hold for the
+   final, routed layout, within a point: 58% in the quad and 52% at the top.
    Both levels are sized from their netlist's cell area, with every flop
-   counted at its scan twin's size, plus an allowance for growth (port
-   buffers, repair, clock tree and hold buffers), at the target utilization
-   less the tap cells' share (about 1%). At 5 lanes (first floorplan):
+   counted at its scan twin's size, plus an allowance for the growth to the
+   final layout (port buffers, repair, scan enable tree, clock tree and hold
+   buffers), at the target less the tap cells' share (0.9%). The allowances
+   are the growth measured in the layout runs, not an estimate:
 
    .. list-table::
       :header-rows: 1
       :widths: 40 30 30
 
-      * - 
+      * -
         - quad
         - top
       * - cells (um2), plus scan twins
-        - 1,309.6 + 166.9
-        - 2,719.5 + 406.9
-      * - growth allowance
-        - 10%
-        - 30%
+        - 1,310.1 + 166.9
+        - 2,700.3 + 402.8
+      * - growth allowance (measured)
+        - 6%
+        - 38%
       * - SRAMs (um2, 20 of 8.36 x 28 um)
-        - 
+        -
         - 4,681.6
-      * - utilization target
-        - 58%
-        - 52% of the core less the quads
       * - core
-        - 46.22 x 61.56 um
+        - 44.55 x 61.56 um
         - 99.09 x 297.54 um (3.00:1)
       * - die
-        - 48.38 x 63.72 um
-        - 101.25 x 299.70 um
+        - 46.71 x 63.72 um (2,976 um2)
+        - 101.25 x 299.70 um (30,345 um2)
+      * - final utilization
+        - 58.63% (quad 6)
+        - 51.99% (top 22)
 
-   The quad's area alone would make it square. Its height is set instead by the
-   SRAMs that share its band: two rows of 28 um with a 2.16 um gap and 2.7 um
-   margins make 63.56 um, and the core is that less its 1.08 um margins,
-   rounded up to whole row pairs (61.56 um). The top's core area is the four
-   quads (12,331 um2) plus its own cells with their allowance and the SRAMs at
-   52%, about 29,500 um2, shaped 3:1. The quad column with its channels and 5.4
-   um end margins is 290 um tall and fits that height. The allowances come from
-   the first placement at 4 lanes, where cell area grew 5% in the quad and 26%
-   at the top from the netlist to placement, and utilization was 55.3% and
-   51.8% against the 58% and 52% targets.
+   The quad's area alone would make it square. Its height is set instead by
+   the SRAMs that share its band: two rows of 28 um with a 2.16 um gap and
+   2.7 um margins make 63.56 um, and the core is that less its 1.08 um
+   margins, rounded up to whole row pairs (61.56 um). Its width follows from
+   the area, and the die stays under the 3,000 um2 outline that 58% gives.
+   The top's core area is the four quads (11,906 um2) plus its own cells with
+   their allowance and the SRAMs at 52%, shaped 3:1. The quad column with its
+   channels and 5.4 um end margins is 287 um tall and fits that height.
+
+   The floorplan check holds a final layout within a point of its target. A
+   placed layout is taken forward by the growth that the runs measured from
+   its stage to the final layout (``FINAL_GROWTH``): 3.2% in the quad from
+   global or detailed placement, and 4.3% at the top from detailed
+   placement (runs/ names the runs).
 
 SRAM arrangement
    Every pin of the fakeregfile, read port included, is on its west edge on
@@ -954,22 +963,26 @@ with its two stages balanced.
 
 Every functional tree is built to one common insertion below its root mux.
 ``tclk`` enters at mid height on the west edge, in the channel between quads
-1 and 2, and reaches all seven root muxes through a trunk matched in delay,
-which gets what the 600 ps leave after the common insertion and the pin
-buffer, about 200 ps. Shift mode is then one balanced tree that meets the
-same skew and insertion targets, and the domains that scan shift joins
-arrive together.
+1 and 2, and reaches all seven root muxes through a trunk of repeaters. Each
+leg of the trunk is padded with delay cells so that its arrival at its mux
+plus the mean latency of the sinks below that mux is the same for every
+root, with the target fixed from the legs as built, before any delay goes
+in. The quads' legs therefore arrive earlier than the others: a ``qclk`` pin
+stands beside its mux, while ``aclk`` and ``mclk`` come from pins up to 140
+um from theirs, so more of a quad's insertion lies below its mux. Shift mode
+is then one balanced tree, and the domains that scan shift joins arrive
+together.
 
 The SRAM clock pins are taken off before the tree is built, since the tree
 builder would put them on a macro tree of their own, and are hung on the
 register tree after it: each write clock on its quad's tree, each read clock
-on its own inverter tapped two levels above the cclk leaves, so the read
-port keeps its falling edge. In the first routed top the quads' trees reached
-their flops at 202 ps (the quad's timing model), and delay buffers behind the
-cclk, aclk and mclk muxes brought every functional tree to a mean insertion
-of 333 to 344 ps at SS. The tclk trunk reaches the seven muxes at 226 to
-242 ps, which puts the shift-mode insertion near 570 to 585 ps by the flow's
-estimate (run records in runs/).
+on its own inverter tapped three levels above the cclk leaves, so the read
+port keeps its falling edge. The read data into the read slices is the
+block's tightest setup path at SS: tops 18 to 24, tapped two levels up, left
+3 to 8 ps, and tops 25 and 26, tapped three levels up, 21 and 4 ps, the
+latter where the tap reached the tree's root buffer and its slow edge. The
+read address and enable keep over 60 ps. The figures of the final layout are
+in the integration notes, and the runs that decided these choices in runs/.
 
 Sample capture window
    The samples change 30 to 380 ps after the rising edge of ``qclkN`` at the

@@ -6,7 +6,9 @@ Timing is sign-off's (``--only slack,electrical`` or a whole run) where a
 sign-off ran, else the flow's own at the stage reached. WNS and TNS are setup
 at SS in function, hold is the worst of both modes at SS, TT and FF. DRC is
 the detailed router's count. Area is the die, with the standard-cell area in
-brackets.
+brackets. Hold buffers are counted in the final netlist by ``make
+check-cell-share``, with their share of the level's cell area; an empty
+field was not measured.
 
 .. list-table::
    :header-rows: 1
@@ -19,6 +21,8 @@ brackets.
      - overflow (tracks)
      - DRC
      - area (um2)
+     - hold buffers
+     - hold-buffer share
      - record
    * - quad 1
      - sign-off
@@ -28,6 +32,8 @@ brackets.
      - 0
      - 0
      - 3,083 (1,586)
+     -
+     -
      - `<layout_quad.rst>`_
    * - quad 2
      - sign-off
@@ -37,24 +43,30 @@ brackets.
      - 0
      - 0
      - 3,087 (1,586)
+     -
+     -
      - `<layout_quad.rst>`_
    * - top 1
      - global route
-     - 
-     - 
-     - 
+     -
+     -
+     -
      - no pin access
-     - 
+     -
      - 30,345
+     -
+     -
      - `<layout_top.rst>`_
    * - top 2
      - global route
-     - 
-     - 
-     - 
+     -
+     -
+     -
      - congestion too high
-     - 
+     -
      - 30,345
+     -
+     -
      - `<layout_top.rst>`_
    * - top 3
      - global route
@@ -62,8 +74,10 @@ brackets.
      - 0
      - +1.8
      - 568
-     - 
+     -
      - 30,345
+     -
+     -
      - `<layout_top.rst>`_
    * - top 4
      - slack and electrical
@@ -73,6 +87,8 @@ brackets.
      - 20
      - 0
      - 30,345
+     -
+     -
      - `<layout_top.rst>`_
    * - top 5
      - sign-off
@@ -82,24 +98,30 @@ brackets.
      - 25
      - 0
      - 30,258 (4,413)
+     -
+     -
      - `<layout_top.rst>`_
    * - top 6
      - equiv, slack
      - -57.7
-     - 
-     - 
+     -
+     -
      - 25
      - 0
      - 30,258
+     -
+     -
      - `<layout_top.rst>`_
    * - top 8
      - slack and electrical
      - -131.3
-     - 
+     -
      - -0.9
      - 27
      - 0
      - 30,258
+     -
+     -
      - `<layout_top.rst>`_
    * - top 9
      - slack and electrical
@@ -109,6 +131,8 @@ brackets.
      - 27
      - 0
      - 30,258
+     -
+     -
      - `<layout_top.rst>`_
    * - top 10
      - slack and electrical
@@ -118,6 +142,8 @@ brackets.
      - 27
      - 0
      - 30,258
+     -
+     -
      - `<layout_top.rst>`_
    * - quad 3
      - sign-off
@@ -127,6 +153,8 @@ brackets.
      - 0
      - 0
      - 3,083 (1,589)
+     -
+     -
      - `<quad_3.rst>`_
    * - top 11
      - slack, electrical, clocks, ir
@@ -136,6 +164,8 @@ brackets.
      - 184
      - 0
      - 30,258
+     -
+     -
      - `<top_11.rst>`_
    * - top 12
      - ECO
@@ -145,6 +175,8 @@ brackets.
      - 154
      - 0
      - 30,258
+     -
+     -
      - `<top_12.rst>`_
    * - top 14
      - sign-off
@@ -154,6 +186,8 @@ brackets.
      - 154
      - 0
      - 30,258 (4,667)
+     -
+     - 10.74%
      - `<top_12.rst>`_
    * - quad 4
      - sign-off, PASS
@@ -163,7 +197,163 @@ brackets.
      - 0
      - 0
      - 3,083 (1,589)
+     -
+     - 2.02%
      - `<quad_4.rst>`_
+   * - quad 5
+     - layout
+     -
+     -
+     -
+     - 0
+     - 0
+     - 2,949
+     -
+     -
+     - `<closure.rst>`_
+   * - quad 6
+     - sign-off (crossings, record failed)
+     - +86.7
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 2,976 (1,591)
+     - 394
+     - 1.90%
+     - `<closure.rst>`_
+   * - top 15
+     - layout
+     -
+     -
+     -
+     - 12
+     - 0
+     - 30,345 (4,691)
+     - 6,403
+     - 11.42%
+     - `<closure.rst>`_
+   * - top 16
+     - layout
+     -
+     -
+     -
+     - 34
+     - 0
+     - 30,345 (4,598)
+     - 5,594
+     - 10.41%
+     - `<closure.rst>`_
+   * - top 17
+     - layout
+     -
+     -
+     -
+     - 26
+     - 0
+     - 30,345 (4,511)
+     - 4,555
+     - 8.64%
+     - `<closure.rst>`_
+   * - top 18
+     - slack, electrical, clocks, ir
+     - +8.3
+     - 0
+     - +12.0
+     - 10
+     - 0
+     - 30,345 (4,314)
+     - 2,257
+     - 4.36%
+     - `<closure.rst>`_
+   * - top 19
+     - global route (100 rounds)
+     -
+     -
+     -
+     - 10
+     -
+     - 30,345
+     -
+     -
+     - `<closure.rst>`_
+   * - top 20
+     - global route (reserve not applied)
+     -
+     -
+     -
+     - 10
+     -
+     - 30,345
+     -
+     -
+     - `<closure.rst>`_
+   * - top 21
+     - layout
+     -
+     -
+     -
+     - 11
+     - 0
+     - 30,345
+     - 1,812
+     - 3.58%
+     - `<closure.rst>`_
+   * - top 22
+     - slack, electrical, clocks, ir
+     - +3.2
+     - 0
+     - +7.7
+     - 16
+     - 0
+     - 30,345
+     - 1,461
+     - 2.93%
+     - `<closure.rst>`_
+   * - top 23
+     - slack, electrical, clocks, ir
+     - +5.2
+     -
+     - -9.1
+     - 11
+     - 0
+     - 30,345
+     - 1,239
+     - 2.52%
+     - `<closure.rst>`_
+   * - top 24
+     - slack, electrical, clocks, ir
+     - +6.0
+     - 0
+     - +11.7
+     - 11
+     - 0
+     - 30,345
+     - 1,423
+     - 2.82%
+     - `<closure.rst>`_
+   * - top 25
+     - slack
+     - +20.6
+     - 0
+     - +12.1
+     - 5
+     - 0
+     - 30,345
+     - 1,593
+     - 3.19%
+     - `<closure.rst>`_
+   * - top 26
+     - slack, electrical, constrained, exceptions, sdc
+     - +4.1
+     - 0
+     - +12.0
+     - 5
+     - 0
+     - 30,345
+     - 1,741
+     - 3.43%
+     - `<closure.rst>`_
 
 Quad 1 is the first routed quad, quad 2 the one with port buffers and the
 shift-mode hold repair and ECO. Tops 1 to 3 failed or overflowed in global
