@@ -14,8 +14,7 @@ set_timing_derate -late -net_delay 1.05
 
 # mode
 # Scan shift: chains selected, and the reset pin held deasserted by the
-# tester (in test mode it reaches the resets directly, and a reset pulse
-# would clear the chains).
+# tester, so its net is constant and takes no hold repair.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports qrst_n]

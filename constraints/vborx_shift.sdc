@@ -18,9 +18,9 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
 
 # mode
 # Scan shift: tclk at every root and the chains selected. The tester holds
-# every reset pin deasserted while it shifts (the pins reach the resets
-# directly in test mode, and a reset pulse would clear the chains), so the
-# reset nets are constant here and take no hold repair.
+# every reset pin deasserted while it shifts, so the reset nets are
+# constant here and take no hold repair. The resets are synchronous and
+# reach only the scan flops' D side, which shift does not sample.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports {qrst0_n qrst1_n qrst2_n qrst3_n crst_n aresetn mrst_n}]

@@ -550,12 +550,13 @@ assert and release in any order.
      - The pass-through registers clear; nothing else is affected.
 
 In test mode (``test_mode`` high) the reset synchronizers are bypassed, so each
-reset pin reaches its domain's registers directly and a capture cycle can
-reset them. During scan shift (``scan_en`` high) the tester must hold every
-reset pin high: a reset pulse there would clear the chains, and the shift
-constraints hold the reset pins at 1 by case analysis, so the reset nets are
-constant in that mode and carry no hold repair. A reset asserted between two
-shift sequences is allowed; the chains are then reloaded from ``scan_in``.
+reset pin reaches its domain's registers directly, and a capture cycle
+(``scan_en`` low) with a reset pin low resets them. The registers' resets are
+synchronous and act through their D side, so during scan shift (``scan_en``
+high) a reset pin has no effect on the chains. The tester must still hold
+every reset pin high while it shifts: the shift constraints hold the reset
+pins at 1 by case analysis, so the reset nets are constant in that mode and
+carry no hold repair. No mode times a capture cycle.
 
 Clocks
 ------
