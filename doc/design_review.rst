@@ -6,7 +6,9 @@ The reviewers worked concrete cases through it by arithmetic and with figures
 from the ASAP7 kit, and reported only faults they could show. A second set of
 cases, found by reading the plan, came later (C1 to C4). Each row gives the
 failing case, its severity, the fix now in the specification, and the test or
-run that covers it. Bench runs are named by their ``+test=`` argument.
+run that covers it. Bench runs are named by their ``+test=`` argument. The
+changes to test mode and the scan clock made during hold closure were
+reviewed the same way (T1 to T4).
 
 .. list-table::
    :header-rows: 1
@@ -154,3 +156,41 @@ run that covers it. Bench runs are named by their ``+test=`` argument.
        paths are timed with 50 ps of extra uncertainty between opposite
        edges.
      - constraints (both modes) and sign-off's slack
+   * - T1
+     - The shift constraints take no hold check through the quads' crossing
+       outputs, since their receivers take SI in shift. The same D-pin check
+       is the only hold check a capture cycle gets: at FF the ``wr_gray``
+       synchronizers of quad 0 miss it by up to 13.2 ps (23 endpoints) in
+       flat timing of top 26.
+     - costs scan test quality (those flops must be masked in capture)
+     - None yet: the exception stays, and the miss is on the pending list.
+       The fix is to drop the exception and let the shift ECO repair these
+       endpoints, which now number about 23 where they were 3,000 before
+       the scan trunk was matched at the sinks.
+     - flat timing of top 26 with scan_en at 0; pending row
+       ``capture_hold_quad_outputs``
+   * - T2
+     - The floorplan check of that exception's premise counted any pin of a
+       scan flop, skipped macro pins and ports, and stopped silently after
+       eight cells, so an SRAM or SI pin behind a quad output would pass.
+     - minor
+     - The check requires a D pin and fails on a macro pin, a port or an
+       unresolved net.
+     - ``make check-floorplan-final``; ``make check-floorplan-bad``
+   * - T3
+     - The shift ECO's hold buffers on the frame-memory inputs (one a BUFx2
+       driving 16 fF through 116 ps) took about 160 ps of their functional
+       setup, which no flow step checks after the shift ECO.
+     - minor (setup still +109.5 ps at SS)
+     - None yet; sign-off's functional slack is the check. The run record
+       gives the figure.
+     - sign-off slack; runs, closure record
+   * - T4
+     - The stated reason for holding the reset pins in shift, that a pulse
+       would clear the chains, is wrong: the resets are synchronous and act
+       through the scan flops' D side, which shift does not sample.
+     - minor
+     - The interface document and the shift constraints give the right
+       reason: the reset nets are constant in shift and take no hold
+       repair.
+     - the scan shift simulation (resets held high)
