@@ -49,7 +49,7 @@ ci-quad: $(BUILD)/quad/global_place.def $(BUILD)/quad/pnr/settings.txt
 check-floorplan-bad: $(BUILD)/top/place.def $(BUILD)/top/pnr/settings.txt
 	@CHECK_EDITS=tests/cases/check_floorplan_bad.tcl $(call check_floorplan,top,$(BUILD)/top/place.def,place) \
 	  > $(BUILD)/top/check_floorplan_bad.log 2>&1; status=$$?; grep '^FAIL\|passed' $(BUILD)/top/check_floorplan_bad.log; \
-	  test $$status -ne 0 && for what in 'route up to M7' 'stands MY' 'scan flops enabled by scan_en' \
+	  test $$status -ne 0 && for what in 'route up to M7' 'stands MY' \
 	    'pix_data|pix_ctrl|pix_valid' 'the strip holds no other cell'; do \
 	    grep -q "^FAIL.*$$what" $(BUILD)/top/check_floorplan_bad.log || { echo "not found: $$what"; exit 1; }; \
 	  done

@@ -41,12 +41,3 @@ set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 2000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
-# quad outputs that cross into the top
-# In function these outputs reach the top only through crossings (pointer,
-# lock and acknowledge bits into two-flop synchronizers, the status word
-# into the snapshot registers), which carry no hold check. In shift every
-# flop behind them is a scan flop whose SE pin is on the scan enable tree,
-# so with scan_en at 1 it takes SI and its D pin is not sampled: the hold
-# checks at those D pins are not shift paths. Without this about 3,000 hold
-# buffers went onto these pins.
-set_false_path -hold -through [get_pins {u_quad*/wr_gray* u_quad*/lane_bit_lock* u_quad*/lane_word_lock* u_quad*/cfg_ack u_quad*/cfg_want u_quad*/stat_ack u_quad*/stat_data*}]

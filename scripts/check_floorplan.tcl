@@ -571,63 +571,6 @@ if { $level eq "top" } {
   check [expr { [llength $south] > 0 && [llength $far] == 0 }] \
     "the [llength $south] second-stage frame-memory flops lie in the south quarter [lrange $far 0 2]"
 
-  # The shift constraints take no hold check through the quads' crossing
-  # outputs, because every flop behind them takes SI in shift. Each pin they
-  # reach must be the D pin of a scan flop whose SE pin scan_en drives
-  # through buffers alone; a macro pin, a port or a net still open after
-  # eight cells fails.
-  set crossing_pins {wr_gray lane_bit_lock lane_word_lock cfg_ack cfg_want stat_ack stat_data}
-  set starts {}
-  dict for { q inst } $quads {
-    foreach iterm [$inst getITerms] {
-      if { [lsearch -exact $crossing_pins [regsub {\[[0-9]+\]$} [[$iterm getMTerm] getName] ""]] >= 0
-           && [$iterm getNet] ne "NULL" } {
-        lappend starts [$iterm getNet]
-      }
-    }
-  }
-  set receivers 0
-  set wrong {}
-  foreach start $starts {
-    set nets [list $start]
-    for { set depth 0 } { [llength $nets] > 0 && $depth < 8 } { incr depth } {
-      set next {}
-      foreach net $nets {
-        foreach bterm [$net getBTerms] {
-          lappend wrong "port [$bterm getName]"
-        }
-        foreach sink [$net getITerms] {
-          if { ![$sink isInputSignal] } {
-            continue
-          }
-          set cell [$sink getInst]
-          set master [$cell getMaster]
-          if { [$master isBlock] } {
-            if { $net ne $start } {
-              lappend wrong "[$cell getName]/[[$sink getMTerm] getName]"
-            }
-          } elseif { [$master isSequential] } {
-            incr receivers
-            set enable [$cell findITerm SE]
-            set driver [expr { $enable eq "NULL" ? "NULL" : [source_of $enable] }]
-            if { [[$sink getMTerm] getName] ne "D" || ![string match SDFH* [$master getName]]
-                 || ![string match *dbBTerm* $driver] || [$driver getName] ne "scan_en" } {
-              lappend wrong "[$cell getName]/[[$sink getMTerm] getName]"
-            }
-          } elseif { [$cell getFirstOutput] ne "NULL" } {
-            lappend next [[$cell getFirstOutput] getNet]
-          }
-        }
-      }
-      set nets [lsort -unique $next]
-    }
-    if { [llength $nets] > 0 } {
-      lappend wrong "[[lindex $nets 0] getName] still open"
-    }
-  }
-  check [expr { $receivers > 0 && [llength $wrong] == 0 }] \
-    "the $receivers flops behind the quads' crossing outputs are scan flops enabled by scan_en [lrange $wrong 0 2]"
-
   # the quads' chains run from the top's scan ports straight to each quad
   dict for { q inst } $quads {
     set wrong {}

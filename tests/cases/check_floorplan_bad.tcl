@@ -1,7 +1,7 @@
 # Damage to a placed top, for the floorplan check to find: an east-column
 # SRAM turned R0 so its pins face the other SRAM's back, a pixel pin moved
-# to the west edge, a cell moved into the west strip, a snapshot flop's
-# scan enable tied off, and the flow's top routing layer raised to M8.
+# to the west edge, a cell moved into the west strip, and the flow's top
+# routing layer raised to M8.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -29,13 +29,3 @@ foreach inst [$block getInsts] {
 }
 
 dict set ::settings MAX_ROUTING_LAYER M8
-
-foreach inst [$block getInsts] {
-  if { [string match {g_quad_link*snapshot*} [$inst getName]] } {
-    set enable [$inst findITerm SE]
-    set tie [odb::dbNet_create $block damaged_scan_enable]
-    $enable disconnect
-    $enable connect $tie
-    break
-  }
-}
