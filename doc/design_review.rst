@@ -157,26 +157,23 @@ reviewed the same way (T1 to T4).
        edges.
      - constraints (both modes) and sign-off's slack
    * - T1
-     - The shift constraints take no hold check through the quads' crossing
+     - The shift constraints took no hold check through the quads' crossing
        outputs, since their receivers take SI in shift. The same D-pin check
        is the only hold check a capture cycle gets: at FF the ``wr_gray``
-       synchronizers of quad 0 miss it by up to 13.2 ps (23 endpoints) in
+       synchronizers of quad 0 missed it by up to 13.2 ps (23 endpoints) in
        flat timing of top 26.
-     - costs scan test quality (those flops must be masked in capture)
-     - None yet: the exception stays, and the miss is on the pending list.
-       The fix is to drop the exception and let the shift ECO repair these
-       endpoints, which now number about 23 where they were 3,000 before
-       the scan trunk was matched at the sinks.
-     - flat timing of top 26 with scan_en at 0; pending row
-       ``capture_hold_quad_outputs``
+     - costs scan test quality (those flops would need masking in capture)
+     - The exception is gone and the shift ECO repairs these paths (top 27:
+       hold buffers 3.43% to 5.86% of the top's cell area).
+     - sign-off's shift hold; ``make check-flat-timing``
    * - T2
      - The floorplan check of that exception's premise counted any pin of a
        scan flop, skipped macro pins and ports, and stopped silently after
        eight cells, so an SRAM or SI pin behind a quad output would pass.
      - minor
-     - The check requires a D pin and fails on a macro pin, a port or an
-       unresolved net.
-     - ``make check-floorplan-final``; ``make check-floorplan-bad``
+     - The check was made strict, then removed with the exception it
+       supported.
+     - none needed
    * - T3
      - The shift ECO's hold buffers on the frame-memory inputs (one a BUFx2
        driving 16 fF through 116 ps) took about 160 ps of their functional

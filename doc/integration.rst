@@ -1,81 +1,160 @@
 Rovereto-VBORX integration notes
 ================================
 
-Rovereto-VBORX is a hard block of about 101 x 300 um (first floorplan, 5
-lanes), placed with its west edge beside the four receive AFEs, its east edge
-toward the pixel pipeline and its north and south edges on the frame-memory
-read bus. It has 20 lanes (``LANES_PER_QUAD`` = 5), four quads that are
-hardened once and placed four times inside it, and one SRAM per lane. This
-page lists what the chip must supply and what it gets. The ports and
-registers are specified in "Rovereto-VBORX interface", and the design in
-"Rovereto-VBORX specification".
+Rovereto-VBORX is a hard block of 101.25 x 299.7 um (run top 4), placed
+with its west edge beside the four receive AFEs, its east edge toward the
+pixel pipeline and its north and south edges on the frame-memory read bus.
+It has 20 lanes (``LANES_PER_QUAD`` = 5) in four quads of 46.71 x 63.72 um
+(run quad 2), which are hardened once and placed four times inside it, and
+one SRAM per lane. The ports and registers are specified in "Rovereto-VBORX
+interface", and the design in "Rovereto-VBORX specification".
 
-Figures taken from a run are marked with it. Figures that rest on the SRAM's
-typical-only timing view or on the quad's timing abstract are estimates, and
-are marked so. The first runs stopped at detailed placement with ideal
-clocks, so no routed, extracted or signed-off figure exists yet.
+Every figure here names the run that made it. Figures that rest on the
+SRAM's typical-only timing view are estimates, and are marked so.
 
-Views
------
+Hand-off views
+--------------
 
-Make puts every view under ``build/``, and the constraints live in the
-source tree.
+``make handoff`` writes the views of both levels from their final routed
+databases, into ``build/handoff/quad`` and ``build/handoff/top``. It runs
+after ``make signoff``, because the SPEF is sign-off's extraction. The top
+is the block that the chip places. The quad's views are there for a
+hierarchical flow that reads the top's netlist with each quad copy as a
+block of its own.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 22 36 16
+   :widths: 22 40 38
 
    * - view
-     - make target
-     - file
-     - state
-   * - synthesized netlist
-     - ``synth-quad``, ``synth-top``
-     - ``build/quad/synth.v``, ``build/top/synth.v`` (quad as a black box)
-     - built
-   * - placed layout (DEF)
-     - ``quad-def``, ``top-def``
-     - ``build/quad/place.def``, ``build/top/place.def``
-     - built
-   * - quad abstract (LEF)
-     - ``quad-abstract``
-     - ``build/quad/abstract/vborx_quad.lef``
-     - built, from placement
-   * - quad timing (Liberty per corner)
-     - ``quad-abstract``
-     - ``build/quad/abstract/vborx_quad_slow.lib``, ``_typical.lib``,
-       ``_fast.lib`` (SS, TT, FF)
-     - built, from placement, estimate
-   * - constraints, top
-     - 
-     - ``constraints/vborx_func.sdc``, ``constraints/vborx_shift.sdc``
-     - in the source tree
-   * - constraints, quad
-     - 
-     - ``constraints/vborx_quad_func.sdc``,
-       ``constraints/vborx_quad_shift.sdc``
-     - in the source tree
-   * - GDS of both levels
-     - 
-     - ``build/quad/final.gds``, ``build/top/final.gds`` (where sign-off
-       reads them)
-     - not yet built
-   * - routed netlist, SPEF, block LEF and Liberty of the top
-     - 
-     - 
-     - not yet built
+     - files (``vborx`` at the top, ``vborx_quad`` in the quad)
+     - written from
+   * - layout
+     - ``vborx.gds``
+     - the final database, with the cells' and the quad's GDS merged in.
+       The kit has no layout of the SRAM, so each ``fakeregfile_64x64`` is
+       an empty cell of that name, to be filled with the memory's own
+       layout
+   * - abstract
+     - ``vborx.lef``
+     - the final database: pins, supply pins and an obstruction over the
+       whole outline on every layer that the level uses (M1 to M9 at the
+       top, M1 to M6 in the quad)
+   * - timing
+     - ``vborx_slow.lib``, ``vborx_typical.lib``, ``vborx_fast.lib`` (SS,
+       TT, FF)
+     - one session a corner, see below
+   * - netlist
+     - ``vborx.v``
+     - the final database, scan chains stitched, without fill and tap
+       cells; the top instantiates ``vborx_quad`` and ``fakeregfile_64x64``
+       as cells
+   * - parasitics
+     - ``vborx_SS.spef``, ``vborx_TT.spef``, ``vborx_FF.spef``
+     - copied from sign-off's extraction of that level
+   * - constraints
+     - ``vborx_func.sdc``, ``vborx_shift.sdc``
+     - copied from the source tree
 
-The routing and finishing stages, which make the GDS, the routed netlists and
-SPEF, and the block's own LEF and Liberty for the chip, are not yet in the
-Makefile. ``make place`` runs both levels through detailed placement, and
-``make pictures`` draws them.
+The timing views are written with one corner loaded in each session, from
+the final constraints with the ``set_driving_cell`` lines taken out, so that
+the model counts no input driver into its arcs. The clocks' source latency
+is set to zero before writing, so the chip adds its own latency to the
+model's insertion. The views hold the function mode alone. The top's are
+written on sign-off's parasitics of their corner. The quad's are the
+abstract that the top was built and signed off on, which carries no wire
+delay ("View checks" gives what that costs).
+
+Sign-off extracts ASAP7 with one set of rules, so the three SPEF files of a
+level hold the same values. The quad's SPEF describes one copy and is read
+under each instance (``read_spef -path u_quad0`` and so on).
+
+The constraints of both modes compute the port budgets with
+``at_mean_arrival``, one of the sign-off command's Tcl procedures, which
+they source from ``/opt/signoff/sdc.tcl``. On the built tree it gives
+``-clock CLK -reference_pin PIN`` with the port register whose clock arrival
+lies nearest the mean of that clock's registers, at every corner. A chip
+flow without these procedures must replace those lines with that reference
+pin or with the mean latency as a number.
+
+View checks
+-----------
+
+``make handoff-checks`` checks the views against each other where an error
+would cost integration, and ``make handoff-checks-bad`` runs each check on a
+damaged view (``tests/cases``), where it must fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 46 34
+
+   * - target
+     - compares
+     - damaged case
+   * - ``handoff-timing``
+     - The worst setup and hold slack into and out of each quad copy, with
+       the top timed on the quad's Liberty and timed flat through the
+       quads' netlists and SPEF, in both modes at SS and FF. Setup must
+       agree within 30 ps and hold within 10 ps.
+     - the fast view carrying the slow corner's arcs
+   * - ``handoff-lef-pins``
+     - Each level's LEF against its routed DEF: the outline, and every port
+       a pin with the same direction, layers and shapes.
+     - a pin moved by one track, one on the wrong layer, one missing
+   * - ``handoff-ports``
+     - Each level's netlist ports against its LEF's signal pins, bit by
+       bit, with their directions.
+     - a bus one bit short, an input turned into an output
+
+The hold tolerance is the 10 ps that each level keeps in hand in its hold
+repair: an abstract that reads hold better than flat by more than that can
+let the chip close a path that fails. The setup tolerance is the 30 ps setup
+uncertainty at 1.0 GHz, which a view error of that size would use up.
+
+On the final layouts of runs quad 2 and top 4, with sign-off's parasitics
+of both levels (the top's from a partial sign-off run), the checks gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - target
+     - result
+   * - ``handoff-lef-pins``
+     - pass at both levels (quad 691 pins, top 860, outlines equal)
+   * - ``handoff-ports``
+     - pass at both levels (quad 689 port bits, top 858, and the two
+       supplies in the LEF alone)
+   * - ``handoff-timing``
+     - fail. In function the quad's Liberty reads hold into the quads 24
+       to 26 ps better than flat at SS and 17 to 19 ps better at FF, hold
+       out of them 34 and 20 ps worse, and setup out of them 28 to 37 ps
+       better at SS. In scan shift it holds no hold check at ``scan_in``
+       and the handshake inputs, where flat hold is 88 ps at FF (at
+       ``cfg_data``), and its hold out of the quads reads 32 to 104 ps
+       worse than flat.
+   * - ``handoff-checks-bad``
+     - each check fails on its damaged view (the timing case on quad 2
+       and top 4, the others on quad 2)
+
+The quad's Liberty is written in a session in which the layout tool's own
+extraction does not reach the timer, so its arcs carry no wire delay. The
+same view written with the top's view script on sign-off's parasitics of
+quad 2 agreed with flat timing within 1.1 ps in function at SS and FF.
+In scan shift it still fails: a view written in function carries the
+function mode's exceptions, and has no hold check on the inputs that are
+asynchronous there (``cfg_req``, ``cfg_data``, ``stat_req``) or on
+``scan_in``. Until the quad's views are written again, the top's own
+Liberty inherits these errors on the AFE inputs, whose checks lie inside
+the quads, and the chip should time scan shift flat, from the netlists and
+SPEF of both levels.
 
 Clocks
 ------
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 18 14 52
+   :widths: 16 20 14 50
 
    * - port
      - frequency
@@ -101,25 +180,64 @@ Clocks
      - bring the frame-memory controller's clock
    * - ``tclk``
      - 100 MHz
-     - not critical
+     - 50% (timed)
      - bring the scan shift clock in test mode, and hold it low in function
 
 The duty cycle of ``qclk`` and ``cclk`` matters because both SRAM ports and
-the sample capture flops take the falling edge. ``aclk`` and ``cclk`` are
-timed as one synchronous pair, so any offset between their edges at the
-pins comes straight off the hold margin of the paths between them. The block
-assumes none.
+the sample capture flops take the falling edge, and the constraints time
+those half-cycle paths at both ends of the range. ``aclk`` and ``mclk``
+clock no falling-edge register. ``tclk`` reaches the falling-edge flops at
+the head of each quad chain and the SRAM ports in shift, and is timed with
+an ideal waveform, which leaves those half-cycle paths 5 ns. ``aclk`` and ``cclk`` are timed as one synchronous pair, so any
+offset between their edges at the pins comes straight off the hold margin of
+the paths between them. The block assumes none.
 
-Clock tree latency
+Insertion delay
    The chip balances its ``cclk``, ``aclk``, ``mclk`` and ``tclk`` trees to
    the block's internal insertion, because every port budget but the AFE
-   samples counts from the mean clock arrival at the block's port registers.
-   The block's trees are built to a common insertion of about 350 ps below
-   each root mux, and to at most 600 ps from any clock pin to any sink
-   (both targets, to be measured in the first clock tree run). The
-   AFE samples are timed from ``qclkN`` at the block's pin, so the chip
-   does not balance ``qclkN``. It delivers each quad's clock and samples
-   with the relation given under "Port budgets".
+   samples counts from the mean clock arrival at the block's port
+   registers. The AFE samples are timed from ``qclkN`` at the block's pin,
+   so the chip need not balance ``qclkN``. It delivers each quad's clock and
+   samples with the relation given under "Port budgets". The table gives the
+   insertion from each clock pin to its registers, flat through the quads,
+   in function (``tclk`` in scan shift).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - clock
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``qclk0`` .. ``qclk3``
+     - 343 to 382
+     - 246 to 265
+     - 192 to 202
+   * - ``cclk``
+     - 320 to 347 (SRAM read clocks 360)
+     - 232 to 261 (SRAM read clocks 264)
+     - 184 to 214
+   * - ``aclk``
+     - 384 to 400
+     - 291 to 306
+     - 239 to 256
+   * - ``mclk``
+     - 353 to 364
+     - 265 to 274
+     - 217 to 225
+   * - ``tclk`` (scan shift)
+     - 502 to 619
+     - 358 to 422
+     - 278 to 325
+
+The figures come from the clock check's flat sessions (the script of
+``make check-clocks``) on the final layouts of runs quad 2 and top 4, with
+sign-off's parasitics of both levels. Each range runs from the earliest to
+the latest register of the clock, and an SRAM clock pin is named where it
+is later still. In scan shift at SS, ``tclk`` reaches the capture flops of
+the quads 619 ps after its pin and spreads over 116 ps, beyond the 600 ps
+and 100 ps targets.
 
 Resets
 ------
@@ -160,16 +278,25 @@ even when the edges at either end of the pulse fall in the flop's setup or
 hold window.
 
 In test mode the reset pins drive the block's resets directly, without the
-synchronizers, so the tester controls them.
+synchronizers, so the tester controls them (see "Scan").
 
-Test
+Scan
 ----
 
 ``test_mode`` and ``scan_en`` are static: both 0 in function, both 1 in scan
 shift. In test mode a root mux at each of the seven functional clocks passes
-``tclk``, and every clock gate is held open. The block has 20 chains, each
-on one functional clock and inside one level, with falling-edge flops first
-and no lockup latches:
+``tclk``, and every clock gate is held open. The tester holds every reset pin
+(``qrst0_n`` .. ``qrst3_n``, ``crst_n``, ``aresetn``, ``mrst_n``) high while
+it shifts. The registers' resets are synchronous and act through the scan
+flops' D side, which shift does not sample, so a pulse would not disturb
+the chains; the shift constraints hold the reset pins at 1 by case
+analysis, so the reset nets are constant in shift and carry no hold repair.
+In a capture cycle a reset pin that is low resets its registers directly,
+since test mode bypasses the reset synchronizers.
+
+The block has 20 chains, each on one functional clock and inside one level,
+with falling-edge flops first and no lockup latches. The lengths are those
+that the scan stitch recorded in runs quad 2 and top 4:
 
 .. list-table::
    :header-rows: 1
@@ -177,30 +304,32 @@ and no lockup latches:
    * - ``scan_in`` and ``scan_out`` bits
      - level
      - domain
-     - flops a chain (first placement, 5 lanes)
-   * - ``[4q+3:4q]``
+     - flops a chain (falling-edge flops at its head)
+   * - ``[4q]``, ``[4q+1]``, ``[4q+2]``, ``[4q+3]``
      - quad ``q``
-     - ``qclk0`` .. ``qclk3``
-     - 572 or 573
-   * - ``[17:16]``
+     - ``qclkq``
+     - 572 (21), 573 (18), 572 (20), 573 (21)
+   * - ``[16]``, ``[17]``
      - top
      - ``cclk``
      - 1,933 and 1,934
    * - ``[18]``
      - top
      - ``aclk``
-     - 1,427
+     - 1,371
    * - ``[19]``
      - top
      - ``mclk``
      - 288
 
-The longest chain sets the shift time, about 1,934 cycles of ``tclk``
-(19.3 us at 100 MHz) a pattern. Only function and scan shift are timed
-modes. Capture runs at the ``tclk`` period with ``scan_en`` low and
-``test_mode`` high, where every functional domain runs on ``tclk``. It has no
-constraints of its own, and hold on paths between functional domains is not
-checked in it.
+The longest chain sets the shift time, 1,934 cycles of ``tclk`` (19.3 us at
+100 MHz) a pattern. Only function and scan shift are timed modes. Capture
+runs at the ``tclk`` period with ``scan_en`` low and ``test_mode`` high,
+where every functional domain runs on ``tclk``. It has no constraints of its
+own. The shift constraints time every D pin as well, so hold within a
+capture cycle is met wherever shift meets it, the paths from the quads'
+outputs into the top's synchronizers and snapshot registers included. Paths
+from the reset pins are not timed in either, since shift holds them at 1.
 
 Port budgets
 ------------
@@ -208,7 +337,7 @@ Port budgets
 Every budget but the AFE samples counts from the mean clock arrival at the
 block's port registers, as for any hardened block whose internal latency the
 chip's tree balances. Every input is driven by ``BUFx2_ASAP7_75t_R`` and every
-output loaded with 4 fF.
+output loaded with 4 fF. In function:
 
 .. list-table::
    :header-rows: 1
@@ -260,11 +389,15 @@ output loaded with 4 fF.
      - 
      - 1000
      - from the last register to the pin, no hold
-   * - every port in scan shift
-     - ``tclk``
-     - 0
-     - 2000
-     - input and output delay
+   * - ``scan_in``, ``scan_out``
+     - none
+     - 
+     - 1000
+     - unused in function, bounded like the asynchronous pins
+
+In scan shift every output, and every input but ``tclk``, ``test_mode``,
+``scan_en`` and the reset pins, has 2.0 ns of input or output delay (0 ps
+minimum) against ``tclk``, which leaves the block 8 ns of each 10 ns cycle.
 
 Each top port meets a top-level buffer before any quad pin. The frame-memory
 bus passes through exactly two ``mclk`` registers, so ``fm_rdata_out`` is
@@ -313,19 +446,21 @@ Power
 -----
 
 The block has one supply, ``VDD``, and ground, ``VSS``. Its supply pins are
-its M9 straps, 1.6 um wide and repeating every 16.2 um for each rail. The
-chip feeds them at bump sites on M9, each rail on a staggered array of
-50 um pitch, and every site must land on a strap of its own rail. Signals
-inside the block route up to M7. M8 and M9 carry the block's power over its
-whole area.
+its M9 straps, 1.6 um wide and running the block's full height, 12 for each
+rail, repeating every 8.1 um with ``VSS`` 2.6 um beside each ``VDD`` (the
+LEF of top 4). The
+chip feeds them at bump sites on M9, each rail on a staggered array of 50 um
+pitch, and every site must land on a strap of its own rail. Signals inside
+the block route up to M7. M8 and M9 carry the block's power over its whole
+area, and the LEF blocks every layer from M1 to M9 over the outline.
 
 The static IR drop limit is 3% per rail (18.9 mV at 0.63 V), from the bump
 sites to every cell. The levels share it because their drops add: 0.8% inside
-a quad and 2.2% in the top, from the bump sites to every pin of the top's
-cells, SRAMs and quads. The drop of the package and of the chip's own grid up
-to the bump sites lies outside this budget. The analysis takes each SRAM at
-4 mW, an estimate, since the kit has no power view of the macro. The IR
-analysis has not been run yet.
+a quad, from its M6 pins to its cells, and 2.2% in the top, from the bump
+sites to every pin of the top's cells, SRAMs and quads. The drop of the
+package and of the chip's own grid up to the bump sites lies outside this
+budget. The analysis takes each SRAM at 4 mW, an estimate, since the kit has
+no power view of the macro.
 
 Pins and edges
 --------------
@@ -351,3 +486,27 @@ Pins and edges
      - ``fm_rdata_out`` east of the quad column; scan and test ports, link
        lines, AXI, ``irq``, ``aclk`` and ``aresetn`` under the quad column
      - M5
+
+SRAM timing view
+----------------
+
+Each lane buffer is a ``fakeregfile_64x64`` from the kit. Its Liberty view
+exists for the typical corner only, so every corner times it with that view
+and a derate of 10% either way in the constraints, in place of the 5% on
+cells and nets. Setup and hold at its pins, and the clock-to-output of its
+read port, are therefore estimates at SS and FF, and so is every slack
+figure of a path into or out of an SRAM. The kit's Verilog model has the
+wrong ports, so the netlist is simulated with the project's own model
+(``rtl/fakeregfile_64x64.sv``). The kit has no power view of the macro
+either, which is why the IR analysis takes 4 mW for each.
+
+Sign-off state
+--------------
+
+Hold slack per level, corner and mode is tabulated in
+:doc:`hold_closure`.
+
+The quad's last whole sign-off run (quad 2) failed on its crossings and its
+run record, and the top has had a partial run only (top 4). What is signed
+off, with its figures, is stated here once each level has had its last whole
+run.
