@@ -10,6 +10,7 @@ timing controller, in ASAP7 at 1.0 GHz.
    specification
    interface
    integration
+   hold_closure
    budgets
    design_review
    model_checking

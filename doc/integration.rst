@@ -1,11 +1,11 @@
 Rovereto-VBORX integration notes
 ================================
 
-Rovereto-VBORX is a hard block of 101.25 x 299.7 um (run top 4), placed
+Rovereto-VBORX is a hard block of 101.25 x 299.7 um (the release run), placed
 with its west edge beside the four receive AFEs, its east edge toward the
 pixel pipeline and its north and south edges on the frame-memory read bus.
 It has 20 lanes (``LANES_PER_QUAD`` = 5) in four quads of 46.71 x 63.72 um
-(run quad 2), which are hardened once and placed four times inside it, and
+(the release run), which are hardened once and placed four times inside it, and
 one SRAM per lane. The ports and registers are specified in "Rovereto-VBORX
 interface", and the design in "Rovereto-VBORX specification".
 
@@ -111,8 +111,8 @@ repair: an abstract that reads hold better than flat by more than that can
 let the chip close a path that fails. The setup tolerance is the 30 ps setup
 uncertainty at 1.0 GHz, which a view error of that size would use up.
 
-On the final layouts of runs quad 2 and top 4, with sign-off's parasitics
-of both levels (the top's from a partial sign-off run), the checks gave:
+On the final layouts of the release run, with sign-off's parasitics of both
+levels, the checks gave:
 
 .. list-table::
    :header-rows: 1
@@ -126,28 +126,26 @@ of both levels (the top's from a partial sign-off run), the checks gave:
      - pass at both levels (quad 689 port bits, top 858, and the two
        supplies in the LEF alone)
    * - ``handoff-timing``
-     - fail. In function the quad's Liberty reads hold into the quads 24
-       to 26 ps better than flat at SS and 17 to 19 ps better at FF, hold
-       out of them 34 and 20 ps worse, and setup out of them 28 to 37 ps
-       better at SS. In scan shift it holds no hold check at ``scan_in``
-       and the handshake inputs, where flat hold is 88 ps at FF (at
-       ``cfg_data``), and its hold out of the quads reads 32 to 104 ps
-       worse than flat.
+     - In function, pass: the quad's Liberty agrees with flat timing within
+       1.3 ps of hold and 3.5 ps of setup into and out of every quad copy,
+       at SS and FF. In scan shift, fail: the views are written from the
+       function mode's constraints, so they hold no hold check at the
+       quad's inputs that are asynchronous in function (``cfg_req``,
+       ``cfg_data``, ``stat_req``) or at ``scan_in``, where flat hold is
+       60 to 360 ps, and they read hold out of the quads 15 to 84 ps worse
+       than flat.
    * - ``handoff-checks-bad``
-     - each check fails on its damaged view (the timing case on quad 2
-       and top 4, the others on quad 2)
+     - each check fails on its damaged view
 
-The quad's Liberty is written in a session in which the layout tool's own
-extraction does not reach the timer, so its arcs carry no wire delay. The
-same view written with the top's view script on sign-off's parasitics of
-quad 2 agreed with flat timing within 1.1 ps in function at SS and FF.
-In scan shift it still fails: a view written in function carries the
-function mode's exceptions, and has no hold check on the inputs that are
-asynchronous there (``cfg_req``, ``cfg_data``, ``stat_req``) or on
-``scan_in``. Until the quad's views are written again, the top's own
-Liberty inherits these errors on the AFE inputs, whose checks lie inside
-the quads, and the chip should time scan shift flat, from the netlists and
-SPEF of both levels.
+An earlier quad Liberty was written in a session in which the layout tool's
+own extraction did not reach the timer, so its arcs carried no wire delay,
+and hold into the quads read up to 26 ps better than flat. The abstract
+session now reads its extraction back as SPEF. The shift failure stands on
+the pending list: the chip should time scan shift flat, from the netlists
+and SPEF of both levels, and not on the quad's views. The same pessimism in
+shift is why the top's shift repair, which times the quads on their views,
+put buffers on paths out of the quads that flat timing does not need (see
+:doc:`hold_closure`).
 
 Clocks
 ------
@@ -211,33 +209,33 @@ Insertion delay
      - TT (ps)
      - FF (ps)
    * - ``qclk0`` .. ``qclk3``
-     - 343 to 382
-     - 246 to 265
-     - 192 to 202
+     - 342 to 380
+     - 246 to 264
+     - 191 to 201
    * - ``cclk``
-     - 320 to 347 (SRAM read clocks 360)
-     - 232 to 261 (SRAM read clocks 264)
-     - 184 to 214
+     - 342 to 357 (SRAM read clocks 358)
+     - 258 to 273 (SRAM read clocks 276)
+     - 214 to 231
    * - ``aclk``
-     - 384 to 400
-     - 291 to 306
-     - 239 to 256
+     - 336 to 352
+     - 240 to 258
+     - 184 to 205
    * - ``mclk``
-     - 353 to 364
-     - 265 to 274
-     - 217 to 225
+     - 351 to 355
+     - 261 to 266
+     - 211 to 217
    * - ``tclk`` (scan shift)
-     - 502 to 619
-     - 358 to 422
-     - 278 to 325
+     - 423 to 504
+     - 306 to 347
+     - 231 to 275 (SRAM read clocks 276)
 
 The figures come from the clock check's flat sessions (the script of
-``make check-clocks``) on the final layouts of runs quad 2 and top 4, with
+``make check-clocks``) on the final layouts of the release run, with
 sign-off's parasitics of both levels. Each range runs from the earliest to
 the latest register of the clock, and an SRAM clock pin is named where it
-is later still. In scan shift at SS, ``tclk`` reaches the capture flops of
-the quads 619 ps after its pin and spreads over 116 ps, beyond the 600 ps
-and 100 ps targets.
+is later still. In scan shift at SS, ``tclk`` reaches the quads' capture
+flops 504 ps after its pin and spreads over 81 ps, within the 600 ps and
+100 ps targets.
 
 Resets
 ------
@@ -296,7 +294,7 @@ since test mode bypasses the reset synchronizers.
 
 The block has 20 chains, each on one functional clock and inside one level,
 with falling-edge flops first and no lockup latches. The lengths are those
-that the scan stitch recorded in runs quad 2 and top 4:
+that the scan stitch recorded in the release run:
 
 .. list-table::
    :header-rows: 1
@@ -448,7 +446,7 @@ Power
 The block has one supply, ``VDD``, and ground, ``VSS``. Its supply pins are
 its M9 straps, 1.6 um wide and running the block's full height, 12 for each
 rail, repeating every 8.1 um with ``VSS`` 2.6 um beside each ``VDD`` (the
-LEF of top 4). The
+LEF of the release run). The
 chip feeds them at bump sites on M9, each rail on a staggered array of 50 um
 pitch, and every site must land on a strap of its own rail. Signals inside
 the block route up to M7. M8 and M9 carry the block's power over its whole
@@ -503,10 +501,10 @@ either, which is why the IR analysis takes 4 mW for each.
 Sign-off state
 --------------
 
-Hold slack per level, corner and mode is tabulated in
-:doc:`hold_closure`.
-
-The quad's last whole sign-off run (quad 2) failed on its crossings and its
-run record, and the top has had a partial run only (top 4). What is signed
-off, with its figures, is stated here once each level has had its last whole
-run.
+Both levels are signed off: one ``make signoff`` on a clean checkout of
+commit ``d21889c`` gave SIGNOFF PASS for ``vborx_quad`` and for ``vborx``,
+and every check of the project's own passed on those layouts. Hold slack
+and hold buffers per level, corner and mode are tabulated in
+:doc:`hold_closure`. Two items stay open: the quad's views in scan shift
+(above), and 5 tracks of global-route overflow at the top, which detailed
+routing cleared without a violation.

@@ -12,65 +12,83 @@ and AXI4-Lite registers.
 
 <img src="runs/top_routed_small.png" width="150" alt="routed top: four quads in a column on the west edge, their SRAMs east of them, the receive core along the east edge">
 
-The picture is the routed top (run "top 14" in runs/): the quads in a column
-on the west edge beside the input strip, each quad's SRAMs east of it in
-back-to-back columns, the receive core along the east edge, clock nets drawn.
+The picture is the routed top of the release run: the quads in a column on
+the west edge beside the input strip, each quad's SRAMs east of it in
+back-to-back columns, the receive core along the east edge, clock nets
+drawn.
 
-**The design is not signed off.** Both levels are routed and streamed. The
-quad's last whole sign-off run says SIGNOFF PASS (quad 4). The top's last
-whole run (top 14) failed only on a pending row since removed and on the
-quad's earlier OPEN; those two items, rerun alone on the same layout
-(`--only levels,ir`), pass, but the top has not had a whole run that says
-SIGNOFF PASS. The project's own checks
-miss three targets, listed in `signoff/pending`.
+**Both levels are signed off.** One `make signoff` on a clean checkout of
+commit `d21889c` gave SIGNOFF PASS for the quad and for the top, and every
+check of the project's own passed on those layouts (the release run,
+[runs/release.rst](runs/release.rst)). Two items stay open in
+`signoff/pending`: global routing of the top ends 5 tracks over at pin edges
+(detailed routing is clean), and the quad's timing views carry no hold
+check at its inputs in scan shift (flat timing covers shift).
 
 ## Targets and results
 
-Layout figures are from the layouts of commit `27c5cc3` (runs/README.rst,
-runs "quad 4" and "top 14", and `runs/signoff.csv`); the project's own
-checks ran on those final layouts with sign-off's parasitics. SRAM timing and
-power rest on the kit's typical-only view with a 10% derate, so those figures
-are estimates.
+Figures are from one `make signoff` on a clean checkout of commit
+`d21889c` (the release run, [runs/release.rst](runs/release.rst), and
+`runs/signoff.csv`): both levels built to GDS, sign-off's whole run on each,
+and the project's own checks on the final layouts with sign-off's
+parasitics. SRAM timing and power rest on the kit's typical-only view with a
+10% derate, so those figures are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| pixels a cycle, sustained | at least 1.6 | 1.88 (20 lanes, 3.8 Gbps, 4-byte mode) | bench `workload` |
-| cells (estimate) | about 112,000 (24,000 a quad) | 53,236 at all levels after layout (10,638 a quad) | sign-off, top 14 |
-| setup, both modes, SS | met | quad +75.7 ps, top +18.6 ps | sign-off slack |
-| hold, both modes, SS TT FF | met | quad +8.3 ps, top +11.0 ps | sign-off slack |
-| hold, flat across the hierarchy | met | setup met; hold -262 ps on AXI inputs in the project's flat run, which sign-off's top timing passes (open, see pending) | `make check-flat-timing` |
-| hold buffers | quad < 8%, top < 10% | quad 2.02%, top 10.74% (miss) | `make check-cell-share` |
-| insertion | 350 ps quad, 600 ps pin to any sink | quad 259 ps at SS; top 408 ps (func), 621 ps in shift at SS (miss) | `make check-clocks` |
-| skew | 80 ps a level, 100 ps flat | quad 25 ps, top 68 ps (shift), flat 90 ps (shift) | `make check-clocks` |
-| capture flops' insertion | 100 to 430 ps at every corner | 119 to 259 ps | `make check-clocks` |
-| SLVT share | at most 32% | quad 0.2%, top 4.0% | `make check-cell-share` |
-| utilization | quad 58%, top 52% | quad 56.3%, top 51.8% | sign-off placement; floorplan check |
-| static IR drop | under 3% (0.8% quad, 2.2% top) | quad 0.16%, top 1.20% | sign-off ir |
-| mutants caught | 85% and 70% | top 27 of 30 and 17 of 20; quad 28 of 30 and 16 of 20 | sign-off mutants |
-| coverage | 90% lines and branches | 98.5% and 97.7% | sign-off coverage |
+| pixels a cycle, sustained | at least 1.6 (the requirements' figure, for 16 lanes at 4.0 Gbps) | 1.88 (20 lanes, 3.8 Gbps, 4-byte mode) | bench `workload`, sign-off goal |
+| cells | about 112,000 (24,000 a quad), an estimate that the first synthesis corrected to about 55,000 | 53,307 synthesized (9,374 a quad, 15,811 at the top); 72,668 standard cells after layout (10,708 a quad) | sign-off size; `make check-cell-share` |
+| die area | quad at most 3,000 um2, top at most 30,700 um2 | 2,976 um2 and 30,345 um2 | sign-off goals |
+| utilization, final layout | 58% quad, 52% top, within a point | 58.63% and 52.72% | floorplan check |
+| setup, both modes, SS | met | quad +97.7 ps; top +4.1 ps (SRAM read data, an estimate) | sign-off slack |
+| hold, both modes, SS TT FF | met | quad +9.0 ps, top +11.9 ps (FF) | sign-off slack |
+| setup and hold, flat across the hierarchy | met | setup +4.1 ps, hold +9.0 ps | `make check-flat-timing` |
+| hold buffers | under 8% of cell area a quad, 10% at the top | quad 1.90%, top 5.86% | `make check-cell-share`, `doc/hold_closure.rst` |
+| insertion | 350 ps in a quad, 600 ps pin to any sink | quad 291 ps; flat 380 ps in function and 504 ps in scan shift (SS) | `make check-clocks` |
+| skew | 80 ps a level, 100 ps flat | quad 32 ps, top 28 ps in shift; flat 36 ps in function, 81 ps in shift (SS) | `make check-clocks` |
+| sample capture insertion | 100 to 430 ps at every corner | 130 to 291 ps | `make check-clocks` |
+| SLVT share | at most 32% of cells | quad 0.3%, top 3.7% | `make check-cell-share` |
+| static IR drop | under 3% (0.8% quad, 2.2% top) | quad 0.11%, top 1.53% | sign-off ir |
+| mutants caught | 85% and 70% | 27 of 30 and 16 of 20 at each level | sign-off mutants |
+| coverage | 90% of lines and branches | top 99.0% and 98.2%, quad 99.3% and 99.0% | sign-off coverage |
 
 ## What is closed and what is open
 
 Closed: the specification, interface and integration notes (doc/), the
-design review table, the Murphi models of the training handshake and the
-deskew pipeline with their counterexamples as bench tests, the whole RTL with
+design review table with the review of the test-mode changes, the Murphi
+models of the training handshake and the deskew pipeline, the whole RTL with
 `LANES_PER_QUAD = 5`, the self-checking testbench (12 runs, passing in
-Verilator from random start values and in the four-state simulator, and in
-sign-off's gate simulation), constraints for both levels and modes,
-synthesis, scan, clock trees, routing and GDS of both levels, the project's
-own checks, and CI.
+Verilator from random start values, in the four-state simulator and in
+sign-off's gate simulation), constraints for both levels and modes, every
+layout step of both levels to GDS, sign-off of both levels, the project's
+own checks (scan shift through every chain, no unknown control output after
+reset, hold-buffer and SLVT shares, clock insertion and skew, flat timing,
+the hold report and the floorplan check), the hand-off views with their
+checks, and CI.
+
+Open, in `signoff/pending` with their figures:
+
+- global routing of the top ends 5 tracks over on 4 gcell edges, each with
+  free tracks, at pin edges of the quads and the first SRAM column; detailed
+  routing leaves no violation;
+- the quad's timing views are written from its functional constraints, so
+  the top timed on them in scan shift has no hold check at the quad's scan
+  and handshake inputs, and `make handoff-timing` fails in shift (the
+  function-mode comparison passes within 1.5 ps of hold and 4.2 ps of
+  setup); flat timing covers shift.
+
+Also open, listed where they arise: 14 surviving mutants that no bench test
+catches yet (tb/README.rst); and 2,327 of the top's 3,091 hold buffers that
+the hold report finds no mode needs on the final layout, among them 721 on
+the AFE inputs into the quads and 1,039 on the quads' outputs. The second
+group follows from the quad's functional views, which read hold out of the
+quads in shift 15 to 84 ps worse than flat timing; the cause of the first
+is not settled (`doc/hold_closure.rst`, runs/closure.rst). The top's setup margin at SS is 4.1 ps, on the SRAM read
+data into the read slices, which rests on the SRAM's typical-only view.
 
 RTL freeze: the RTL is frozen at commit `52d19a5`; a later RTL change needs a
-reason from a report, a review or a failing test, named in its commit.
-
-Open: the whole top run (top 14) failed only on a pending row since removed
-and on the quad's then-open mutant check; the quad now passes whole (quad 4),
-those two items pass when rerun alone, and the top has not been run whole
-again. The project's own checks miss the top's
-hold-buffer share (10.74%), the shift-mode insertion at SS (621 ps) and flat
-hold on the AXI inputs (a fault of the flat script's port budgets, since
-sign-off's timing of the same paths passes). `make signoff` reruns
-everything from a clean checkout.
+reason from a report, a review or a failing test, named in its commit. None
+was made since.
 
 ## Using it
 
@@ -82,14 +100,17 @@ whose SIGNOFF PASS alone signs the design off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (about 16 minutes): sign-off's lock, design, bench, coverage and mutant checks of both levels, the quad through global placement with its floorplan check, equivalence of that netlist to the RTL, sign-off's early checks of both levels, and the placement checks with their damaged cases |
+| `make ci` | the test command (about 20 minutes): sign-off's lock, design, bench, coverage and mutant checks of both levels, the quad through global placement with its floorplan check, equivalence of that netlist to the RTL, sign-off's early checks of both levels, and the placement checks with their damaged cases |
 | `make bench` | every testbench run on the RTL in Verilator, from random start values |
 | `make layout` | both levels from synthesis to GDS |
-| `make signoff` | both levels to GDS, then the sign-off command on each and the project's own checks |
-| `make checks` | the project's own checks on the final layouts |
+| `make signoff` | both levels to GDS, then the sign-off command on each (recorded in `runs/signoff.csv`), the project's own checks with the hold report (`doc/hold_closure.rst`), and the floorplan check of the final layouts (about 75 minutes) |
+| `make checks`, `make checks-bad` | the project's own checks on the final layouts, and each on its damaged input |
+| `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes) under `build/handoff`, after `make signoff` |
+| `make handoff-checks`, `make handoff-checks-bad` | the views checked against each other, and each check on a damaged view |
 | `make model` | the Murphi models (outside CI) |
 
 `.ci/run` calls `make ci`. Documents: [specification](doc/specification.rst),
 [interface](doc/interface.rst), [integration notes](doc/integration.rst),
-[design review](doc/design_review.rst), [port budgets](doc/budgets.rst),
-[model checking](doc/model_checking.rst). Run records are in [runs/](runs/).
+[hold closure](doc/hold_closure.rst), [design review](doc/design_review.rst),
+[port budgets](doc/budgets.rst), [model checking](doc/model_checking.rst).
+Run records are in [runs/](runs/).
