@@ -354,6 +354,28 @@ field was not measured.
      - 1,741
      - 3.43%
      - `<closure.rst>`_
+   * - top 27
+     - slack, electrical, constrained, exceptions, sdc
+     - +4.1
+     - 0
+     - +11.9
+     - 5
+     - 0
+     - 30,345
+     - 3,091
+     - 5.86%
+     - `<closure.rst>`_
+   * - release (quad 6, top 27)
+     - sign-off, PASS at both levels
+     - +4.1
+     - 0
+     - +9.0
+     - 5
+     - 0
+     - 2,976 (1,591) and 30,345 (4,382)
+     - 394 and 3,091
+     - 1.90% and 5.86%
+     - `<release.rst>`_
 
 Quad 1 is the first routed quad, quad 2 the one with port buffers and the
 shift-mode hold repair and ECO. Tops 1 to 3 failed or overflowed in global
@@ -381,4 +403,9 @@ gives only the inputs into synchronizers 12 ps more.
 .. image:: top_routed.png
    :width: 150
 
-The pictures are of quad 2 and top 14, with the clock nets drawn.
+Quads 5 and 6 and tops 15 to 27 close hold and the targets of the
+specification that sign-off does not measure, recorded in closure.rst; the
+release run is one clean ``make signoff`` of the final commit.
+
+The pictures are of the release run's quad and top, with the clock nets
+drawn.

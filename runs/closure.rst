@@ -1,4 +1,4 @@
-Closure: quads 5 and 6, tops 15 to 26
+Closure: quads 5 and 6, tops 15 to 27
 =====================================
 
 Each layout was built with ``make quad-final quad-abstract`` or ``make
@@ -124,6 +124,12 @@ again after routing (2,901 buffers in top 15).
      - 1,741
      - 3.43%
      - 52.09%
+   * - top 27
+     - hold checked again through the quads' crossing outputs in shift
+       (below)
+     - 3,091
+     - 5.86%
+     - 52.72%
 
 The floorplan check now proves the premise of the exception on every layout:
 the 1,296 flops behind the quads' crossing outputs and the frame-memory
@@ -292,3 +298,41 @@ slow edge (104 ps of slew at its 22 loads) took the read path back to
 
 The drop rose from 1.20% (top 14) to 1.53% with the thinner M6 straps over
 the SRAMs, under the top's 2.2%.
+
+Review of the test-mode changes
+-------------------------------
+
+A review of these changes (``doc/design_review.rst``, T1 to T4) worked a
+capture cycle through top 26: with scan_en at 0, quad 0's ``wr_gray``
+synchronizers missed hold at FF by up to 13.2 ps (23 endpoints, flat
+timing), and the shift exception through the quads' outputs had removed the
+only check that would see it. With the trunk matched at the sinks that
+exception was no longer worth its 1,350 buffers' saving, so top 27 drops it
+and lets the shift ECO repair those paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top 26
+     - top 27
+   * - hold buffers (share)
+     - 1,741 (3.43%)
+     - 3,091 (5.86%)
+   * - final utilization
+     - 52.09%
+     - 52.72%
+   * - sign-off setup, SS (ps)
+     - +4.1
+     - +4.1
+   * - sign-off hold (ps)
+     - +12.0
+     - +11.9
+   * - flat shift skew at SS (ps)
+     - 82.3
+     - 81.0
+
+The hold report of the release run classes 1,039 of top 27's hold buffers,
+on paths out of the quads, as needed by no mode: the top's shift repair
+times the quads on their functional views, which read hold out of the quads
+in shift 15 to 84 ps worse than flat timing (``make handoff-timing``).
