@@ -18,9 +18,11 @@ back-to-back columns, the receive core along the east edge, clock nets
 drawn.
 
 **Both levels are signed off.** One `make signoff` on a clean checkout of
-commit `d21889c` gave SIGNOFF PASS for the quad and for the top, and every
-check of the project's own passed on those layouts (the release run,
-[runs/release.rst](runs/release.rst)). Two items stay open in
+commit `d21889c` gave SIGNOFF PASS for the quad and for the top, every
+check of the project's own passed on those layouts, and `signoff run
+--release` passed at both levels (the release run,
+[runs/release.rst](runs/release.rst)). Release 1.0 is tag `v1.0` on that
+commit; later commits add only records and documents. Two items stay open in
 `signoff/pending`: global routing of the top ends 5 tracks over at pin edges
 (detailed routing is clean), and the quad's timing views carry no hold
 check at its inputs in scan shift (flat timing covers shift).
