@@ -10,6 +10,17 @@ FLOW_HOME  ?= /opt/orfs/flow
 PNR_EXE    ?= /usr/local/bin/laypnr
 PNR_CORES  ?= 4
 VIEWER_EXE ?= openroad
+
+# Options that every hold repair of the flow's hooks passes on. By default
+# the router's hold repair also pads ends that already meet its margin: at
+# the top after global routing it put 606 to 914 buffers in, over 200 of
+# them on the AFE inputs, whose hold had 140 ps in hand at SS and 295 at FF,
+# for 79 ends that missed by up to 8 ps (11 buffers mend those); with the
+# slow corner alone loaded it padded the AFE inputs too, with the fast one
+# alone not. The shift ECO put 1,421 in where one end missed by 3 ps. With
+# this option the repair pads only the ends under its margin, so the
+# margins are those that the flow states.
+export HOLD_REPAIR_ARGS ?= -hold_missed_only
 BUILD      ?= $(CURDIR)/build
 
 # netlists and functional constraints, as the synthesis include names them
@@ -49,13 +60,13 @@ global_place_VARS = PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN \
 	CELL_PAD_IN_SITES_GLOBAL_PLACEMENT DONT_BUFFER_PORTS
 scan_stitch_VARS = SCAN_CHAINS SCAN_CLOCK
 detail_place_VARS = CELL_PAD_IN_SITES_DETAIL_PLACEMENT
-cts_VARS = CORNERS PORT_BUFFER_CELL SHIFT_HOLD_MARGIN CTS_ARGS CAPTURE_PINS CLOCK_DELAY_CELL SRAM_CLOCK_PINS SRAM_CLOCK_INVERTER SRAM_CLOCK_TAP_LEVEL SCAN_ENABLE_TREE SCAN_ENABLE_SLEW_MARGIN ROOT_CLOCKS SCAN_TRUNK SKIP_CTS_REPAIR_TIMING SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
+cts_VARS = CORNERS HOLD_REPAIR_ARGS PORT_BUFFER_CELL SHIFT_HOLD_MARGIN CTS_ARGS CAPTURE_PINS CLOCK_DELAY_CELL SRAM_CLOCK_PINS SRAM_CLOCK_INVERTER SRAM_CLOCK_TAP STATIC_PIN_TREES STATIC_PIN_SLEW_MARGIN ROOT_CLOCKS SCAN_TRUNK SKIP_CTS_REPAIR_TIMING SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
 	TNS_END_PERCENT SRAM_MASTER DONT_USE_CELLS
-global_route_VARS = GLOBAL_ROUTE_ARGS PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+global_route_VARS = HOLD_REPAIR_ARGS GRT_REPAIR_DESIGN GLOBAL_ROUTE_ARGS PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
 	MIN_CLK_ROUTING_LAYER SKIP_INCREMENTAL_REPAIR SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
 	MAX_REPAIR_ANTENNAS_ITER_GRT
 detail_route_VARS = DETAILED_ROUTE_ARGS MAX_REPAIR_ANTENNAS_ITER_DRT FILL_CELLS
-eco_VARS = ECO_HOLD_MARGIN ECO_PORT_HOLD_MARGIN ECO_HOLD_PORTS FILL_CELLS DONT_USE_CELLS
+eco_VARS = HOLD_REPAIR_ARGS ECO_HOLD_MARGIN ECO_PORT_HOLD_MARGIN ECO_HOLD_PORTS FILL_CELLS DONT_USE_CELLS
 final_VARS = PRE_FINAL_REPORT_TCL USE_FILL GDS_ALLOW_EMPTY ADDITIONAL_GDS
 
 floorplan_FILES = $(addprefix flow/,floorplan_$(1).tcl pins_$(1).tcl pdn_$(1).tcl pin_util.tcl \
@@ -67,12 +78,12 @@ global_place_FILES = $(call results,$(1))/2_floorplan.odb $(call results,$(1))/2
 scan_stitch_FILES = flow/scan_stitch.tcl flow/netlist_util.tcl \
 	$(call results,$(1))/3_3_place_gp_unstitched.odb
 detail_place_FILES = $(call results,$(1))/3_3_place_gp.odb
-cts_FILES = flow/cts_pre.tcl flow/scan_enable.tcl flow/cts_post.tcl flow/cts_shift.tcl flow/clock_util.tcl \
+cts_FILES = flow/cts_pre.tcl flow/static_pins.tcl flow/cts_post.tcl flow/cts_shift.tcl flow/clock_util.tcl \
 	$($(1)_SDC) $($(1)_SHIFT_SDC) \
 	$(call results,$(1))/3_place.odb $(call results,$(1))/3_place.sdc
 global_route_FILES = flow/grt_post.tcl $(call results,$(1))/4_cts.odb $(call results,$(1))/4_cts.sdc
 detail_route_FILES = $(call results,$(1))/5_1_grt.odb $(call results,$(1))/5_1_grt.sdc
-eco_FILES = flow/eco.tcl flow/eco_func.tcl $($(1)_SDC) $($(1)_SHIFT_SDC) $(call results,$(1))/5_3_fillcell.odb
+eco_FILES = tools/eco.tcl tools/eco_func.tcl $($(1)_SDC) $($(1)_SHIFT_SDC) $(call results,$(1))/5_3_fillcell.odb
 final_FILES = $(call results,$(1))/5_route.odb $(call results,$(1))/5_route.sdc \
 	$(if $(filter top,$(1)),$(BUILD)/quad/final.gds flow/layer_rc_top.tcl)
 
@@ -93,6 +104,8 @@ $(1)-$(subst _,-,$(2)): $(call stamp,$(1),$(2)).done
 endef
 
 run_script = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/$(2).tcl RUN_LOG_NAME_STEM=$(3)
+# the ECO hooks call the router's own repair on routed layouts
+tool_script = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/tools/$(2).tcl RUN_LOG_NAME_STEM=$(3)
 
 define level
 $(call stage,$(1),floorplan,,\
@@ -116,8 +129,8 @@ $(call stage,$(1),global_route,cts,\
 $(call stage,$(1),detail_route,global_route,\
 	$(call orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 $(call stage,$(1),eco,detail_route,\
-	$(call run_script,$(1),eco_func,5_4_eco_func) && \
-	SHIFT_SDC=$($(1)_SHIFT_SDC) $(call run_script,$(1),eco,5_4_eco) && \
+	$(call tool_script,$(1),eco_func,5_4_eco_func) && \
+	SHIFT_SDC=$($(1)_SHIFT_SDC) $(call tool_script,$(1),eco,5_4_eco) && \
 	cp $(call results,$(1))/5_4_eco.odb $(call results,$(1))/5_route.odb)
 $(call stage,$(1),final,eco,\
 	$(call orfs,$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
@@ -146,14 +159,14 @@ endef
 
 $(foreach name,quad top,$(eval $(call level,$(name))))
 
-# Quad abstract from the routed quad: one session a corner, from an SDC
-# without driving cells, because the timing model would count the driver
-# into every arc.
-$(call results,quad)/6_final_abstract.sdc: $(call stamp,quad,final).done
-	grep -v '^set_driving_cell' $(call results,quad)/6_final.sdc > $@
+# Quad abstract from the routed quad: one session a corner, from the
+# constraints of its views (the mode left free, no driving cells, since the
+# timing model would count the driver into every arc).
+QUAD_VIEW_SDC ?= constraints/vborx_quad_views.sdc
 
-$(QUAD_ABSTRACT)/vborx_quad_%.lib: $(call results,quad)/6_final_abstract.sdc flow/abstract.tcl
-	ABSTRACT_DIR=$(QUAD_ABSTRACT) $(call run_script,quad,abstract,6_abstract_$*) CORNERS=$*
+$(QUAD_ABSTRACT)/vborx_quad_%.lib: $(call stamp,quad,final).done $(QUAD_VIEW_SDC) flow/abstract.tcl
+	VIEW_SDC=$(CURDIR)/$(QUAD_VIEW_SDC) ABSTRACT_DIR=$(QUAD_ABSTRACT) \
+	  $(call run_script,quad,abstract,6_abstract_$*) CORNERS=$*
 
 $(QUAD_ABSTRACT)/vborx_quad.lef: $(QUAD_ABSTRACT)/vborx_quad_slow.lib
 
