@@ -1,7 +1,12 @@
 # Quad abstract from the routed database: the timing model of the one corner
-# loaded, on extracted wires, and with the slow corner the LEF
+# loaded, on extracted wires, and with the slow corner the LEF. The
+# constraints are those of the views (VIEW_SDC), which leave the mode free,
+# so that the model holds the arcs and checks of function and scan shift.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final_abstract.sdc
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_final.odb
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 
 # The timer sees the extracted wires only once they are read back as SPEF;

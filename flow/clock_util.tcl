@@ -390,3 +390,138 @@ proc build_scan_trunk { port_name tolerance step root_cell repeater_cell delay_c
   delete_clock [get_clocks scan_trunk_probe]
   set_case_analysis 0 [get_ports $port_name]
 }
+
+# Nets of the tree from a root net down to one of its nets, through the
+# buffers and inverters between them
+proc clock_net_path { root net } {
+  set path [list $net]
+  while { $net ne $root } {
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" || [set input [[$driver getInst] findITerm A]] eq "NULL" \
+           || [$input getNet] eq "NULL" || [llength $path] > 40 } {
+      utl::error FLW 952 "Clock net [[lindex $path end] getName] does not lead up to [$root getName]."
+    }
+    set net [$input getNet]
+    set path [linsert $path 0 $net]
+  }
+  return $path
+}
+
+# Tap nets for the SRAM clock pins (entries: instance, pin, clock,
+# inverted). Each SRAM's way down to the leaf nearest to it passes a net at
+# the given depth below its clock's root net; the SRAMs that meet there get
+# cells of their own on that net, a buffer or an inverter, each for as many
+# SRAMs in a row as its pin limit allows, placed halfway between the net's
+# driver and its SRAMs, so that the long wire is cut in two. setting: depth,
+# most pins on a tap net (the cell's output counted), most slew there (ps),
+# tap cell. Returns each pin's tap net and whether it is inverted.
+proc sram_clock_taps { pins setting } {
+  lassign $setting depth max_pins max_slew cell
+  set block [ord::get_db_block]
+  set groups [dict create]
+  set nets [dict create]
+  set index 0
+  foreach entry $pins {
+    lassign $entry inst_name pin clock inverted
+    set inst [$block findInst $inst_name]
+    set root [clock_root_net $clock]
+    set path [clock_net_path $root [tree_leaf_net $root $inst]]
+    set net [lindex $path [expr { min($depth, [llength $path] - 1) }]]
+    set box [[$inst findITerm $pin] getBBox]
+    dict set nets [$net getName] $net
+    dict lappend groups [$net getName] [list $index [$box xMin] [$box yMin]]
+    incr index
+  }
+
+  set taps [lrepeat [llength $pins] ""]
+  set size [expr { $max_pins - 1 }]
+  set inverting [string match INV* $cell]
+  set count 0
+  dict for { name members } $groups {
+    set members [lsort -integer -index 2 $members]
+    for { set first 0 } { $first < [llength $members] } { incr first $size } {
+      set group [lrange $members $first [expr { $first + $size - 1 }]]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] sram_clock_tap_[incr count]]
+      set net [odb::dbNet_create $block sram_clock_branch_$count]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect [dict get $nets $name]
+      [$buffer findITerm Y] connect $net
+      lassign [[[dict get $nets $name] getFirstOutput] getAvgXY] found x y
+      foreach member $group {
+        set x [expr { $x + [lindex $member 1] / double([llength $group]) }]
+        set y [expr { $y + [lindex $member 2] / double([llength $group]) }]
+      }
+      $buffer setLocation [expr { round($x / 2) }] [expr { round($y / 2) }]
+      $buffer setPlacementStatus PLACED
+      foreach member $group {
+        lset taps [lindex $member 0] [list $net $inverting]
+      }
+      utl::report "SRAM clock tap [$net getName]: [llength $group] SRAMs, from $name at depth $depth"
+    }
+  }
+  return $taps
+}
+
+# Each SRAM tap net within the pin and slew limits of its setting, the
+# slew the worst at any of its pins on placement estimates; the step fails
+# otherwise
+proc check_sram_clock_taps { taps setting } {
+  lassign $setting depth max_pins max_slew
+  estimate_parasitics -placement
+  set failed 0
+  foreach net [lsort -unique [lmap tap $taps { lindex $tap 0 }]] {
+    set pins [llength [$net getITerms]]
+    set slew 0.0
+    foreach iterm [$net getITerms] {
+      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      set slew [expr { max($slew, [get_property [get_pins $name] slew_max]) }]
+    }
+    utl::report [format "SRAM clock tap %s: %d pins, slew %.1f ps (limits %d, %.1f)" \
+      [$net getName] $pins $slew $max_pins $max_slew]
+    if { $pins > $max_pins || $slew > $max_slew } {
+      set failed 1
+    }
+  }
+  if { $failed } {
+    utl::error FLW 953 "An SRAM clock tap is over its pin or slew limit."
+  }
+}
+
+# Cells that only invert a static mode pin for one gate (the selects of the
+# clock muxes and reset synchronizers) go beside that gate, once the tree
+# stage has moved the root muxes: their outputs are constant too, so no
+# repair sees them, and one that stayed 112 um from its mux had 0.42 ns of
+# slew (top 34).
+proc place_static_inverters { port_name } {
+  set moved 0
+  set nets [list [[[ord::get_db_block] findBTerm $port_name] getNet]]
+  while { [llength $nets] > 0 } {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if { ![$iterm isInputSignal] || [$inst isFixed] } {
+          continue
+        }
+        set master [[$inst getMaster] getName]
+        if { [regexp {^(BUF|HB)} $master] } {
+          lappend next [[$inst getFirstOutput] getNet]
+        } elseif { [regexp {^INV} $master] && [$inst getFirstOutput] ne "NULL" } {
+          set loads {}
+          foreach load [[[$inst getFirstOutput] getNet] getITerms] {
+            if { [$load isInputSignal] } {
+              lappend loads $load
+            }
+          }
+          if { [llength $loads] == 1 } {
+            lassign [[[lindex $loads 0] getInst] getLocation] x y
+            $inst setLocation $x $y
+            incr moved
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  utl::report "Static pin $port_name: $moved single-load inverters moved beside their loads."
+}

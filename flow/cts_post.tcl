@@ -4,34 +4,46 @@ source [file join [file dirname [info script]] clock_util.tcl]
 
 set block [ord::get_db_block]
 
-# SRAM clock pins, each with an inverter of its own where its clock was
-# inverted (the read ports take the falling edge). A read takes 240 ps, and
-# the falling edge is slower through the tree than the rising one, so the
-# read clocks tap the tree some levels above its leaves: from a leaf the
-# read data missed setup by 58 ps.
+# SRAM clock pins, with an inverter of their own where the tap's polarity is
+# not that of the clock that reached them (the read ports take the falling
+# edge). A read takes 240 ps, and the falling edge is slower through the
+# tree than the rising one, so the read clocks tap the tree above its
+# leaves: from a leaf the read data missed setup by 58 ps. Every tap stands
+# at the same depth below the clock's root, on a cell of its own: counted up
+# from the leaves, taps had landed on the cclk root buffer itself (22 loads,
+# a 104 ps edge and +4.1 ps of setup on the read data), and one branch net
+# that took ten SRAMs had a 144 ps edge. A tap buffer for five SRAMs and
+# an inverter at each put the read clock 80 ps behind the registers' leaves
+# (-1.5 ps at SS, top 29), and an inverter driving three SRAM pins had a
+# 170 ps edge, so each tap buffer serves two SRAMs. Placed among its SRAMs,
+# a tap buffer took 89 ps, most of it the root's wire out to it (top 31),
+# and beside the root buffer the far taps' edges reached 109 ps, so the tap
+# buffers stand halfway.
+set taps {}
+if { [llength $::sram_clock_pins] > 0 } {
+  set taps [sram_clock_taps $::sram_clock_pins $::env(SRAM_CLOCK_TAP)]
+}
 set count 0
-foreach entry $::sram_clock_pins {
+foreach entry $::sram_clock_pins tap $taps {
   lassign $entry inst_name pin clock inverted
-  set inst [$block findInst $inst_name]
-  set iterm [$inst findITerm $pin]
-  set leaf [tree_leaf_net [clock_root_net $clock] $inst]
-  for { set level 0 } { $level < $::env(SRAM_CLOCK_TAP_LEVEL) } { incr level } {
-    set leaf [[[[$leaf getFirstOutput] getInst] findITerm A] getNet]
-  }
-  if { $inverted } {
+  lassign $tap net tap_inverted
+  set iterm [[$block findInst $inst_name] findITerm $pin]
+  if { $inverted != $tap_inverted } {
     set inverter [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SRAM_CLOCK_INVERTER)] \
       sram_clock_inverter_[incr count]]
-    set net [odb::dbNet_create $block sram_clock_[incr count]]
-    $net setSigType CLOCK
-    [$inverter findITerm A] connect $leaf
-    [$inverter findITerm Y] connect $net
-    $iterm connect $net
+    set inverted_net [odb::dbNet_create $block sram_clock_[incr count]]
+    $inverted_net setSigType CLOCK
+    [$inverter findITerm A] connect $net
+    [$inverter findITerm Y] connect $inverted_net
     set box [$iterm getBBox]
     $inverter setLocation [$box xMin] [$box yMin]
     $inverter setPlacementStatus PLACED
-  } else {
-    $iterm connect $leaf
+    set net $inverted_net
   }
+  $iterm connect $net
+}
+if { [llength $::sram_clock_pins] > 0 } {
+  check_sram_clock_taps $taps $::env(SRAM_CLOCK_TAP)
 }
 
 
@@ -65,10 +77,15 @@ if { [info exists ::env(CAPTURE_PINS)] } {
   lassign $::env(CAPTURE_PINS) port pattern floor
   delay_clock_root $port [get_pins -hierarchical $pattern] $floor $::env(CLOCK_DELAY_CELL)
 }
+if { [info exists ::env(STATIC_PIN_TREES)] } {
+  foreach port_name $::env(STATIC_PIN_TREES) {
+    place_static_inverters $port_name
+  }
+}
 estimate_parasitics -placement
 report_clock_tree_summary
 
-repair_timing_helper
+repair_timing_helper {*}$::env(HOLD_REPAIR_ARGS)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

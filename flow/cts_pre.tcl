@@ -58,7 +58,7 @@ foreach bterm [$block getBTerms] {
 }
 utl::report "Port buffers: $buffered added."
 
-# the scan enable's buffers by place, before the tree (top)
-if { [info exists ::env(SCAN_ENABLE_TREE)] } {
-  source [file join [file dirname [info script]] scan_enable.tcl]
+# the static mode pins' buffers by place, before the tree (top)
+if { [info exists ::env(STATIC_PIN_TREES)] } {
+  source [file join [file dirname [info script]] static_pins.tcl]
 }

@@ -23,7 +23,7 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
-repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN) -verbose {*}$::env(HOLD_REPAIR_ARGS)
 
 # The functional repairs that follow would take these buffers out again,
 # since function has no hold check on those inputs.

@@ -27,10 +27,10 @@ export UTILIZATION_TARGET = 58
 # at 6% the final layout comes to about 58.5%, which keeps the die under
 # 3,000 um2 with the SRAM band's height.
 export GROWTH_ALLOWANCE   = 6
-# Cell area from each placed stage to the final layout, as quad 6 measured
-# it (56.80% placed, 58.63% final); the floorplan check takes a placed
+# Cell area from each placed stage to the final layout, as quad 7 measured
+# it (56.80% placed, 58.28% final); the floorplan check takes a placed
 # layout forward by it.
-export FINAL_GROWTH       = global_place 3.2 place 3.2
+export FINAL_GROWTH       = global_place 2.6 place 2.6
 export QUAD_ASPECT        = 1.0
 export SRAM_GAP           = 2.16
 export SRAM_MARGIN        = 2.7
@@ -68,7 +68,7 @@ export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # Shift hold on the tree; what the routes take of it is mended on the
-# routed layout (eco.tcl). A margin of 25 ps took 1,606 buffers in the quad.
+# routed layout (the ECO stage). A margin of 25 ps took 1,606 buffers in the quad.
 export SHIFT_HOLD_MARGIN      = 10
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 40 -no_gate_clones
 export PORT_BUFFER_CELL       = BUFx2_ASAP7_75t_R
@@ -79,6 +79,11 @@ export CAPTURE_PINS           = qclk *u_capture.captured*/CLK 115
 export CLOCK_DELAY_CELL       = BUFx4_ASAP7_75t_R
 
 # routing: to M6, the quad's supply pins' layer
+# Repair after global routing in the flow's own hook, as at the top, so that
+# its hold repair takes the flow's options; slew and load repair stay.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/grt_post.tcl
+export GRT_REPAIR_DESIGN       = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 

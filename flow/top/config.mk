@@ -27,12 +27,14 @@ export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/regions_top.tcl
 export UTILIZATION_TARGET  = 52
 # Growth of the top's own cells from the netlist (flops at their scan
 # twins' size) to the final layout: port buffers, repair, the scan enable's
-# tree, the clock trees and hold buffers, as measured in the top's runs.
-export GROWTH_ALLOWANCE    = 38
-# Cell area from the placed layout to the final one, as top 4 measured it
-# (50.20% placed, 52.34% final); the floorplan check takes a placed layout
+# tree, the clock trees and hold buffers. At 38, top 27 ended at 52.72%
+# with 3,091 hold buffers and top 28 at 51.83% with the repair padding only
+# the ends under its margin; 37 puts the final layout at 52%.
+export GROWTH_ALLOWANCE    = 37
+# Cell area from the placed layout to the final one, as top 28 measured it
+# (50.23% placed, 51.83% final); the floorplan check takes a placed layout
 # forward by it.
-export FINAL_GROWTH        = place 4.3
+export FINAL_GROWTH        = place 3.2
 export DIE_ASPECT          = 3.0
 export STRIP_WIDTH         = 5.0
 export QUAD_CHANNEL        = 5.4
@@ -75,9 +77,9 @@ export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # Shift hold on the tree; what the routes take of it is mended on the
-# routed layout (eco.tcl). At the top a margin of 10 ps took 1,955 buffers,
-# most of them on the quads' status and pointer outputs into the top's
-# flops, which tclk clocks alike in shift.
+# routed layout (the ECO stage). At the top a margin of 10 ps took 1,955
+# buffers, most of them on the quads' status and pointer outputs into the
+# top's flops, which tclk clocks alike in shift.
 export SHIFT_HOLD_MARGIN      = 4
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 40 -no_gate_clones
 export PORT_BUFFER_CELL       = BUFx2_ASAP7_75t_R
@@ -87,15 +89,18 @@ export CLOCK_DELAY_CELL       = BUFx4_ASAP7_75t_R
 # matching.
 export SRAM_CLOCK_PINS        = rclk cclk
 export SRAM_CLOCK_INVERTER    = INVx6_ASAP7_75t_R
-# Three levels above the leaves: from two, the read data into the read
-# slices had 3 to 8 ps of setup at SS (tops 18 to 24) while the read
-# address and enable into the SRAMs kept over 60 ps; from three, +20.6 ps.
-export SRAM_CLOCK_TAP_LEVEL   = 3
-# The scan enable's buffers are rebuilt by place before the tree: those
-# that came from placement spanned several lanes a leaf and broke the slew
-# limit (0.48 ns against 0.32). The margin (%) is kept for the routes.
-export SCAN_ENABLE_TREE        = scan_en
-export SCAN_ENABLE_SLEW_MARGIN = 20
+# Taps: depth below the clock's root net of the net that the tap buffers
+# hang on (1: the root buffer's output), most pins on a tap net, most slew
+# there (ps, slow corner, placement estimates), and the tap cell
+export SRAM_CLOCK_TAP         = 1 3 60 BUFx12f_ASAP7_75t_SL
+# The static mode pins' buffers are rebuilt by place before the tree, since
+# the repairs leave nets held by case analysis alone: the scan enable's
+# leaves from placement spanned several lanes and broke the slew limit (0.48
+# ns against 0.32), and test_mode ran 180 um from one buffer to the reset
+# synchronizers' bypass (0.41 ns, top 30). The margin (%) is kept for the
+# routes.
+export STATIC_PIN_TREES       = scan_en test_mode
+export STATIC_PIN_SLEW_MARGIN = 20
 # functional trees matched below their root muxes, the quads' insertion
 # taken from their slow timing model
 export ROOT_CLOCKS            = qclk0 qclk1 qclk2 qclk3 cclk aclk mclk
