@@ -102,8 +102,11 @@ reviewed the same way (T1 to T4).
      - blocks the insertion and skew targets
      - ``tclk`` at mid height on the west edge, a trunk matched in delay to
        all seven root muxes, one common insertion below every root.
-     - ``make check-clocks`` in shift mode; it still misses at the top
-       (skew 97 ps against 80 at SS, first clock tree), listed as open
+     - ``make check-clocks`` in shift mode. The first clock tree missed at
+       the top (skew 97 ps against 80 at SS). Closed by the release 1.0 run
+       (``make signoff`` on commit ``d21889c``, runs/release.rst): shift
+       skew 28 ps at the top and 81 ps flat against 100, insertion 504 ps
+       flat against 600, all at SS
    * - R10
      - Falling-edge sample capture: hold slack at SS is about
        531 - 1.05 L ps for insertion L, failing above about 505 ps, which the

@@ -22,7 +22,8 @@ own output folder (``-j 4`` and ``-j 6``, side by side, 45 minutes)::
     SIGNOFF PASS vborx_quad: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
     SIGNOFF PASS vborx: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
-Release 1.0 is tag ``v1.0`` on commit ``d21889c``. CI (``.ci/run`` on a
+Release 1.0 is commit ``d21889c`` on main (the README's releases table);
+the repository carries no tag for it. CI (``.ci/run`` on a
 clean clone of ``55d9464``, whose design files are those of ``d21889c``,
 with an empty HOME) passed in 18 minutes.
 
