@@ -166,9 +166,9 @@ proc block_clock_latency { liberty pin_name } {
   return $latency
 }
 
-# Late latency of a clock's rising edge at a pin at the slow corner
-proc pin_latency { clock_name pin } {
-  with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
+# Late latency of a clock's rising edge at a pin at one corner
+proc pin_latency { clock_name pin { scene slow } } {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
   set head "($clock_name ^) r "
   set at [string first $head $text]
   if { $at < 0 || [scan [string range $text [expr { $at + [string length $head] }] end] %f:%f early late] != 2 } {
@@ -177,10 +177,10 @@ proc pin_latency { clock_name pin } {
   return $late
 }
 
-# Mean late latency of a clock at its sinks at the slow corner, from up to
+# Mean late latency of a clock at its sinks at one corner, from up to
 # 200 of them: registers, and the quads with their own insertion added; the
 # SRAMs are left out
-proc mean_sink_latency { clock_name } {
+proc mean_sink_latency { clock_name { scene slow } } {
   set pins {}
   foreach pin [all_registers -clock [get_clocks $clock_name] -clock_pins] {
     set master [get_property [get_property $pin instance] ref_name]
@@ -193,7 +193,7 @@ proc mean_sink_latency { clock_name } {
   set count 0
   for { set index 0 } { $index < [llength $pins] } { incr index $stride } {
     lassign [lindex $pins $index] pin master
-    set latency [pin_latency $clock_name $pin]
+    set latency [pin_latency $clock_name $pin $scene]
     if { $latency eq "" } {
       continue
     }
@@ -229,8 +229,9 @@ proc match_clock_roots { clocks tolerance buffer_cell } {
 }
 
 # Mean latency of each root clock's sinks below its mux, by the mux's scan
-# clock pin (B1), for the scan trunk to aim at the sinks
-proc below_mux_latencies { clocks } {
+# clock pin (B1), for the scan trunk to aim at the sinks; ADJUST adds ps
+# by clock for the routes to come
+proc below_mux_latencies { clocks { scene slow } { adjust {} } } {
   estimate_parasitics -placement
   set below [dict create]
   foreach clock $clocks {
@@ -239,8 +240,9 @@ proc below_mux_latencies { clocks } {
         set mux [$iterm getInst]
       }
     }
-    set at_mux [pin_latency $clock "[$mux getName]/Y"]
-    dict set below "[$mux getName]/B1" [expr { [mean_sink_latency $clock] - $at_mux }]
+    set at_mux [pin_latency $clock "[$mux getName]/Y" $scene]
+    set extra [expr { [dict exists $adjust $clock] ? [dict get $adjust $clock] : 0.0 }]
+    dict set below "[$mux getName]/B1" [expr { [mean_sink_latency $clock $scene] - $at_mux + $extra }]
   }
   return $below
 }
@@ -316,7 +318,7 @@ proc repeater_chain { root_x root_y pin_name step cell } {
 # root mux, then delay buffers in front of the nearer muxes until every mux
 # input is reached within the tolerance of the latest. The scan clock is
 # held at 0 in function, so a probe clock on its port times the trunk.
-proc build_scan_trunk { port_name tolerance step root_cell repeater_cell delay_cell { below {} } } {
+proc build_scan_trunk { port_name scene tolerance step root_cell repeater_cell delay_cell { below {} } } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set ::trunk_cells {}
@@ -352,9 +354,9 @@ proc build_scan_trunk { port_name tolerance step root_cell repeater_cell delay_c
   set latest 0.0
   foreach pin $pins {
     set offset [expr { [dict exists $below $pin] ? [dict get $below $pin] : 0.0 }]
-    set latest [expr { max($latest, [get_property [get_pins $pin] arrival_max_rise] + $offset) }]
-    utl::report [format "Scan trunk: %s at %.1f ps as built, %.1f ps below its mux" $pin \
-      [get_property [get_pins $pin] arrival_max_rise] $offset]
+    set latest [expr { max($latest, [pin_latency scan_trunk_probe $pin $scene] + $offset) }]
+    utl::report [format "Scan trunk: %s at %.1f ps as built, %.1f ps below its mux (%s)" $pin \
+      [pin_latency scan_trunk_probe $pin $scene] $offset $scene]
   }
   set target [dict create]
   foreach pin $pins {
@@ -363,7 +365,7 @@ proc build_scan_trunk { port_name tolerance step root_cell repeater_cell delay_c
   for { set round 0 } { $round < 10 } { incr round } {
     set added 0
     foreach pin $pins {
-      if { [get_property [get_pins $pin] arrival_max_rise] < [dict get $target $pin] - $tolerance } {
+      if { [pin_latency scan_trunk_probe $pin $scene] < [dict get $target $pin] - $tolerance } {
         set inst [[ord::get_db_block] findInst [get_full_name [get_property [get_pins $pin] instance]]]
         lassign [$inst getLocation] x y
         keep_cell [insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $pin] \
@@ -378,8 +380,8 @@ proc build_scan_trunk { port_name tolerance step root_cell repeater_cell delay_c
     estimate_parasitics -placement
   }
   foreach pin $pins {
-    utl::report [format "Scan trunk: %s at %.1f ps (target %.1f)" $pin \
-      [get_property [get_pins $pin] arrival_max_rise] [dict get $target $pin]]
+    utl::report [format "Scan trunk: %s at %.1f ps (target %.1f, %s)" $pin \
+      [pin_latency scan_trunk_probe $pin $scene] [dict get $target $pin] $scene]
   }
   # The trunk is routed and estimated as a clock.
   [$port getNet] setSigType CLOCK

@@ -60,9 +60,11 @@ if { [info exists ::env(ROOT_CLOCKS)] } {
 # pins stand beside their muxes, while aclk and mclk come from pins up to
 # 140 um from theirs, so less of their insertion lies below the mux.
 if { [info exists ::env(SCAN_TRUNK)] } {
-  lassign $::env(SCAN_TRUNK) port tolerance step root_cell repeater_cell delay_cell
-  build_scan_trunk $port $tolerance $step $root_cell $repeater_cell $delay_cell \
-    [below_mux_latencies $::env(ROOT_CLOCKS)]
+  lassign $::env(SCAN_TRUNK) port scene tolerance step root_cell repeater_cell delay_cell
+  set ::quad_latency [block_clock_latency [lindex $::env(QUAD_[string toupper $scene]_LIB) 0] qclk]
+  build_scan_trunk $port $scene $tolerance $step $root_cell $repeater_cell $delay_cell \
+    [below_mux_latencies $::env(ROOT_CLOCKS) $scene \
+      [expr { [info exists ::env(SCAN_TRUNK_ADJUST)] ? $::env(SCAN_TRUNK_ADJUST) : {} }]]
 }
 
 # Port budgets count from the mean arrival at the registers, which the tree

@@ -17,6 +17,12 @@ estimate_parasitics -placement
 # Shift paths (scan data, and resets and handshake inputs timed against the
 # scan clock) get hold buffers here; the functional setup of those inputs
 # keeps hundreds of ps in hand, and shift has a 10 ns period.
+# Output ports' shift hold reads worse here, on estimated wires, than at
+# sign-off by a measured amount (SHIFT_OUTPUT_HOLD_RELIEF), which their
+# repair takes back.
+if { [info exists ::env(SHIFT_OUTPUT_HOLD_RELIEF)] } {
+  set_output_delay {*}$::outside -min $::env(SHIFT_OUTPUT_HOLD_RELIEF) [all_outputs]
+}
 report_worst_slack -min
 set block [ord::get_db_block]
 set before [dict create]

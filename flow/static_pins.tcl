@@ -37,9 +37,14 @@ foreach port_name $::env(STATIC_PIN_TREES) {
   # both modes, so the repair sees its net only with the constant lifted.
   set port_buffer [inserted_instance [insert_buffer -buffer_cell $::env(PORT_BUFFER_CELL) \
     -net [$net getName] -buffer_name ${port_name}_port -net_name ${port_name}_tree]]
+  # The kit's delay cells are kept out of the tree, where they would serve
+  # no timed path and count as hold buffers (97 of them at top 35).
   unset_case_analysis [get_ports $port_name]
   estimate_parasitics -placement
+  set_dont_use [get_lib_cells */HB*]
   repair_design -slew_margin $::env(STATIC_PIN_SLEW_MARGIN)
+  unset_dont_use [get_lib_cells */HB*]
+  set_dont_use $::env(DONT_USE_CELLS)
   set_case_analysis 0 [get_ports $port_name]
   # the repair may size the port buffer; later repairs keep it
   $port_buffer setDoNotTouch 1

@@ -65,6 +65,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 1
 
 # repair (ps)
+# On the placement's wire estimates the final netlist read hold at FF up to
+# 10.5 ps better than sign-off (scan data 10.5, register paths 10.1), so the
+# repairs before routing keep 10 ps in hand. Output ports read 3 to 17 ps
+# worse there, and their buffers are left to the report (top 35).
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN  = 10
 export TNS_END_PERCENT    = 100
@@ -81,6 +85,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # buffers, most of them on the quads' status and pointer outputs into the
 # top's flops, which tclk clocks alike in shift.
 export SHIFT_HOLD_MARGIN      = 4
+# On the placement's estimates the output ports' shift hold read 13 to 53
+# ps worse than at sign-off at FF, every one of 201 ports (top 41), and
+# took 38 buffers that no mode needs; their repair takes 12 ps of that back.
+export SHIFT_OUTPUT_HOLD_RELIEF = 12
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 40 -no_gate_clones
 export PORT_BUFFER_CELL       = BUFx2_ASAP7_75t_R
 export CLOCK_DELAY_CELL       = BUFx4_ASAP7_75t_R
@@ -105,9 +113,19 @@ export STATIC_PIN_SLEW_MARGIN = 20
 # taken from their slow timing model
 export ROOT_CLOCKS            = qclk0 qclk1 qclk2 qclk3 cclk aclk mclk
 export QUAD_SLOW_LIB          = $(QUAD_ABSTRACT)/vborx_quad_slow.lib
-# scan clock trunk: port, tolerance (ps), repeater step (um), root,
-# repeater and delay cells; the tolerance is half a delay cell at SS
-export SCAN_TRUNK             = tclk 12 40 BUFx12_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx2_ASAP7_75t_R
+export QUAD_FAST_LIB          = $(QUAD_ABSTRACT)/vborx_quad_fast.lib
+# scan clock trunk: port, corner, tolerance (ps), repeater step (um), root,
+# repeater and delay cells; the tolerance is half a delay cell at SS.
+# Matched at FF, the legs moved the frame-memory and AXI input ports' shift
+# hold to -8 ps and the quads' outputs' to -13 ps on the routed layout,
+# where the ECO's repair could not buffer them (tops 38 and 39).
+export SCAN_TRUNK             = tclk slow 12 40 BUFx12_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx2_ASAP7_75t_R
+# Below its mux the routed aclk tree came out 57 ps later at SS than the
+# placement's estimate, the quads' 7 to 27 ps, cclk's 12 and mclk's 19 (top
+# 40), so the aclk sinks came 40 to 60 ps after the quads' in shift and the
+# quads' 1,100 outputs into aclk registers took hold buffers. The aclk leg
+# aims that much earlier.
+export SCAN_TRUNK_ADJUST      = aclk 40
 
 # routing: signals to M7
 # The stock repair after global routing buffers nets over the blocks for
@@ -124,18 +142,12 @@ export ADDITIONAL_GDS = $(QUAD_ABSTRACT)/../final.gds
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc_top.tcl
 
 # ECO on the routed layout (ps)
-# A margin of 12 ps was kept because sign-off read shift hold at the reset
-# synchronizers 11 ps below the ECO's own figure; the reset pins are now
-# constant in shift, and that margin alone took 2,901 buffers.
-export ECO_HOLD_MARGIN = 4
-# Shift hold and removal from the ports into the synchronizers' first
-# stage (crst_n, lockn_in) read about 16 ps worse at sign-off's fast corner
-# than in the ECO, whose session loads both corners. A shift margin of
-# 20 ps on every path took 4,537 buffers and broke 69 limits; these paths
-# alone get 12 ps more.
-export ECO_PORT_HOLD_MARGIN = 12
-# The frame-memory inputs read shift hold at FF 13 ps worse at sign-off than
-# in the ECO as well (top 23: -9.1 ps), and their functional setup has 277
-# ps in hand at SS, so they take the same margin. A clocked port keeps its
-# hold check in sign-off, so shift can't leave them out.
-export ECO_HOLD_PORTS = fm_rdata_in*
+# On top 35 the ECO's extraction read hold at FF at most 4.4 ps better than
+# sign-off on the paths that end within 20 ps of the margin (quad outputs
+# into synchronizers 4.4, scan data 2.8, the frame-memory inputs 1.9), and
+# flat timing read the quads' outputs 1.2 ps worse than sign-off's top on
+# the quad's views (top 37), so the margin is 6. The frame-memory and
+# synchronizer inputs had 12 ps more for a difference that no longer shows
+# (1.9 and 0.7 ps). Output ports read 3 to 31 ps worse in the ECO than at
+# sign-off.
+export ECO_HOLD_MARGIN = 6
