@@ -270,12 +270,12 @@ TIMING_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach corner,$(CHECK_CORNERS),\
 
 FLAT_SESSIONS := $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),flat-$(mode)-$(corner)))
 
-# $(1) session, $(2) edits
+# $(1) session, $(2) edits, $(3) the top's SPEF in place of sign-off's
 flat_session = CHECK_MODE=$(call session_mode,$(1)) CHECK_CORNER=$(call session_corner,$(1)) \
 	CHECK_SDC=$(call level_sdc,top,$(call session_mode,$(1))) \
 	CHECK_LIBS="$(call timing_libs,flat,$(call session_corner,$(1)))" \
 	CHECK_NETLISTS="$(CHECKS)/top/netlist.v $(CHECKS)/quad/netlist.v" \
-	CHECK_SPEF=$(call level_spef,top,$(call session_corner,$(1))) \
+	CHECK_SPEF=$(or $(3),$(call level_spef,top,$(call session_corner,$(1)))) \
 	QUAD_SPEF=$(call level_spef,quad,$(call session_corner,$(1))) \
 	CHECK_EDITS=$(2) \
 	timeout $(CHECK_TIMEOUT) $(CHECK_STA) -no_splash -threads 1 -exit scripts/flat_timing.tcl
@@ -284,11 +284,22 @@ check-flat-timing: $(CHECKS)/top/netlist.v $(CHECKS)/quad/netlist.v $(TIMING_LIB
 	$(call run_sessions,flat_timing,$(FLAT_SESSIONS),flat_session)
 	@$(call summarize,flat_timing,$(FLAT_SESSIONS))
 
-# a nanosecond of hold asked at the pixel ports (tests/cases/flat_timing_bad.tcl)
-check-flat-timing-bad: $(CHECKS)/top/netlist.v $(CHECKS)/quad/netlist.v $(TIMING_LIBS)
+# A nanosecond of hold asked at the pixel ports (tests/cases/flat_timing_bad.tcl),
+# then the top's FF parasitics without the wires of pix_valid
+# (tests/cases/flat_timing_spef_bad.tcl).
+FLAT_BAD_SPEF := $(CHECKS)/flat_timing_bad/vborx_FF.spef
+
+$(FLAT_BAD_SPEF): FORCE
+	@mkdir -p $(@D)
+	tclsh tests/cases/flat_timing_spef_bad.tcl $(call level_spef,top,FF) $@ pix_valid
+
+check-flat-timing-bad: $(CHECKS)/top/netlist.v $(CHECKS)/quad/netlist.v $(TIMING_LIBS) $(FLAT_BAD_SPEF)
 	$(call expect_failure,$(CHECKS)/flat_timing_bad/flat-func-FF.log,\
 	  $(call flat_session,flat-func-FF,tests/cases/flat_timing_bad.tcl),\
 	  '^FAIL hold  pix_ ports +-[5-9][0-9][0-9]\.[0-9] ps')
+	$(call expect_failure,$(CHECKS)/flat_timing_bad/flat-func-FF-spef.log,\
+	  $(call flat_session,flat-func-FF,,$(FLAT_BAD_SPEF)),\
+	  '^FAIL drivers of timed nets without parasitics: 1 \([^ ]+ on pix_valid\)$$')
 
 # hold report: a session for each level, mode and corner, then the table
 

@@ -1,7 +1,8 @@
 # Flat timing of the top with every quad copy in place, in one mode and
 # corner: the netlists of both levels (CHECK_NETLISTS, the top's first) and
 # their SPEF, the quad's under each u_quadN. Setup is judged at SS, hold at
-# every corner. Exits 1 on a miss, or when nothing is timed.
+# every corner. Exits 1 on a miss, when nothing is timed, or when a timed net
+# has no parasitics.
 set mode $::env(CHECK_MODE)
 set corner $::env(CHECK_CORNER)
 set ::env(CHECK_LEVEL) flat
