@@ -1,11 +1,11 @@
 Rovereto-VBORX integration notes
 ================================
 
-Rovereto-VBORX is a hard block of 101.25 x 299.7 um (the release run), placed
+Rovereto-VBORX is a hard block of 101.14 x 299.16 um (release run 1.1), placed
 with its west edge beside the four receive AFEs, its east edge toward the
 pixel pipeline and its north and south edges on the frame-memory read bus.
 It has 20 lanes (``LANES_PER_QUAD`` = 5) in four quads of 46.71 x 63.72 um
-(the release run), which are hardened once and placed four times inside it, and
+(release run 1.1), which are hardened once and placed four times inside it, and
 one SRAM per lane. The ports and registers are specified in "Rovereto-VBORX
 interface", and the design in "Rovereto-VBORX specification".
 
@@ -56,14 +56,17 @@ block of its own.
      - ``vborx_func.sdc``, ``vborx_shift.sdc``
      - copied from the source tree
 
-The timing views are written with one corner loaded in each session, from
-the final constraints with the ``set_driving_cell`` lines taken out, so that
-the model counts no input driver into its arcs. The clocks' source latency
-is set to zero before writing, so the chip adds its own latency to the
-model's insertion. The views hold the function mode alone. The top's are
-written on sign-off's parasitics of their corner. The quad's are the
-abstract that the top was built and signed off on, which carries no wire
-delay ("View checks" gives what that costs).
+The timing views are written with one corner loaded in each session, with
+no driving cell on the inputs, so that the model counts no input driver into
+its arcs. The clocks' source latency is set to zero before writing, so the
+chip adds its own latency to the model's insertion. The quad's views are
+written from ``constraints/vborx_quad_views.sdc``, which leaves the mode
+free (``test_mode`` and ``scan_en`` are not held) and keeps only the
+exceptions that hold in both modes, so each view carries the arcs and checks
+of function and scan shift together. They are the abstract that the top was
+built and signed off on. The top's views are written from its functional
+constraints on sign-off's parasitics of their corner, and hold the function
+mode alone.
 
 Sign-off extracts ASAP7 with one set of rules, so the three SPEF files of a
 level hold the same values. The quad's SPEF describes one copy and is read
@@ -111,7 +114,7 @@ repair: an abstract that reads hold better than flat by more than that can
 let the chip close a path that fails. The setup tolerance is the 30 ps setup
 uncertainty at 1.0 GHz, which a view error of that size would use up.
 
-On the final layouts of the release run, with sign-off's parasitics of both
+On the final layouts of release run 1.1, with sign-off's parasitics of both
 levels, the checks gave:
 
 .. list-table::
@@ -126,26 +129,24 @@ levels, the checks gave:
      - pass at both levels (quad 689 port bits, top 858, and the two
        supplies in the LEF alone)
    * - ``handoff-timing``
-     - In function, pass: the quad's Liberty agrees with flat timing within
-       1.3 ps of hold and 3.5 ps of setup into and out of every quad copy,
-       at SS and FF. In scan shift, fail: the views are written from the
-       function mode's constraints, so they hold no hold check at the
-       quad's inputs that are asynchronous in function (``cfg_req``,
-       ``cfg_data``, ``stat_req``) or at ``scan_in``, where flat hold is
-       60 to 360 ps, and they read hold out of the quads 15 to 84 ps worse
-       than flat.
+     - 60 of 64 figures pass; hold out of the quads agrees with flat within
+       3.5 ps in both modes. Four fail. Hold into quad 0 and quad 3 in scan
+       shift (at ``cfg_data``) reads 12 to 47 ps worse on the views than
+       flat, with over 140 ps in hand. Setup into quad 0 in function reads
+       196 ps better on the view, on the ``scan_in`` path that the top
+       bounds by a maximum delay that ignores clock latency: a timing model
+       states setup from the clock pin, so the quad's own clock insertion
+       counts as credit there (flat: +57.8 ps).
    * - ``handoff-checks-bad``
      - each check fails on its damaged view
 
 An earlier quad Liberty was written in a session in which the layout tool's
 own extraction did not reach the timer, so its arcs carried no wire delay,
 and hold into the quads read up to 26 ps better than flat. The abstract
-session now reads its extraction back as SPEF. The shift failure stands on
-the pending list: the chip should time scan shift flat, from the netlists
-and SPEF of both levels, and not on the quad's views. The same pessimism in
-shift is why the top's shift repair, which times the quads on their views,
-put buffers on paths out of the quads that flat timing does not need (see
-:doc:`hold_closure`).
+session now reads its extraction back as SPEF. The four failures stand on
+the pending list: the chip should time the ``scan_in`` bound in function and
+hold into the handshake inputs in scan shift flat, from the netlists and
+SPEF of both levels.
 
 Clocks
 ------
@@ -209,33 +210,38 @@ Insertion delay
      - TT (ps)
      - FF (ps)
    * - ``qclk0`` .. ``qclk3``
-     - 342 to 380
-     - 246 to 264
-     - 191 to 201
+     - 337 to 375
+     - 242 to 261
+     - 188 to 199
    * - ``cclk``
-     - 342 to 357 (SRAM read clocks 358)
-     - 258 to 273 (SRAM read clocks 276)
-     - 214 to 231
+     - 338 to 352 (SRAM read clocks 387)
+     - 241 to 260 (SRAM read clocks 279)
+     - 188 to 212 (SRAM read clocks 221)
    * - ``aclk``
-     - 336 to 352
-     - 240 to 258
-     - 184 to 205
+     - 377 to 399
+     - 278 to 298
+     - 222 to 243
    * - ``mclk``
-     - 351 to 355
-     - 261 to 266
-     - 211 to 217
+     - 343 to 350
+     - 259 to 264
+     - 212 to 217
    * - ``tclk`` (scan shift)
-     - 423 to 504
-     - 306 to 347
-     - 231 to 275 (SRAM read clocks 276)
+     - 434 to 525
+     - 313 to 360 (SRAM read clocks 364)
+     - 245 to 270 (SRAM read clocks 284)
 
 The figures come from the clock check's flat sessions (the script of
-``make check-clocks``) on the final layouts of the release run, with
+``make check-clocks``) on the final layouts of release run 1.1, with
 sign-off's parasitics of both levels. Each range runs from the earliest to
 the latest register of the clock, and an SRAM clock pin is named where it
-is later still. In scan shift at SS, ``tclk`` reaches the quads' capture
-flops 504 ps after its pin and spreads over 81 ps, within the 600 ps and
-100 ps targets.
+is later still. The SRAM read clocks hang on tap buffers one level below
+the cclk root buffer, two SRAMs a buffer, so they come after the registers
+that read them, and the read data has its half cycle from a sharp edge. In
+scan shift at SS, ``tclk`` reaches the quads' capture flops 525 ps after its
+pin and spreads over 90 ps, within the 600 ps and 100 ps targets. The trunk
+aims the aclk domain 40 ps earlier than its placement estimate, which its
+routed tree overran by 57 ps in an earlier layout, so that the quads'
+outputs into aclk registers keep their hold in shift without buffers.
 
 Resets
 ------
@@ -294,7 +300,7 @@ since test mode bypasses the reset synchronizers.
 
 The block has 20 chains, each on one functional clock and inside one level,
 with falling-edge flops first and no lockup latches. The lengths are those
-that the scan stitch recorded in the release run:
+that the scan stitch recorded in release run 1.1:
 
 .. list-table::
    :header-rows: 1
@@ -446,7 +452,7 @@ Power
 The block has one supply, ``VDD``, and ground, ``VSS``. Its supply pins are
 its M9 straps, 1.6 um wide and running the block's full height, 12 for each
 rail, repeating every 8.1 um with ``VSS`` 2.6 um beside each ``VDD`` (the
-LEF of the release run). The
+LEF of release run 1.1). The
 chip feeds them at bump sites on M9, each rail on a staggered array of 50 um
 pitch, and every site must land on a strap of its own rail. Signals inside
 the block route up to M7. M8 and M9 carry the block's power over its whole
@@ -501,10 +507,10 @@ either, which is why the IR analysis takes 4 mW for each.
 Sign-off state
 --------------
 
-Both levels are signed off: one ``make signoff`` on a clean checkout of
-commit ``d21889c`` gave SIGNOFF PASS for ``vborx_quad`` and for ``vborx``,
-and every check of the project's own passed on those layouts. Hold slack
-and hold buffers per level, corner and mode are tabulated in
-:doc:`hold_closure`. Two items stay open: the quad's views in scan shift
-(above), and 5 tracks of global-route overflow at the top, which detailed
-routing cleared without a violation.
+Both levels are signed off as release 1.1: one ``make signoff`` on a clean
+checkout of commit ``871c8e1`` gave SIGNOFF PASS for ``vborx_quad`` and for
+``vborx``, and every check of the project's own passed on those layouts.
+Hold slack and hold buffers per level, corner and mode are tabulated in
+:doc:`hold_closure`. Two items stay open: four figures of the quad's views
+against flat timing (above), and 2 tracks of global-route overflow at the
+top, which detailed routing cleared without a violation.

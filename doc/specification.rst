@@ -815,19 +815,19 @@ Sizes
         - 2,700.3 + 402.8
       * - growth allowance (measured)
         - 6%
-        - 38%
+        - 37%
       * - SRAMs (um2, 20 of 8.36 x 28 um)
         -
         - 4,681.6
       * - core
         - 44.55 x 61.56 um
-        - 99.09 x 297.54 um (3.00:1)
+        - 98.98 x 297.00 um (3.00:1)
       * - die
         - 46.71 x 63.72 um (2,976 um2)
-        - 101.25 x 299.70 um (30,345 um2)
+        - 101.14 x 299.16 um (30,258 um2)
       * - final utilization
-        - 58.63% (quad 6)
-        - 51.99% (top 22)
+        - 58.28% (quad 7)
+        - 51.83% (top 42)
 
    The quad's area alone would make it square. Its height is set instead by
    the SRAMs that share its band: two rows of 28 um with a 2.16 um gap and
@@ -840,9 +840,11 @@ Sizes
 
    The floorplan check holds a final layout within a point of its target. A
    placed layout is taken forward by the growth that the runs measured from
-   its stage to the final layout (``FINAL_GROWTH``): 3.2% in the quad from
-   global or detailed placement, and 4.3% at the top from detailed
-   placement (runs/ names the runs).
+   its stage to the final layout (``FINAL_GROWTH``): 2.6% in the quad from
+   global or detailed placement, and 3.2% at the top from detailed
+   placement (quad 7 and top 28 measured them). Release 1.0's top was sized
+   at 38% and ended at 52.72% with 3,091 hold buffers; with the repair
+   padding only the ends under its margin, 37% gives 87 um2 back.
 
 SRAM arrangement
    Every pin of the fakeregfile, read port included, is on its west edge on

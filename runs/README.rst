@@ -376,6 +376,61 @@ field was not measured.
      - 394 and 3,091
      - 1.90% and 5.86%
      - `<release.rst>`_
+   * - top 35
+     - sign-off
+     - +17.5
+     - 0
+     - +2.4
+     -
+     - 0
+     - 30,258
+     - 656
+     - 1.20%
+     - `<hold_recovery.rst>`_
+   * - top 37
+     - slack, electrical
+     - +16.7
+     - 0
+     - +0.2
+     -
+     -
+     - 30,258
+     - 1,574
+     - 2.99%
+     - `<hold_recovery.rst>`_
+   * - top 40
+     - slack, electrical
+     - +16.7
+     - 0
+     - +2.1
+     -
+     -
+     - 30,258
+     - 1,689
+     - 3.23%
+     - `<hold_recovery.rst>`_
+   * - top 41
+     - slack, electrical
+     - +17.8
+     - 0
+     - +3.3
+     -
+     -
+     - 30,258
+     - 694
+     - 1.33%
+     - `<hold_recovery.rst>`_
+   * - release run 1.1 (quad 7, top 42)
+     - sign-off, both levels
+     - quad +97.8, top +17.7
+     - 0
+     - quad +8.0, top +1.8
+     - 2
+     - 0
+     - 2,976 (1,582) and 30,258 (4,180)
+     - 313 and 627
+     - 1.45% and 1.23%
+     - `<release_1_1.rst>`_
 
 Quad 1 is the first routed quad, quad 2 the one with port buffers and the
 shift-mode hold repair and ECO. Tops 1 to 3 failed or overflowed in global
@@ -405,7 +460,11 @@ gives only the inputs into synchronizers 12 ps more.
 
 Quads 5 and 6 and tops 15 to 27 close hold and the targets of the
 specification that sign-off does not measure, recorded in closure.rst; the
-release run is one clean ``make signoff`` of the final commit.
+release run is one clean ``make signoff`` of the final commit. Quad 7 and
+tops 28 to 42 take out the hold buffers that no mode needed, at their
+causes, and move the SRAM read clocks' taps; every one of those runs is in
+hold_recovery.rst, and release 1.1 is one clean ``make signoff`` of commit
+``871c8e1``.
 
-The pictures are of the release run's quad and top, with the clock nets
+The pictures are of the release run 1.1's quad and top, with the clock nets
 drawn.

@@ -17,20 +17,31 @@ the west edge beside the input strip, each quad's SRAMs east of it in
 back-to-back columns, the receive core along the east edge, clock nets
 drawn.
 
-**Both levels are signed off.** One `make signoff` on a clean checkout of
-commit `d21889c` gave SIGNOFF PASS for the quad and for the top, every
-check of the project's own passed on those layouts, and `signoff run
---release` passed at both levels (the release run,
-[runs/release.rst](runs/release.rst)). Release 1.0 is tag `v1.0` on that
-commit; later commits add only records and documents. Two items stay open in
-`signoff/pending`: global routing of the top ends 5 tracks over at pin edges
-(detailed routing is clean), and the quad's timing views carry no hold
-check at its inputs in scan shift (flat timing covers shift).
+**Both levels are signed off, as release 1.1.** One `make signoff` on a
+clean checkout of commit `871c8e1` gave SIGNOFF PASS for the quad and for the
+top, and every check of the project's own passed on those layouts (the
+release run, [runs/release_1_1.rst](runs/release_1_1.rst)). Release 1.1
+removes the top's hold buffers that no mode needed at their causes (3,091 to
+627), taps the SRAM read clocks below the cclk root and gives 87 um2 of the
+top's outline back. Two items stay open in `signoff/pending`: global routing
+of the top ends 2 tracks over at two gcell edges (detailed routing is clean),
+and `make handoff-timing` finds the quad's timing views out of tolerance at
+quad 0 in two places (below).
+
+## Releases
+
+Each release is a commit on main; the repository carries no tags. Later
+commits add only records and documents.
+
+| release | commit | what changed | record |
+|---|---|---|---|
+| 1.0 | `d21889c` | both levels signed off for the first time | [runs/release.rst](runs/release.rst) |
+| 1.1 | `871c8e1` | hold repairs that pad only the ends under their margin, quad views written with the mode left free, SRAM read clocks on tap buffers one level below the cclk root, a scan trunk aimed with the aclk tree's measured routing excess, margins set from measured differences, top outline 30,258 um2; flat timing fails on a timed net without parasitics | [runs/release_1_1.rst](runs/release_1_1.rst), [runs/hold_recovery.rst](runs/hold_recovery.rst) |
 
 ## Targets and results
 
-Figures are from one `make signoff` on a clean checkout of commit
-`d21889c` (the release run, [runs/release.rst](runs/release.rst), and
+Figures are from one `make signoff` on a clean checkout of commit `871c8e1`
+(the release run of 1.1, [runs/release_1_1.rst](runs/release_1_1.rst), and
 `runs/signoff.csv`): both levels built to GDS, sign-off's whole run on each,
 and the project's own checks on the final layouts with sign-off's
 parasitics. SRAM timing and power rest on the kit's typical-only view with a
@@ -39,18 +50,19 @@ parasitics. SRAM timing and power rest on the kit's typical-only view with a
 | target | specification | measured | run |
 |---|---|---|---|
 | pixels a cycle, sustained | at least 1.6 (the requirements' figure, for 16 lanes at 4.0 Gbps) | 1.88 (20 lanes, 3.8 Gbps, 4-byte mode) | bench `workload`, sign-off goal |
-| cells | about 112,000 (24,000 a quad), an estimate that the first synthesis corrected to about 55,000 | 53,307 synthesized (9,374 a quad, 15,811 at the top); 72,668 standard cells after layout (10,708 a quad) | sign-off size; `make check-cell-share` |
-| die area | quad at most 3,000 um2, top at most 30,700 um2 | 2,976 um2 and 30,345 um2 | sign-off goals |
-| utilization, final layout | 58% quad, 52% top, within a point | 58.63% and 52.72% | floorplan check |
-| setup, both modes, SS | met | quad +97.7 ps; top +4.1 ps (SRAM read data, an estimate) | sign-off slack |
-| hold, both modes, SS TT FF | met | quad +9.0 ps, top +11.9 ps (FF) | sign-off slack |
-| setup and hold, flat across the hierarchy | met | setup +4.1 ps, hold +9.0 ps | `make check-flat-timing` |
-| hold buffers | under 8% of cell area a quad, 10% at the top | quad 1.90%, top 5.86% | `make check-cell-share`, `doc/hold_closure.rst` |
-| insertion | 350 ps in a quad, 600 ps pin to any sink | quad 291 ps; flat 380 ps in function and 504 ps in scan shift (SS) | `make check-clocks` |
-| skew | 80 ps a level, 100 ps flat | quad 32 ps, top 28 ps in shift; flat 36 ps in function, 81 ps in shift (SS) | `make check-clocks` |
+| cells | about 112,000 (24,000 a quad), an estimate that the first synthesis corrected to about 55,000 | 53,307 synthesized (9,374 a quad, 15,811 at the top); 69,905 standard cells after layout (10,627 a quad) | sign-off size; `make check-cell-share` |
+| die area | quad at most 3,000 um2, top at most 30,700 um2 | 2,976 um2 and 30,258 um2 (release 1.0: 30,345) | sign-off goals |
+| utilization, final layout | 58% quad, 52% top, within a point | 58.28% and 51.83% | floorplan check |
+| setup, both modes, SS | met | quad +97.8 ps; top +17.7 ps (SRAM read data, an estimate) | sign-off slack |
+| hold, both modes, SS TT FF | met | quad +8.0 ps, top +1.8 ps (FF, scan shift) | sign-off slack |
+| setup and hold, flat across the hierarchy | met | setup +17.7 ps, hold +2.0 ps | `make check-flat-timing` |
+| hold buffers | under 8% of cell area a quad, 10% at the top | quad 1.45% (313), top 1.23% (627); needed by no mode 12 and 41 | `make check-cell-share`, `doc/hold_closure.rst` |
+| insertion | 350 ps in a quad, 600 ps pin to any sink | quad 291 ps; flat 387 ps in function and 525 ps in scan shift (SS) | `make check-clocks` |
+| skew | 80 ps a level, 100 ps flat | quad 32 ps, top 27 ps in shift; flat 36 ps in function, 90 ps in shift (SS) | `make check-clocks` |
 | sample capture insertion | 100 to 430 ps at every corner | 130 to 291 ps | `make check-clocks` |
-| SLVT share | at most 32% of cells | quad 0.3%, top 3.7% | `make check-cell-share` |
+| SLVT share | at most 32% of cells | quad 0.3%, top 3.6% | `make check-cell-share` |
 | static IR drop | under 3% (0.8% quad, 2.2% top) | quad 0.11%, top 1.53% | sign-off ir |
+| power at the bench workload | none stated | quad 4.25 mW, top 219.5 mW (release 1.0: 4.29 and 220.4) | sign-off power |
 | mutants caught | 85% and 70% | 27 of 30 and 16 of 20 at each level | sign-off mutants |
 | coverage | 90% of lines and branches | top 99.0% and 98.2%, quad 99.3% and 99.0% | sign-off coverage |
 
@@ -70,23 +82,20 @@ checks, and CI.
 
 Open, in `signoff/pending` with their figures:
 
-- global routing of the top ends 5 tracks over on 4 gcell edges, each with
-  free tracks, at pin edges of the quads and the first SRAM column; detailed
-  routing leaves no violation;
-- the quad's timing views are written from its functional constraints, so
-  the top timed on them in scan shift has no hold check at the quad's scan
-  and handshake inputs, and `make handoff-timing` fails in shift (the
-  function-mode comparison passes within 1.5 ps of hold and 4.2 ps of
-  setup); flat timing covers shift.
+- global routing of the top ends 2 tracks over on 2 gcell edges, each with
+  free tracks (release 1.0: 5 on 4); detailed routing leaves no violation;
+- `make handoff-timing` compares the top on the quad's views with flat
+  timing. The views now carry shift's hold checks at the quad's scan and
+  handshake inputs, and the comparison passes in both modes except at
+  quad 0 and quad 3: in scan shift the views read hold into them 12 to 47 ps
+  worse than flat timing (with over 140 ps in hand), and in function the
+  view reads setup into quad 0 from `scan_in` 196 ps better, since a timing
+  model cannot carry the top's bound that ignores clock latency there (flat
+  timing has 57.8 ps in hand). Flat timing covers both.
 
 Also open, listed where they arise: 14 surviving mutants that no bench test
-catches yet (tb/README.rst); and 2,327 of the top's 3,091 hold buffers that
-the hold report finds no mode needs on the final layout, among them 721 on
-the AFE inputs into the quads and 1,039 on the quads' outputs. The second
-group follows from the quad's functional views, which read hold out of the
-quads in shift 15 to 84 ps worse than flat timing; the cause of the first
-is not settled (`doc/hold_closure.rst`, runs/closure.rst). The top's setup margin at SS is 4.1 ps, on the SRAM read
-data into the read slices, which rests on the SRAM's typical-only view.
+catches yet (tb/README.rst). The top's worst hold at sign-off, +1.8 ps, is
+in scan shift at FF on `lockn_in` into its synchronizer.
 
 RTL freeze: the RTL is frozen at commit `52d19a5`; a later RTL change needs a
 reason from a report, a review or a failing test, named in its commit. None
