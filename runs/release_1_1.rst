@@ -99,10 +99,17 @@ The function figure is the top's ``scan_in`` path into quad 0, which the top
 bounds by a maximum delay that ignores clock latency; a timing model states
 setup from the clock pin, so it counts the quad's own 250 ps of clock
 insertion as credit there. The shift figures are hold into the handshake
-inputs (``cfg_data``), where the view reads the quad's check 15 to 22 ps
-worse than the flat path through the quad's input buffer and hold cell, with
-over 140 ps in hand. Release 1.0 failed every shift figure for want of these
-checks. Both stay on the pending list; the chip should time these two
-crossings flat.
+inputs (``cfg_data``), with over 140 ps in hand. At quad 0 the view's check
+at ``cfg_data[10]`` is 182.7 ps at SS, where the flat path through the
+quad's input buffer and hold cell to ``u_config.commas_minus1[2]`` needs
+167.1 ps from the pin. The view, written with the mode left free, keeps the
+worst check of either mode, and scan shift samples none of the D inputs that
+function uses, so a function-only check is the likely source; this was not
+traced path by path. Three constructions of the quad's views were tried: from the functional
+constraints (release 1.0, which failed every shift figure for want of these
+checks), with the mode left free (these 60 of 64), and the same with
+function's setup bounds on the handshake and scan inputs (the views came
+out the same, byte for byte). Both figures
+stay on the pending list; the chip should time these two crossings flat.
 
 ``signoff run --release``: see the end of this record.

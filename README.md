@@ -114,7 +114,7 @@ whose SIGNOFF PASS alone signs the design off.
 | `make ci` | the test command (about 20 minutes): sign-off's lock, design, bench, coverage and mutant checks of both levels, the quad through global placement with its floorplan check, equivalence of that netlist to the RTL, sign-off's early checks of both levels, and the placement checks with their damaged cases |
 | `make bench` | every testbench run on the RTL in Verilator, from random start values |
 | `make layout` | both levels from synthesis to GDS |
-| `make signoff` | both levels to GDS, then the sign-off command on each (recorded in `runs/signoff.csv`), the project's own checks with the hold report (`doc/hold_closure.rst`), and the floorplan check of the final layouts (about 75 minutes) |
+| `make signoff` | both levels to GDS, then the sign-off command on each (recorded in `runs/signoff.csv`), the project's own checks with the hold report (`doc/hold_closure.rst`), and the floorplan check of the final layouts (about 50 minutes) |
 | `make checks`, `make checks-bad` | the project's own checks on the final layouts, and each on its damaged input |
 | `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes) under `build/handoff`, after `make signoff` |
 | `make handoff-checks`, `make handoff-checks-bad` | the views checked against each other, and each check on a damaged view |
