@@ -102,10 +102,9 @@ insertion as credit there. The shift figures are hold into the handshake
 inputs (``cfg_data``), with over 140 ps in hand. At quad 0 the view's check
 at ``cfg_data[10]`` is 182.7 ps at SS, where the flat path through the
 quad's input buffer and hold cell to ``u_config.commas_minus1[2]`` needs
-167.1 ps from the pin. The view, written with the mode left free, keeps the
-worst check of either mode, and scan shift samples none of the D inputs that
-function uses, so a function-only check is the likely source; this was not
-traced path by path. Three constructions of the quad's views were tried: from the functional
+167.1 ps from the pin. The quad alone times the same single endpoint from ``cfg_data[10]`` in
+shift and with the mode left free, so the difference does not come from the
+mode; its cause was not found. Three constructions of the quad's views were tried: from the functional
 constraints (release 1.0, which failed every shift figure for want of these
 checks), with the mode left free (these 60 of 64), and the same with
 function's setup bounds on the handshake and scan inputs (the views came
