@@ -111,4 +111,11 @@ function's setup bounds on the handshake and scan inputs (the views came
 out the same, byte for byte). Both figures
 stay on the pending list; the chip should time these two crossings flat.
 
-``signoff run --release``: see the end of this record.
+``signoff run --release`` on each level, in the same clone, each with its
+own output folder (``-j 4`` and ``-j 6``, side by side, 32 minutes)::
+
+    SIGNOFF PASS vborx_quad: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS vborx: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+CI (``.ci/run`` on a clean clone of ``871c8e1`` with an empty HOME) passed
+in 28 minutes, beside the release run's hand-off steps.

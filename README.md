@@ -19,8 +19,9 @@ drawn.
 
 **Both levels are signed off, as release 1.1.** One `make signoff` on a
 clean checkout of commit `871c8e1` gave SIGNOFF PASS for the quad and for the
-top, and every check of the project's own passed on those layouts (the
-release run, [runs/release_1_1.rst](runs/release_1_1.rst)). Release 1.1
+top, every check of the project's own passed on those layouts, and
+`signoff run --release` passed at both levels (the release run,
+[runs/release_1_1.rst](runs/release_1_1.rst)). Release 1.1
 removes the top's hold buffers that no mode needed at their causes (3,091 to
 627), taps the SRAM read clocks below the cclk root and gives 87 um2 of the
 top's outline back. Two items stay open in `signoff/pending`: global routing
