@@ -26,8 +26,8 @@ removes the top's hold buffers that no mode needed at their causes (3,091 to
 627), taps the SRAM read clocks below the cclk root and gives 87 um2 of the
 top's outline back. Two items stay open in `signoff/pending`: global routing
 of the top ends 2 tracks over at two gcell edges (detailed routing is clean),
-and `make handoff-timing` finds the quad's timing views out of tolerance at
-quad 0 in two places (below).
+and `make handoff-timing` finds four of its 64 figures out of tolerance, at
+quads 0 and 3 (below).
 
 ## Releases
 
@@ -95,8 +95,13 @@ Open, in `signoff/pending` with their figures:
   timing has 57.8 ps in hand). Flat timing covers both.
 
 Also open, listed where they arise: 14 surviving mutants that no bench test
-catches yet (tb/README.rst). The top's worst hold at sign-off, +1.8 ps, is
-in scan shift at FF on `lockn_in` into its synchronizer.
+catches yet (tb/README.rst). Weaknesses of release 1.1, found in its runs:
+the top's worst hold at sign-off, +1.8 ps, is in scan shift at FF on
+`lockn_in` into its synchronizer; the scan trunk's 40 ps for the aclk leg
+rests on one layout's measurement of how far the routed aclk tree overran
+its estimate (top 40), and the flat shift skew rose to 90 ps of the 100
+allowed; the clock check reads its own SPEF without the flat check's rule
+on drivers that lack parasitics.
 
 RTL freeze: the RTL is frozen at commit `52d19a5`; a later RTL change needs a
 reason from a report, a review or a failing test, named in its commit. None
