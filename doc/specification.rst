@@ -1085,3 +1085,99 @@ clock's flop, so that the scan-out wire loads none of those paths. The flops
 of the reset synchronizers have an asynchronous reset, are not scan flops
 and stay out of the chains, and every clock gate is held open by
 ``test_mode``.
+
+Spare cells
+-----------
+
+From release 1.2 both levels carry spare cells in their base layers, so that
+a late change of function costs metal masks only. The quad is hardened once,
+so its spares serve every copy. They are added by the flow's ``spares``
+stage after scan stitching and before detailed placement
+(``flow/spares.tcl``).
+
+Each group holds the mix below, chosen for the changes that a block like
+this takes late. Every cell is from the RVT library, whose delays the
+design's logic mostly has.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 64
+
+   * - cell
+     - count
+     - use
+   * - ``NAND2xp5``, ``NOR2xp33``
+     - 2 each
+     - a gate added to a next-state or enable cone
+   * - ``INVx1``
+     - 2
+     - polarity of a select or enable
+   * - ``AOI21xp5``, ``OAI21xp5``
+     - 1 each
+     - a compare or a set and clear term in two levels
+   * - ``XOR2xp5``
+     - 1
+     - a counter bit
+   * - ``AO22x1``, ``AOI22xp5``
+     - 1 each
+     - a 2:1 selection in a read or write path (the kit has no mux cell)
+   * - ``BUFx2``, ``BUFx4``
+     - 1 each
+     - a long wire, or a setup or hold fix after a metal change
+   * - ``SDFHx1``
+     - 1
+     - a register bit, the same scan flop that the design's registers become
+   * - ``TIELOx1``
+     - 1
+     - holds every spare input of the group low
+
+Every spare input, the flop's clock, data and scan pins included, is on the
+group's tie net, and every output is open, so no spare toggles. The gates
+and the tie cell are dont_touch, so repair neither sizes nor removes them.
+The flop is not, because a dont_touch flop stops the tree builder. Its clock
+is tied and it lies on no clock net, so neither the scan stitch nor the tree
+sees it. Spares are named ``spare_NN_KIND`` (``spare_NN_tie`` and its net
+``spare_NN_low`` for the tie), but the project's checks tell an unused spare
+by its connections: every input on a tie net and no load. A spare that a
+change puts to use is therefore checked like any other cell.
+
+Groups stand on a grid, finer over the logic that late changes touch most:
+the box holding the middle 90% of the register block's and link control's
+flops at the top (``u_regs``, ``u_link_ctrl``), and of the configuration and
+status logic in the quad (``u_config``, ``u_status``). The rest of the core
+has a coarser grid. A grid point that falls on a macro, within 3 um of one
+(the SRAM halos and pin channels), in a fence or in a channel between quads
+moves to the nearest free place within half a pitch, or is dropped.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * -
+     - quad
+     - top
+   * - pitch over the control logic, elsewhere
+     - 12 um, 22 um
+     - 9 um, 20 um
+   * - groups (over the control logic)
+     - 10 (8)
+     - 32 (19)
+   * - cells, area
+     - 150, 14.0 um2
+     - 480, 44.8 um2
+   * - share of the other standard cells' area
+     - 0.90%
+     - 1.08%
+   * - farthest control flop from a group
+     - 15.5 um
+     - 26.9 um (``u_regs.ar_word[4]``)
+
+The figures are from the ``spares`` stage of release 1.2's layouts (quad 8,
+top 43), at global placement. Spares count as cells in the utilization.
+
+A change can see its timing in advance from the farthest distance. At the
+top, 26.9 um of wire is about 4.7 fF (0.173 fF/um) and 0.9 kOhm (32 Ohm/um),
+about 2 ps of wire delay at SS. The driver's share is larger: a ``NAND2xp5``
+that drives it is about 45 ps slower at SS than into one gate, a ``BUFx2``
+about 13 ps and a ``BUFx4`` about 5 ps. A patch that must cross that far
+puts the group's ``BUFx4`` at the end that drives.

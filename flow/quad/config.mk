@@ -47,6 +47,12 @@ export MAX_ROUTING_LAYER     = M6
 # scan: four chains on qclk
 export SCAN_CHAINS = 0 qclk 1 qclk 2 qclk 3 qclk
 
+# spare cells: groups at a 12 um pitch over the configuration and status
+# logic, and at 22 um elsewhere; 10 groups, 0.9% of the cell area
+include $(FLOW_DIR)/spares.mk
+export SPARE_DENSE = 12 u_config.* u_status.*
+export SPARE_PITCH = 22
+
 # placement
 export PLACE_DENSITY      = 0.66
 export GPL_TIMING_DRIVEN  = 1

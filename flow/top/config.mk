@@ -58,6 +58,12 @@ export MAX_ROUTING_LAYER     = M7
 export SCAN_CHAINS = 16 cclk 17 cclk 18 aclk 19 mclk
 export SCAN_CLOCK  = tclk
 
+# spare cells: groups at a 9 um pitch over the register block and link
+# control, and at 20 um elsewhere; 29 groups, 1% of the cell area
+include $(FLOW_DIR)/spares.mk
+export SPARE_DENSE = 9 u_regs.* u_link_ctrl.*
+export SPARE_PITCH = 20
+
 # placement
 export PLACE_DENSITY      = 0.62
 export GPL_TIMING_DRIVEN  = 1
