@@ -1,5 +1,5 @@
 # Equivalence of the quad's last netlist in CI, global placement with the
-# scan chains stitched, against the RTL (make include, from the project's root)
+# scan chains stitched and the spare cells in, against the RTL (make include, from the project's root)
 #
 #   make eqcheck-quad-placed       the stitched netlist proved against the RTL
 #   make eqcheck-quad-placed-bad   passes only if the proof fails on a copy
@@ -9,7 +9,7 @@
 # this file, so they appear only in prerequisites by name and in recipes.
 # When CI takes the quad further, the stage and its database below follow.
 
-PLACED_STAGE   := quad-scan-stitch
+PLACED_STAGE   := quad-spares
 PLACED_DB_FILE := 3_3_place_gp.odb
 PLACED_EQ_DIR  := $(BUILD)/quad/eqcheck_placed
 PLACED_NETLIST := $(BUILD)/quad/global_place.v

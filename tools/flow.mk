@@ -59,6 +59,7 @@ scan_swap_VARS = DESIGN_NAME
 global_place_VARS = PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN \
 	CELL_PAD_IN_SITES_GLOBAL_PLACEMENT DONT_BUFFER_PORTS
 scan_stitch_VARS = SCAN_CHAINS SCAN_CLOCK
+spares_VARS = SPARE_MIX SPARE_TIE_CELL SPARE_KEEPOUT SPARE_DENSE SPARE_PITCH QUAD_MASTER
 detail_place_VARS = CELL_PAD_IN_SITES_DETAIL_PLACEMENT
 cts_VARS = CORNERS HOLD_REPAIR_ARGS PORT_BUFFER_CELL SHIFT_HOLD_MARGIN SHIFT_OUTPUT_HOLD_RELIEF CTS_ARGS CAPTURE_PINS CLOCK_DELAY_CELL SRAM_CLOCK_PINS SRAM_CLOCK_INVERTER SRAM_CLOCK_TAP STATIC_PIN_TREES STATIC_PIN_SLEW_MARGIN ROOT_CLOCKS SCAN_TRUNK SCAN_TRUNK_ADJUST SKIP_CTS_REPAIR_TIMING SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
 	TNS_END_PERCENT SRAM_MASTER DONT_USE_CELLS
@@ -77,6 +78,7 @@ scan_swap_FILES = flow/scan_swap.tcl flow/netlist_util.tcl $(call results,$(1))/
 global_place_FILES = $(call results,$(1))/2_floorplan.odb $(call results,$(1))/2_floorplan.sdc
 scan_stitch_FILES = flow/scan_stitch.tcl flow/netlist_util.tcl \
 	$(call results,$(1))/3_3_place_gp_unstitched.odb
+spares_FILES = flow/spares.tcl flow/netlist_util.tcl $(call results,$(1))/3_3_place_gp_stitched.odb
 detail_place_FILES = $(call results,$(1))/3_3_place_gp.odb
 cts_FILES = flow/cts_pre.tcl flow/static_pins.tcl flow/cts_post.tcl flow/cts_shift.tcl flow/clock_util.tcl \
 	$($(1)_SDC) $($(1)_SHIFT_SDC) \
@@ -117,8 +119,11 @@ $(call stage,$(1),global_place,scan_swap,\
 	$(call orfs,$(1)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp && \
 	mv $(call results,$(1))/3_3_place_gp.odb $(call results,$(1))/3_3_place_gp_unstitched.odb)
 $(call stage,$(1),scan_stitch,global_place,\
-	$(call run_script,$(1),scan_stitch,3_3_scan_stitch))
-$(call stage,$(1),detail_place,scan_stitch,\
+	$(call run_script,$(1),scan_stitch,3_3_scan_stitch) && \
+	mv $(call results,$(1))/3_3_place_gp.odb $(call results,$(1))/3_3_place_gp_stitched.odb)
+$(call stage,$(1),spares,scan_stitch,\
+	$(call run_script,$(1),spares,3_3_spares))
+$(call stage,$(1),detail_place,spares,\
 	$(call orfs,$(1)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 $(call stage,$(1),cts,detail_place,\
 	$(call orfs,$(1)) do-4_1_cts && \
@@ -142,7 +147,7 @@ $(BUILD)/$(1)/place.def: $(call stamp,$(1),detail_place).done
 	ODB_FILE=$(call results,$(1))/3_place.odb DEF_FILE=$$@ \
 	  $(call orfs,$(1)) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=3_write_def
 
-$(BUILD)/$(1)/global_place.def: $(call stamp,$(1),scan_stitch).done
+$(BUILD)/$(1)/global_place.def: $(call stamp,$(1),spares).done
 	ODB_FILE=$(call results,$(1))/3_3_place_gp.odb DEF_FILE=$$@ \
 	  $(call orfs,$(1)) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=3_write_def_gp
 
