@@ -5,22 +5,30 @@ source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/5_4_eco_func.odb
 
-set ::clock_tree_built 1
-read_sdc $::env(SHIFT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Only shift paths miss here (scan data, and resets and handshake inputs
 # timed against the scan clock); function has no hold check on them, and
 # their functional bounds keep hundreds of ps in hand.
 remove_fillers
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing -exact
+
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints pick when they are read: on the extracted routes,
+# as sign-off picks it. Read before extraction, the pick came from wireless
+# arrivals, and the frame-memory inputs' shift hold read 5 ps better than
+# with the routed pick and 11 ps better than sign-off (top 43: +6.2, +1.1
+# and -4.6 ps at FF); every repair below prices all nets exactly for that
+# reason too, where its quick pricing read the same path at +0.4 ps.
+set ::clock_tree_built 1
+read_sdc $::env(SHIFT_SDC)
+set_propagated_clock [all_clocks]
 
 report_worst_slack -min
 repair_routed_timing -rounds 2 -skip_design -hold_margin $::env(ECO_HOLD_MARGIN) \
   -hold_args $::env(HOLD_REPAIR_ARGS) \
-  -extract_args [list -ext_model_file $::env(RCX_RULES)]
+  -extract_args [list -ext_model_file $::env(RCX_RULES) -exact]
 report_worst_slack -min
 report_worst_slack -max
 
