@@ -44,13 +44,16 @@ ci-quad: $(BUILD)/quad/global_place.def $(BUILD)/quad/pnr/settings.txt
 	$(call check_floorplan,quad,$(BUILD)/quad/global_place.def,global_place)
 
 # The check must fail on a damaged layout: tests/cases/check_floorplan_bad.tcl
-# turns an SRAM, moves a pin and a cell and raises the top routing layer.
+# turns an SRAM, moves a pin and a cell, raises the top routing layer, and
+# takes the clocks from two flops of chains 18 and 19 and from a spare flop
+# that it gives logic at D.
 .PHONY: check-floorplan-bad
 check-floorplan-bad: $(BUILD)/top/place.def $(BUILD)/top/pnr/settings.txt
 	@CHECK_EDITS=tests/cases/check_floorplan_bad.tcl $(call check_floorplan,top,$(BUILD)/top/place.def,place) \
 	  > $(BUILD)/top/check_floorplan_bad.log 2>&1; status=$$?; grep '^FAIL\|passed' $(BUILD)/top/check_floorplan_bad.log; \
 	  test $$status -ne 0 && for what in 'route up to M7' 'stands MY' \
-	    'pix_data|pix_ctrl|pix_valid' 'the strip holds no other cell'; do \
+	    'pix_data|pix_ctrl|pix_valid' 'the strip holds no other cell' \
+	    'chain 18 stays on aclk' 'chain 19 stays on mclk' 'every scan flop is on a chain .* (1 not)'; do \
 	    grep -q "^FAIL.*$$what" $(BUILD)/top/check_floorplan_bad.log || { echo "not found: $$what"; exit 1; }; \
 	  done
 
@@ -83,3 +86,17 @@ bench: $(BENCH_DIR)/Vvborx_tb
 .PHONY: model
 model:
 	$(MAKE) -C model/murphi
+
+# The top's trees below their root muxes at SS, on the tree stage's
+# estimates and on the routed layout with sign-off's parasitics: the scan
+# trunk's aclk adjustment rests on the difference
+.PHONY: top-clock-excess
+top-clock-excess: $(BUILD)/top/reports/clock_excess.rpt
+$(BUILD)/top/reports/clock_excess.rpt: $(call stamp,top,final).done flow/report_clock_excess.tcl \
+		$(BUILD)/signoff/vborx/parasitics/SS.spef
+	@mkdir -p $(@D)
+	rm -f $@
+	EXCESS_STAGE=estimate EXCESS_REPORT=$@ $(call run_script,top,report_clock_excess,6_excess_estimate) CORNERS=slow
+	EXCESS_STAGE=routed EXCESS_SPEF=$(BUILD)/signoff/vborx/parasitics/SS.spef EXCESS_REPORT=$@ \
+	  $(call run_script,top,report_clock_excess,6_excess_routed) CORNERS=slow
+	@cat $@

@@ -8,7 +8,8 @@ cases, found by reading the plan, came later (C1 to C4). Each row gives the
 failing case, its severity, the fix now in the specification, and the test or
 run that covers it. Bench runs are named by their ``+test=`` argument. The
 changes to test mode and the scan clock made during hold closure were
-reviewed the same way (T1 to T4).
+reviewed the same way (T1 to T4), and so was the plan for spare cells and
+the metal-only change of release 1.3 (E1 to E5).
 
 .. list-table::
    :header-rows: 1
@@ -194,3 +195,52 @@ reviewed the same way (T1 to T4).
        reason: the reset nets are constant in shift and take no hold
        repair.
      - the scan shift simulation (resets held high)
+   * - E1
+     - Spare flops made after global placement exist before the scan
+       stitch, which takes every scan flop and stops on one with no clock
+       of a chain. Made after it, an unused scan-type spare fails the scan
+       shift check's flop count, the floorplan check's rule that every scan
+       flop is on a chain, and the clock check's sinks.
+     - blocks release 1.2
+     - Spares are created after the stitch, and each of those checks tells
+       an unused spare by its tied clock and inputs and open outputs, not
+       by its name, so a spare put to use is checked like any other cell.
+     - release 1.2's checks, and their damaged cases, in which a working
+       flop has lost its clock
+   * - E2
+     - A dont_touch spare flop stops the tree builder.
+     - blocks release 1.2
+     - Spare gates and tie cells are dont_touch. Spare flops are not; their
+       clock pins are tied and on no clock net.
+     - the release 1.2 top and quad through the tree stage and sign-off
+   * - E3
+     - The router's incremental mode moves neighbouring wires and clock
+       trunks whatever their wire type. The patch lands beside the
+       ``lockn_in`` synchronizer, whose shift hold at FF was +1.8 ps in
+       release 1.1, so a moved leaf or added load can fail hold outside the
+       patch.
+     - blocks sign-off of release 1.3
+     - Every other net's wires are held while only the patch's nets are
+       routed, new flops avoid that synchronizer's clock leaves, and hold
+       is read at every endpoint of a leaf that the patch loads.
+     - the ECO's sign-off (``frozen``: ``nets_rerouted`` against the
+       patch's nets) and its record
+   * - E4
+     - Software sets a 1,024-cycle hold for a slow transmitter, then pulses
+       ``aresetn`` alone while the link is up: ``htpdn`` rises, the field
+       would return to 0, and the hold after the fall of ``htpdn`` would be
+       256 cycles, the training model's counterexample ``hold_after_htpdn``
+       again.
+     - wrong function
+     - The field is kept across ``aresetn`` alone and ``crst_n`` alone and
+       clears only when both are asserted together.
+     - bench ``resets`` and the hold-setting run of release 1.3's bench,
+       with the field set
+   * - E5
+     - The floorplan check holds the chains on one clock within one flop of
+       each other. New flops left unscanned fail the chain checks, and
+       joining them needs a restitch where the two ``cclk`` chains meet.
+     - blocks release 1.3
+     - New flops are listed as unscanned, with their reason, in a list that
+       the scan shift check and the floorplan check both read.
+     - the scan shift check through all 20 chains on the ECO'd top

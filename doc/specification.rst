@@ -1181,3 +1181,14 @@ about 2 ps of wire delay at SS. The driver's share is larger: a ``NAND2xp5``
 that drives it is about 45 ps slower at SS than into one gate, a ``BUFx2``
 about 13 ps and a ``BUFx4`` about 5 ps. A patch that must cross that far
 puts the group's ``BUFx4`` at the end that drives.
+
+The project's own checks leave unused spares out where a working cell would
+fail them. The scan shift check leaves unused spare flops out of the flops
+that the chains must hold, and the floorplan check out of its rule that every
+scan flop is on a chain; chain balance is judged on the traced chains. The
+clock check does not count them as clock sinks, and the hold report leaves
+them out of its rule that every register has a clock. They count as cells in
+the utilization and the cell shares, never as hold buffers, and flat timing
+and the clock check list their open outputs as a kind of their own among
+drivers without parasitics. Each of these checks fails on a damaged layout in
+which a working flop has lost its clock.

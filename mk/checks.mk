@@ -85,7 +85,7 @@ endef
 
 $(CHECKS)/%/netlist.v: FORCE
 	@mkdir -p $(@D)
-	CHECK_LEFS="$(call level_lefs,$*)" CHECK_DEF=$(call level_def,$*) NETLIST_FILE=$@ \
+	CHECK_LEFS="$(call level_lefs,$*)" CHECK_DEF=$(call level_def,$*) NETLIST_FILE=$@ SPARES_FILE=$(@D)/spares.txt \
 	  timeout $(CHECK_TIMEOUT) $(CHECK_OPENROAD) -no_splash -threads 1 -exit scripts/netlist_from_def.tcl \
 	  > $(@D)/netlist.log 2>&1 || { tail -5 $(@D)/netlist.log; rm -f $@; exit 1; }
 
@@ -125,12 +125,12 @@ SCAN_BENCH := tb/vborx_scan_check.sv
 
 $(CHECKS)/scan/quad.args: $(CHECKS)/quad/netlist.v FORCE
 	@mkdir -p $(@D)
-	tclsh scripts/scan_expect.tcl $@ $(QUAD_SCAN_RECORD) $< 0
+	tclsh scripts/scan_expect.tcl $@ $(QUAD_SCAN_RECORD) $< $(CHECKS)/quad/spares.txt 0
 
 $(CHECKS)/scan/top.args: $(CHECKS)/top/netlist.v $(CHECKS)/quad/netlist.v FORCE
 	@mkdir -p $(@D)
-	tclsh scripts/scan_expect.tcl $@ $(TOP_SCAN_RECORD) $< 0 \
-	  $(QUAD_SCAN_RECORD) $(CHECKS)/quad/netlist.v "0 4 8 12"
+	tclsh scripts/scan_expect.tcl $@ $(TOP_SCAN_RECORD) $< $(CHECKS)/top/spares.txt 0 \
+	  $(QUAD_SCAN_RECORD) $(CHECKS)/quad/netlist.v $(CHECKS)/quad/spares.txt "0 4 8 12"
 
 check-scan: check-scan-quad check-scan-top
 
@@ -148,19 +148,34 @@ check-scan-top: $(CHECKS)/scan/top.args $(CHECKS)/models/cells.v
 	  grep -q '^SCAN PASS' $(CHECKS)/scan/top.log && test $$status -eq 0 \
 	  || { tail -3 $(CHECKS)/scan/top.log; exit 1; }
 
-# chain 1 of the quad broken by tests/cases/scan_chain_bad.tcl
-$(CHECKS)/scan_bad/netlist.v: FORCE
+# Damaged quad netlists: chain 1 broken by tests/cases/scan_chain_bad.tcl;
+# the third flops of chains 3 and 2 without their clocks, and a spare flop
+# with logic at D but its clock tied, by tests/cases/flop_clock_bad.tcl.
+# The expected chains must miss the spare taken into use, and the two
+# chains must fail in the bench.
+$(CHECKS)/scan_bad/netlist.v: SCAN_CASE := tests/cases/scan_chain_bad.tcl
+$(CHECKS)/scan_clock_bad/netlist.v: SCAN_CASE := tests/cases/flop_clock_bad.tcl
+$(CHECKS)/scan_bad/netlist.v $(CHECKS)/scan_clock_bad/netlist.v: FORCE
 	@mkdir -p $(@D)
-	CHECK_LEFS="$(KIT_LEFS)" CHECK_DEF=$(QUAD_CHECK_DEF) NETLIST_FILE=$@ \
-	  CHECK_EDITS=tests/cases/scan_chain_bad.tcl \
+	CHECK_LEFS="$(KIT_LEFS)" CHECK_DEF=$(QUAD_CHECK_DEF) NETLIST_FILE=$@ SPARES_FILE=$(@D)/spares.txt \
+	  CHECK_EDITS=$(SCAN_CASE) \
 	  timeout $(CHECK_TIMEOUT) $(CHECK_OPENROAD) -no_splash -threads 1 -exit scripts/netlist_from_def.tcl \
 	  > $(@D)/netlist.log 2>&1 || { tail -5 $(@D)/netlist.log; rm -f $@; exit 1; }
 
-check-scan-bad: $(CHECKS)/scan_bad/netlist.v $(CHECKS)/scan/quad.args $(CHECKS)/models/cells.v
+check-scan-bad: $(CHECKS)/scan_bad/netlist.v $(CHECKS)/scan_clock_bad/netlist.v $(CHECKS)/scan/quad.args \
+		$(CHECKS)/models/cells.v
 	$(call expect_failure,$(CHECKS)/scan_bad/scan.log,\
 	  $(call gate_sim,vborx_quad_scan_tb,$(CHECKS)/models/cells.v $< $(SCAN_BENCH) tb/vborx_quad_scan_tb.sv,\
 	  $(CHECKS)/scan/quad.args,$(CHECKS)/scan_bad/scan.log),\
 	  '^FAIL chain 1: ' '^pass chain 0: ' '^pass chain 3: ')
+	$(call expect_failure,$(CHECKS)/scan_clock_bad/expect.log,\
+	  tclsh scripts/scan_expect.tcl $(CHECKS)/scan_clock_bad/quad.args $(QUAD_SCAN_RECORD) \
+	  $(CHECKS)/scan_clock_bad/netlist.v $(CHECKS)/scan_clock_bad/spares.txt 0,\
+	  '^FAIL [^ ]+ holds [0-9]+ scan flops besides [0-9]+ unused spares. the chains of ')
+	$(call expect_failure,$(CHECKS)/scan_clock_bad/scan.log,\
+	  $(call gate_sim,vborx_quad_scan_tb,$(CHECKS)/models/cells.v $(CHECKS)/scan_clock_bad/netlist.v \
+	  $(SCAN_BENCH) tb/vborx_quad_scan_tb.sv,$(CHECKS)/scan/quad.args,$(CHECKS)/scan_clock_bad/scan.log),\
+	  '^FAIL chain 2: ' '^FAIL chain 3: ' '^pass chain 0: ' '^pass chain 1: ')
 
 # unknowns after reset, on the RTL in four states; the simulator is set in tools/
 RESET_X_FILES = $(shell jq -r '.files[]' design.json) rtl/fakeregfile_64x64.sv \
@@ -224,7 +239,7 @@ FLAT_CLOCK_INPUTS = $(CHECKS)/top/netlist.v $(CHECKS)/quad/netlist.v \
 	$(if $(TOP_SPEF),,$(CHECKS)/top/estimated.spef) \
 	$(if $(QUAD_SPEF),,$(CHECKS)/quad/estimated.spef)
 
-# $(1) session, $(2) edits
+# $(1) session, $(2) edits, $(3) the level's SPEF in place of sign-off's
 clock_session = CHECK_LEVEL=$(call session_level,$(1)) CHECK_MODE=$(call session_mode,$(1)) \
 	CHECK_CORNER=$(call session_corner,$(1)) \
 	CHECK_SDC=$(call level_sdc,$(call session_level,$(1)),$(call session_mode,$(1))) \
@@ -238,7 +253,7 @@ clock_session = CHECK_LEVEL=$(call session_level,$(1)) CHECK_MODE=$(call session
 	  CHECK_LIBS="$(call level_libs,$(call session_level,$(1)),$(call session_corner,$(1)))" \
 	  CHECK_LEFS="$(call level_lefs,$(call session_level,$(1)))" \
 	  CHECK_DEF=$(call level_def,$(call session_level,$(1))) \
-	  CHECK_SPEF=$(call level_spef,$(call session_level,$(1)),$(call session_corner,$(1))) \
+	  CHECK_SPEF=$(or $(3),$(call level_spef,$(call session_level,$(1)),$(call session_corner,$(1)))) \
 	  CHECK_RC=$(KIT_DIR)/setRC.tcl \
 	  timeout $(CHECK_TIMEOUT) $(CHECK_OPENROAD) -no_splash -threads 1 -exit scripts/check_clocks.tcl)
 
@@ -246,11 +261,27 @@ check-clocks: $(FLAT_CLOCK_INPUTS)
 	$(call run_sessions,clocks,$(CLOCK_SESSIONS),clock_session)
 	@$(call summarize,clocks,$(CLOCK_SESSIONS))
 
-# eight delay cells in front of a capture flop's clock pin (tests/cases/clock_bad.tcl)
-check-clocks-bad:
+# Eight delay cells in front of a capture flop's clock pin
+# (tests/cases/clock_bad.tcl); two flops without their clocks and a spare
+# flop taken into use without one (tests/cases/flop_clock_bad.tcl), three
+# sinks without a clock, however many spares stay unused; then the quad's FF
+# parasitics without the wires of qclk (tests/cases/flat_timing_spef_bad.tcl).
+CLOCKS_BAD_SPEF := $(CHECKS)/clocks_bad/vborx_quad_FF.spef
+
+$(CLOCKS_BAD_SPEF): FORCE
+	@mkdir -p $(@D)
+	tclsh tests/cases/flat_timing_spef_bad.tcl $(call level_spef,quad,FF) $@ qclk
+
+check-clocks-bad: $(CLOCKS_BAD_SPEF)
 	$(call expect_failure,$(CHECKS)/clocks_bad/quad-func-FF.log,\
 	  $(call clock_session,quad-func-FF,tests/cases/clock_bad.tcl),\
 	  '^FAIL capture flops' '^FAIL qclk: skew')
+	$(call expect_failure,$(CHECKS)/clocks_bad/quad-func-FF-flops.log,\
+	  $(call clock_session,quad-func-FF,tests/cases/flop_clock_bad.tcl),\
+	  '^FAIL 3 sinks have no clock in func. ')
+	$(call expect_failure,$(CHECKS)/clocks_bad/quad-func-FF-spef.log,\
+	  $(call clock_session,quad-func-FF,,$(CLOCKS_BAD_SPEF)),\
+	  '^FAIL drivers of timed nets without parasitics: 1 \(qclk on qclk\)$$')
 
 # The kit's clock gates pass no clock in the timer while their test enable
 # is held at 1, because the arc from CLK to GCLK has a condition, and the
@@ -334,8 +365,9 @@ hold-report: $(CHECKS)/top/netlist.v $(CHECKS)/quad/netlist.v $(TIMING_LIBS)
 
 # Damaged inputs, on a copy of the last hold report's sessions: the quad's
 # func FF session again with tests/cases/hold_report_bad.tcl (a nanosecond of
-# hold asked at the sample inputs, and unconnected hold buffers), then the
-# same set less one session and with a line cut short.
+# hold asked at the sample inputs, unconnected hold buffers, and a working
+# flop clocked from a tie net), then the same set less one session and with
+# a line cut short.
 HOLD_BAD := $(CHECKS)/hold_bad
 
 hold-report-bad: $(CHECKS)/quad/netlist.v $(TIMING_LIBS)
@@ -347,7 +379,8 @@ hold-report-bad: $(CHECKS)/quad/netlist.v $(TIMING_LIBS)
 	  > $(HOLD_BAD)/quad-func-FF.log 2>&1 || { tail -5 $(HOLD_BAD)/quad-func-FF.log; exit 1; }
 	$(call expect_failure,$(HOLD_BAD)/judged.log,\
 	  $(call hold_table,$(HOLD_BAD)/judged,$(HOLD_BAD)/hold_closure.rst,hold-report-bad,damaged copy),\
-	  '^FAIL hold quad func FF: -[0-9]{3}[0-9]*\.[0-9] ps. input port to register' '^FAIL hold buffers quad: ')
+	  '^FAIL hold quad func FF: -[0-9]{3}[0-9]*\.[0-9] ps. input port to register' '^FAIL hold buffers quad: ' \
+	  '^FAIL hold quad func FF: 1 registers without a clock. ')
 	@cp $(HOLD_BAD)/judged/*.txt $(HOLD_BAD)/broken/
 	@rm $(HOLD_BAD)/broken/quad-shift-SS.txt
 	@echo "group same_clock -1.0" >> $(HOLD_BAD)/broken/top-func-TT.txt

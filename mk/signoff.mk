@@ -1,7 +1,8 @@
 # Sign-off from a clean checkout: every level built to GDS, then the sign-off
 # command on the quad and then the top (one whole run at a time, since each
 # takes most of the machine's memory), then the project's own checks on the
-# final layouts and sign-off's parasitics. Every step runs even after a miss,
+# final layouts and sign-off's parasitics, with the top's routed clock trees
+# against their estimates. Every step runs even after a miss,
 # and the target fails if any of them did.
 SIGNOFF_JOBS ?= 8
 
@@ -13,4 +14,5 @@ signoff: quad-final quad-abstract top-final
 	$(MAKE) --no-print-directory -k checks CHECK_STAGE=final CHECK_JOBS=$(SIGNOFF_JOBS) \
 	  HOLD_RUN="make signoff at commit $$(git rev-parse --short HEAD)" || status=1; \
 	$(MAKE) --no-print-directory check-floorplan-final || status=1; \
+	$(MAKE) --no-print-directory top-clock-excess PNR_CORES=$(SIGNOFF_JOBS) || status=1; \
 	exit $$status

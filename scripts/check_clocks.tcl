@@ -6,7 +6,10 @@
 #
 # Insertion runs from the clock's port to each sink at the sink's own edge,
 # on late arrivals; skew is the spread of those arrivals over the registers
-# of one clock. Exits 1 on a miss, or where a sink has no clock.
+# of one clock. Exits 1 on a miss, where a sink has no clock, or where a
+# timed net lacks the parasitics that were read.
+source [file join [file dirname [info script]] check_util.tcl]
+
 set level $::env(CHECK_LEVEL)
 set mode $::env(CHECK_MODE)
 set corner $::env(CHECK_CORNER)
@@ -30,10 +33,6 @@ if { $level eq "flat" } {
     read_lef $lef
   }
   read_def $::env(CHECK_DEF)
-}
-
-if { [info exists ::env(CHECK_EDITS)] && $::env(CHECK_EDITS) ne "" } {
-  source $::env(CHECK_EDITS)
 }
 
 read_sdc $::env(CHECK_SDC)
@@ -68,17 +67,35 @@ if { $level eq "flat" } {
 } elseif { $spef ne "" } {
   read_spef $spef
   set parasitics $spef
-} else {
+}
+if { $level eq "flat" || $spef ne "" } {
+  if { [judge_annotation $level [unused_spares]] > 0 } {
+    exit 1
+  }
+}
+
+# Edits come after the parasitics are judged, since the parasitics belong to
+# the layout as read. Wires are estimated after the edits, so that the cells
+# that they add get wires too.
+if { [info exists ::env(CHECK_EDITS)] && $::env(CHECK_EDITS) ne "" } {
+  source $::env(CHECK_EDITS)
+}
+set spares [unused_spares]
+if { $level ne "flat" && $spef eq "" } {
   source $::env(CHECK_RC)
   estimate_parasitics -placement
   set parasitics "estimated from the placement"
 }
 
-# sinks: register clock pins, and both clock pins of every SRAM
+# sinks: register clock pins, and both clock pins of every SRAM; an unused
+# spare flop has its clock pin tied and is no sink
 set sinks {}
+set spare_flops 0
 foreach cell [get_cells -hierarchical *] {
   set ref [get_property $cell ref_name]
-  if { [regexp {^(SDF|DFF|DHL|DLL)} $ref] } {
+  if { [regexp {^(SDF|DFF|DHL|DLL)} $ref] && [dict exists $spares [get_full_name $cell]] } {
+    incr spare_flops
+  } elseif { [regexp {^(SDF|DFF|DHL|DLL)} $ref] } {
     set edge [expr { [regexp {^(SDFL|DFFL|DLL)} $ref] ? "f" : "r" }]
     lappend sinks [list [get_pins -of_objects $cell -filter "name == CLK"] $edge register]
   } elseif { $ref eq "fakeregfile_64x64" } {
@@ -173,7 +190,8 @@ proc judge { ok text } {
   }
 }
 
-puts "$level $mode $corner: [llength $sinks] clock sinks, parasitics $parasitics"
+puts "$level $mode $corner: [llength $sinks] clock sinks ($spare_flops unused spare flops left out),\
+  parasitics $parasitics"
 if { [llength $unclocked] == 0 } {
   judge 1 "every sink has a clock in $mode"
 } else {

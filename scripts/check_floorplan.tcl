@@ -4,6 +4,7 @@
 # CHECK_STAGE (place or final; place when unset) and optionally CHECK_EDITS,
 # a script run on the layout before the checks.
 source [file join [file dirname [info script]] .. flow netlist_util.tcl]
+source [file join [file dirname [info script]] check_util.tcl]
 
 set level $::env(CHECK_LEVEL)
 foreach lef $::env(CHECK_LEFS) {
@@ -23,6 +24,7 @@ close $file
 if { [info exists ::env(CHECK_EDITS)] && $::env(CHECK_EDITS) ne "" } {
   source $::env(CHECK_EDITS)
 }
+set spares [unused_spares]
 
 set passed 0
 set failed 0
@@ -151,7 +153,7 @@ proc check_side { pattern side } {
 }
 
 # utilization: cells and taps, and at the top SRAMs, over the core less
-# blocks; fillers are not cells
+# blocks; spare cells count as cells, fillers do not
 set cells 0.0
 set blocks 0.0
 foreach inst [$block getInsts] {
@@ -293,13 +295,24 @@ foreach { index clock } $chains {
     "chain $index does not end on a flop fed from a port or another clock ([$last getName])"
   dict lappend lengths $clock [llength $flops]
 }
+
+# Unused spare flops stay off the chains. The balance counts the traced
+# chains, which hold no unused spare, since a flop on a chain has its SI on
+# logic.
 set missing {}
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if { [is_scan_flop [[$inst getMaster] getName]] && ![dict exists $on_chain [$inst getName]] } {
+  if { ![is_scan_flop [[$inst getMaster] getName]] || [dict exists $on_chain [$inst getName]] } {
+    continue
+  }
+  if { [dict exists $spares [$inst getName]] } {
+    incr spare_flops
+  } else {
     lappend missing [$inst getName]
   }
 }
-check [expr { [llength $missing] == 0 }] "every scan flop is on a chain ([llength $missing] not)"
+check [expr { [llength $missing] == 0 }] \
+  "every scan flop is on a chain but the $spare_flops unused spares ([llength $missing] not) [lrange $missing 0 2]"
 dict for { clock counts } $lengths {
   set spread [expr { [tcl::mathfunc::max {*}$counts] - [tcl::mathfunc::min {*}$counts] }]
   check [expr { $spread <= 1 }] "the chains on $clock are balanced ($counts)"

@@ -11,6 +11,10 @@ if { ![info exists ::env(CHECK_SPEF)] || $::env(CHECK_SPEF) eq "" } {
   exit 1
 }
 source [file join [file dirname [info script]] timing_view.tcl]
+
+# unused spares again, after the edits
+set spares [unused_spares]
+
 set result [open $result_file.new w]
 puts $result [list session $level $mode $corner]
 puts $result [list parasitics {*}[expr { $level eq "flat" ? [list $spef $quad_spef] : [list $spef] }]]
@@ -19,10 +23,13 @@ puts $result [list parasitics {*}[expr { $level eq "flat" ? [list $spef $quad_sp
 # Cells as scripts/check_cell_share.tcl counts them: SRAMs, quads, taps,
 # fillers and decaps left out. A hold buffer is named hold<N> by the repair,
 # or is one of the kit's delay cells (HB*) other than the port buffers.
+# Unused spare cells count as cells and never as hold buffers.
 set cell_count 0
 set cell_area 0.0
 set hold_buffers {}
 set hold_area 0.0
+set spare_count 0
+set spare_area 0.0
 foreach cell [get_cells -hierarchical *] {
   if { [get_property $cell is_hierarchical] } {
     continue
@@ -38,6 +45,11 @@ foreach cell [get_cells -hierarchical *] {
   set area [get_property [get_lib_cells -of_objects $cell] area]
   incr cell_count
   set cell_area [expr { $cell_area + $area }]
+  if { [dict exists $spares [get_full_name $cell]] } {
+    incr spare_count
+    set spare_area [expr { $spare_area + $area }]
+    continue
+  }
   set name [get_property $cell name]
   if { [regexp {^hold[0-9]+$} $name] || ([regexp {^HB[0-9]} $ref] && ![regexp {^(input|output)[0-9]+$} $name]) } {
     lappend hold_buffers [list $cell $ref $area]
@@ -50,8 +62,24 @@ if { $cell_count == 0 } {
 }
 puts $result [list cells $cell_count [format %.4f $cell_area]]
 puts $result [list hold_cells [llength $hold_buffers] [format %.4f $hold_area]]
-puts [format "%s %s %s: %d cells, %.2f um2; %d hold buffers, %.2f um2 (%.2f%%)" $level $mode $corner \
-  $cell_count $cell_area [llength $hold_buffers] $hold_area [expr { 100.0 * $hold_area / $cell_area }]]
+puts $result [list spares $spare_count [format %.4f $spare_area]]
+puts [format "%s %s %s: %d cells, %.2f um2; %d hold buffers, %.2f um2 (%.2f%%); %d unused spares" $level $mode \
+  $corner $cell_count $cell_area [llength $hold_buffers] $hold_area [expr { 100.0 * $hold_area / $cell_area }] \
+  $spare_count]
+
+# Registers without a clock have no hold check, so the table fails on them.
+# An unused spare flop has its clock pin tied and is left out.
+set unclocked {}
+foreach cell [get_cells -hierarchical *] {
+  if { [regexp {^(SDF|DFF|DHL|DLL)} [get_property $cell ref_name]]
+       && ![dict exists $spares [get_full_name $cell]] } {
+    set clock_pin [get_pins -of_objects $cell -filter "name == CLK"]
+    if { [llength [get_property $clock_pin clocks]] == 0 } {
+      lappend unclocked [get_full_name $cell]
+    }
+  }
+}
+puts $result [list unclocked [llength $unclocked] [lrange [lsort $unclocked] 0 2]]
 
 set hold_names [dict create]
 foreach entry $hold_buffers {

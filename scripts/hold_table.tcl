@@ -79,8 +79,12 @@ foreach level $levels {
             set ok [expr { $count == ($level eq "flat" ? 3 : 2) }]
             set parasitics [lrange $line 1 end]
           }
-          cells - hold_cells {
+          cells - hold_cells - spares {
             set ok [expr { $count == 3 && [string is integer -strict [lindex $line 1]] && [number [lindex $line 2]] }]
+            set values($head) [lrange $line 1 2]
+          }
+          unclocked {
+            set ok [expr { $count == 3 && [string is integer -strict [lindex $line 1]] }]
             set values($head) [lrange $line 1 2]
           }
           group {
@@ -114,7 +118,7 @@ foreach level $levels {
         }
         lappend seen $head
       }
-      foreach section { session parasitics cells hold_cells group end } {
+      foreach section { session parasitics cells hold_cells spares unclocked group end } {
         if { $section ni $seen } {
           fail "no $section section in $file"
           incr broken
@@ -126,7 +130,7 @@ foreach level $levels {
       }
       if { $broken == 0 } {
         dict set data $level,$mode,$corner [dict create parasitics $parasitics groups $groups buffers $buffers \
-          cells $values(cells) hold_cells $values(hold_cells)]
+          cells $values(cells) hold_cells $values(hold_cells) spares $values(spares) unclocked $values(unclocked)]
       }
     }
   }
@@ -160,22 +164,36 @@ foreach level $levels {
   }
 }
 
+# registers without a clock, which have no hold check (unused spares left out)
+foreach level $levels {
+  foreach mode $modes {
+    foreach corner $corners {
+      lassign [dict get $data $level,$mode,$corner unclocked] count names
+      if { $count > 0 } {
+        fail "hold $level $mode $corner: $count registers without a clock, so no hold check at them\
+          ([join $names {, }][expr { $count > [llength $names] ? ", ..." : "" }])"
+      }
+    }
+  }
+}
+
 # hold-buffer share; every session of a level must count the same netlist
 foreach level $levels {
   set counts {}
   foreach key [dict keys $data $level,*] {
-    lappend counts [list {*}[dict get $data $key cells] {*}[dict get $data $key hold_cells]]
+    lappend counts [list {*}[dict get $data $key cells] {*}[dict get $data $key hold_cells] \
+      {*}[dict get $data $key spares]]
   }
   set counts [lsort -unique $counts]
   if { [llength $counts] != 1 } {
     fail "the sessions of $level count [llength $counts] different netlists"
   }
   foreach count $counts {
-    lassign $count cell_count cell_area hold_count hold_area
+    lassign $count cell_count cell_area hold_count hold_area spare_count spare_area
     set share [expr { 100.0 * $hold_area / $cell_area }]
-    dict set shares $level [list $cell_count $cell_area $hold_count $hold_area $share]
-    set text [format "hold buffers %s: %d, %.2f um2 = %.2f%% of %.2f um2 cell area" $level $hold_count \
-      $hold_area $share $cell_area]
+    dict set shares $level [list $cell_count $cell_area $hold_count $hold_area $share $spare_count]
+    set text [format "hold buffers %s: %d, %.2f um2 = %.2f%% of %.2f um2 cell area (%d unused spares in it)" \
+      $level $hold_count $hold_area $share $cell_area $spare_count]
     if { ![dict exists $share_limit $level] } {
       puts "     $text"
       continue
@@ -341,15 +359,17 @@ foreach level $levels {
 append rst "Hold buffers\n------------\n\n"
 append rst "Hold buffers are counted in the final netlists as the cell-share check counts\n"
 append rst "them: cells named hold<N> by the repair and the kit's delay cells, over the\n"
-append rst "standard-cell area without taps, fillers, decaps, SRAMs and quads. The flat\n"
-append rst "view counts the top with its four quad copies, and has no limit of its own.\n\n"
+append rst "standard-cell area without taps, fillers, decaps, SRAMs and quads. Unused\n"
+append rst "spare cells (every input tied, no output load) count in the cell area and\n"
+append rst "never as hold buffers. The flat view counts the top with its four quad\n"
+append rst "copies, and has no limit of its own.\n\n"
 append rst ".. list-table::\n   :header-rows: 1\n\n"
-append rst [row { level "hold buffers" "area (um2)" "cell area (um2)" share limit }]
+append rst [row { level "hold buffers" "area (um2)" "cell area (um2)" share limit "unused spares" }]
 foreach level $levels {
-  lassign [dict get $shares $level] cell_count cell_area hold_count hold_area share
+  lassign [dict get $shares $level] cell_count cell_area hold_count hold_area share spare_count
   set limit [expr { [dict exists $share_limit $level] ? "under [format %.0f [dict get $share_limit $level]]%" : "none" }]
   append rst [row [list $level $hold_count [format %.2f $hold_area] [format %.2f $cell_area] \
-    [format %.2f%% $share] $limit]]
+    [format %.2f%% $share] $limit $spare_count]]
 }
 append rst "\n"
 

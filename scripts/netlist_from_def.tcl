@@ -1,7 +1,10 @@
 # Netlist of one level from its DEF, for the project's own checks, in the
-# open tool: CHECK_LEFS, CHECK_DEF, NETLIST_FILE, and optionally SPEF_FILE
-# with CHECK_LIBS and CHECK_RC (parasitics estimated from the placement) and
+# open tool: CHECK_LEFS, CHECK_DEF, NETLIST_FILE, and optionally SPARES_FILE
+# (the unused spare cells, a name and master a line), SPEF_FILE with
+# CHECK_LIBS and CHECK_RC (parasitics estimated from the placement) and
 # CHECK_EDITS, a script run on the layout before anything is written.
+source [file join [file dirname [info script]] check_util.tcl]
+
 set estimate [expr { [info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne "" }]
 
 foreach lef $::env(CHECK_LEFS) {
@@ -20,6 +23,17 @@ if { [info exists ::env(CHECK_EDITS)] && $::env(CHECK_EDITS) ne "" } {
 
 write_verilog $::env(NETLIST_FILE)
 puts "netlist: $::env(CHECK_DEF) -> $::env(NETLIST_FILE)"
+
+if { [info exists ::env(SPARES_FILE)] && $::env(SPARES_FILE) ne "" } {
+  set spares [unused_spares]
+  set file [open $::env(SPARES_FILE).new w]
+  dict for { name master } $spares {
+    puts $file [list $name $master]
+  }
+  close $file
+  file rename -force $::env(SPARES_FILE).new $::env(SPARES_FILE)
+  puts "unused spares: [dict size $spares] -> $::env(SPARES_FILE)"
+}
 
 # wire parasitics from the placement, for levels without an extracted SPEF
 if { $estimate } {

@@ -1,26 +1,27 @@
 # Expected shift count and polarity of every chain, as plusargs for the scan
 # bench, from the stitch record of each level and the netlist it stitched.
 #
-#   tclsh scripts/scan_expect.tcl OUT.args RECORD NETLIST BASES [RECORD NETLIST BASES ...]
+#   tclsh scripts/scan_expect.tcl OUT.args RECORD NETLIST SPARES BASES [RECORD NETLIST SPARES BASES ...]
 #
-# BASES lists where the record's chain k shows at the simulated ports
-# (k + base): {0} for the level itself, {0 4 8 12} for the four quads.
-# Exits 1 when a record or netlist is missing or unreadable, or when the
-# chains of a record do not hold every scan flop of its netlist.
+# SPARES lists the netlist's unused spare cells as scripts/netlist_from_def.tcl
+# writes them. BASES lists where the record's chain k shows at the simulated
+# ports (k + base): {0} for the level itself, {0 4 8 12} for the four quads.
+# Exits 1 when a file is missing or unreadable, or when the chains of a
+# record do not hold every scan flop of its netlist but the unused spares.
 
 proc fail { message } {
   puts "FAIL $message"
   exit 1
 }
 
-if { [llength $argv] < 4 || ([llength $argv] - 1) % 3 != 0 } {
-  fail "usage: scan_expect.tcl OUT.args RECORD NETLIST BASES ..."
+if { [llength $argv] < 5 || ([llength $argv] - 1) % 4 != 0 } {
+  fail "usage: scan_expect.tcl OUT.args RECORD NETLIST SPARES BASES ..."
 }
 set output [lindex $argv 0]
 
 set plusargs {}
-foreach { record netlist bases } [lrange $argv 1 end] {
-  foreach file [list $record $netlist] {
+foreach { record netlist spare_list bases } [lrange $argv 1 end] {
+  foreach file [list $record $netlist $spare_list] {
     if { ![file readable $file] } {
       fail "cannot read $file"
     }
@@ -43,24 +44,47 @@ foreach { record netlist bases } [lrange $argv 1 end] {
     fail "$record lists no chain"
   }
 
-  # every scan flop of the netlist on some chain
-  set flops 0
-  set handle [open $netlist]
+  # Every scan flop of the netlist on some chain, but the unused spares.
+  # Names are compared without escapes.
+  set spares [dict create]
+  set handle [open $spare_list]
   while { [gets $handle line] >= 0 } {
-    if { [regexp {^\s*SDF[HL]x[0-9]+_ASAP7_75t_[A-Z]+\s} $line] } {
-      incr flops
+    if { [catch { lassign $line name master }] || [llength $line] != 2 } {
+      fail "unparsed line in $spare_list: $line"
+    }
+    if { [regexp {^SDF[HL]x[0-9]+_ASAP7_75t_[A-Z]+$} $master] } {
+      dict set spares [string map {\\ {}} $name] 0
     }
   }
   close $handle
+  set flops 0
+  set handle [open $netlist]
+  while { [gets $handle line] >= 0 } {
+    if { [regexp {^\s*SDF[HL]x[0-9]+_ASAP7_75t_[A-Z]+\s+(\S+)} $line -> name] } {
+      set name [string map {\\ {}} $name]
+      if { [dict exists $spares $name] } {
+        dict set spares $name 1
+      } else {
+        incr flops
+      }
+    }
+  }
+  close $handle
+  dict for { name found } $spares {
+    if { !$found } {
+      fail "$spare_list names a spare flop $name that $netlist lacks"
+    }
+  }
   set stitched 0
   dict for { index chain } $chains {
     lassign $chain clock falling rising
     incr stitched [expr { $falling + $rising }]
   }
   if { $flops != $stitched } {
-    fail "$netlist holds $flops scan flops, the chains of $record $stitched"
+    fail "$netlist holds $flops scan flops besides [dict size $spares] unused spares, the chains of $record $stitched"
   }
-  puts "$netlist: $flops scan flops, all on the [dict size $chains] chains of $record"
+  puts "$netlist: $flops scan flops, all on the [dict size $chains] chains of $record;\
+    [dict size $spares] unused spare flops on none"
 
   # Each flop shifts on its own edge and inverts (QN). The bench drives just
   # after a rising edge and samples there, so where falling-edge flops lead

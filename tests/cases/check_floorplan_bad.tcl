@@ -1,7 +1,8 @@
 # Damage to a placed top, for the floorplan check to find: an east-column
 # SRAM turned R0 so its pins face the other SRAM's back, a pixel pin moved
-# to the west edge, a cell moved into the west strip, and the flow's top
-# routing layer raised to M8.
+# to the west edge, a cell moved into the west strip, the flow's top
+# routing layer raised to M8, and the flops of tests/cases/flop_clock_bad.tcl
+# without their clocks.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -29,3 +30,5 @@ foreach inst [$block getInsts] {
 }
 
 dict set ::settings MAX_ROUTING_LAYER M8
+
+source [file join [file dirname [info script]] flop_clock_bad.tcl]
