@@ -268,4 +268,5 @@ foreach inst [$block getInsts] {
 utl::report [format "Farthest control flop from a spare group: %s, %.1f um (Manhattan, at global placement)" \
   $farthest_name [um $farthest]]
 
+global_connect
 orfs_write_db $::env(RESULTS_DIR)/3_3_place_gp.odb
