@@ -46,14 +46,18 @@ ci-quad: $(BUILD)/quad/global_place.def $(BUILD)/quad/pnr/settings.txt
 # The check must fail on a damaged layout: tests/cases/check_floorplan_bad.tcl
 # turns an SRAM, moves a pin and a cell, raises the top routing layer, and
 # takes the clocks from two flops of chains 18 and 19 and from a spare flop
-# that it gives logic at D.
+# that it gives logic at D; the list of unscanned flops names a chained one.
 .PHONY: check-floorplan-bad
+check-floorplan-bad: TOP_UNSCANNED = $(BUILD)/top/unscanned_bad.txt
 check-floorplan-bad: $(BUILD)/top/place.def $(BUILD)/top/pnr/settings.txt
+	@awk '$$1 == "chain" { print $$8, "a flop on chain", $$2; exit }' \
+	  $(call results,top)/scan_chains.txt > $(BUILD)/top/unscanned_bad.txt
 	@CHECK_EDITS=tests/cases/check_floorplan_bad.tcl $(call check_floorplan,top,$(BUILD)/top/place.def,place) \
 	  > $(BUILD)/top/check_floorplan_bad.log 2>&1; status=$$?; grep '^FAIL\|passed' $(BUILD)/top/check_floorplan_bad.log; \
 	  test $$status -ne 0 && for what in 'route up to M7' 'stands MY' \
 	    'pix_data|pix_ctrl|pix_valid' 'the strip holds no other cell' \
-	    'chain 18 stays on aclk' 'chain 19 stays on mclk' 'every scan flop is on a chain .* (1 not)'; do \
+	    'chain 18 stays on aclk' 'chain 19 stays on mclk' 'every scan flop is on a chain .* (1 not)' \
+	    'no flop listed as unscanned is on a chain'; do \
 	    grep -q "^FAIL.*$$what" $(BUILD)/top/check_floorplan_bad.log || { echo "not found: $$what"; exit 1; }; \
 	  done
 

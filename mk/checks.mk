@@ -31,6 +31,8 @@ TOP_CHECK_DEF     ?= $(BUILD)/top/$(CHECK_STAGE).def
 QUAD_SCAN_RECORD  ?= $(BUILD)/quad/pnr/results/asap7/quad/base/scan_chains.txt
 TOP_SCAN_RECORD   ?= $(BUILD)/top/pnr/results/asap7/top/base/scan_chains.txt
 QUAD_ABSTRACT_DIR ?= $(BUILD)/quad/abstract
+# the top's flops that are in no chain by design (instance, register, reason)
+TOP_UNSCANNED     ?=
 # extracted parasitics, % standing for the corner (SS, TT, FF); empty
 # before routing
 QUAD_SPEF         ?= $(if $(filter final,$(CHECK_STAGE)),$(BUILD)/signoff/vborx_quad/parasitics/%.spef)
@@ -86,6 +88,7 @@ endef
 $(CHECKS)/%/netlist.v: FORCE
 	@mkdir -p $(@D)
 	CHECK_LEFS="$(call level_lefs,$*)" CHECK_DEF=$(call level_def,$*) NETLIST_FILE=$@ SPARES_FILE=$(@D)/spares.txt \
+	  UNSCANNED_FILE=$(if $(filter top,$*),$(TOP_UNSCANNED)) \
 	  timeout $(CHECK_TIMEOUT) $(CHECK_OPENROAD) -no_splash -threads 1 -exit scripts/netlist_from_def.tcl \
 	  > $(@D)/netlist.log 2>&1 || { tail -5 $(@D)/netlist.log; rm -f $@; exit 1; }
 
@@ -163,7 +166,7 @@ $(CHECKS)/scan_bad/netlist.v $(CHECKS)/scan_clock_bad/netlist.v: FORCE
 	  > $(@D)/netlist.log 2>&1 || { tail -5 $(@D)/netlist.log; rm -f $@; exit 1; }
 
 check-scan-bad: $(CHECKS)/scan_bad/netlist.v $(CHECKS)/scan_clock_bad/netlist.v $(CHECKS)/scan/quad.args \
-		$(CHECKS)/models/cells.v
+		$(CHECKS)/top/netlist.v $(CHECKS)/models/cells.v
 	$(call expect_failure,$(CHECKS)/scan_bad/scan.log,\
 	  $(call gate_sim,vborx_quad_scan_tb,$(CHECKS)/models/cells.v $< $(SCAN_BENCH) tb/vborx_quad_scan_tb.sv,\
 	  $(CHECKS)/scan/quad.args,$(CHECKS)/scan_bad/scan.log),\
@@ -171,7 +174,15 @@ check-scan-bad: $(CHECKS)/scan_bad/netlist.v $(CHECKS)/scan_clock_bad/netlist.v 
 	$(call expect_failure,$(CHECKS)/scan_clock_bad/expect.log,\
 	  tclsh scripts/scan_expect.tcl $(CHECKS)/scan_clock_bad/quad.args $(QUAD_SCAN_RECORD) \
 	  $(CHECKS)/scan_clock_bad/netlist.v $(CHECKS)/scan_clock_bad/spares.txt 0,\
-	  '^FAIL [^ ]+ holds [0-9]+ scan flops besides [0-9]+ unused spares. the chains of ')
+	  '^FAIL [^ ]+ holds [0-9]+ scan flops besides [0-9]+ unused spares and 0 listed unscanned flops. the chains of ')
+	@# a chained flop of the top listed as unscanned
+	@mkdir -p $(CHECKS)/scan_unscanned_bad
+	awk '$$1 == "chain" { print $$8, "SDFHx1_ASAP7_75t_R", "unscanned"; exit }' $(TOP_SCAN_RECORD) \
+	  | cat $(CHECKS)/top/spares.txt - > $(CHECKS)/scan_unscanned_bad/spares.txt
+	$(call expect_failure,$(CHECKS)/scan_unscanned_bad/expect.log,\
+	  tclsh scripts/scan_expect.tcl $(CHECKS)/scan_unscanned_bad/top.args $(TOP_SCAN_RECORD) \
+	  $(CHECKS)/top/netlist.v $(CHECKS)/scan_unscanned_bad/spares.txt 0,\
+	  '^FAIL [^ ]+ holds [0-9]+ scan flops besides [0-9]+ unused spares and 1 listed unscanned flops. the chains of ')
 	$(call expect_failure,$(CHECKS)/scan_clock_bad/scan.log,\
 	  $(call gate_sim,vborx_quad_scan_tb,$(CHECKS)/models/cells.v $(CHECKS)/scan_clock_bad/netlist.v \
 	  $(SCAN_BENCH) tb/vborx_quad_scan_tb.sv,$(CHECKS)/scan/quad.args,$(CHECKS)/scan_clock_bad/scan.log),\

@@ -299,20 +299,36 @@ foreach { index clock } $chains {
 # Unused spare flops stay off the chains. The balance counts the traced
 # chains, which hold no unused spare, since a flop on a chain has its SI on
 # logic.
+# Flops listed as unscanned (UNSCANNED_FILE) stay off them too, and a
+# listed flop on a chain fails.
 set missing {}
 set spare_flops 0
+lassign [unscanned_flops] unscanned unknown
+check [expr { [llength $unknown] == 0 }] \
+  "every flop listed as unscanned is a scan flop of the layout [lrange $unknown 0 2]"
+set listed_on_chain {}
 foreach inst [$block getInsts] {
-  if { ![is_scan_flop [[$inst getMaster] getName]] || [dict exists $on_chain [$inst getName]] } {
+  if { ![is_scan_flop [[$inst getMaster] getName]] } {
+    continue
+  }
+  set listed [expr { [lsearch -exact $unscanned [$inst getName]] >= 0 }]
+  if { [dict exists $on_chain [$inst getName]] } {
+    if { $listed } {
+      lappend listed_on_chain [$inst getName]
+    }
     continue
   }
   if { [dict exists $spares [$inst getName]] } {
     incr spare_flops
-  } else {
+  } elseif { !$listed } {
     lappend missing [$inst getName]
   }
 }
 check [expr { [llength $missing] == 0 }] \
-  "every scan flop is on a chain but the $spare_flops unused spares ([llength $missing] not) [lrange $missing 0 2]"
+  "every scan flop is on a chain but the $spare_flops unused spares and the [llength $unscanned] listed\
+   unscanned flops ([llength $missing] not) [lrange $missing 0 2]"
+check [expr { [llength $listed_on_chain] == 0 }] \
+  "no flop listed as unscanned is on a chain [lrange $listed_on_chain 0 2]"
 dict for { clock counts } $lengths {
   set spread [expr { [tcl::mathfunc::max {*}$counts] - [tcl::mathfunc::min {*}$counts] }]
   check [expr { $spread <= 1 }] "the chains on $clock are balanced ($counts)"

@@ -201,3 +201,29 @@ proc driver_kind { level spares pin net } {
     -group_path_count 1 -endpoint_path_count 1]
   return [expr { [llength $paths] > 0 ? "timed" : "untimed" }]
 }
+
+# Flops that are in no scan chain by design, from UNSCANNED_FILE (an
+# instance name first on each line, as the layout spells it, then its
+# register and the reason; # starts a comment). Returns the names that are
+# scan flops of the layout, and those that are not.
+proc unscanned_flops { } {
+  if { ![info exists ::env(UNSCANNED_FILE)] || $::env(UNSCANNED_FILE) eq "" } {
+    return [list {} {}]
+  }
+  set names {}
+  set unknown {}
+  set handle [open $::env(UNSCANNED_FILE)]
+  while { [gets $handle line] >= 0 } {
+    if { ![regexp {^\s*([^\s#]+)} $line -> name] } {
+      continue
+    }
+    set inst [[ord::get_db_block] findInst $name]
+    if { $inst eq "NULL" || ![regexp {^SDF[HL]x[0-9]+_} [[$inst getMaster] getName]] } {
+      lappend unknown $name
+    } else {
+      lappend names $name
+    }
+  }
+  close $handle
+  return [list $names $unknown]
+}

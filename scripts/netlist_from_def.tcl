@@ -1,6 +1,7 @@
 # Netlist of one level from its DEF, for the project's own checks, in the
 # open tool: CHECK_LEFS, CHECK_DEF, NETLIST_FILE, and optionally SPARES_FILE
-# (the unused spare cells, a name and master a line), SPEF_FILE with
+# (the unused spare cells, a name and master a line; with UNSCANNED_FILE the
+# flops that it lists too, each marked unscanned), SPEF_FILE with
 # CHECK_LIBS and CHECK_RC (parasitics estimated from the placement) and
 # CHECK_EDITS, a script run on the layout before anything is written.
 source [file join [file dirname [info script]] check_util.tcl]
@@ -29,6 +30,16 @@ if { [info exists ::env(SPARES_FILE)] && $::env(SPARES_FILE) ne "" } {
   set file [open $::env(SPARES_FILE).new w]
   dict for { name master } $spares {
     puts $file [list $name $master]
+  }
+  lassign [unscanned_flops] unscanned unknown
+  if { [llength $unknown] > 0 } {
+    puts "FAIL $::env(UNSCANNED_FILE) lists [llength $unknown] names that are no scan flop of the layout,\
+      such as [lindex $unknown 0]"
+    exit 1
+  }
+  foreach name $unscanned {
+    set inst [[ord::get_db_block] findInst $name]
+    puts $file [list $name [[$inst getMaster] getName] unscanned]
   }
   close $file
   file rename -force $::env(SPARES_FILE).new $::env(SPARES_FILE)

@@ -4,7 +4,7 @@
 #   tclsh scripts/scan_expect.tcl OUT.args RECORD NETLIST SPARES BASES [RECORD NETLIST SPARES BASES ...]
 #
 # SPARES lists the netlist's unused spare cells as scripts/netlist_from_def.tcl
-# writes them. BASES lists where the record's chain k shows at the simulated
+# writes them, with the flops that are listed as unscanned marked so. BASES lists where the record's chain k shows at the simulated
 # ports (k + base): {0} for the level itself, {0 4 8 12} for the four quads.
 # Exits 1 when a file is missing or unreadable, or when the chains of a
 # record do not hold every scan flop of its netlist but the unused spares.
@@ -47,12 +47,16 @@ foreach { record netlist spare_list bases } [lrange $argv 1 end] {
   # Every scan flop of the netlist on some chain, but the unused spares.
   # Names are compared without escapes.
   set spares [dict create]
+  set unscanned [dict create]
   set handle [open $spare_list]
   while { [gets $handle line] >= 0 } {
-    if { [catch { lassign $line name master }] || [llength $line] != 2 } {
+    if { [catch { lassign $line name master mark }] || [llength $line] ni { 2 3 }
+         || ([llength $line] == 3 && $mark ne "unscanned") } {
       fail "unparsed line in $spare_list: $line"
     }
-    if { [regexp {^SDF[HL]x[0-9]+_ASAP7_75t_[A-Z]+$} $master] } {
+    if { [llength $line] == 3 } {
+      dict set unscanned [string map {\\ {}} $name] 0
+    } elseif { [regexp {^SDF[HL]x[0-9]+_ASAP7_75t_[A-Z]+$} $master] } {
       dict set spares [string map {\\ {}} $name] 0
     }
   }
@@ -64,15 +68,17 @@ foreach { record netlist spare_list bases } [lrange $argv 1 end] {
       set name [string map {\\ {}} $name]
       if { [dict exists $spares $name] } {
         dict set spares $name 1
+      } elseif { [dict exists $unscanned $name] } {
+        dict set unscanned $name 1
       } else {
         incr flops
       }
     }
   }
   close $handle
-  dict for { name found } $spares {
+  dict for { name found } [dict merge $spares $unscanned] {
     if { !$found } {
-      fail "$spare_list names a spare flop $name that $netlist lacks"
+      fail "$spare_list names a flop $name that $netlist lacks"
     }
   }
   set stitched 0
@@ -81,10 +87,11 @@ foreach { record netlist spare_list bases } [lrange $argv 1 end] {
     incr stitched [expr { $falling + $rising }]
   }
   if { $flops != $stitched } {
-    fail "$netlist holds $flops scan flops besides [dict size $spares] unused spares, the chains of $record $stitched"
+    fail "$netlist holds $flops scan flops besides [dict size $spares] unused spares and\
+      [dict size $unscanned] listed unscanned flops, the chains of $record $stitched"
   }
   puts "$netlist: $flops scan flops, all on the [dict size $chains] chains of $record;\
-    [dict size $spares] unused spare flops on none"
+    [dict size $spares] unused spare flops and [dict size $unscanned] listed unscanned flops on none"
 
   # Each flop shifts on its own edge and inverts (QN). The bench drives just
   # after a rising edge and samples there, so where falling-edge flops lead
