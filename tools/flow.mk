@@ -210,6 +210,7 @@ $(BUILD)/top/final.png: $(call stamp,top,final).done flow/picture.tcl
 
 # floorplan and scan check, on the DEF in the open tool
 check_floorplan = CHECK_LEVEL=$(1) CHECK_DEF=$(2) CHECK_SETTINGS=$(BUILD)/$(1)/pnr/settings.txt CHECK_STAGE=$(3) \
+	UNSCANNED_FILE=$(if $(filter top,$(1)),$(TOP_UNSCANNED)) \
 	CHECK_LEFS="$(picture_lefs) $(if $(filter top,$(1)),$(QUAD_ABSTRACT)/vborx_quad.lef)" \
 	$(VIEWER_EXE) -no_splash -exit scripts/check_floorplan.tcl
 
