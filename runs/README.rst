@@ -431,6 +431,28 @@ field was not measured.
      - 313 and 627
      - 1.45% and 1.23%
      - `<release_1_1.rst>`_
+   * - top 43, first layout with spares
+     - slack, electrical
+     - +42.5
+     - 0
+     - -4.6
+     -
+     -
+     - 30,258
+     -
+     -
+     - `<release_1_2.rst>`_
+   * - release run 1.2 (quad 8, top 43)
+     - sign-off, both levels
+     - quad +99.7, top +42.5
+     - 0
+     - quad +9.0, top +0.9
+     - 1
+     - 0
+     - 2,976 (1,593) and 30,258 (4,181)
+     - 298 and 299
+     - 1.39% and 0.59%
+     - `<release_1_2.rst>`_
 
 Quad 1 is the first routed quad, quad 2 the one with port buffers and the
 shift-mode hold repair and ECO. Tops 1 to 3 failed or overflowed in global
@@ -464,7 +486,9 @@ release run is one clean ``make signoff`` of the final commit. Quad 7 and
 tops 28 to 42 take out the hold buffers that no mode needed, at their
 causes, and move the SRAM read clocks' taps; every one of those runs is in
 hold_recovery.rst, and release 1.1 is one clean ``make signoff`` of commit
-``871c8e1``.
+``871c8e1``. Quad 8 and top 43 add the spare cells of release 1.2; top 43's
+first layout missed shift hold at the frame-memory inputs by 4.6 ps, until
+the routed ECO read its constraints after an exact extraction, and release
+1.2 is one clean ``make signoff`` of commit ``743f8f1``.
 
-The pictures are of the release run 1.1's quad and top, with the clock nets
-drawn.
+The pictures are of release 1.2's quad and top, with the clock nets drawn.

@@ -6,19 +6,19 @@ vborx,bench_lowrate_pixels_per_cycle,0.495
 vborx,bench_pixels_per_cycle,1.8813
 vborx,bench_steady_end_ns,15768
 vborx,bench_steady_start_ns,3768
-vborx,cell_area_um2,4180.17
+vborx,cell_area_um2,4181.02
 vborx,core_area_um2,29397.7
 vborx,die_area_um2,30257.6
 vborx,excepted_endpoints,2588
 vborx,exceptions,18
-vborx,hold_slack_ns,0.001821
+vborx,hold_slack_ns,0.000867
 vborx,max_delays_ns,1
 vborx,period_ns,1
-vborx,power_mw,219.486
-vborx,setup_slack_ns,0.017721
+vborx,power_mw,219.569
+vborx,setup_slack_ns,0.042481
 vborx,synth_cells,15811
 vborx,timed_endpoints,26111
-vborx,wire_length_um,360309
+vborx,wire_length_um,351376
 vborx_quad,bench_bpp3_pixels_per_cycle,1.8768
 vborx_quad,bench_bpp5_pixels_per_cycle,1.5876
 vborx_quad,bench_cycles,14410
@@ -26,16 +26,16 @@ vborx_quad,bench_lowrate_pixels_per_cycle,0.495
 vborx_quad,bench_pixels_per_cycle,1.8813
 vborx_quad,bench_steady_end_ns,15768
 vborx_quad,bench_steady_start_ns,3768
-vborx_quad,cell_area_um2,1581.68
+vborx_quad,cell_area_um2,1592.7
 vborx_quad,core_area_um2,2742.5
 vborx_quad,die_area_um2,2976.36
 vborx_quad,excepted_endpoints,60
 vborx_quad,exceptions,11
-vborx_quad,hold_slack_ns,0.008025
+vborx_quad,hold_slack_ns,0.008973
 vborx_quad,max_delays_ns,1.3
 vborx_quad,period_ns,1
-vborx_quad,power_mw,4.25116
-vborx_quad,setup_slack_ns,0.097812
+vborx_quad,power_mw,4.19223
+vborx_quad,setup_slack_ns,0.096294
 vborx_quad,synth_cells,9374
 vborx_quad,timed_endpoints,10331
-vborx_quad,wire_length_um,32134.7
+vborx_quad,wire_length_um,32209.5

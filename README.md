@@ -17,17 +17,17 @@ the west edge beside the input strip, each quad's SRAMs east of it in
 back-to-back columns, the receive core along the east edge, clock nets
 drawn.
 
-**Both levels are signed off, as release 1.1.** One `make signoff` on a
-clean checkout of commit `871c8e1` gave SIGNOFF PASS for the quad and for the
-top, every check of the project's own passed on those layouts, and
-`signoff run --release` passed at both levels (the release run,
-[runs/release_1_1.rst](runs/release_1_1.rst)). Release 1.1
-removes the top's hold buffers that no mode needed at their causes (3,091 to
-627), taps the SRAM read clocks below the cclk root and gives 87 um2 of the
-top's outline back. Two items stay open in `signoff/pending`: global routing
-of the top ends 2 tracks over at two gcell edges (detailed routing is clean),
-and `make handoff-timing` finds four of its 64 figures out of tolerance, at
-quads 0 and 3 (below).
+**Both levels are signed off, as release 1.2.** One `make signoff` on a
+clean checkout of commit `743f8f1` gave SIGNOFF PASS for the quad and for
+the top, and every check of the project's own passed on those layouts (the
+release run, [runs/release_1_2.rst](runs/release_1_2.rst)). Release 1.2 puts
+spare cells into the base layers of both levels (10 groups a quad, 32 at the
+top, about 1% of each level's cell area), so that a late change of function
+costs metal masks only, and the checks tell an unused spare from a working
+cell by its connections. Two items stay open in `signoff/pending`: global
+routing of the top ends 1 track over at one gcell edge (detailed routing is
+clean), and `make handoff-timing` finds three of its 64 figures out of
+tolerance, at quads 0 and 3 (below).
 
 ## Releases
 
@@ -38,11 +38,12 @@ commits add only records and documents.
 |---|---|---|---|
 | 1.0 | `d21889c` | both levels signed off for the first time | [runs/release.rst](runs/release.rst) |
 | 1.1 | `871c8e1` | hold repairs that pad only the ends under their margin, quad views written with the mode left free, SRAM read clocks on tap buffers one level below the cclk root, a scan trunk aimed with the aclk tree's measured routing excess, margins set from measured differences, top outline 30,258 um2; flat timing fails on a timed net without parasitics | [runs/release_1_1.rst](runs/release_1_1.rst), [runs/hold_recovery.rst](runs/hold_recovery.rst) |
+| 1.2 | `743f8f1` | spare cells in the base layers of both levels (a stated mix on a grid, denser over the control logic), checks that tell unused spares by their connections, the routed ECO reading its constraints after an exact extraction (top hold buffers 627 to 299), a list of unscanned flops that both scan checks read | [runs/release_1_2.rst](runs/release_1_2.rst) |
 
 ## Targets and results
 
-Figures are from one `make signoff` on a clean checkout of commit `871c8e1`
-(the release run of 1.1, [runs/release_1_1.rst](runs/release_1_1.rst), and
+Figures are from one `make signoff` on a clean checkout of commit `743f8f1`
+(the release run of 1.2, [runs/release_1_2.rst](runs/release_1_2.rst), and
 `runs/signoff.csv`): both levels built to GDS, sign-off's whole run on each,
 and the project's own checks on the final layouts with sign-off's
 parasitics. SRAM timing and power rest on the kit's typical-only view with a
@@ -51,57 +52,60 @@ parasitics. SRAM timing and power rest on the kit's typical-only view with a
 | target | specification | measured | run |
 |---|---|---|---|
 | pixels a cycle, sustained | at least 1.6 (the requirements' figure, for 16 lanes at 4.0 Gbps) | 1.88 (20 lanes, 3.8 Gbps, 4-byte mode) | bench `workload`, sign-off goal |
-| cells | about 112,000 (24,000 a quad), an estimate that the first synthesis corrected to about 55,000 | 53,307 synthesized (9,374 a quad, 15,811 at the top); 69,905 standard cells after layout (10,627 a quad) | sign-off size; `make check-cell-share` |
-| die area | quad at most 3,000 um2, top at most 30,700 um2 | 2,976 um2 and 30,258 um2 (release 1.0: 30,345) | sign-off goals |
-| utilization, final layout | 58% quad, 52% top, within a point | 58.28% and 51.83% | floorplan check |
-| setup, both modes, SS | met | quad +97.8 ps; top +17.7 ps (SRAM read data, an estimate) | sign-off slack |
-| hold, both modes, SS TT FF | met | quad +8.0 ps, top +1.8 ps (FF, scan shift) | sign-off slack |
-| setup and hold, flat across the hierarchy | met | setup +17.7 ps, hold +2.0 ps | `make check-flat-timing` |
-| hold buffers | under 8% of cell area a quad, 10% at the top | quad 1.45% (313), top 1.23% (627); needed by no mode 12 and 41 | `make check-cell-share`, `doc/hold_closure.rst` |
-| insertion | 350 ps in a quad, 600 ps pin to any sink | quad 291 ps; flat 387 ps in function and 525 ps in scan shift (SS) | `make check-clocks` |
-| skew | 80 ps a level, 100 ps flat | quad 32 ps, top 27 ps in shift; flat 36 ps in function, 90 ps in shift (SS) | `make check-clocks` |
-| sample capture insertion | 100 to 430 ps at every corner | 130 to 291 ps | `make check-clocks` |
-| SLVT share | at most 32% of cells | quad 0.3%, top 3.6% | `make check-cell-share` |
-| static IR drop | under 3% (0.8% quad, 2.2% top) | quad 0.11%, top 1.53% | sign-off ir |
-| power at the bench workload | none stated | quad 4.25 mW, top 219.5 mW (release 1.0: 4.29 and 220.4) | sign-off power |
+| cells | about 112,000 (24,000 a quad), an estimate that the first synthesis corrected to about 55,000 | 53,307 synthesized (9,374 a quad, 15,811 at the top); 70,164 standard cells after layout (10,745 a quad), spares included | sign-off size; `make check-cell-share` |
+| die area | quad at most 3,000 um2, top at most 30,700 um2 | 2,976 um2 and 30,258 um2 | sign-off goals |
+| utilization, final layout | 58% quad, 52% top, within a point | 58.68% and 51.82% (spares included) | floorplan check |
+| spare cells | about 1% of each level's cell area | quad 14.0 um2 (0.90%), top 44.8 um2 (1.08%); leakage 12.4 nW a quad and 39.8 nW at the top (TT) | spares stage, sign-off power |
+| setup, both modes, SS | met | quad +99.7 ps; top +42.5 ps (SRAM read data, an estimate) | sign-off slack |
+| hold, both modes, SS TT FF | met | quad +9.0 ps, top +0.9 ps (FF, scan shift) | sign-off slack |
+| setup and hold, flat across the hierarchy | met | setup +42.5 ps, hold +1.8 ps | `make check-flat-timing` |
+| hold buffers | under 8% of cell area a quad, 10% at the top | quad 1.39% (298), top 0.59% (299); needed by no mode 0 and 3 | `make check-cell-share`, `doc/hold_closure.rst` |
+| insertion | 350 ps in a quad, 600 ps pin to any sink | quad 255 ps; flat 339 ps in function and 467 ps in scan shift (SS) | `make check-clocks` |
+| skew | 80 ps a level, 100 ps flat | quad 23 ps, top 55 ps in shift; flat 26 ps in function, 95 ps in shift (SS) | `make check-clocks` |
+| sample capture insertion | 100 to 430 ps at every corner | 116 to 255 ps | `make check-clocks` |
+| SLVT share | at most 32% of cells | quad 0.1%, top 2.7% | `make check-cell-share` |
+| static IR drop | under 3% (0.8% quad, 2.2% top) | quad 0.14%, top 1.54% | sign-off ir |
+| power at the bench workload | none stated | quad 4.19 mW, top 219.6 mW (release 1.1: 4.25 and 219.5) | sign-off power |
 | mutants caught | 85% and 70% | 27 of 30 and 16 of 20 at each level | sign-off mutants |
 | coverage | 90% of lines and branches | top 99.0% and 98.2%, quad 99.3% and 99.0% | sign-off coverage |
 
 ## What is closed and what is open
 
 Closed: the specification, interface and integration notes (doc/), the
-design review table with the review of the test-mode changes, the Murphi
-models of the training handshake and the deskew pipeline, the whole RTL with
+design review table with the reviews of the test-mode changes and of the
+spare cells and metal-only change (E1 to E5), the Murphi models of the
+training handshake and the deskew pipeline, the whole RTL with
 `LANES_PER_QUAD = 5`, the self-checking testbench (12 runs, passing in
 Verilator from random start values, in the four-state simulator and in
 sign-off's gate simulation), constraints for both levels and modes, every
-layout step of both levels to GDS, sign-off of both levels, the project's
-own checks (scan shift through every chain, no unknown control output after
-reset, hold-buffer and SLVT shares, clock insertion and skew, flat timing,
-the hold report and the floorplan check), the hand-off views with their
-checks, and CI.
+layout step of both levels to GDS with the spare cells, sign-off of both
+levels, the project's own checks (scan shift through every chain, no unknown
+control output after reset, hold-buffer and SLVT shares, clock insertion and
+skew, flat timing, the hold report and the floorplan check, each telling
+unused spares by their connections), the hand-off views with their checks,
+and CI.
 
 Open, in `signoff/pending` with their figures:
 
-- global routing of the top ends 2 tracks over on 2 gcell edges, each with
-  free tracks (release 1.0: 5 on 4); detailed routing leaves no violation;
+- global routing of the top ends 1 track over on 1 gcell edge, with free
+  tracks (release 1.1: 2 on 2); detailed routing leaves no violation;
 - `make handoff-timing` compares the top on the quad's views with flat
-  timing. The views now carry shift's hold checks at the quad's scan and
-  handshake inputs, and the comparison passes in both modes except at
-  quad 0 and quad 3: in scan shift the views read hold into them 12 to 47 ps
-  worse than flat timing (with over 140 ps in hand), and in function the
-  view reads setup into quad 0 from `scan_in` 196 ps better, since a timing
-  model cannot carry the top's bound that ignores clock latency there (flat
-  timing has 57.8 ps in hand). Flat timing covers both.
+  timing and fails three of its 64 figures: in scan shift the views read
+  hold into quad 0 53.4 ps worse than flat timing at SS and 18.7 ps at FF,
+  and into quad 3 21.7 ps worse at SS, each with over 40 ps in hand. Flat
+  timing covers them. The function setup into quad 0 from `scan_in`, which
+  failed in release 1.1, passes.
 
 Also open, listed where they arise: 14 surviving mutants that no bench test
-catches yet (tb/README.rst). Weaknesses of release 1.1, found in its runs:
-the top's worst hold at sign-off, +1.8 ps, is in scan shift at FF on
-`lockn_in` into its synchronizer; the scan trunk's 40 ps for the aclk leg
-rests on one layout's measurement of how far the routed aclk tree overran
-its estimate (top 40), and the flat shift skew rose to 90 ps of the 100
-allowed; the clock check reads its own SPEF without the flat check's rule
-on drivers that lack parasitics.
+catches yet (tb/README.rst). Weaknesses of release 1.2, found in its runs:
+the top's worst hold at sign-off, +0.9 ps, is in scan shift at FF on the
+frame-memory inputs into the north stage; the scan trunk still aims the aclk
+leg 40 ps earlier, although on release 1.2's layout the routed aclk tree is
+only 1.4 ps over its estimate (19.0 ps on release 1.1's, by the same
+measurement), and the flat shift skew is 95 ps of the 100 allowed; the bench
+run `cfgreset` fails at seed 4 (`LANE_ERRORS[1]` reads 1 after `aresetn`),
+on release 1.2's RTL and bench alike, while `make bench` and sign-off run it
+at their own seeds, where it passes; its cause is not found yet.
 
 RTL freeze: the RTL is frozen at commit `52d19a5`; a later RTL change needs a
 reason from a report, a review or a failing test, named in its commit. None
