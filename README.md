@@ -38,7 +38,7 @@ commits add only records and documents.
 |---|---|---|---|
 | 1.0 | `d21889c` | both levels signed off for the first time | [runs/release.rst](runs/release.rst) |
 | 1.1 | `871c8e1` | hold repairs that pad only the ends under their margin, quad views written with the mode left free, SRAM read clocks on tap buffers one level below the cclk root, a scan trunk aimed with the aclk tree's measured routing excess, margins set from measured differences, top outline 30,258 um2; flat timing fails on a timed net without parasitics | [runs/release_1_1.rst](runs/release_1_1.rst), [runs/hold_recovery.rst](runs/hold_recovery.rst) |
-| 1.2 | `743f8f1` | spare cells in the base layers of both levels (a stated mix on a grid, denser over the control logic), checks that tell unused spares by their connections, the routed ECO reading its constraints after an exact extraction (top hold buffers 627 to 299), a list of unscanned flops that both scan checks read | [runs/release_1_2.rst](runs/release_1_2.rst) |
+| 1.2 | `743f8f1` | spare cells in the base layers of both levels (a stated mix on a grid, denser over the control logic), checks that tell unused spares by their connections, the routed ECO reading its constraints after an exact extraction (top hold buffers 627 to 299) | [runs/release_1_2.rst](runs/release_1_2.rst) |
 
 ## Targets and results
 
