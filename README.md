@@ -103,9 +103,10 @@ frame-memory inputs into the north stage; the scan trunk still aims the aclk
 leg 40 ps earlier, although on release 1.2's layout the routed aclk tree is
 only 1.4 ps over its estimate (19.0 ps on release 1.1's, by the same
 measurement), and the flat shift skew is 95 ps of the 100 allowed; the bench
-run `cfgreset` fails at seed 4 (`LANE_ERRORS[1]` reads 1 after `aresetn`),
-on release 1.2's RTL and bench alike, while `make bench` and sign-off run it
-at their own seeds, where it passes; its cause is not found yet.
+run `cfgreset` fails with `+seed=4` and `+seed=7` (`LANE_ERRORS[1]` reads 1
+and 0x10001 after `aresetn`, where 0 is expected) on release 1.2's RTL and
+bench, and passes at seeds 1 to 3, 5 and 6 and at the seeds that `make bench`
+and sign-off use; its cause is not found yet.
 
 RTL freeze: the RTL is frozen at commit `52d19a5`; a later RTL change needs a
 reason from a report, a review or a failing test, named in its commit. None
