@@ -1,0 +1,131 @@
+# Release 1.3 as a metal-only ECO on the routed top of release 1.2 (make
+# include, from the project's root)
+#
+#   make eco-source       build/eco/src: rtl/, tb/, model/ and design.json with
+#                         eco/rtl.patch and then eco/bench.patch applied
+#   make eco-source-bad   passes only if a damaged RTL patch fails to apply
+#
+# The synthesis of the patched copy, the patch derivation, the binding to
+# the spare cells and the proof are in tools/eco.mk.
+
+ECO_DIR          := $(BUILD)/eco
+ECO_SOURCE       := $(ECO_DIR)/src
+ECO_RTL_PATCH    ?= eco/rtl.patch
+ECO_BENCH_PATCH  ?= eco/bench.patch
+
+# release 1.2's routed top
+ECO_BASE_DEF     ?= $(BUILD)/top/final.def
+ECO_BASE_ODB     ?= $(BUILD)/top/pnr/results/asap7/top/base/6_final.odb
+
+eco_stamp = $(ECO_DIR)/stamps/$(1)
+
+# Each step has a key file holding the hash of its inputs, rewritten only when
+# that hash changes, so a step reruns on a change of content and never for a
+# date alone. The key's text stays beside it (stamps/STEP.inputs).
+define eco_key
+	@mkdir -p $(@D)
+	@sha256sum $(1) | tee $(@:.key=.inputs) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# patched sources
+eco_source_inputs = $(sort $(shell find rtl tb model -type f)) design.json mk/eco.mk \
+	$(ECO_RTL_PATCH) $(wildcard $(ECO_BENCH_PATCH))
+
+$(call eco_stamp,source).key: FORCE
+	@test -f $(ECO_RTL_PATCH) || { echo "eco-source: $(ECO_RTL_PATCH) is missing"; exit 1; }
+	$(call eco_key,$(eco_source_inputs))
+
+eco_moved_paths = def moved: if test("^(rtl|tb|model)/") then $$prefix + . else . end; \
+	.files |= map(moved) | .bench.files |= map(moved) | .model |= moved
+
+# A patch must apply exactly (no fuzz), and design.json's paths into rtl/,
+# tb/ and model/ are moved into the copy, since sign-off reads them from the
+# project's root.
+$(call eco_stamp,source).done: $(call eco_stamp,source).key
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r rtl tb model design.json $(ECO_SOURCE)/
+	for patch_file in $(ECO_RTL_PATCH) $(wildcard $(ECO_BENCH_PATCH)); do \
+	  patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_SOURCE) \
+	    < $$patch_file || { echo "eco-source: $$patch_file does not apply"; exit 1; }; \
+	done
+	prefix=$$(realpath -s --relative-to=$(CURDIR) $(ECO_SOURCE)); \
+	jq --arg prefix "$$prefix/" '$(eco_moved_paths)' $(ECO_SOURCE)/design.json > $(ECO_SOURCE)/design.json.new
+	mv $(ECO_SOURCE)/design.json.new $(ECO_SOURCE)/design.json
+	touch $@
+
+.PHONY: eco-source
+eco-source: $(call eco_stamp,source).done
+
+# The copy must fail on an RTL patch whose first context line is changed.
+.PHONY: eco-source-bad
+eco-source-bad:
+	rm -rf $(ECO_DIR)/bad
+	mkdir -p $(ECO_DIR)/bad
+	awk 'done == 0 && /^ / { $$0 = " damaged" substr($$0, 2); done = 1 } { print }' $(ECO_RTL_PATCH) \
+	  > $(ECO_DIR)/bad/rtl.patch
+	@if $(MAKE) --no-print-directory eco-source BUILD=$(ECO_DIR)/bad ECO_RTL_PATCH=$(ECO_DIR)/bad/rtl.patch \
+	    > $(ECO_DIR)/bad/source.log 2>&1; then echo "eco-source-bad: the damaged patch was applied"; exit 1; fi
+	@grep -q 'does not apply' $(ECO_DIR)/bad/source.log \
+	  || { echo "eco-source-bad: failed for another reason"; tail -5 $(ECO_DIR)/bad/source.log; exit 1; }
+	@echo "eco-source-bad: the damaged patch does not apply, as it must"
+
+.PHONY: FORCE
+FORCE:
+
+# The base is release 1.2's top, rebuilt from committed files: its final DEF,
+# and its cells and places alone, must have the checksums that release 1.2's
+# record gives (eco/base.sha256).
+$(call eco_stamp,base).key: FORCE
+	$(call eco_key,$(ECO_BASE_DEF) eco/base.sha256)
+
+$(call eco_stamp,base).done: $(call eco_stamp,base).key
+	@whole=$$(sha256sum < $(ECO_BASE_DEF) | cut -c1-64); \
+	  cells=$$(awk '/^COMPONENTS/,/^END COMPONENTS/' $(ECO_BASE_DEF) | sha256sum | cut -c1-64); \
+	  echo "base $(ECO_BASE_DEF): $$whole, cells and places $$cells"; \
+	  grep -q "^$$whole  final.def$$" eco/base.sha256 && grep -q "^$$cells  final.def COMPONENTS$$" eco/base.sha256 \
+	  || { echo "FAIL the base is not release 1.2's top (eco/base.sha256)"; exit 1; }
+	touch $@
+
+$(call eco_stamp,patch).key: $(call eco_stamp,base).done
+
+.PHONY: eco-base
+eco-base: $(call eco_stamp,base).done
+
+# The ECO'd top's flops that are in no chain: the spare flop that holds each
+# register of eco/unscanned.txt, with the register and its reason
+$(ECO_DIR)/unscanned.txt: $(call eco_stamp,bind).done eco/unscanned.txt
+	awk 'NR == FNR { name = $$1; gsub(/[{}]/, "", name); sub(/\$$_.*$$/, "", name); spare[name] = $$2; next } \
+	  /^#/ || NF == 0 { next } \
+	  !($$1 in spare) { print "FAIL " $$1 " is bound to no spare flop" > "/dev/stderr"; bad = 1; next } \
+	  { print spare[$$1], $$0 } END { exit bad }' $(ECO_DIR)/registers.txt eco/unscanned.txt > $@.new
+	mv $@.new $@
+
+# The whole ECO: patched, bound, proved, timed on estimates, routed and
+# streamed
+.PHONY: eco-final
+eco-final: eco-equiv eco-timing eco-gds $(ECO_DIR)/unscanned.txt
+
+# The project's own checks on the ECO'd top, with the parasitics that its
+# sign-off extracted, and hold at every register on a clock leaf that the
+# patch loads; the hold report goes to the build folder
+ECO_CHECKS := $(BUILD)/checks_eco
+.PHONY: eco-checks
+eco-checks: $(ECO_DIR)/unscanned.txt
+	@status=0; \
+	$(MAKE) --no-print-directory -k checks check-leaf-hold check-leaf-hold-bad CHECK_STAGE=final CHECKS=$(ECO_CHECKS) \
+	  CHECK_LEAF_NETS=$(ECO_NETS) \
+	  TOP_CHECK_DEF=$(ECO_DIR)/final.def TOP_SPEF=$(BUILD)/signoff/vborx_eco/parasitics/%.spef \
+	  TOP_UNSCANNED=$(ECO_DIR)/unscanned.txt HOLD_TABLE=$(ECO_CHECKS)/hold_closure.rst \
+	  RESET_X_FILES="$$(jq -r '.files[]' $(ECO_SOURCE)/design.json | tr '\n' ' ') $(ECO_SOURCE)/rtl/fakeregfile_64x64.sv \
+	    $(KIT_MODELS)/asap7sc7p5t_AO_RVT_TT_201020.v $(KIT_MODELS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+	    $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(ECO_SOURCE)/tb/vborx_reset_x_tb.sv" \
+	  CHECK_JOBS=$(CHECK_JOBS) HOLD_RUN="$(HOLD_RUN)" || status=1; \
+	$(MAKE) --no-print-directory eco-check-floorplan || status=1; \
+	exit $$status
+
+.PHONY: eco-check-floorplan
+eco-check-floorplan: TOP_UNSCANNED = $(ECO_DIR)/unscanned.txt
+eco-check-floorplan: $(ECO_DIR)/unscanned.txt $(BUILD)/top/pnr/settings.txt
+	$(call check_floorplan,top,$(ECO_DIR)/final.def,final)
