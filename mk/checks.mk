@@ -322,6 +322,28 @@ flat_session = CHECK_MODE=$(call session_mode,$(1)) CHECK_CORNER=$(call session_
 	CHECK_EDITS=$(2) \
 	timeout $(CHECK_TIMEOUT) $(CHECK_STA) -no_splash -threads 1 -exit scripts/flat_timing.tcl
 
+# Hold at every register on the clock leaves among the nets of
+# CHECK_LEAF_NETS (the nets that an ECO changed), flat, both modes, SS and FF
+CHECK_LEAF_NETS ?=
+LEAF_SESSIONS := $(foreach mode,$(CHECK_MODES),$(foreach corner,SS FF,leaf-$(mode)-$(corner)))
+leaf_session = CHECK_LEAF_NETS=$(CHECK_LEAF_NETS) $(subst scripts/flat_timing.tcl,scripts/leaf_hold.tcl,$(call flat_session,$(1)))
+.PHONY: check-leaf-hold
+check-leaf-hold: $(CHECKS)/top/netlist.v $(CHECKS)/quad/netlist.v $(TIMING_LIBS)
+	@test -n "$(CHECK_LEAF_NETS)" || { echo "FAIL CHECK_LEAF_NETS must name the changed nets"; exit 1; }
+	$(call run_sessions,leaf_hold,$(LEAF_SESSIONS),leaf_session)
+	@$(call summarize,leaf_hold,$(LEAF_SESSIONS))
+
+# A nanosecond of hold margin on every clock (tests/cases/leaf_hold_bad.tcl),
+# and a listed net that the netlist lacks
+.PHONY: check-leaf-hold-bad
+check-leaf-hold-bad: $(CHECKS)/top/netlist.v $(CHECKS)/quad/netlist.v $(TIMING_LIBS)
+	@mkdir -p $(CHECKS)/leaf_hold_bad
+	( cat $(CHECK_LEAF_NETS); echo no_such_net ) > $(CHECKS)/leaf_hold_bad/nets.txt
+	$(call expect_failure,$(CHECKS)/leaf_hold_bad/leaf-func-FF.log,\
+	  CHECK_LEAF_NETS=$(CHECKS)/leaf_hold_bad/nets.txt $(subst scripts/flat_timing.tcl,scripts/leaf_hold.tcl,\
+	  $(call flat_session,leaf-func-FF,tests/cases/leaf_hold_bad.tcl)),\
+	  '^FAIL leaf [^ ]+ +[0-9]+ registers, worst hold +-[0-9]+' '^FAIL net no_such_net is not in the netlist')
+
 check-flat-timing: $(CHECKS)/top/netlist.v $(CHECKS)/quad/netlist.v $(TIMING_LIBS)
 	$(call run_sessions,flat_timing,$(FLAT_SESSIONS),flat_session)
 	@$(call summarize,flat_timing,$(FLAT_SESSIONS))
