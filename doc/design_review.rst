@@ -234,8 +234,9 @@ the metal-only change of release 1.3 (E1 to E5).
      - wrong function
      - The field is kept across ``aresetn`` alone and ``crst_n`` alone and
        clears only when both are asserted together.
-     - bench ``resets`` and the hold-setting run of release 1.3's bench,
-       with the field set
+     - release 1.3's bench (``eco/bench.patch``): runs ``resets`` with the
+       field at 2 (``aresetn`` alone, ``crst_n`` alone, both together) and
+       ``lockhold``
    * - E5
      - The floorplan check holds the chains on one clock within one flop of
        each other. New flops left unscanned fail the chain checks, and

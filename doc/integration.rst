@@ -416,8 +416,10 @@ shared V-by-One line, with the line's pull-up outside. ``lockn_in`` is the
 LOCKN line as read back, which another receiver may hold low. The block
 synchronizes it on ``cclk``. Both outputs are high (released) from the moment
 ``crst_n`` falls. ``htpdn`` is also high while ``aresetn`` is low or
-``CTRL.enable`` is 0, and ``lockn`` stays high for at least 256 ``cclk``
-cycles each time it rises.
+``CTRL.enable`` is 0, and ``lockn`` stays high for at least the hold time
+each time it rises: 256 ``cclk`` cycles, or from release 1.3 up to 2,048 as
+``CTRL.lock_hold`` selects. Software sets the field once for the slowest
+transmitter that the product meets; it is kept across ``aresetn`` alone.
 
 Lane rates
 ----------

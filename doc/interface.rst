@@ -333,14 +333,22 @@ design "ISERDES training (bit, word and channel alignment)".
    each lane drops words until a marker is at its head. A lane with a marker
    at its head stalls; when every lane holds a marker all lanes are released
    in the same cycle and the link is up.
-6. ``lockn`` goes high again, for at least 256 ``cclk`` cycles, when any lane
-   loses bit lock or word lock, when a quad or ``crst_n`` is reset, or on
-   ``CTRL.retrain``. Training then restarts at step 2. The 256 cycles count
-   from the rising edge of ``lockn``, from the release of ``crst_n``, and
-   from every fall of ``htpdn``, so that a transmitter that saw a hot-plug
-   pulse has time to return to D10.2 before ``lockn`` can fall again. Word lock counts as lost when a lane's word lock falls during
-   steps 4 and 5, or when any lane lacks it during lane alignment or while
-   the link is up. A lock loss is reported as lock lost in ``IRQ_STATUS``.
+6. ``lockn`` goes high again, for at least the hold time that
+   ``CTRL.lock_hold`` selects (256 ``cclk`` cycles at its reset value), when
+   any lane loses bit lock or word lock, when a quad or ``crst_n`` is reset,
+   or on ``CTRL.retrain``. Training then restarts at step 2. The hold time
+   counts from the rising edge of ``lockn``, from the release of ``crst_n``,
+   and from every fall of ``htpdn``, so that a transmitter that saw a
+   hot-plug pulse has time to return to D10.2 before ``lockn`` can fall
+   again. The count starts at 0 in the cycle after each of these events and
+   advances once a cycle. A write of ``CTRL.lock_hold`` during a count
+   applies to that count from the first ``cclk`` cycle in which the link
+   control sees it, and the count is not restarted. A count that has already
+   reached the new hold time minus 1 ends at once, and any other runs on to
+   it. A write while ``lockn`` is low applies from the next hold. Word lock
+   counts as lost when a lane's word lock falls during steps 4 and 5, or
+   when any lane lacks it during lane alignment or while the link is up. A
+   lock loss is reported as lock lost in ``IRQ_STATUS``.
 
 Special cases
    - ``lockn_in`` seen high while waiting for word lock, aligning or up
@@ -422,7 +430,11 @@ previous one completed.
        ``[3:2]`` bpp: 0 = 3 bytes, 1 = 4 bytes (reset), 2 = 5 bytes, 3 is
        taken as 5 bytes and reads back as 3,
        ``[4]`` descramble (1), ``[7:5]`` commas for word lock minus 1 (3),
-       ``[11:8]`` phase picker threshold (8)
+       ``[11:8]`` phase picker threshold (8), ``[13:12]`` lock hold, the
+       least time that ``lockn`` stays high: 0 = 256 ``cclk`` cycles
+       (reset), 1 = 512, 2 = 1,024, 3 = 2,048. The lock hold came with the
+       metal-only ECO of release 1.3 (release 1.2 reads 0) and is kept
+       across a reset of one domain alone (see "Resets").
    * - 0x008
      - ``STATUS``
      - RO
@@ -523,6 +535,12 @@ samples it: 16 ns for ``qrstN_n`` (``qclkN`` at the lowest lane rate), 8 ns
 for ``crst_n`` and ``aresetn`` (``aclk``), and 5 ns for ``mrst_n``. Resets may
 assert and release in any order.
 
+``CTRL.lock_hold`` returns to 0 only when ``aresetn`` and ``crst_n`` are
+asserted together, as at power-up. If both are low together for at least
+8 ns it is cleared, and two pulses more than 8 ns apart leave it as it was.
+A register reset alone raises ``htpdn``, and the hold that follows must
+keep the length that the transmitter needs.
+
 .. list-table::
    :header-rows: 1
    :widths: 16 84
@@ -542,10 +560,12 @@ assert and release in any order.
        low, ``lockn`` high, all lanes unaligned. Quads keep running; registers
        keep their values. Training restarts when it is released.
    * - ``aresetn``
-     - Registers return to their reset values, interrupts clear and
-       snapshots are discarded. The configuration is sent to every quad again
-       after release, and its first word clears every lane's error counters. The cclk side sees the register values change in one
-       cycle; the link keeps running if the reset values match what it uses.
+     - Registers other than ``CTRL.lock_hold`` return to their reset values,
+       interrupts clear and snapshots are discarded. The configuration is
+       sent to every quad again after release, and its first word clears
+       every lane's error counters. The cclk side sees the register values
+       change in one cycle; the link keeps running if the reset values match
+       what it uses.
    * - ``mrst_n``
      - The pass-through registers clear; nothing else is affected.
 

@@ -68,7 +68,9 @@ control), ``CTRL.retrain`` or a core reset, and ``CTRL.enable`` cleared.
 ``CTRL.enable`` may be set again at any time.
 
 The minimum high time of ``lockn`` is not counted in cycles. The model takes
-the 256 cycles to outlast every latency in the loop: the hold ends only when
+the hold (256 cycles, or from release 1.3 the 256 to 2,048 that
+``CTRL.lock_hold`` selects) to outlast every latency in the loop: the hold
+ends only when
 the transmitter has seen the last LOCKN and HTPDN edges, every lane carries
 the transmitter's current pattern, and the lock and ``lockn_in``
 synchronizers have caught up.
@@ -261,7 +263,7 @@ state them:
    ``lockn_in`` synchronizers. It must also count from the fall of ``htpdn``,
    so that a short clear of ``CTRL.enable`` is seen by the transmitter before
    ``lockn`` falls. The transmitter's response time must be checked against
-   the 256 cycles (256 ns).
+   the hold that ``CTRL.lock_hold`` selects (256 ns at its reset value).
 3. Any loss of bit or word lock while ``lockn`` is driven low retrains,
    including a word lock loss during word lock wait.
 4. A lane may keep word lock through D10.2. The link control ignores word

@@ -495,8 +495,8 @@ and word lock and the LOCKN line (``lockn_in``) through synchronizers, drives
    * - 1
      - bit lock wait
      - high
-     - 2 when every lane has bit lock and ``lockn`` has been high for 256
-       cycles
+     - 2 when every lane has bit lock and ``lockn`` has been high for the
+       hold time
    * - 2
      - line wait
      - low
@@ -523,19 +523,39 @@ transmitter answers the line with its alignment blocks. When ``lockn_in`` is
 seen low the control waits for word lock on every lane, and then runs lane
 alignment until the deskew controller reports the lanes aligned.
 
+The hold time of ``lockn`` is 256 ``cclk`` cycles shifted left by
+``CTRL.lock_hold``: 256 (the reset value), 512, 1,024 or 2,048. The field
+came with the metal-only ECO of release 1.3, because transmitters differ in
+how long they take to return to D10.2 after LOCKN rises. Release 1.2 reads
+it as 0 and always holds for 256 cycles. An 11-bit counter starts at 0 in the
+cycle after ``lockn`` rises, the core leaves reset or ``htpdn`` falls. It
+counts once a cycle and stops when it reaches the hold time minus 1, and
+only then may state 1 be left. The training model takes the hold to outlast
+the transmitter's response, so the setting must cover the slowest
+transmitter that the block is meant to meet.
+
+The setting reaches the link control as an ordinary synchronous signal, like
+``CTRL.enable``. A write during a count applies to that count from the first
+cycle in which the link control sees the new value, and the count is not
+restarted. If the count has already reached the new hold time minus 1, the
+hold ends at once. Otherwise it runs on to it. For example, a write from 3
+to 1 at count 700 ends the hold in that cycle, and a write from 0 to 2 at
+count 100 makes that hold 1,024 cycles long. While ``lockn`` is low the
+counter stays at 0, so a write then applies from the next hold.
+
 Special cases:
 
 - Lock loss sends the control back to state 1 and raises ``lockn``: loss of
   bit lock on any lane in states 2 to 5, loss of word lock (a falling word
   lock in states 3 to 5, or missing word lock in 4 or 5), a quad reset, or
-  ``CTRL.retrain``. ``lockn`` then stays high for at least 256 cycles, counted
-  from its rising edge, which covers the transmitter's reaction and every
-  synchronizer in the loop. The count also runs after reset and restarts at
-  every fall of ``htpdn``, so that a transmitter that saw a hot-plug pulse
-  has returned to D10.2 before ``lockn`` can fall (the training model's
-  counterexample ``hold_after_htpdn``). ``STATUS[3]`` follows ``lockn_in``
-  through a two-stage synchronizer and shows a line level within a few
-  cycles; the bench allows 256.
+  ``CTRL.retrain``. ``lockn`` then stays high for at least the hold time,
+  counted from its rising edge, which covers the transmitter's reaction and
+  every synchronizer in the loop. The count also runs after reset and
+  restarts at every fall of ``htpdn``, so that a transmitter that saw a
+  hot-plug pulse has returned to D10.2 before ``lockn`` can fall (the
+  training model's counterexample ``hold_after_htpdn``). ``STATUS[3]``
+  follows ``lockn_in`` through a two-stage synchronizer and shows a line
+  level within a few cycles; the bench allows 256.
 - ``lockn_in`` seen high in states 3 to 5 means another receiver released
   the line or the transmitter restarted. The control returns to state 2
   with ``lockn`` still low, and this is not a lock loss.
@@ -737,14 +757,15 @@ In test mode the pins drive the resets directly, so the tester controls them.
        buffers, and the registers keep their values but ignore events from
        ``cclk`` until their view of ``crst_n`` is high again. After the
        release the link control starts from state 0 and training begins
-       again, with ``lockn`` held high for 256 cycles.
+       again, with ``lockn`` held high for the hold time that
+       ``CTRL.lock_hold`` still selects.
    * - ``aresetn``
-     - The registers return to their reset values, pending interrupts and
-       snapshots are cleared, and the AXI outputs go quiet as the pin
-       falls. The link keeps running on the reset values, which the
-       ``cclk`` side sees one cycle later, and ``htpdn`` is high while the
-       register block is in reset. After the release the configuration is
-       sent to every quad again.
+     - The registers other than ``CTRL.lock_hold`` return to their reset
+       values, pending interrupts and snapshots are cleared, and the AXI
+       outputs go quiet as the pin falls. The link keeps running on the reset
+       values, which the ``cclk`` side sees one cycle later, and ``htpdn`` is
+       high while the register block is in reset. After the release the
+       configuration is sent to every quad again.
    * - ``mrst_n``
      - The two pass-through stages clear and the output is 0 while the pin
        is low. Nothing else is affected.
@@ -760,6 +781,18 @@ sent again when the quad asks. Each reset pin must stay low for at least 4
 cycles of the slowest clock that samples it, because a plain synchronizer
 can miss a shorter pulse (the figures are in "Rovereto-VBORX interface",
 "Resets").
+
+``CTRL.lock_hold`` is kept across ``aresetn`` alone and across ``crst_n``
+alone, and returns to 0 only while both are asserted, as at power-up. A
+register reset alone raises ``htpdn``, so the transmitter restarts and then
+needs its full hold after ``htpdn`` falls. If the field were cleared, a
+transmitter that needs 1,024 cycles would get 256 after every register reset
+(design review finding E4). The field therefore clears only at an ``aclk``
+edge at which both the register block's reset and its view of ``crst_n``
+are low. That view is the ``vborx_sync`` that also gates the events from
+``cclk``. Since release 1.3 it has no reset, so it follows ``crst_n`` while
+the register block is in reset, and the events of the first two ``aclk``
+cycles after a register reset are no longer dropped.
 
 Floorplan
 ---------
