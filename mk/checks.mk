@@ -333,8 +333,18 @@ check-leaf-hold: $(CHECKS)/top/netlist.v $(CHECKS)/quad/netlist.v $(TIMING_LIBS)
 	$(call run_sessions,leaf_hold,$(LEAF_SESSIONS),leaf_session)
 	@$(call summarize,leaf_hold,$(LEAF_SESSIONS))
 
+# Worst setup and hold through the spare cells that a metal-only change put
+# to use, flat, both modes, SS and FF
+PATCH_SESSIONS := $(foreach mode,$(CHECK_MODES),$(foreach corner,SS FF,patch-$(mode)-$(corner)))
+patch_session = $(subst scripts/flat_timing.tcl,scripts/patch_paths.tcl,$(call flat_session,$(1)))
+.PHONY: report-patch-paths
+report-patch-paths: $(CHECKS)/top/netlist.v $(CHECKS)/quad/netlist.v $(TIMING_LIBS)
+	$(call run_sessions,patch_paths,$(PATCH_SESSIONS),patch_session)
+	@$(call summarize,patch_paths,$(PATCH_SESSIONS))
+
 # A nanosecond of hold margin on every clock (tests/cases/leaf_hold_bad.tcl),
-# and a listed net that the netlist lacks
+# and a listed net that the netlist lacks; the same margin for the paths
+# through the patch
 .PHONY: check-leaf-hold-bad
 check-leaf-hold-bad: $(CHECKS)/top/netlist.v $(CHECKS)/quad/netlist.v $(TIMING_LIBS)
 	@mkdir -p $(CHECKS)/leaf_hold_bad
@@ -343,6 +353,10 @@ check-leaf-hold-bad: $(CHECKS)/top/netlist.v $(CHECKS)/quad/netlist.v $(TIMING_L
 	  CHECK_LEAF_NETS=$(CHECKS)/leaf_hold_bad/nets.txt $(subst scripts/flat_timing.tcl,scripts/leaf_hold.tcl,\
 	  $(call flat_session,leaf-func-FF,tests/cases/leaf_hold_bad.tcl)),\
 	  '^FAIL leaf [^ ]+ +[0-9]+ registers, worst hold +-[0-9]+' '^FAIL net no_such_net is not in the netlist')
+	$(call expect_failure,$(CHECKS)/leaf_hold_bad/patch-func-FF.log,\
+	  $(subst scripts/flat_timing.tcl,scripts/patch_paths.tcl,\
+	  $(call flat_session,patch-func-FF,tests/cases/leaf_hold_bad.tcl)),\
+	  '^FAIL hold  through the patch +-[0-9]+')
 
 check-flat-timing: $(CHECKS)/top/netlist.v $(CHECKS)/quad/netlist.v $(TIMING_LIBS)
 	$(call run_sessions,flat_timing,$(FLAT_SESSIONS),flat_session)

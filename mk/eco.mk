@@ -114,7 +114,8 @@ ECO_CHECKS := $(BUILD)/checks_eco
 .PHONY: eco-checks
 eco-checks: $(ECO_DIR)/unscanned.txt
 	@status=0; \
-	$(MAKE) --no-print-directory -k checks check-leaf-hold check-leaf-hold-bad CHECK_STAGE=final CHECKS=$(ECO_CHECKS) \
+	$(MAKE) --no-print-directory -k checks check-leaf-hold check-leaf-hold-bad report-patch-paths \
+	  CHECK_STAGE=final CHECKS=$(ECO_CHECKS) \
 	  CHECK_LEAF_NETS=$(ECO_NETS) \
 	  TOP_CHECK_DEF=$(ECO_DIR)/final.def TOP_SPEF=$(BUILD)/signoff/vborx_eco/parasitics/%.spef \
 	  TOP_UNSCANNED=$(ECO_DIR)/unscanned.txt HOLD_TABLE=$(ECO_CHECKS)/hold_closure.rst \
