@@ -352,7 +352,7 @@ check-leaf-hold-bad: $(CHECKS)/top/netlist.v $(CHECKS)/quad/netlist.v $(TIMING_L
 	$(call expect_failure,$(CHECKS)/leaf_hold_bad/leaf-func-FF.log,\
 	  CHECK_LEAF_NETS=$(CHECKS)/leaf_hold_bad/nets.txt $(subst scripts/flat_timing.tcl,scripts/leaf_hold.tcl,\
 	  $(call flat_session,leaf-func-FF,tests/cases/leaf_hold_bad.tcl)),\
-	  '^FAIL leaf [^ ]+ +[0-9]+ registers, worst hold +-[0-9]+' '^FAIL net no_such_net is not in the netlist')
+	  '^FAIL leaf [^ ]+ +[0-9]+ registers. worst hold +-[0-9]+' '^FAIL net no_such_net is not in the netlist')
 	$(call expect_failure,$(CHECKS)/leaf_hold_bad/patch-func-FF.log,\
 	  $(subst scripts/flat_timing.tcl,scripts/patch_paths.tcl,\
 	  $(call flat_session,patch-func-FF,tests/cases/leaf_hold_bad.tcl)),\
