@@ -1,15 +1,23 @@
---- a/design.json
-+++ b/design.json
-@@ -136,7 +136,8 @@
-       "+test=axi",
-       "+test=resets",
-       "+test=cfgreset",
--      "+test=buffers"
-+      "+test=buffers",
-+      "+test=lockhold"
-     ]
-   },
-   "spec": "doc/specification.rst",
+diff -ruN a/model/murphi/training.m b/model/murphi/training.m
+--- a/model/murphi/training.m
++++ b/model/murphi/training.m
+@@ -167,10 +167,11 @@
+   holding := true;
+ end;
+ 
+--- The minimum high time (256 cycles) is taken to outlast every latency in
+--- the loop: the transmitter's response to LOCKN and HTPDN, the lanes' view
+--- of its new pattern, the lock synchronizers and the lockn_in synchronizer.
+--- It starts again when htpdn falls.
++-- The minimum high time (256 to 2,048 cycles, as CTRL.lock_hold selects) is
++-- taken to outlast every latency in the loop: the transmitter's response to
++-- LOCKN and HTPDN, the lanes' view of its new pattern, the lock
++-- synchronizers and the lockn_in synchronizer. It starts again when htpdn
++-- falls.
+ function hold_over(): boolean;
+ begin
+   if HOLD_AFTER_HTPDN & htpdn_to_tx.count > 0 then
+diff -ruN a/model/vborx_model_pkg.sv b/model/vborx_model_pkg.sv
 --- a/model/vborx_model_pkg.sv
 +++ b/model/vborx_model_pkg.sv
 @@ -39,6 +39,7 @@
@@ -54,6 +62,7 @@
    // Injected faults
    typedef enum int {
      INJECT_CODE_ERROR,
+diff -ruN a/tb/vborx_scoreboard.sv b/tb/vborx_scoreboard.sv
 --- a/tb/vborx_scoreboard.sv
 +++ b/tb/vborx_scoreboard.sv
 @@ -25,6 +25,7 @@
@@ -129,6 +138,7 @@
            end
          end
          lockn_high = 0;
+diff -ruN a/tb/vborx_tb.sv b/tb/vborx_tb.sv
 --- a/tb/vborx_tb.sv
 +++ b/tb/vborx_tb.sv
 @@ -2245,6 +2245,7 @@
@@ -392,39 +402,15 @@
  
    task automatic finish_run();
      int total;
-@@ -2385,7 +2632,7 @@
-       end
-       "errors", "resets", "buffers": begin
-       end
--      "retrain", "marker", "axi": begin
-+      "retrain", "marker", "axi", "lockhold": begin
-         ctrl_value = CTRL_RESET & ~32'hE0;
-       end
-       "cfgreset": begin
-@@ -2423,6 +2670,7 @@
+@@ -2417,7 +2664,10 @@
+       "lowrate": run_rate("lowrate", 8000.0);
+       "wraps": run_wraps();
+       "errors": run_errors();
+-      "retrain": run_retrain();
++      "retrain": begin
++        run_retrain();
++        run_lockhold();
++      end
+       "marker": run_marker();
+       "axi": run_axi();
        "resets": run_resets();
-       "cfgreset": run_cfgreset();
-       "buffers": run_buffers();
-+      "lockhold": run_lockhold();
-       default: begin
-       end
-     endcase
-diff -ru a/model/murphi/training.m b/model/murphi/training.m
---- a/model/murphi/training.m
-+++ b/model/murphi/training.m
-@@ -167,10 +167,11 @@
-   holding := true;
- end;
- 
---- The minimum high time (256 cycles) is taken to outlast every latency in
---- the loop: the transmitter's response to LOCKN and HTPDN, the lanes' view
---- of its new pattern, the lock synchronizers and the lockn_in synchronizer.
---- It starts again when htpdn falls.
-+-- The minimum high time (256 to 2,048 cycles, as CTRL.lock_hold selects) is
-+-- taken to outlast every latency in the loop: the transmitter's response to
-+-- LOCKN and HTPDN, the lanes' view of its new pattern, the lock
-+-- synchronizers and the lockn_in synchronizer. It starts again when htpdn
-+-- falls.
- function hold_over(): boolean;
- begin
-   if HOLD_AFTER_HTPDN & htpdn_to_tx.count > 0 then
