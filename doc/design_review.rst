@@ -234,9 +234,9 @@ the metal-only change of release 1.3 (E1 to E5).
      - wrong function
      - The field is kept across ``aresetn`` alone and ``crst_n`` alone and
        clears only when both are asserted together.
-     - release 1.3's bench (``eco/bench.patch``): runs ``resets`` with the
-       field at 2 (``aresetn`` alone, ``crst_n`` alone, both together) and
-       ``lockhold``
+     - release 1.3's bench (``eco/bench.patch``): run ``resets`` with the
+       field at 2 (``aresetn`` alone, ``crst_n`` alone, both together), and
+       the hold tests at the end of run ``retrain``
    * - E5
      - The floorplan check holds the chains on one clock within one flop of
        each other. New flops left unscanned fail the chain checks, and
