@@ -178,6 +178,12 @@ of them with over 40 ps in hand). The function setup into quad 0 from
 ``scan_in``, which failed in release 1.1, now passes. The row
 ``handoff_view_shift`` in ``signoff/pending`` carries these figures.
 
-Not run in this release: ``signoff run --release`` (the release bars), since
-the hand-off's timing comparison is still open and would stop it; ``make
-model``.
+``signoff run --release`` then passed at both levels in the same clone, the
+quad first and the top after it (a first try ran them side by side, and the
+top's levels and record checks could not find the quad's own run while it
+was being written)::
+
+    SIGNOFF PASS vborx_quad: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS vborx: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Not run in this release: ``make model``.
