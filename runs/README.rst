@@ -453,6 +453,28 @@ field was not measured.
      - 298 and 299
      - 1.39% and 0.59%
      - `<release_1_2.rst>`_
+   * - ECO 1 on top 43, the patch bound and routed
+     - slack, electrical, frozen, equiv
+     - -30.1
+     - -62.2
+     - +1.0
+     -
+     - 0
+     - 30,258
+     -
+     -
+     - `<eco_1_3.rst>`_
+   * - ECO 2, with 14 spare buffers
+     - slack, electrical, frozen, equiv
+     - +18.0
+     - 0
+     - +1.0
+     -
+     - 0
+     - 30,258
+     -
+     -
+     - `<eco_1_3.rst>`_
 
 Quad 1 is the first routed quad, quad 2 the one with port buffers and the
 shift-mode hold repair and ECO. Tops 1 to 3 failed or overflowed in global
@@ -489,6 +511,9 @@ hold_recovery.rst, and release 1.1 is one clean ``make signoff`` of commit
 ``871c8e1``. Quad 8 and top 43 add the spare cells of release 1.2; top 43's
 first layout missed shift hold at the frame-memory inputs by 4.6 ps, until
 the routed ECO read its constraints after an exact extraction, and release
-1.2 is one clean ``make signoff`` of commit ``743f8f1``.
+1.2 is one clean ``make signoff`` of commit ``743f8f1``. ECOs 1 and 2 make
+release 1.3's change in metal on top 43; the first missed setup at SS through
+the patch's weak spare gates, the second splits those nets with spare
+buffers.
 
 The pictures are of release 1.2's quad and top, with the clock nets drawn.

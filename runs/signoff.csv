@@ -19,6 +19,26 @@ vborx,setup_slack_ns,0.042481
 vborx,synth_cells,15811
 vborx,timed_endpoints,26111
 vborx,wire_length_um,351376
+vborx_eco,bench_bpp3_pixels_per_cycle,1.8768
+vborx_eco,bench_bpp5_pixels_per_cycle,1.5876
+vborx_eco,bench_cycles,14410
+vborx_eco,bench_lowrate_pixels_per_cycle,0.495
+vborx_eco,bench_pixels_per_cycle,1.8813
+vborx_eco,bench_steady_end_ns,15768
+vborx_eco,bench_steady_start_ns,3768
+vborx_eco,cell_area_um2,4181.02
+vborx_eco,core_area_um2,29397.7
+vborx_eco,die_area_um2,30257.6
+vborx_eco,excepted_endpoints,2590
+vborx_eco,exceptions,18
+vborx_eco,hold_slack_ns,0.000996
+vborx_eco,max_delays_ns,1
+vborx_eco,period_ns,1
+vborx_eco,power_mw,219.582
+vborx_eco,setup_slack_ns,0.017991
+vborx_eco,synth_cells,15626
+vborx_eco,timed_endpoints,26122
+vborx_eco,wire_length_um,352985
 vborx_quad,bench_bpp3_pixels_per_cycle,1.8768
 vborx_quad,bench_bpp5_pixels_per_cycle,1.5876
 vborx_quad,bench_cycles,14410

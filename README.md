@@ -17,17 +17,18 @@ the west edge beside the input strip, each quad's SRAMs east of it in
 back-to-back columns, the receive core along the east edge, clock nets
 drawn.
 
-**Both levels are signed off, as release 1.2.** One `make signoff` on a
-clean checkout of commit `743f8f1` gave SIGNOFF PASS for the quad and for
-the top, and every check of the project's own passed on those layouts (the
-release run, [runs/release_1_2.rst](runs/release_1_2.rst)). Release 1.2 puts
-spare cells into the base layers of both levels (10 groups a quad, 32 at the
-top, about 1% of each level's cell area), so that a late change of function
-costs metal masks only, and the checks tell an unused spare from a working
-cell by its connections. Two items stay open in `signoff/pending`: global
-routing of the top ends 1 track over at one gcell edge (detailed routing is
-clean), and `make handoff-timing` finds three of its 64 figures out of
-tolerance, at quads 0 and 3 (below).
+**Both levels are signed off, as release 1.3.** One `make signoff` on a
+clean checkout of commit `e98b102` rebuilt release 1.2's quad and top, made
+release 1.3's change in metal alone on that top, and gave SIGNOFF PASS for the
+quad, the 1.2 top and the ECO'd top; every check of the project's own passed
+on both tops ([runs/eco_1_3.rst](runs/eco_1_3.rst)). Release 1.3 makes
+`CTRL[13:12]` (`lock_hold`) select how long `lockn` stays high (256 to 2,048
+`cclk` cycles), kept across a register reset alone, with 90 of the spare
+cells that release 1.2 put into the base layers: no cell was added, moved or
+resized, and only the patch's 141 nets were routed anew. Two items stay open
+in `signoff/pending`: global routing of the top ends 1 track over at one
+gcell edge (detailed routing is clean), and `make handoff-timing` finds three
+of its 64 figures out of tolerance, at quads 0 and 3 (below).
 
 ## Releases
 
@@ -39,15 +40,19 @@ commits add only records and documents.
 | 1.0 | `d21889c` | both levels signed off for the first time | [runs/release.rst](runs/release.rst) |
 | 1.1 | `871c8e1` | hold repairs that pad only the ends under their margin, quad views written with the mode left free, SRAM read clocks on tap buffers one level below the cclk root, a scan trunk aimed with the aclk tree's measured routing excess, margins set from measured differences, top outline 30,258 um2; flat timing fails on a timed net without parasitics | [runs/release_1_1.rst](runs/release_1_1.rst), [runs/hold_recovery.rst](runs/hold_recovery.rst) |
 | 1.2 | `743f8f1` | spare cells in the base layers of both levels (a stated mix on a grid, denser over the control logic), checks that tell unused spares by their connections, the routed ECO reading its constraints after an exact extraction (top hold buffers 627 to 299) | [runs/release_1_2.rst](runs/release_1_2.rst) |
+| 1.3 | `e98b102` | `CTRL.lock_hold` as a metal-only ECO on release 1.2's routed top: patches in eco/ applied to a copy, the patch derived from the patched synthesis and bound to 76 spares, 14 spare buffers for its timing, 141 nets routed with every other wire held; the ECO'd top's own sign-off with `[frozen]` | [runs/eco_1_3.rst](runs/eco_1_3.rst) |
 
 ## Targets and results
 
-Figures are from one `make signoff` on a clean checkout of commit `743f8f1`
-(the release run of 1.2, [runs/release_1_2.rst](runs/release_1_2.rst), and
-`runs/signoff.csv`): both levels built to GDS, sign-off's whole run on each,
-and the project's own checks on the final layouts with sign-off's
-parasitics. SRAM timing and power rest on the kit's typical-only view with a
-10% derate, so those figures are estimates.
+Figures are from one `make signoff` on a clean checkout of commit `e98b102`
+(the release run of 1.3, [runs/eco_1_3.rst](runs/eco_1_3.rst), and
+`runs/signoff.csv`): both levels built to GDS, release 1.3's ECO made on the
+top, sign-off's whole run on the quad, the 1.2 top and the ECO'd top, and the
+project's own checks on both tops with sign-off's parasitics. Top figures are
+the ECO'd top's; the quad and the base layers are release 1.2's
+([runs/release_1_2.rst](runs/release_1_2.rst)). SRAM timing and power rest on
+the kit's typical-only view with a 10% derate, so those figures are
+estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -55,17 +60,18 @@ parasitics. SRAM timing and power rest on the kit's typical-only view with a
 | cells | about 112,000 (24,000 a quad), an estimate that the first synthesis corrected to about 55,000 | 53,307 synthesized (9,374 a quad, 15,811 at the top); 70,164 standard cells after layout (10,745 a quad), spares included | sign-off size; `make check-cell-share` |
 | die area | quad at most 3,000 um2, top at most 30,700 um2 | 2,976 um2 and 30,258 um2 | sign-off goals |
 | utilization, final layout | 58% quad, 52% top, within a point | 58.68% and 51.82% (spares included) | floorplan check |
-| spare cells | about 1% of each level's cell area | quad 14.0 um2 (0.90%), top 44.8 um2 (1.08%); leakage 12.4 nW a quad and 39.8 nW at the top (TT) | spares stage, sign-off power |
-| setup, both modes, SS | met | quad +99.7 ps; top +42.5 ps (SRAM read data, an estimate) | sign-off slack |
-| hold, both modes, SS TT FF | met | quad +9.0 ps, top +0.9 ps (FF, scan shift) | sign-off slack |
-| setup and hold, flat across the hierarchy | met | setup +42.5 ps, hold +1.8 ps | `make check-flat-timing` |
+| metal-only change | no cell added, moved or resized; only the patch's nets rerouted | 0 cells added, removed, resized or moved; 141 nets rerouted, all the patch's; 30,960 other nets identical | sign-off frozen, the ECO's route check |
+| spare cells | about 1% of each level's cell area | quad 14.0 um2 (0.90%), top 44.8 um2 (1.08%); leakage 12.4 nW a quad and 39.8 nW at the top (TT); 90 of the top's 480 in use after release 1.3 | spares stage, sign-off power |
+| setup, both modes, SS | met | quad +99.7 ps; top +18.0 ps through the patch (release 1.2's top: +42.5 ps) | sign-off slack |
+| hold, both modes, SS TT FF | met | quad +9.0 ps, top +1.0 ps (FF, scan shift, frame-memory inputs) | sign-off slack |
+| setup and hold, flat across the hierarchy | met | setup +18.0 ps, hold +1.8 ps | `make check-flat-timing` |
 | hold buffers | under 8% of cell area a quad, 10% at the top | quad 1.39% (298), top 0.59% (299); needed by no mode 0 and 3 | `make check-cell-share`, `doc/hold_closure.rst` |
 | insertion | 350 ps in a quad, 600 ps pin to any sink | quad 255 ps; flat 339 ps in function and 467 ps in scan shift (SS) | `make check-clocks` |
 | skew | 80 ps a level, 100 ps flat | quad 23 ps, top 55 ps in shift; flat 26 ps in function, 95 ps in shift (SS) | `make check-clocks` |
 | sample capture insertion | 100 to 430 ps at every corner | 116 to 255 ps | `make check-clocks` |
 | SLVT share | at most 32% of cells | quad 0.1%, top 2.7% | `make check-cell-share` |
 | static IR drop | under 3% (0.8% quad, 2.2% top) | quad 0.14%, top 1.54% | sign-off ir |
-| power at the bench workload | none stated | quad 4.19 mW, top 219.6 mW (release 1.1: 4.25 and 219.5) | sign-off power |
+| power at the bench workload | none stated | quad 4.19 mW, top 219.6 mW (release 1.2's top the same to 0.02 mW; release 1.1: 4.25 and 219.5) | sign-off power |
 | mutants caught | 85% and 70% | 27 of 30 and 16 of 20 at each level | sign-off mutants |
 | coverage | 90% of lines and branches | top 99.0% and 98.2%, quad 99.3% and 99.0% | sign-off coverage |
 
@@ -82,8 +88,10 @@ layout step of both levels to GDS with the spare cells, sign-off of both
 levels, the project's own checks (scan shift through every chain, no unknown
 control output after reset, hold-buffer and SLVT shares, clock insertion and
 skew, flat timing, the hold report and the floorplan check, each telling
-unused spares by their connections), the hand-off views with their checks,
-and CI.
+unused spares by their connections), release 1.3's metal-only change of
+`CTRL.lock_hold` with its own sign-off (`frozen`, `equiv` and `rtl` passing,
+the patched bench passing in gate simulation, hold read on every clock leaf
+that the patch loads), the hand-off views with their checks, and CI.
 
 Open, in `signoff/pending` with their figures:
 
@@ -96,10 +104,21 @@ Open, in `signoff/pending` with their figures:
   timing covers them. The function setup into quad 0 from `scan_in`, which
   failed in release 1.1, passes.
 
+The hand-off views (`make handoff`) are still written from release 1.2's
+top; views of the ECO'd top are not made yet.
+
 Also open, listed where they arise: 14 surviving mutants that no bench test
-catches yet (tb/README.rst). Weaknesses of release 1.2, found in its runs:
-the top's worst hold at sign-off, +0.9 ps, is in scan shift at FF on the
-frame-memory inputs into the north stage; the scan trunk still aims the aclk
+catches yet (tb/README.rst). Weaknesses of release 1.3: setup through the
+patch has 18 ps in hand at SS, and the buffer step's derate that got it
+there was set from one path; the five registers of the patch are not in any
+scan chain (listed in `eco/unscanned.txt`); the register block's view of
+`crst_n` lost its reset with the patch, so events from `cclk` in the first
+two `aclk` cycles after a register reset are taken now; `duplicates` finds
+shared helpers between `flow/eco_bind.tcl` and `flow/eco_buffer.tcl` and
+repeated session openings in the new check scripts. Weaknesses of release
+1.2, found in its runs:
+the top's worst hold at sign-off, +0.9 ps (+1.0 ps on the ECO'd top), is in
+scan shift at FF on the frame-memory inputs into the north stage; the scan trunk still aims the aclk
 leg 40 ps earlier, although on release 1.2's layout the routed aclk tree is
 only 1.4 ps over its estimate (19.0 ps on release 1.1's, by the same
 measurement), and the flat shift skew is 95 ps of the 100 allowed; the bench
@@ -125,7 +144,8 @@ whose SIGNOFF PASS alone signs the design off.
 | `make ci` | the test command (about 20 minutes): sign-off's lock, design, bench, coverage and mutant checks of both levels, the quad through global placement with its floorplan check, equivalence of that netlist to the RTL, sign-off's early checks of both levels, and the placement checks with their damaged cases |
 | `make bench` | every testbench run on the RTL in Verilator, from random start values |
 | `make layout` | both levels from synthesis to GDS |
-| `make signoff` | both levels to GDS, then the sign-off command on each (recorded in `runs/signoff.csv`), the project's own checks with the hold report (`doc/hold_closure.rst`), and the floorplan check of the final layouts (about 50 minutes) |
+| `make signoff` | both levels to GDS and release 1.3's ECO on the 1.2 top, then the sign-off command on the quad, the 1.2 top and the ECO'd top (recorded in `runs/signoff.csv`), the project's own checks with the hold report (`doc/hold_closure.rst`) on both tops, the floorplan check of the final layouts, and the top's routed clock trees against their estimates (about 90 minutes) |
+| `make eco-final`, `make eco-checks` | release 1.3's metal-only ECO (patched copy, synthesis, patch on the spares, proof, route with every other wire held, GDS), and the project's checks on the ECO'd top, with hold on the clock leaves that it loads and the worst paths through the patch |
 | `make checks`, `make checks-bad` | the project's own checks on the final layouts, and each on its damaged input |
 | `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes) under `build/handoff`, after `make signoff` |
 | `make handoff-checks`, `make handoff-checks-bad` | the views checked against each other, and each check on a damaged view |
