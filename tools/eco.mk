@@ -197,11 +197,12 @@ eco-equiv-bad: $(call eco_stamp,buffer).done
 	@if [ "$$(cat $(ECO_EQ_DIR)_bad/status)" = 1 ]; then echo "eco-equiv-bad: the damaged register was found"; \
 	else echo "eco-equiv-bad: FAIL (exit $$(cat $(ECO_EQ_DIR)_bad/status), a difference was expected)"; exit 1; fi
 
-# $(1) DEF, $(2) folder, $(3) edits made to the copy; eqcheck's exit code goes to $(2)/status
+# $(1) DEF, $(2) folder, $(3) edits made to the copy, $(4) a netlist read in
+# place of the DEF; eqcheck's exit code goes to $(2)/status
 define eco_eqcheck
 	rm -rf $(2)
 	mkdir -p $(2)/in
-	ECO_LEFS="$(picture_lefs) $(QUAD_ABSTRACT)/vborx_quad.lef" ECO_DEF=$(1) ECO_EDITS=$(3) \
+	ECO_LEFS="$(picture_lefs) $(QUAD_ABSTRACT)/vborx_quad.lef" ECO_DEF=$(1) ECO_EDITS=$(3) ECO_VERILOG=$(4) \
 	  ECO_REGISTER_MAP=$(ECO_DIR)/registers.txt ECO_NETLIST=$(2)/in/edited.v \
 	  $(PNR_EXE) -no_splash -exit tools/eqcheck/eco_netlist.tcl > $(2)/netlist.log 2>&1 \
 	  || { tail -20 $(2)/netlist.log; exit 1; }

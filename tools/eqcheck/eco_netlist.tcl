@@ -1,9 +1,15 @@
 # Netlist of the ECO's edited DEF for the equivalence check:
-# laypnr -exit eco_netlist.tcl, with ECO_LEFS, ECO_DEF, ECO_REGISTER_MAP and ECO_NETLIST
+# laypnr -exit eco_netlist.tcl, with ECO_LEFS, ECO_DEF, ECO_REGISTER_MAP and ECO_NETLIST.
+# With ECO_VERILOG, that netlist is read in place of the DEF (the hand-off's).
 foreach lef $::env(ECO_LEFS) {
   read_lef $lef
 }
-read_def $::env(ECO_DEF)
+if { [info exists ::env(ECO_VERILOG)] && $::env(ECO_VERILOG) ne "" } {
+  read_verilog $::env(ECO_VERILOG)
+  link_design vborx
+} else {
+  read_def $::env(ECO_DEF)
+}
 set block [ord::get_db_block]
 
 # cells without signal pins (taps, decaps, fillers), which no library models
@@ -33,7 +39,7 @@ foreach line [split [read $stream] "\n"] {
   lassign $line register spare
   set inst [$block findInst $spare]
   if { $inst eq "NULL" } {
-    error "spare $spare is not in $::env(ECO_DEF)"
+    error "spare $spare is not in the edited design"
   }
   $inst rename $register
   incr renamed
