@@ -6,9 +6,9 @@ include tools/flow.mk
 include mk/ci.mk
 include mk/checks.mk
 include mk/signoff.mk
-include tools/handoff.mk mk/handoff.mk
 include tools/four_state.mk
 include mk/eco.mk tools/eco.mk tools/eco_route.mk mk/eco_route.mk
+include tools/handoff.mk mk/handoff.mk
 
 .DEFAULT_GOAL := place
 

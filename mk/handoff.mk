@@ -5,18 +5,21 @@
 #   make handoff-timing       the top on the quad's Liberty against flat timing, both modes, SS and FF
 #   make handoff-lef-pins     each level's LEF pins against its routed DEF
 #   make handoff-ports        each level's netlist ports against its LEF pins
+#   make handoff-release      each level's views against its released layout,
+#                             and the top's netlist proved equal to the
+#                             patched synthesis
 #   make handoff-checks-bad   each check on a damaged view, where it must fail
 
 HANDOFF_CHECKS := $(HANDOFF)/checks
 
-.PHONY: handoff-checks handoff-timing handoff-lef-pins handoff-ports \
-	handoff-checks-bad handoff-timing-bad handoff-lef-pins-bad handoff-ports-bad
-handoff-checks: handoff-lef-pins handoff-ports handoff-timing
-handoff-checks-bad: handoff-lef-pins-bad handoff-ports-bad handoff-timing-bad
+.PHONY: handoff-checks handoff-timing handoff-lef-pins handoff-ports handoff-release \
+	handoff-checks-bad handoff-timing-bad handoff-lef-pins-bad handoff-ports-bad handoff-release-bad
+handoff-checks: handoff-lef-pins handoff-ports handoff-release handoff-timing
+handoff-checks-bad: handoff-lef-pins-bad handoff-ports-bad handoff-release-bad handoff-timing-bad
 
 # LEF pins against the routed layout: $(1) level, $(2) the LEF under test
 lef_pins = CHECK_LEFS="$(KIT_LEFS) $(if $(filter top,$(1)),$(call handoff_base,quad).lef)" \
-	CHECK_VIEW_LEF=$(2) CHECK_DEF=$(BUILD)/$(1)/final.def \
+	CHECK_VIEW_LEF=$(2) CHECK_DEF=$(handoff_def_$(1)) \
 	timeout $(CHECK_TIMEOUT) $(CHECK_OPENROAD) -no_splash -threads 1 -exit scripts/check_lef_pins.tcl
 
 handoff-lef-pins: $(call handoff_base,quad).lef $(call handoff_base,top).lef
@@ -47,6 +50,31 @@ handoff-ports-bad: $(addprefix $(call handoff_base,quad),.v .lef)
 	$(call expect_failure,$(HANDOFF_CHECKS)/bad/ports.log,\
 	  tclsh scripts/check_netlist_ports.tcl $(HANDOFF_CHECKS)/bad/vborx_quad.v $(call handoff_base,quad).lef,\
 	  '^FAIL scan_out\[3\]: ' '^FAIL cfg_req: input in the LEF')
+
+# Views against the released layout: the GDS, the nets of the netlist and
+# of each SPEF, and the DEF and SPEF that each timing view was made from.
+# The quad's LEF and Liberty are the abstract that the top was built and
+# signed off on, and handoff-timing holds them to flat timing.
+handoff_logs = $(1)/logs/asap7/top/base
+handoff_release_check = python3 scripts/check_handoff_release.py --name $(1) --def $(handoff_def_$(2)) --gds $(handoff_gds_$(2)) \
+	$(if $(3),--logs $(3))
+
+handoff-release: $(call handoff_files,quad) $(call handoff_files,top)
+	@mkdir -p $(HANDOFF_CHECKS)
+	@status=0; \
+	$(call handoff_release_check,$(call handoff_base,quad),quad) > $(HANDOFF_CHECKS)/release_quad.log 2>&1 || status=1; \
+	$(call handoff_release_check,$(call handoff_base,top),top,$(call handoff_logs,$(HANDOFF_WORK)/top)) \
+	  > $(HANDOFF_CHECKS)/release_top.log 2>&1 || status=1; \
+	cat $(HANDOFF_CHECKS)/release_quad.log $(HANDOFF_CHECKS)/release_top.log; \
+	$(MAKE) --no-print-directory handoff-netlist-proof || status=1; \
+	exit $$status
+
+# release 1.2's top views, each of which must fail
+handoff-release-bad: $(HANDOFF_OLD)/vborx.v $(HANDOFF_OLD)/vborx_slow.lib
+	$(call expect_failure,$(HANDOFF_CHECKS)/bad/release.log,\
+	  $(call handoff_release_check,$(HANDOFF_OLD)/vborx,top,$(call handoff_logs,$(HANDOFF_OLD)/work)),\
+	  '^FAIL GDS: ' '^FAIL netlist: ' '^FAIL SPEF SS: ' '^FAIL SPEF FF: ' '^FAIL Liberty slow and LEF: made from ')
+	$(MAKE) --no-print-directory handoff-netlist-proof-bad
 
 # The top on the quad's Liberty against flat timing: a session for each view,
 # mode and corner. $(1) view (abstract or flat), $(2) mode, $(3) corner,
