@@ -11,6 +11,15 @@ ci-function:
 	signoff lock
 	signoff run signoff/vborx.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top_function
 	signoff run signoff/vborx_quad.toml --only lock,design,bench,mutants --out $(CI_OUT)/quad_function
+	$(MAKE) --no-print-directory ci-eco-function
+
+# The ECO's patches apply without fuzz to the base as it now stands, and
+# each patched copy's own bench passes, so that a base bench change near a
+# patch's context cannot land unseen.
+.PHONY: ci-eco-function
+ci-eco-function:
+	$(MAKE) --no-print-directory eco-source eco-source-bad
+	signoff run signoff/vborx_eco.toml --only lock,design,bench --out $(CI_OUT)/eco_function
 
 # the quad through global placement and scan stitch, with its floorplan
 # check, proved against the RTL; the top synthesized
