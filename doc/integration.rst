@@ -15,12 +15,16 @@ SRAM's typical-only timing view are estimates, and are marked so.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both levels from their final routed
-databases, into ``build/handoff/quad`` and ``build/handoff/top``. It runs
-after ``make signoff``, because the SPEF is sign-off's extraction. The top
-is the block that the chip places. The quad's views are there for a
-hierarchical flow that reads the top's netlist with each quad copy as a
-block of its own.
+``make handoff`` writes the views of what is released, into
+``build/handoff/quad`` and ``build/handoff/top``. The quad is release 1.2's,
+which release 1.3 did not change. The top is release 1.3's, the metal-only
+change on release 1.2's routed top, and its views are written from that
+change's routed DEF and GDS after ``make eco-release-check`` has matched the
+DEF to the checksums of a clean build of release 1.3's commit. It runs after
+``make signoff``, because the SPEF is sign-off's extraction of the released
+configuration. The top is the block that the chip places. The quad's views
+are there for a hierarchical flow that reads the top's netlist with each
+quad copy as a block of its own.
 
 .. list-table::
    :header-rows: 1
@@ -31,13 +35,13 @@ block of its own.
      - written from
    * - layout
      - ``vborx.gds``
-     - the final database, with the cells' and the quad's GDS merged in.
+     - the released GDS, with the cells' and the quad's GDS merged in.
        The kit has no layout of the SRAM, so each ``fakeregfile_64x64`` is
        an empty cell of that name, to be filled with the memory's own
        layout
    * - abstract
      - ``vborx.lef``
-     - the final database: pins, supply pins and an obstruction over the
+     - the released layout: pins, supply pins and an obstruction over the
        whole outline on every layer that the level uses (M1 to M9 at the
        top, M1 to M6 in the quad)
    * - timing
@@ -46,12 +50,13 @@ block of its own.
      - one session a corner, see below
    * - netlist
      - ``vborx.v``
-     - the final database, scan chains stitched, without fill and tap
+     - the released DEF, scan chains stitched, without fill and tap
        cells; the top instantiates ``vborx_quad`` and ``fakeregfile_64x64``
        as cells
    * - parasitics
      - ``vborx_SS.spef``, ``vborx_TT.spef``, ``vborx_FF.spef``
-     - copied from sign-off's extraction of that level
+     - copied from sign-off's extraction of the released configuration
+       (``vborx_quad`` for the quad, ``vborx_eco`` for the top)
    * - constraints
      - ``vborx_func.sdc``, ``vborx_shift.sdc``
      - copied from the source tree
@@ -108,6 +113,15 @@ damaged view (``tests/cases``), where it must fail.
      - Each level's netlist ports against its LEF's signal pins, bit by
        bit, with their directions.
      - a bus one bit short, an input turned into an output
+   * - ``handoff-release``
+     - Each level's views against its released layout: the GDS byte for
+       byte, every net of the netlist and of each SPEF joining the same
+       pins as in the released DEF, and the DEF and SPEF that each timing
+       view was made from. The top's netlist is also proved equal to the
+       patched synthesis.
+     - release 1.2's top views (GDS, netlist, SPEF and a slow view of its
+       DEF), each of which must fail, and the proof of difference on its
+       netlist
 
 The hold tolerance is the 10 ps that each level keeps in hand in its hold
 repair: an abstract that reads hold better than flat by more than that can
@@ -420,6 +434,42 @@ synchronizes it on ``cclk``. Both outputs are high (released) from the moment
 each time it rises: 256 ``cclk`` cycles, or from release 1.3 up to 2,048 as
 ``CTRL.lock_hold`` selects. Software sets the field once for the slowest
 transmitter that the product meets; it is kept across ``aresetn`` alone.
+
+Release 1.3 registers
+---------------------
+
+Release 1.3 added ``CTRL.lock_hold`` as a metal-only change on spare cells,
+and two of its consequences matter to the chip.
+
+Five registers are in no scan chain, since taking a flop into a chain would
+have broken and rejoined chain wires across the top. Scan shift and capture
+do not test them or the patch logic in front of them, and the chains and
+their lengths are release 1.2's. The chip's test coverage figures must leave
+them out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - holds
+   * - ``u_link_ctrl.hold_count[8]`` .. ``[10]``
+     - the lock-line hold counter's bits 8 to 10 (``CTRL.lock_hold`` 1 and
+       above)
+   * - ``u_regs.lock_hold[0]``, ``u_regs.lock_hold[1]``
+     - ``CTRL.lock_hold`` (``CTRL[13:12]``)
+
+The layout names each by the spare flop that holds it (``make eco-final``
+writes the pairs to ``build/eco/unscanned.txt``).
+
+The register block's view of ``crst_n`` (its ``vborx_sync`` on ``aclk``)
+has no reset since release 1.3, so that ``CTRL.lock_hold`` can tell a reset
+of both domains from ``aresetn`` alone. It follows ``crst_n`` while the
+register block is in reset, and events from ``cclk`` in the first two
+``aclk`` cycles after a register reset are now taken, where release 1.2
+dropped them. After power-up its two flops hold unknown values until two
+``aclk`` edges have passed with the clock running, so ``aresetn`` must be
+held low for at least those two edges, as the 4-cycle minimum above
+already gives.
 
 Lane rates
 ----------
