@@ -97,7 +97,7 @@ eco-patch: $(call eco_stamp,patch).done
 # Binding on release 1.2's routed database, in laypnr (flow/eco_bind.tcl).
 # Every new register must be listed in eco/unscanned.txt.
 $(call eco_stamp,bind).key: $(call eco_stamp,patch).done FORCE
-	$(call eco_key,$(ECO_BASE_ODB) $(ECO_PATCH_DIR)/connections.txt flow/eco_bind.tcl eco/unscanned.txt)
+	$(call eco_key,$(ECO_BASE_ODB) $(ECO_PATCH_DIR)/connections.txt flow/eco_bind.tcl flow/eco_util.tcl eco/unscanned.txt)
 
 $(call eco_stamp,bind).done: $(call eco_stamp,bind).key
 	for register in $$(awk '$$1 == "flop" { print $$2 }' $(ECO_PATCH_DIR)/connections.txt); do \
@@ -137,7 +137,7 @@ $(call eco_stamp,buffer).key: $(call eco_stamp,bind).done FORCE
 	@mkdir -p $(@D) && echo '$(ECO_BUFFER_TARGET) $(ECO_BUFFER_DERATE) $(ECO_BUFFER_SLEW) $(ECO_BUFFER_ROUNDS)' \
 	  > $(@D)/buffer.args
 	$(call eco_key,$(ECO_DIR)/edited.def $(ECO_DIR)/bound_nets.txt $(ECO_DIR)/bound_spares.txt \
-	  $(TOP_SDC_FUNC) $(ECO_LIBERTY) flow/eco_buffer.tcl $(@D)/buffer.args)
+	  $(TOP_SDC_FUNC) $(ECO_LIBERTY) flow/eco_buffer.tcl flow/eco_util.tcl $(@D)/buffer.args)
 
 $(call eco_stamp,buffer).done: $(call eco_stamp,buffer).key
 	rm -f $(ECO_BUFFERED_DEF) $(ECO_DIR)/changed_nets.txt $(ECO_DIR)/spares.txt
