@@ -22,47 +22,7 @@ set slew_limit $::env(ECO_BUFFER_SLEW)
 set rounds $::env(ECO_BUFFER_ROUNDS)
 set buffer_masters {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R}
 
-proc center { inst } {
-  set box [$inst getBBox]
-  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
-}
-
-proc distance { a b } {
-  return [expr { abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1]) }]
-}
-
-proc um { value } {
-  return [format %.2f [expr { double($value) / $::dbu }]]
-}
-
-proc is_tie { inst } {
-  return [string match TIE* [[$inst getMaster] getName]]
-}
-
-# the test of flow/eco_bind.tcl: inputs on tie-only nets, no output net
-proc is_free { inst } {
-  foreach iterm [$inst getITerms] {
-    if { [$iterm getSigType] in {POWER GROUND} } {
-      continue
-    }
-    set net [$iterm getNet]
-    if { [$iterm isOutputSignal] } {
-      if { $net ne "NULL" } {
-        return 0
-      }
-      continue
-    }
-    if { $net eq "NULL" || [llength [$net getBTerms]] > 0 } {
-      return 0
-    }
-    foreach other [$net getITerms] {
-      if { [$other isOutputSignal] && ![is_tie [$other getInst]] } {
-        return 0
-      }
-    }
-  }
-  return 1
-}
+source [file join [file dirname [info script]] eco_util.tcl]
 
 # changed nets of the binding
 set changed [dict create]
