@@ -3,28 +3,14 @@
 # their SPEF, the quad's under each u_quadN. Setup is judged at SS, hold at
 # every corner. Exits 1 on a miss, when nothing is timed, or when a timed net
 # has no parasitics.
-set mode $::env(CHECK_MODE)
-set corner $::env(CHECK_CORNER)
-set ::env(CHECK_LEVEL) flat
-source [file join [file dirname [info script]] timing_view.tcl]
+source [file join [file dirname [info script]] flat_view.tcl]
 
 puts "flat $mode $corner: [join $::env(CHECK_NETLISTS) {, }]"
 puts "  $view"
 
 # worst slack of the paths that the arguments select, "" where none
 proc worst { args } {
-  set worst ""
-  foreach path [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1] {
-    set slack [get_property $path slack]
-    if { ![string is double -strict $slack] } {
-      puts "FAIL unparsed slack '$slack'"
-      exit 1
-    }
-    if { $worst eq "" || $slack < $worst } {
-      set worst $slack
-    }
-  }
-  return $worst
+  return [lindex [worst_path {*}$args] 0]
 }
 
 set failed 0

@@ -3,10 +3,7 @@
 # a register's clock pin are the clock leaves, and each such register's worst
 # hold is read at its data and scan pins. Exits 1 on a miss, when no listed
 # net is a clock leaf, or when a listed net is missing.
-set mode $::env(CHECK_MODE)
-set corner $::env(CHECK_CORNER)
-set ::env(CHECK_LEVEL) flat
-source [file join [file dirname [info script]] timing_view.tcl]
+source [file join [file dirname [info script]] flat_view.tcl]
 
 puts "leaf hold $mode $corner: $::env(CHECK_LEAF_NETS)"
 puts "  $view"
@@ -58,16 +55,10 @@ while { [gets $handle name] >= 0 } {
     if { [llength $data] == 0 } {
       continue
     }
-    foreach path [find_timing_paths -path_delay min -to $data -group_path_count 1 -endpoint_path_count 1] {
-      set slack [get_property $path slack]
-      if { ![string is double -strict $slack] } {
-        puts "FAIL unparsed slack '$slack'"
-        exit 1
-      }
-      if { $worst eq "" || $slack < $worst } {
-        set worst $slack
-        set where [get_full_name [get_property $path endpoint]]
-      }
+    set found [worst_path -path_delay min -to $data]
+    if { $found ne {} && ($worst eq "" || [lindex $found 0] < $worst) } {
+      lassign $found worst path
+      set where [get_full_name [get_property $path endpoint]]
     }
   }
   if { $worst eq "" } {

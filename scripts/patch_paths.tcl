@@ -2,10 +2,7 @@
 # use, flat with every quad copy, in one mode and corner: the spare cells
 # (by the flow's names) that are no longer unused spares (by their
 # connections). Exits 1 when none is found or a path through them misses.
-set mode $::env(CHECK_MODE)
-set corner $::env(CHECK_CORNER)
-set ::env(CHECK_LEVEL) flat
-source [file join [file dirname [info script]] timing_view.tcl]
+source [file join [file dirname [info script]] flat_view.tcl]
 
 puts "patch paths $mode $corner"
 puts "  $view"
@@ -26,19 +23,12 @@ puts "  [llength $used] spare cells in use, [llength $outputs] outputs"
 set failed 0
 foreach check { max min } {
   set name [expr { $check eq "max" ? "setup" : "hold" }]
-  set paths [find_timing_paths -path_delay $check -through $outputs -group_path_count 1 -endpoint_path_count 1]
   set worst ""
-  foreach path $paths {
-    set slack [get_property $path slack]
-    if { ![string is double -strict $slack] } {
-      puts "FAIL unparsed slack '$slack'"
-      exit 1
-    }
-    if { $worst eq "" || $slack < $worst } {
-      set worst $slack
-      set from [get_full_name [get_property $path startpoint]]
-      set to [get_full_name [get_property $path endpoint]]
-    }
+  set found [worst_path -path_delay $check -through $outputs]
+  if { $found ne {} } {
+    lassign $found worst path
+    set from [get_full_name [get_property $path startpoint]]
+    set to [get_full_name [get_property $path endpoint]]
   }
   if { $worst eq "" } {
     puts [format "     %-5s through the patch: no paths" $name]

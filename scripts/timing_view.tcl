@@ -78,3 +78,20 @@ foreach name [lsort [array names ::clock_arrival::chosen]] {
   set mean [mean_clock_arrival $clock]
   puts [format "note: %s port budgets count from %s, %.1f ps after the edge (mean arrival)" $clock $pin $mean]
 }
+
+# worst slack and its path among the paths that the arguments select, an
+# empty list where there are none
+proc worst_path { args } {
+  set worst {}
+  foreach path [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    if { ![string is double -strict $slack] } {
+      puts "FAIL unparsed slack '$slack'"
+      exit 1
+    }
+    if { $worst eq {} || $slack < [lindex $worst 0] } {
+      set worst [list $slack $path]
+    }
+  }
+  return $worst
+}
