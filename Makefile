@@ -68,12 +68,17 @@ BENCH_FILES = $(shell jq -r '.files[]' design.json) rtl/fakeregfile_64x64.sv \
 	tb/vborx_cell_models.sv $(shell jq -r '.bench.files[]' design.json)
 BENCH_RUNS = $(shell jq -r '.bench.plusargs[] | sub("\\+test=";"")' design.json)
 
+BENCH_BUILD_JOBS ?= 4
+
+# the bench built into folder $(1) from files $(2)
+bench_build = mkdir -p $(1) && \
+	verilator --binary --timing -j $(BENCH_BUILD_JOBS) -Wno-fatal -Wno-lint -Wno-style --x-initial unique \
+	  --timescale 1ns/1ps --top-module vborx_tb -Mdir $(1)/obj \
+	  -o ../Vvborx_tb $(2) > $(1)/build.log 2>&1 \
+	  || { tail -30 $(1)/build.log; exit 1; }
+
 $(BENCH_DIR)/Vvborx_tb: $(BENCH_FILES) design.json
-	mkdir -p $(BENCH_DIR)
-	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --x-initial unique \
-	  --timescale 1ns/1ps --top-module vborx_tb -Mdir $(BENCH_DIR)/obj \
-	  -o ../Vvborx_tb $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
-	  || { tail -30 $(BENCH_DIR)/build.log; exit 1; }
+	$(call bench_build,$(BENCH_DIR),$(BENCH_FILES))
 
 .PHONY: bench
 bench: $(BENCH_DIR)/Vvborx_tb
@@ -105,3 +110,6 @@ $(BUILD)/top/reports/clock_excess.rpt: $(call stamp,top,final).done flow/report_
 	EXCESS_STAGE=routed EXCESS_SPEF=$(BUILD)/signoff/vborx/parasitics/SS.spef EXCESS_REPORT=$@ \
 	  $(call run_script,top,report_clock_excess,6_excess_routed) CORNERS=slow
 	@cat $@
+
+# seed regression of the bench on releases 1.2 and 1.3, outside CI
+include mk/regression.mk
