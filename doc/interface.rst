@@ -519,6 +519,9 @@ Configuration to the quads
    wherever its symbol stream stands, so a pixel that is being packed when
    ``bpp`` or ``descramble`` changes can be wrong. The lane error counters
    clear when the quad takes the clear; ``ALIGN_ERRORS`` clears at once.
+   A lane whose polarity changes counts at most 2 errors for it, at most
+   one of them a code error, and it counts them after a clear that the same
+   word carries.
 
 Resets
 ------
@@ -563,9 +566,11 @@ keep the length that the transmitter needs.
      - Registers other than ``CTRL.lock_hold`` return to their reset values,
        interrupts clear and snapshots are discarded. The configuration is
        sent to every quad again after release, and its first word clears
-       every lane's error counters. The cclk side sees the register values
-       change in one cycle; the link keeps running if the reset values match
-       what it uses.
+       every lane's error counters. A lane whose ``POLARITY`` bit was set
+       then reads at most 2 errors, at most one of them a code error, and
+       every other lane reads 0 until new errors arrive. The cclk side sees
+       the register values change in one cycle; the link keeps running if
+       the reset values match what it uses.
    * - ``mrst_n``
      - The pass-through registers clear; nothing else is affected.
 

@@ -304,6 +304,32 @@ Decoder
    Each lane counts both kinds of error in saturating 16-bit counters,
    which the status snapshots carry to the registers.
 
+Polarity change
+   A new ``POLARITY`` bit applies to the samples retimed in the cycle after
+   the quad takes its configuration word, wherever the symbol stream
+   stands, so the lane's bits are inverted from one bit on. The symbol that
+   holds that bit is part old and part new and can be a code error, a
+   disparity error or a valid code. For example, a symbol ``1100110101``
+   (line order) whose first two bits still arrive under the old setting
+   reaches the decoder as ``0000110101``, a code error. The inverse of a
+   valid code is a valid code of the other column, so after the mixed
+   symbol the running disparity can disagree with the stream until the
+   first code that only one column allows, which counts one disparity error
+   and sets the disparity right. A change of a lane's polarity therefore
+   adds at most 2 errors to its counters, at most one of them a code error.
+   This holds while the lane keeps word lock, which it does unless the
+   mixed bits form a K28.5 at another boundary while ``CTRL.commas`` is 0.
+
+   A word that changes the polarity and also clears the counters, as the
+   first word after ``aresetn`` does, clears them one cycle after the take,
+   and the first bit under the new polarity reaches them about 9 cycles
+   later. At the clear the lane's pipeline between the retime stage and the
+   counters holds three or four whole symbols of the old setting (9 to 10
+   cycles of 4 bits) and the first bits of the mixed one. All of them are
+   counted after the clear. The whole symbols give no error when the line
+   has not changed for a while, so such a lane shows up to 2 errors after
+   the clear, at most one of them a code error.
+
 Descrambler
    Additive, polynomial ``x^16 + x^5 + x^4 + x^3 + 1``, 16-bit state set to
    all ones by every K28.5. Every other symbol advances it by eight steps,
@@ -765,7 +791,10 @@ In test mode the pins drive the resets directly, so the tester controls them.
        outputs go quiet as the pin falls. The link keeps running on the reset
        values, which the ``cclk`` side sees one cycle later, and ``htpdn`` is
        high while the register block is in reset. After the release the
-       configuration is sent to every quad again.
+       configuration is sent to every quad again. Its first word clears
+       every lane's error counters and returns ``POLARITY`` to 0 at the same
+       time, so a lane whose bit was set counts the polarity change after
+       the clear (see "Polarity change").
    * - ``mrst_n``
      - The two pass-through stages clear and the output is 0 while the pin
        is low. Nothing else is affected.

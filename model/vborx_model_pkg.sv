@@ -274,6 +274,20 @@ package vborx_model_pkg;
     return result;
   endfunction
 
+  // Errors that one change of a lane's polarity can count: the symbol that
+  // holds the first inverted bit, then one disparity error where the running
+  // disparity meets a code that only the other column allows
+  localparam int POLARITY_CHANGE_CODE_ERRORS = 1;
+  localparam int POLARITY_CHANGE_ERRORS = 2;
+
+  function automatic bit polarity_change_counts(input logic [31:0] lane_errors);
+    int code_errors;
+    int disparity_errors;
+    code_errors = int'(lane_errors[15:0]);
+    disparity_errors = int'(lane_errors[31:16]);
+    return code_errors <= POLARITY_CHANGE_CODE_ERRORS && code_errors + disparity_errors <= POLARITY_CHANGE_ERRORS;
+  endfunction
+
   // Scrambler: eight steps a symbol, key bit i from step i
   function automatic logic [7:0] scrambler_key(inout logic [15:0] state);
     logic [7:0] key;
