@@ -447,6 +447,19 @@ module vborx_tb;
     sync_after = plan.newest_block();
   endfunction
 
+  // The quads apply a setting wherever their symbol streams stand
+  // ("Rovereto-VBORX specification", section "Registers and quad
+  // handshakes"), so the block that the leading lanes have already started
+  // can reach the output whole and right, and the output may start again
+  // with it. Only a later block was accepted before, and at some seeds no
+  // later start ever came.
+  function automatic void disturb_setting();
+    disturb();
+    if (sync_after > 0) begin
+      sync_after--;
+    end
+  endfunction
+
   task automatic wait_link_up(input string what);
     real start;
     start = now_ns();
@@ -479,7 +492,7 @@ module vborx_tb;
   // CTRL with the transmitter's scrambler following the descramble bit
   task automatic ctrl_change(input logic [31:0] value, input string what);
     u_sb.level = 2;
-    disturb();
+    disturb_setting();
     plan.scramble = value[4];
     ctrl_value = value;
     reg_write(REG_CTRL, value);
@@ -2263,8 +2276,6 @@ module vborx_tb;
 
   // Configuration transfers so far: CTRL and POLARITY at bring-up
   task automatic run_cfgreset();
-    logic [31:0] counts [20];
-    logic [31:0] flipped;
     u_sb.level = 1;
     run_strict(500.0);
     quad_reset(0, "qrst0_n after two writes");
@@ -2275,6 +2286,36 @@ module vborx_tb;
     quad_reset(1, "qrst1_n after four writes");
 
     // aresetn alone: every quad goes back to the reset configuration
+    aresetn_alone("aresetn with a changed configuration", -1);
+
+    // again with lane 1 inverted, released at each bit of its symbols
+    for (int point = 0; point < 10; point++) begin
+      u_sb.level = 2;
+      disturb_setting();
+      polarity_value = 32'h2;
+      apply_polarity(polarity_value);
+      reg_write(REG_POLARITY, polarity_value);
+      wait_link_settled("lane 1 inverted again");
+      aresetn_alone($sformatf("aresetn released at bit %0d of a lane 1 symbol", point), point);
+    end
+    ctrl_change(CTRL_RESET & ~32'h10, "one write after aresetn, descrambler off");
+    quad_reset(1, "qrst1_n after aresetn and one write");
+
+    // quad 0 reset at four points of the read pointer's lap, a quarter apart
+    for (int k = 0; k < 4; k++) begin
+      #(real'(k) * 32.0 * 10.0 * real'(bpp) * u_tx.bit_ps / 1000.0);
+      quad_reset(0, $sformatf("qrst0_n %0d of 4 around the buffer", k + 1));
+    end
+  endtask
+
+  // aresetn alone with POLARITY set, released 60 ns after it falls or, with
+  // a point of 0 to 9, at the first aclk edge after that at which lane 1's
+  // line is within that bit of a symbol
+  task automatic aresetn_alone(input string what, input int point);
+    logic [31:0] counts [20];
+    logic [31:0] flipped;
+    real position;
+    int edges;
     u_sb.level = 2;
     disturb();
     #2.3;
@@ -2284,31 +2325,40 @@ module vborx_tb;
     polarity_value = 32'h0;
     apply_polarity(32'h0);
     #60.1;
+    if (point >= 0) begin
+      edges = 0;
+      do begin
+        @(posedge aclk);
+        edges++;
+        position = (now_ns() * 1000.0 - u_tx.origin_ps - u_tx.skew_ps[slot_of(1)]) / u_tx.bit_ps;
+      end while (longint'($floor(position)) % 10 != longint'(point) && edges < 100);
+      #0.1;
+    end
     aresetn = 1'b1;
     ctrl_value = CTRL_RESET;
-    wait_link_up("aresetn with a changed configuration");
+    wait_link_up(what);
     u_sb.level = 1;
     run_strict(800.0);
     expect_reg(REG_POLARITY, 32'h0, 32'hFFFF_FFFF, "POLARITY after aresetn");
     expect_reg(REG_CTRL, CTRL_RESET, 32'hFFFF_FFFF, "CTRL after aresetn");
-    // aresetn alone clears every lane's error counters with its first word.
-    // That word also clears POLARITY, which applies from the next cycle, so
-    // a lane whose bit changes may count the few symbols still in its
-    // pipeline, inverted codes being valid codes of the wrong disparity.
+
+    // The first word after aresetn clears the error counters and returns
+    // POLARITY to 0. The clear acts one cycle after the take, and the new
+    // polarity reaches the counters about 9 cycles later, so a lane whose
+    // bit changes counts the change: the symbol that holds its first bit,
+    // part old and part new, and one disparity error where the running
+    // disparity meets the inverted stream, at most 2 errors and one code
+    // error ("Rovereto-VBORX specification", section "Lane receiver",
+    // "Polarity change"). The three or four whole symbols still in the
+    // lane's pipeline come from a line that has been steady since aresetn
+    // fell and count nothing.
     fresh_snapshots(u_axi.cycle);
     read_lane_errors(counts);
     for (int i = 0; i < lanes; i++) begin
-      if (counts[i] !== 32'h0 && !(flipped[i] && counts[i][15:0] == 16'h0 && counts[i][31:16] <= 16'd4)) begin
-        fail($sformatf("LANE_ERRORS[%0d] = 0x%08h after aresetn, expected 0", i, counts[i]));
+      if (counts[i] !== 32'h0 && !(flipped[i] && polarity_change_counts(counts[i]))) begin
+        fail($sformatf("LANE_ERRORS[%0d] = 0x%08h after %s, expected %s", i, counts[i], what,
+                       flipped[i] ? "at most 1 code error and 2 errors in all" : "0"));
       end
-    end
-    ctrl_change(CTRL_RESET & ~32'h10, "one write after aresetn, descrambler off");
-    quad_reset(1, "qrst1_n after aresetn and one write");
-
-    // quad 0 reset at four points of the read pointer's lap, a quarter apart
-    for (int k = 0; k < 4; k++) begin
-      #(real'(k) * 32.0 * 10.0 * real'(bpp) * u_tx.bit_ps / 1000.0);
-      quad_reset(0, $sformatf("qrst0_n %0d of 4 around the buffer", k + 1));
     end
   endtask
 
