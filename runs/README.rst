@@ -517,3 +517,6 @@ the patch's weak spare gates, the second splits those nets with spare
 buffers.
 
 The pictures are of release 1.2's quad and top, with the clock nets drawn.
+
+The bench's seed regression of release 1.4 is recorded in
+regression_1_4.rst, with its table in regression_1_4.csv.

@@ -121,11 +121,17 @@ the top's worst hold at sign-off, +0.9 ps (+1.0 ps on the ECO'd top), is in
 scan shift at FF on the frame-memory inputs into the north stage; the scan trunk still aims the aclk
 leg 40 ps earlier, although on release 1.2's layout the routed aclk tree is
 only 1.4 ps over its estimate (19.0 ps on release 1.1's, by the same
-measurement), and the flat shift skew is 95 ps of the 100 allowed; the bench
-run `cfgreset` fails with `+seed=4` and `+seed=7` (`LANE_ERRORS[1]` reads 1
-and 0x10001 after `aresetn`, where 0 is expected) on release 1.2's RTL and
-bench, and passes at seeds 1 to 3, 5 and 6 and at the seeds that `make bench`
-and sign-off use; its cause is not found yet.
+measurement), and the flat shift skew is 95 ps of the 100 allowed.
+
+The bench's seed regression (`make regression`, seeds 1 to 24 on releases
+1.2 and 1.3, recorded in runs/regression_1_4.rst) first failed 16 of its 576
+runs, all of them faults of the bench. The run `cfgreset` expected no code
+error on the inverted lane after `aresetn`, but the symbol in which the reset
+`POLARITY` starts is part inverted and can be invalid. The specification
+now bounds what a polarity change counts, and the run repeats the step at
+ten points of a symbol so that seed 1 meets the case. A `CTRL` write waited for
+the output to restart at a block newer than the one in flight, which came
+through whole at some seeds. All 576 runs pass now.
 
 RTL freeze: the RTL is frozen at commit `52d19a5`; a later RTL change needs a
 reason from a report, a review or a failing test, named in its commit. None
@@ -143,6 +149,7 @@ whose SIGNOFF PASS alone signs the design off.
 |---|---|
 | `make ci` | the test command (about 20 minutes): sign-off's lock, design, bench, coverage and mutant checks of both levels, the quad through global placement with its floorplan check, equivalence of that netlist to the RTL, sign-off's early checks of both levels, and the placement checks with their damaged cases |
 | `make bench` | every testbench run on the RTL in Verilator, from random start values |
+| `make regression`, `make regression-bad` | every testbench run at seeds 1 to 24 on release 1.2 and on release 1.3's patched copy, with its table and list of known misses (outside CI), and the same failing on a damaged input |
 | `make layout` | both levels from synthesis to GDS |
 | `make signoff` | both levels to GDS and release 1.3's ECO on the 1.2 top, then the sign-off command on the quad, the 1.2 top and the ECO'd top (recorded in `runs/signoff.csv`), the project's own checks with the hold report (`doc/hold_closure.rst`) on both tops, the floorplan check of the final layouts, and the top's routed clock trees against their estimates (about 90 minutes) |
 | `make eco-final`, `make eco-checks` | release 1.3's metal-only ECO (patched copy, synthesis, patch on the spares, proof, route with every other wire held, GDS), and the project's checks on the ECO'd top, with hold on the clock leaves that it loads and the worst paths through the patch |
