@@ -192,9 +192,12 @@ wait still checks every group.
 What was not run or checked
 ---------------------------
 
-- The regression runs the top-level bench alone. The quad's sign-off
-  configuration, which runs the same bench with ``dut.u_quad0`` as
-  instance, and sign-off's bench, coverage and mutant checks were not run.
+- The regression runs the top-level bench alone, at seeds 1 to 24. On the
+  final bench, ``signoff run ... --only design,bench`` passed for the top
+  (122 s), the quad (108 s, through ``dut.u_quad0`` to ``dut.u_quad3``)
+  and the ECO'd top (168 s). Sign-off's coverage, mutant and gate-level
+  checks were not run. They repeat every run, and ``cfgreset`` now takes
+  about twice its former time.
 - The traces come from monitors that are not in the project. Their
   figures (old bits, counts per step) are quoted here and can be rebuilt
   only by adding a similar monitor.
