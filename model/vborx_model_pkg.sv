@@ -395,6 +395,27 @@ package vborx_model_pkg;
     int comma_pairs;
     int comma_placed [MAX_SLOTS];
 
+    // Running disparity before the first code of the last such pair
+    bit comma_rd [MAX_SLOTS];
+
+    // Commas cut across two codes outside the table, in shifted_blocks
+    // blocks from shifted_first on. Entry n of a block's row goes at byte 0
+    // of pixel 4 + 4n: the comma's offset in the first code, plus 16 for the
+    // positive form, or -1 for none. Offset 0 is a K28.5 of that form sent
+    // before the pixel, whose form the byte before it steers.
+    int unsigned shifted_first;
+    int shifted_blocks;
+    int shifted_row [8][10];
+    int shifted_placed [MAX_SLOTS];
+
+    // With end_rd[slot] at 0 or 1, the last byte of every block is chosen
+    // so that the running disparity after it, and so the form of the next
+    // K28.5, is that value
+    int end_rd [MAX_SLOTS];
+
+    // K28.5 sent at block starts, by slot
+    longint commas_sent [MAX_SLOTS];
+
     // Blocks of the minimum length, from short_first to short_last
     int unsigned short_first;
     int unsigned short_last;
@@ -446,6 +467,13 @@ package vborx_model_pkg;
       comma_block = 0;
       comma_pairs = 0;
       comma_placed = '{default: 0};
+      comma_rd = '{default: 1'b0};
+      shifted_first = 0;
+      shifted_blocks = 0;
+      shifted_row = '{default: '{default: -1}};
+      shifted_placed = '{default: 0};
+      end_rd = '{default: -1};
+      commas_sent = '{default: 0};
       invalid_block = 0;
       invalid_count = 0;
       invalid_placed = '{default: 0};
@@ -610,6 +638,9 @@ package vborx_model_pkg;
     bit comma_second;
     int fill_started;
     int fill_left;
+    bit shifted_pending;
+    logic [9:0] shifted_second;
+    longint shifted_k_done;
 
     // Phases inside a block
     localparam int PHASE_COMMA = 0;
@@ -633,6 +664,9 @@ package vborx_model_pkg;
       comma_second = 1'b0;
       fill_started = 0;
       fill_left = 0;
+      shifted_pending = 1'b0;
+      shifted_second = '0;
+      shifted_k_done = -1;
     endfunction
 
     function bit comma_free(input logic [9:0] code);
@@ -686,6 +720,77 @@ package vborx_model_pkg;
       return choices[0];
     endfunction
 
+    // This block's entry for pixel pix in the plan's rows of shifted commas
+    function int shifted_entry(input int pix);
+      int row;
+      row = int'(block - plan.shifted_first);
+      if (plan.shifted_blocks == 0 || block < plan.shifted_first || row >= plan.shifted_blocks ||
+          pix < 4 || pix >= length || (pix - 4) % 4 != 0 || (pix - 4) / 4 >= 10) begin
+        return -1;
+      end
+      return plan.shifted_row[row][(pix - 4) / 4];
+    endfunction
+
+    // Two codes outside the table that hold a K28.5 of the given form from
+    // offset bits into the first, and no other comma after this lane's last
+    // code. The last two bits of the second differ, so no valid code after
+    // it can complete a comma. Bit 29 of line is the earliest.
+    function bit shifted_pair(input int offset, input bit positive, output logic [9:0] first,
+                              output logic [9:0] second);
+      logic [9:0] comma;
+      logic [29:0] line;
+      logic [6:0] window;
+      int free;
+      bit clean;
+      comma = positive ? 10'b1100000101 : 10'b0011111010;
+      for (int fill = 0; fill < 1024; fill++) begin
+        line[29 -: 10] = history[9:0];
+        free = 0;
+        for (int i = 10; i < 30; i++) begin
+          if (i >= 10 + offset && i < 20 + offset) begin
+            line[29 - i] = comma[19 + offset - i];
+          end else begin
+            line[29 - i] = fill[free];
+            free++;
+          end
+        end
+        first = line[19:10];
+        second = line[9:0];
+        clean = !decode_table[first].valid && !decode_table[second].valid && line[1] != line[0];
+        for (int s = 0; s <= 23 && clean; s++) begin
+          window = line[29 - s -: 7];
+          if (s != 10 + offset && (window == 7'b0011111 || window == 7'b1100000)) begin
+            clean = 1'b0;
+          end
+        end
+        if (clean) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    // A data byte in place of this one, whose code leaves the running
+    // disparity at wanted and makes no comma with the code before it or with
+    // the K28.5 that follows
+    function bit steer(input bit wanted, input logic [7:0] key, inout logic [9:0] code);
+      logic [9:0] trial;
+      logic [9:0] comma;
+      if (disparity_after(code, rd) == wanted) begin
+        return 1'b1;
+      end
+      comma = encode(K28_5, 1'b1, wanted);
+      for (int v = 0; v < 256; v++) begin
+        trial = encode(8'(v), 1'b0, rd);
+        if (disparity_after(trial, rd) == wanted && comma_free(trial) && !comma_in_window({trial, comma}, 10, 3)) begin
+          code = trial;
+          plan.record_change(INJECT_DATA_VALUE, slot, block, pixel, byte_index, plan.scramble ? (8'(v) ^ key) : 8'(v));
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
     function logic [9:0] emit_k(input logic [7:0] value);
       return emit(encode(value, 1'b1, rd), value == K28_5);
     endfunction
@@ -728,6 +833,8 @@ package vborx_model_pkg;
       bit forced;
       int taken;
       int partial;
+      int entry;
+      int wanted;
 
       while (next_event < plan.event_symbol.size() && plan.event_symbol[next_event] <= symbol) begin
         mode = plan.event_mode[next_event];
@@ -744,6 +851,7 @@ package vborx_model_pkg;
       if (phase == PHASE_COMMA) begin
         phase = PHASE_MARKER;
         scrambler = 16'hFFFF;
+        plan.commas_sent[slot]++;
         return emit_k(K28_5);
       end
 
@@ -785,6 +893,18 @@ package vborx_model_pkg;
         end
       end
 
+      // a K28.5 of the planned form before this pixel, steered by the byte before
+      entry = shifted_entry(pixel);
+      if (byte_index == 0 && entry >= 0 && entry % 16 == 0 && shifted_k_done != {block, 32'(pixel)}) begin
+        shifted_k_done = {block, 32'(pixel)};
+        if (rd != (entry >= 16)) begin
+          plan.false_commas++;
+        end
+        plan.shifted_placed[slot]++;
+        scrambler = 16'hFFFF;
+        return emit_k(K28_5);
+      end
+
       plain = 8'(plan.pixel_plain(slot, block, pixel) >> (8 * byte_index));
       key = scrambler_key(scrambler);
       value = plan.scramble ? (plain ^ key) : plain;
@@ -794,7 +914,22 @@ package vborx_model_pkg;
       // disparity) or 11010 (D11 at positive) hold a K28.5 that starts five
       // bits into the K28.7, a comma at the wrong boundary.
       forced = 1'b0;
-      if (comma_second) begin
+      if (shifted_pending) begin
+        shifted_pending = 1'b0;
+        code = shifted_second;
+        plan.record_change(INJECT_CODE_ERROR, slot, block, pixel, byte_index, K28_0);
+        forced = 1'b1;
+      end else if (byte_index == 0 && entry >= 0 && entry % 16 != 0 && plan.bpp > 1) begin
+        // a model fault if no pair fits
+        if (shifted_pair(entry % 16, entry >= 16, code, shifted_second)) begin
+          shifted_pending = 1'b1;
+          plan.shifted_placed[slot]++;
+        end else begin
+          plan.false_commas++;
+        end
+        plan.record_change(INJECT_CODE_ERROR, slot, block, pixel, byte_index, K28_0);
+        forced = 1'b1;
+      end else if (comma_second) begin
         comma_second = 1'b0;
         value = rd ? 8'h0B : 8'h14;
         code = encode(value, 1'b0, rd);
@@ -803,6 +938,7 @@ package vborx_model_pkg;
         forced = 1'b1;
       end else if (plan.comma_pairs > 0 && block == plan.comma_block && byte_index == 0 && plan.bpp > 1 &&
                    pixel >= 4 && (pixel - 4) % 6 == 0 && (pixel - 4) / 6 < plan.comma_pairs && pixel < length) begin
+        plan.comma_rd[slot] = rd;
         code = encode(K28_7, 1'b1, rd);
         plan.record_change(INJECT_K_CODE, slot, block, pixel, byte_index, K28_7);
         comma_second = 1'b1;
@@ -860,9 +996,24 @@ package vborx_model_pkg;
         code = rd ? ~CODE_ERROR_MINUS : CODE_ERROR_MINUS;
       end
 
+      // the running disparity that the plan asks for at the end of a block
+      // or before a planned K28.5
+      partial = plan.partial_of(block);
+      wanted = -1;
+      if (plan.end_rd[slot] >= 0 && ((partial == 0 && pixel == length - 1 && byte_index == plan.bpp - 1) ||
+                                     (partial != 0 && pixel == length && byte_index == partial - 1))) begin
+        wanted = plan.end_rd[slot];
+      end
+      entry = shifted_entry(pixel + 1);
+      if (byte_index == plan.bpp - 1 && entry >= 0 && entry % 16 == 0) begin
+        wanted = (entry >= 16) ? 1 : 0;
+      end
+      if (wanted >= 0 && !forced && taken < 0 && code == encode(value, 1'b0, rd) && !steer(wanted != 0, key, code)) begin
+        plan.false_commas++;
+      end
+
       // advance the byte position
       byte_index++;
-      partial = plan.partial_of(block);
       if (byte_index == plan.bpp) begin
         byte_index = 0;
         pixel++;

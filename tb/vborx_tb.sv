@@ -1152,7 +1152,9 @@ module vborx_tb;
       end
     end
 
+    // counts from here are checked after the relock
     reg_write(REG_IRQ_STATUS, 32'hF);
+    reg_write(REG_COUNTER_CLEAR, 32'h1);
     u_sb.level = 2;
     disturb();
     plan.comma_placed = '{default: 0};
@@ -1172,12 +1174,81 @@ module vborx_tb;
       if (plan.comma_placed[slot_of(i)] != 4) begin
         fail($sformatf("%0d of 4 commas at the wrong boundary placed on lane %0d", plan.comma_placed[slot_of(i)], i));
       end
+      plan.end_rd[slot_of(i)] = !plan.comma_rd[slot_of(i)];
     end
     expect_reg(REG_IRQ_STATUS, 32'h4, 32'h4, "IRQ_STATUS lock lost");
     wait_link_up("4 commas at the wrong boundary");
     u_sb.level = 1;
     run_strict(500.0);
+    no_errors_after_relock();
+    commas_at_offsets();
     invalid_codes();
+  endtask
+
+  // The lanes took word lock again after the loss above, each at a K28.5 of
+  // the form that its running disparity did not have at the loss (the
+  // transmitter steered every block's end to it). The first symbol after
+  // word lock takes its own column, so no lane counts an error.
+  task automatic no_errors_after_relock();
+    logic [31:0] counts [20];
+    fresh_snapshots(u_axi.cycle);
+    read_lane_errors(counts);
+    for (int i = 0; i < lanes; i++) begin
+      if (counts[i] !== 32'h0) begin
+        fail($sformatf("LANE_ERRORS[%0d] 0x%08h after word lock was taken again, expected 0", i, counts[i]));
+      end
+    end
+    plan.end_rd = '{default: -1};
+  endtask
+
+  // Commas cut across two invalid codes, in five blocks of every lane. A
+  // positive comma at each offset from 1 to 9 comes after three negative
+  // ones at offset 5 and before one more, so no lane meets 4 in a row at
+  // one offset and every lane keeps word lock. The last block has a
+  // positive K28.5 at its own boundary in that place, which clears the
+  // count, and then a positive comma at 5 among negative ones at 3. Entries
+  // are the offset, plus 16 for the positive form.
+  task automatic commas_at_offsets();
+    logic [31:0] counts [20];
+    int rows [5][10];
+    real start;
+    rows = '{'{5, 5, 5, 17, 5, 5, 5, 18, 5, -1}, '{5, 5, 5, 19, 5, 5, 5, 20, 5, -1},
+             '{5, 5, 5, 22, 5, 5, 5, 23, 5, -1}, '{5, 5, 5, 24, 5, 5, 5, 25, 5, -1},
+             '{5, 5, 5, 16, 5, 3, 3, 3, 21, 3}};
+    u_sb.level = 0;
+    reg_write(REG_IRQ_STATUS, 32'hF);
+    reg_write(REG_COUNTER_CLEAR, 32'h1);
+    start = now_ns();
+    plan.shifted_placed = '{default: 0};
+    for (int r = 0; r < 5; r++) begin
+      for (int n = 0; n < 10; n++) begin
+        plan.shifted_row[r][n] = rows[r][n];
+      end
+    end
+    plan.shifted_first = plan.newest_block() + 2;
+    plan.shifted_blocks = 5;
+    while (plan.newest_block() <= plan.shifted_first + 5) begin
+      run_strict(500.0);
+    end
+    plan.shifted_blocks = 0;
+    if (u_sb.lockn_rose_ns > start) begin
+      fail("lockn rose during commas at offsets other than 5, each between commas at 5");
+    end
+    expect_reg(REG_WORD_LOCK, lane_mask(), 32'hFFFF_FFFF, "WORD_LOCK after commas at every offset");
+    expect_reg(REG_IRQ_STATUS, 32'h0, 32'h4, "IRQ_STATUS lock lost after commas at every offset");
+
+    // two code errors for each comma cut across codes, one of the 46 is a K28.5
+    fresh_snapshots(u_axi.cycle);
+    read_lane_errors(counts);
+    for (int i = 0; i < lanes; i++) begin
+      if (plan.shifted_placed[slot_of(i)] != 46) begin
+        fail($sformatf("%0d of 46 commas at chosen offsets placed on lane %0d", plan.shifted_placed[slot_of(i)], i));
+      end
+      if (counts[i] !== 32'd90) begin
+        fail($sformatf("LANE_ERRORS[%0d] 0x%08h after 45 commas cut across two invalid codes, expected 90 code errors",
+                       i, counts[i]));
+      end
+    end
   endtask
 
   // Consecutive invalid codes on every lane, whose sub-blocks are each
