@@ -1376,6 +1376,7 @@ module vborx_tb;
     wait_link_up("a dead line on one lane");
     u_sb.level = 1;
     run_strict(1000.0);
+    intermittent_lines();
 
     // lock loss while one lane has no markers: no output may appear
     reg_read(REG_ALIGN_ERRORS, align_before);
@@ -1416,6 +1417,56 @@ module vborx_tb;
     u_sb.level = 1;
     run_strict(1000.0);
     retrain_in_line_wait();
+  endtask
+
+  // Every lane's line dead for 30 of every 100 qclk cycles, for 3 us. Each
+  // window of 256 cycles then holds a run of 16 cycles without a
+  // transition, so no lane may take bit lock, and BIT_LOCK, read back to
+  // back, must show none.
+  bit intermittent = 1'b0;
+
+  task automatic intermittent_lines();
+    logic [31:0] data;
+    real start;
+    int reads;
+    int shown;
+    u_sb.level = 2;
+    disturb();
+    intermittent = 1'b1;
+    for (int q = 0; q < 4; q++) begin
+      fork
+        automatic int quad = q;
+        while (intermittent) begin
+          for (int k = 0; k < lanes_per_quad; k++) begin
+            u_tx.idle[slot_of(quad * lanes_per_quad + k)] = 1'b1;
+          end
+          #(30.0 * real'(u_tx.period_ps[quad]) / 1000.0);
+          for (int k = 0; k < lanes_per_quad; k++) begin
+            u_tx.idle[slot_of(quad * lanes_per_quad + k)] = 1'b0;
+          end
+          #(70.0 * real'(u_tx.period_ps[quad]) / 1000.0);
+        end
+      join_none
+    end
+    #200;
+    start = now_ns();
+    reads = 0;
+    shown = 0;
+    while (now_ns() - start < 3000.0) begin
+      reg_read(REG_BIT_LOCK, data);
+      reads++;
+      if ((data & lane_mask()) != 32'h0) begin
+        if (shown == 0) begin
+          fail($sformatf("BIT_LOCK 0x%08h while every line is dead for 30 of every 100 cycles", data));
+        end
+        shown++;
+      end
+    end
+    intermittent = 1'b0;
+    $display("%0d BIT_LOCK reads with lines dead 30 of every 100 cycles, %0d with bit lock", reads, shown);
+    wait_link_up("lines whole again");
+    u_sb.level = 1;
+    run_strict(1000.0);
   endtask
 
   // STATUS watch, started and stopped by the test
