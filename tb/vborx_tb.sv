@@ -1675,7 +1675,72 @@ module vborx_tb;
     move_lanes(saved_skew, "lane skews restored");
     wait_link_up("lane skews restored");
     run_strict(500.0);
+    quad_resets_on_held_line();
     quad_reset_under_aresetn(2);
+  endtask
+
+  // Every quad reset while aresetn is low and another receiver holds the
+  // line low, so the lanes see blocks before the register side can send a
+  // configuration. Until a quad takes a word it counts the reset value of
+  // CTRL.commas + 1 = 4 commas for word lock, whatever it used before, and
+  // a lane has bit lock 256 cycles after the reset at the earliest. WORD_LOCK,
+  // read in the first cycle after aresetn, may show a lane only if 4 K28.5
+  // have reached it since then.
+  task automatic quad_resets_on_held_line();
+    axi_request item;
+    longint sent_before [MAX_SLOTS];
+    real released;
+    real counted;
+    int locked;
+    int slot;
+    int shortest;
+    u_sb.level = 2;
+    disturb();
+    other_lockn = 1'b0;
+    #1.3;
+    aresetn = 1'b0;
+    #20.3;
+    qrst_n = 4'b0000;
+    #150.3;
+    qrst_n = 4'b1111;
+    released = now_ns();
+
+    // K28.5 counted from the earliest bit lock, less the symbols that the
+    // transmitter makes ahead of the samples
+    shortest = u_tx.period_ps[0];
+    for (int q = 1; q < 4; q++) begin
+      if (u_tx.period_ps[q] < shortest) begin
+        shortest = u_tx.period_ps[q];
+      end
+    end
+    #(256.0 * real'(shortest) / 1000.0 - 20.0);
+    sent_before = plan.commas_sent;
+    counted = now_ns();
+    #1400;
+    aresetn = 1'b1;
+    @(posedge aclk);
+    #0.1;
+    item = u_axi.post_read(REG_WORD_LOCK);
+    u_axi.wait_done(item);
+    locked = 0;
+    for (int i = 0; i < lanes; i++) begin
+      slot = slot_of(i);
+      if (item.data[i]) begin
+        locked++;
+        if (plan.commas_sent[slot] - sent_before[slot] < 4) begin
+          fail($sformatf("WORD_LOCK 0x%08h: lane %0d locked %0d K28.5 after its quad's reset, with 4 needed",
+                         item.data, i, plan.commas_sent[slot] - sent_before[slot]));
+        end
+      end
+    end
+    $display("%0d lanes with word lock %0.0f ns after the quad resets (K28.5 counted for %0.0f ns)", locked,
+             now_ns() - released, now_ns() - counted);
+    ctrl_value = CTRL_RESET;
+    plan.scramble = CTRL_RESET[4];
+    other_lockn = 1'b1;
+    wait_link_up("quad resets on a line held low");
+    u_sb.level = 1;
+    run_strict(1000.0);
   endtask
 
   real saved_skew [MAX_SLOTS];
