@@ -2497,6 +2497,32 @@ module vborx_tb;
       #(real'(k) * 32.0 * 10.0 * real'(bpp) * u_tx.bit_ps / 1000.0);
       quad_reset(0, $sformatf("qrst0_n %0d of 4 around the buffer", k + 1));
     end
+    quad_reset_while_stopped(0);
+  endtask
+
+  // A quad reset while its qclk is stopped: its lanes cannot clear their own
+  // lock flags, but the read side takes them down at once, so BIT_LOCK and
+  // WORD_LOCK show them unlocked while the other quads' lanes keep bit lock.
+  // The clock runs again for 60 ns before the reset ends.
+  task automatic quad_reset_while_stopped(input int quad);
+    logic [31:0] own;
+    u_sb.level = 2;
+    disturb();
+    own = ((32'h1 << lanes_per_quad) - 32'h1) << (quad * lanes_per_quad);
+    u_tx.stopped[quad] = 1'b1;
+    #20.3;
+    qrst_n[quad] = 1'b0;
+    #20;
+    expect_reg(REG_BIT_LOCK, lane_mask() & ~own, 32'hFFFF_FFFF,
+               $sformatf("BIT_LOCK with qrst%0d_n low and its qclk stopped", quad));
+    expect_reg(REG_WORD_LOCK, 32'h0, own, $sformatf("WORD_LOCK with qrst%0d_n low and its qclk stopped", quad));
+    u_tx.stopped[quad] = 1'b0;
+    #60;
+    qrst_n[quad] = 1'b1;
+    wait_link_up($sformatf("qrst%0d_n with its qclk stopped", quad));
+    u_sb.level = 1;
+    run_strict(800.0);
+    expect_reg(REG_OVERFLOW, 32'h0, 32'hFFFF_FFFF, $sformatf("OVERFLOW after qrst%0d_n with its qclk stopped", quad));
   endtask
 
   // POLARITY set on a lane whose line is not inverted: that lane's pixels
