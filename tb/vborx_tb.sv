@@ -1165,7 +1165,9 @@ module vborx_tb;
       end
     end
 
+    // counts from here are checked after the relock
     reg_write(REG_IRQ_STATUS, 32'hF);
+    reg_write(REG_COUNTER_CLEAR, 32'h1);
     u_sb.level = 2;
     disturb();
     plan.comma_placed = '{default: 0};
@@ -1185,12 +1187,81 @@ module vborx_tb;
       if (plan.comma_placed[slot_of(i)] != 4) begin
         fail($sformatf("%0d of 4 commas at the wrong boundary placed on lane %0d", plan.comma_placed[slot_of(i)], i));
       end
+      plan.end_rd[slot_of(i)] = !plan.comma_rd[slot_of(i)];
     end
     expect_reg(REG_IRQ_STATUS, 32'h4, 32'h4, "IRQ_STATUS lock lost");
     wait_link_up("4 commas at the wrong boundary");
     u_sb.level = 1;
     run_strict(500.0);
+    no_errors_after_relock();
+    commas_at_offsets();
     invalid_codes();
+  endtask
+
+  // The lanes took word lock again after the loss above, each at a K28.5 of
+  // the form that its running disparity did not have at the loss (the
+  // transmitter steered every block's end to it). The first symbol after
+  // word lock takes its own column, so no lane counts an error.
+  task automatic no_errors_after_relock();
+    logic [31:0] counts [20];
+    fresh_snapshots(u_axi.cycle);
+    read_lane_errors(counts);
+    for (int i = 0; i < lanes; i++) begin
+      if (counts[i] !== 32'h0) begin
+        fail($sformatf("LANE_ERRORS[%0d] 0x%08h after word lock was taken again, expected 0", i, counts[i]));
+      end
+    end
+    plan.end_rd = '{default: -1};
+  endtask
+
+  // Commas cut across two invalid codes, in five blocks of every lane. A
+  // positive comma at each offset from 1 to 9 comes after three negative
+  // ones at offset 5 and before one more, so no lane meets 4 in a row at
+  // one offset and every lane keeps word lock. The last block has a
+  // positive K28.5 at its own boundary in that place, which clears the
+  // count, and then a positive comma at 5 among negative ones at 3. Entries
+  // are the offset, plus 16 for the positive form.
+  task automatic commas_at_offsets();
+    logic [31:0] counts [20];
+    int rows [5][10];
+    real start;
+    rows = '{'{5, 5, 5, 17, 5, 5, 5, 18, 5, -1}, '{5, 5, 5, 19, 5, 5, 5, 20, 5, -1},
+             '{5, 5, 5, 22, 5, 5, 5, 23, 5, -1}, '{5, 5, 5, 24, 5, 5, 5, 25, 5, -1},
+             '{5, 5, 5, 16, 5, 3, 3, 3, 21, 3}};
+    u_sb.level = 0;
+    reg_write(REG_IRQ_STATUS, 32'hF);
+    reg_write(REG_COUNTER_CLEAR, 32'h1);
+    start = now_ns();
+    plan.shifted_placed = '{default: 0};
+    for (int r = 0; r < 5; r++) begin
+      for (int n = 0; n < 10; n++) begin
+        plan.shifted_row[r][n] = rows[r][n];
+      end
+    end
+    plan.shifted_first = plan.newest_block() + 2;
+    plan.shifted_blocks = 5;
+    while (plan.newest_block() <= plan.shifted_first + 5) begin
+      run_strict(500.0);
+    end
+    plan.shifted_blocks = 0;
+    if (u_sb.lockn_rose_ns > start) begin
+      fail("lockn rose during commas at offsets other than 5, each between commas at 5");
+    end
+    expect_reg(REG_WORD_LOCK, lane_mask(), 32'hFFFF_FFFF, "WORD_LOCK after commas at every offset");
+    expect_reg(REG_IRQ_STATUS, 32'h0, 32'h4, "IRQ_STATUS lock lost after commas at every offset");
+
+    // two code errors for each comma cut across codes, one of the 46 is a K28.5
+    fresh_snapshots(u_axi.cycle);
+    read_lane_errors(counts);
+    for (int i = 0; i < lanes; i++) begin
+      if (plan.shifted_placed[slot_of(i)] != 46) begin
+        fail($sformatf("%0d of 46 commas at chosen offsets placed on lane %0d", plan.shifted_placed[slot_of(i)], i));
+      end
+      if (counts[i] !== 32'd90) begin
+        fail($sformatf("LANE_ERRORS[%0d] 0x%08h after 45 commas cut across two invalid codes, expected 90 code errors",
+                       i, counts[i]));
+      end
+    end
   endtask
 
   // Consecutive invalid codes on every lane, whose sub-blocks are each
@@ -1318,6 +1389,7 @@ module vborx_tb;
     wait_link_up("a dead line on one lane");
     u_sb.level = 1;
     run_strict(1000.0);
+    intermittent_lines();
 
     // lock loss while one lane has no markers: no output may appear
     reg_read(REG_ALIGN_ERRORS, align_before);
@@ -1358,6 +1430,56 @@ module vborx_tb;
     u_sb.level = 1;
     run_strict(1000.0);
     retrain_in_line_wait();
+  endtask
+
+  // Every lane's line dead for 30 of every 100 qclk cycles, for 3 us. Each
+  // window of 256 cycles then holds a run of 16 cycles without a
+  // transition, so no lane may take bit lock, and BIT_LOCK, read back to
+  // back, must show none.
+  bit intermittent = 1'b0;
+
+  task automatic intermittent_lines();
+    logic [31:0] data;
+    real start;
+    int reads;
+    int shown;
+    u_sb.level = 2;
+    disturb();
+    intermittent = 1'b1;
+    for (int q = 0; q < 4; q++) begin
+      fork
+        automatic int quad = q;
+        while (intermittent) begin
+          for (int k = 0; k < lanes_per_quad; k++) begin
+            u_tx.idle[slot_of(quad * lanes_per_quad + k)] = 1'b1;
+          end
+          #(30.0 * real'(u_tx.period_ps[quad]) / 1000.0);
+          for (int k = 0; k < lanes_per_quad; k++) begin
+            u_tx.idle[slot_of(quad * lanes_per_quad + k)] = 1'b0;
+          end
+          #(70.0 * real'(u_tx.period_ps[quad]) / 1000.0);
+        end
+      join_none
+    end
+    #200;
+    start = now_ns();
+    reads = 0;
+    shown = 0;
+    while (now_ns() - start < 3000.0) begin
+      reg_read(REG_BIT_LOCK, data);
+      reads++;
+      if ((data & lane_mask()) != 32'h0) begin
+        if (shown == 0) begin
+          fail($sformatf("BIT_LOCK 0x%08h while every line is dead for 30 of every 100 cycles", data));
+        end
+        shown++;
+      end
+    end
+    intermittent = 1'b0;
+    $display("%0d BIT_LOCK reads with lines dead 30 of every 100 cycles, %0d with bit lock", reads, shown);
+    wait_link_up("lines whole again");
+    u_sb.level = 1;
+    run_strict(1000.0);
   endtask
 
   // STATUS watch, started and stopped by the test
@@ -1566,7 +1688,72 @@ module vborx_tb;
     move_lanes(saved_skew, "lane skews restored");
     wait_link_up("lane skews restored");
     run_strict(500.0);
+    quad_resets_on_held_line();
     quad_reset_under_aresetn(2);
+  endtask
+
+  // Every quad reset while aresetn is low and another receiver holds the
+  // line low, so the lanes see blocks before the register side can send a
+  // configuration. Until a quad takes a word it counts the reset value of
+  // CTRL.commas + 1 = 4 commas for word lock, whatever it used before, and
+  // a lane has bit lock 256 cycles after the reset at the earliest. WORD_LOCK,
+  // read in the first cycle after aresetn, may show a lane only if 4 K28.5
+  // have reached it since then.
+  task automatic quad_resets_on_held_line();
+    axi_request item;
+    longint sent_before [MAX_SLOTS];
+    real released;
+    real counted;
+    int locked;
+    int slot;
+    int shortest;
+    u_sb.level = 2;
+    disturb();
+    other_lockn = 1'b0;
+    #1.3;
+    aresetn = 1'b0;
+    #20.3;
+    qrst_n = 4'b0000;
+    #150.3;
+    qrst_n = 4'b1111;
+    released = now_ns();
+
+    // K28.5 counted from the earliest bit lock, less the symbols that the
+    // transmitter makes ahead of the samples
+    shortest = u_tx.period_ps[0];
+    for (int q = 1; q < 4; q++) begin
+      if (u_tx.period_ps[q] < shortest) begin
+        shortest = u_tx.period_ps[q];
+      end
+    end
+    #(256.0 * real'(shortest) / 1000.0 - 20.0);
+    sent_before = plan.commas_sent;
+    counted = now_ns();
+    #1400;
+    aresetn = 1'b1;
+    @(posedge aclk);
+    #0.1;
+    item = u_axi.post_read(REG_WORD_LOCK);
+    u_axi.wait_done(item);
+    locked = 0;
+    for (int i = 0; i < lanes; i++) begin
+      slot = slot_of(i);
+      if (item.data[i]) begin
+        locked++;
+        if (plan.commas_sent[slot] - sent_before[slot] < 4) begin
+          fail($sformatf("WORD_LOCK 0x%08h: lane %0d locked %0d K28.5 after its quad's reset, with 4 needed",
+                         item.data, i, plan.commas_sent[slot] - sent_before[slot]));
+        end
+      end
+    end
+    $display("%0d lanes with word lock %0.0f ns after the quad resets (K28.5 counted for %0.0f ns)", locked,
+             now_ns() - released, now_ns() - counted);
+    ctrl_value = CTRL_RESET;
+    plan.scramble = CTRL_RESET[4];
+    other_lockn = 1'b1;
+    wait_link_up("quad resets on a line held low");
+    u_sb.level = 1;
+    run_strict(1000.0);
   endtask
 
   real saved_skew [MAX_SLOTS];
@@ -2306,6 +2493,7 @@ module vborx_tb;
       #(real'(k) * 32.0 * 10.0 * real'(bpp) * u_tx.bit_ps / 1000.0);
       quad_reset(0, $sformatf("qrst0_n %0d of 4 around the buffer", k + 1));
     end
+    quad_reset_while_stopped(0);
   endtask
 
   // aresetn alone with POLARITY set, released 60 ns after it falls or, with
@@ -2360,6 +2548,31 @@ module vborx_tb;
                        flipped[i] ? "at most 1 code error and 2 errors in all" : "0"));
       end
     end
+  endtask
+
+  // A quad reset while its qclk is stopped: its lanes cannot clear their own
+  // lock flags, but the read side takes them down at once, so BIT_LOCK and
+  // WORD_LOCK show them unlocked while the other quads' lanes keep bit lock.
+  // The clock runs again for 60 ns before the reset ends.
+  task automatic quad_reset_while_stopped(input int quad);
+    logic [31:0] own;
+    u_sb.level = 2;
+    disturb();
+    own = ((32'h1 << lanes_per_quad) - 32'h1) << (quad * lanes_per_quad);
+    u_tx.stopped[quad] = 1'b1;
+    #20.3;
+    qrst_n[quad] = 1'b0;
+    #20;
+    expect_reg(REG_BIT_LOCK, lane_mask() & ~own, 32'hFFFF_FFFF,
+               $sformatf("BIT_LOCK with qrst%0d_n low and its qclk stopped", quad));
+    expect_reg(REG_WORD_LOCK, 32'h0, own, $sformatf("WORD_LOCK with qrst%0d_n low and its qclk stopped", quad));
+    u_tx.stopped[quad] = 1'b0;
+    #60;
+    qrst_n[quad] = 1'b1;
+    wait_link_up($sformatf("qrst%0d_n with its qclk stopped", quad));
+    u_sb.level = 1;
+    run_strict(800.0);
+    expect_reg(REG_OVERFLOW, 32'h0, 32'hFFFF_FFFF, $sformatf("OVERFLOW after qrst%0d_n with its qclk stopped", quad));
   endtask
 
   // POLARITY set on a lane whose line is not inverted: that lane's pixels
