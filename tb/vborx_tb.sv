@@ -1344,7 +1344,32 @@ module vborx_tb;
     other_lockn = 1'b1;
     u_sb.level = 1;
     run_strict(1000.0);
+    dead_line(1);
     retrain_in_line_wait();
+  endtask
+
+  // A dead line on a lane of another quad: after 16 cycles without a
+  // transition its bit lock must go too
+  task automatic dead_line(input int lane);
+    logic [31:0] data;
+    bit bit_lock_seen;
+    u_sb.level = 2;
+    disturb();
+    u_tx.idle[slot_of(lane)] = 1'b1;
+    wait_lockn(1'b1, 3000, $sformatf("a dead line on lane %0d", lane));
+    bit_lock_seen = 1'b1;
+    for (int i = 0; i < 20 && bit_lock_seen; i++) begin
+      reg_read(REG_BIT_LOCK, data);
+      bit_lock_seen = data[lane];
+      aclk_cycles(50);
+    end
+    if (bit_lock_seen) begin
+      fail($sformatf("BIT_LOCK 0x%08h: lane %0d keeps bit lock on a dead line", data, lane));
+    end
+    u_tx.idle[slot_of(lane)] = 1'b0;
+    wait_link_up($sformatf("a dead line on lane %0d", lane));
+    u_sb.level = 1;
+    run_strict(1000.0);
   endtask
 
   // STATUS watch, started and stopped by the test
