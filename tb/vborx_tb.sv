@@ -351,6 +351,25 @@ module vborx_tb;
     end
   endtask
 
+  task automatic qclk_edge(input int quad);
+    case (quad)
+      0: @(posedge qclk0);
+      1: @(posedge qclk1);
+      2: @(posedge qclk2);
+      default: @(posedge qclk3);
+    endcase
+  endtask
+
+  // A quad's qclk stopped for a whole number of bit times from its next
+  // rising edge on, so that its lanes lose exactly that many line bits and
+  // keep their sampling phase
+  task automatic drop_bits(input int quad, input int count);
+    qclk_edge(quad);
+    u_tx.stopped[quad] = 1'b1;
+    #((real'(u_tx.period_ps[quad]) + real'(count) * u_tx.bit_ps) / 1000.0);
+    u_tx.stopped[quad] = 1'b0;
+  endtask
+
   function automatic int leader_lane(input int quad);
     return quad * lanes_per_quad + (lanes_per_quad - 1 - quad + 4 * lanes_per_quad) % lanes_per_quad;
   endfunction
@@ -2335,6 +2354,45 @@ module vborx_tb;
       #(real'(k) * 32.0 * 10.0 * real'(bpp) * u_tx.bit_ps / 1000.0);
       quad_reset(0, $sformatf("qrst0_n %0d of 4 around the buffer", k + 1));
     end
+    transfer_cut_by_aresetn();
+  endtask
+
+  // A configuration transfer that aresetn cuts short before any quad takes
+  // it: every qclk stops, a CTRL write sets 5 bytes a pixel, and aresetn
+  // falls before the clocks run again. No quad sees the request, so all keep
+  // 4-byte pixels until the reset configuration comes after the release,
+  // and the link carries the right pixels while aresetn is low. The stops
+  // last 24 symbols, so that every lane keeps word lock and the lanes keep
+  // their skew.
+  task automatic transfer_cut_by_aresetn();
+    u_sb.level = 2;
+    disturb();
+    fork
+      drop_bits(0, 240);
+      drop_bits(1, 240);
+      drop_bits(2, 240);
+      drop_bits(3, 240);
+      begin
+        #2;
+        reg_write(REG_CTRL, (ctrl_value & ~32'hC) | 32'h8);
+        aclk_cycles(8);
+        aresetn = 1'b0;
+        aclk_cycles(4);
+        if (!u_tx.stopped[0] || !u_tx.stopped[1] || !u_tx.stopped[2] || !u_tx.stopped[3]) begin
+          fail("a qclk ran again before aresetn took effect");
+        end
+      end
+    join
+    wait_link_settled("every qclk stopped across a cut transfer");
+    run_strict(1500.0);
+    aresetn = 1'b1;
+    plan.scramble = CTRL_RESET[4];
+    ctrl_value = CTRL_RESET;
+    disturb();
+    wait_link_up("aresetn released after a cut transfer");
+    u_sb.level = 1;
+    run_strict(800.0);
+    expect_reg(REG_CTRL, CTRL_RESET, 32'hFFFF_FFFF, "CTRL after aresetn");
   endtask
 
   // POLARITY set on a lane whose line is not inverted: that lane's pixels
