@@ -14,6 +14,11 @@ package vborx_model_pkg;
   // where it was under every usual decoder rule, so later symbols stay clean.
   localparam logic [9:0] CODE_ERROR_MINUS = 10'b0000111001;
 
+  // Code error that reads as K28.3: the K28 6-bit block of negative
+  // disparity with the 4-bit block of the positive form, 001111 1100. It
+  // holds a comma in its first seven bits, as K28.5 does.
+  localparam logic [9:0] CODE_MARKER_ERROR_MINUS = 10'b0011111100;
+
   localparam logic [7:0] K28_0 = 8'h1C;
   localparam logic [7:0] K28_3 = 8'h7C;
   localparam logic [7:0] K28_5 = 8'hBC;
@@ -76,7 +81,8 @@ package vborx_model_pkg;
     INJECT_CODE_ERROR,
     INJECT_DISPARITY_ERROR,
     INJECT_K_CODE,
-    INJECT_DATA_VALUE
+    INJECT_DATA_VALUE,
+    INJECT_MARKER_ERROR
   } inject_kind_t;
 
   // 5b/6b code of D.x at negative disparity, as abcdei
@@ -641,6 +647,24 @@ package vborx_model_pkg;
       return !comma_in_window(trial, 10, -1);
     endfunction
 
+    // The K28.3-like code error goes only where a data byte of the same
+    // pixel follows, so that a decoder taking it for a marker cuts the pixel.
+    // Its last four bits and a 6-bit code of D7, D8 or D23 after it would form
+    // a comma, so that next byte must be none of those.
+    function bit marker_error_fits();
+      logic [15:0] state;
+      logic [7:0] next;
+      if (byte_index + 1 >= plan.bpp) begin
+        return 1'b0;
+      end
+      state = scrambler;
+      next = 8'(plan.pixel_plain(slot, block, pixel) >> (8 * (byte_index + 1)));
+      if (plan.scramble) begin
+        next = next ^ scrambler_key(state);
+      end
+      return !(next[4:0] inside {5'd7, 5'd8, 5'd23});
+    endfunction
+
     // Every symbol leaves here. A comma anywhere but in a K28.5 at its own
     // boundary would be a fault of this model, so it is counted.
     function logic [9:0] emit(input logic [9:0] code, input bit comma_symbol, input bit comma_wanted = 1'b0);
@@ -726,6 +750,7 @@ package vborx_model_pkg;
       logic [9:0] fault;
       bit fits;
       bit forced;
+      bit own_comma;
       int taken;
       int partial;
 
@@ -823,6 +848,7 @@ package vborx_model_pkg;
       end
 
       // faults asked for this slot, placed at the first byte that takes them
+      own_comma = 1'b0;
       taken = -1;
       for (int i = 0; i < plan.requests.size() && taken < 0 && !forced; i++) begin
         if (plan.requests[i].slot == slot && pixel < length &&
@@ -830,13 +856,23 @@ package vborx_model_pkg;
           fits = 1'b1;
           case (plan.requests[i].kind)
             INJECT_CODE_ERROR: fault = rd ? ~CODE_ERROR_MINUS : CODE_ERROR_MINUS;
+            INJECT_MARKER_ERROR: begin
+              fits = marker_error_fits();
+              fault = rd ? ~CODE_MARKER_ERROR_MINUS : CODE_MARKER_ERROR_MINUS;
+            end
             INJECT_DISPARITY_ERROR: begin
               fits = disparity_fault_fits(value);
               fault = encode(value, 1'b0, !rd);
             end
             default: fault = encode(K28_0, 1'b1, rd);
           endcase
-          if (fits && comma_free(fault)) begin
+          if (plan.requests[i].kind == INJECT_MARKER_ERROR && fits &&
+              !comma_in_window({history[9:0], fault}, 10, 3)) begin
+            plan.record_change(INJECT_CODE_ERROR, slot, block, pixel, byte_index, K28_0);
+            code = fault;
+            own_comma = 1'b1;
+            taken = i;
+          end else if (fits && comma_free(fault)) begin
             plan.record_change(plan.requests[i].kind, slot, block, pixel, byte_index, K28_0);
             code = fault;
             taken = i;
@@ -875,7 +911,7 @@ package vborx_model_pkg;
         start_block(block + 1);
       end
 
-      return emit(code, 1'b0, forced && plan.invalid_count == 0);
+      return emit(code, own_comma, forced && plan.invalid_count == 0);
     endfunction
   endclass
 

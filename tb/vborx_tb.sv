@@ -1057,7 +1057,59 @@ module vborx_tb;
                "last LANE_ERRORS after one disparity error");
     expect_reg(REG_IRQ_STATUS, 32'h0, 32'h7, "IRQ_STATUS");
     expect_reg(REG_ALIGN_ERRORS, 32'h0, 32'hFFFF, "ALIGN_ERRORS");
+    marker_like_code_errors();
+    boundary_after_lost_bits();
     counts_past_1024();
+  endtask
+
+  // One code error on every lane that reads as K28.3 but stands in neither
+  // column, inside a pixel: its byte is 0 with its error flag set, it counts
+  // as a code error, and it neither cuts the pixel nor marks the next one
+  task automatic marker_like_code_errors();
+    logic [31:0] counts [20];
+    int unsigned target;
+    reg_write(REG_COUNTER_CLEAR, 32'h1);
+    target = plan.newest_block() + 2;
+    for (int i = 0; i < lanes; i++) begin
+      plan.request(INJECT_MARKER_ERROR, slot_of(i), target, 5 + i);
+    end
+    run_strict(1500.0);
+    if (plan.requests.size() != 0) begin
+      fail($sformatf("%0d K28.3-like code errors not placed", plan.requests.size()));
+    end
+    fresh_snapshots(u_axi.cycle);
+    read_lane_errors(counts);
+    for (int i = 0; i < lanes; i++) begin
+      if (counts[i] !== 32'h1) begin
+        fail($sformatf("LANE_ERRORS[%0d] 0x%08h after one K28.3-like code error, expected 0x00000001", i, counts[i]));
+      end
+    end
+  endtask
+
+  // Quad 0's lanes lose 16 line bits, so their commas arrive 6 bits early:
+  // each lane slips 4 bits before it locks again, and LANE_STATE's symbol
+  // boundary, the total slip mod 10, moves on by 4. Other lanes keep theirs.
+  task automatic boundary_after_lost_bits();
+    logic [31:0] old_state [20];
+    logic [31:0] new_state [20];
+    u_sb.level = 2;
+    fresh_snapshots(u_axi.cycle);
+    for (int i = 0; i < lanes; i++) begin
+      reg_read(REG_LANE_STATE + 12'(16 * i), old_state[i]);
+    end
+    disturb();
+    drop_bits(0, 16);
+    wait_link_up("16 bits lost on quad 0");
+    u_sb.level = 1;
+    run_strict(500.0);
+    fresh_snapshots(u_axi.cycle);
+    for (int i = 0; i < lanes; i++) begin
+      reg_read(REG_LANE_STATE + 12'(16 * i), new_state[i]);
+      if (new_state[i][7:4] !== 4'((int'(old_state[i][7:4]) + ((i < lanes_per_quad) ? 4 : 0)) % 10)) begin
+        fail($sformatf("LANE_STATE[%0d] boundary %0d, was %0d before quad 0 lost 16 bits", i, new_state[i][7:4],
+                       old_state[i][7:4]));
+      end
+    end
   endtask
 
   // A code error in every other byte for 17 blocks takes every lane's code
