@@ -683,6 +683,39 @@ module vborx_tb;
     u_sb.level = 1;
     run_strict(1000.0);
     steps_on_clock_pattern();
+    steps_at_threshold_4();
+  endtask
+
+  // CTRL.threshold 4 on D10.2, which gives a vote every cycle: the phase
+  // moves after 4 votes in either direction, so it follows offsets of 1%
+  // (a sample in about 6 cycles) of both signs
+  task automatic steps_at_threshold_4();
+    int saved [4];
+    int sign;
+    u_sb.level = 2;
+    disturb();
+    u_sb.enabled = 1'b0;
+    reg_write(REG_CTRL, (ctrl_value & ~32'hF01) | 32'h400);
+    wait_lockn(1'b1, 200, "CTRL.enable clear");
+    for (int round = 0; round < 2; round++) begin
+      for (int q = 0; q < 4; q++) begin
+        if (round == 0) begin
+          saved[q] = u_tx.period_ps[q];
+        end
+        sign = ((q + round) % 2 == 0) ? -1 : 1;
+        u_tx.period_ps[q] = int'(4.0 * u_tx.bit_ps * (1.0 + 0.01 * real'(sign)));
+      end
+      #1000;
+      follow_phase_steps(2000.0, 1'b0);
+    end
+    for (int q = 0; q < 4; q++) begin
+      u_tx.period_ps[q] = saved[q];
+    end
+    u_sb.enabled = 1'b1;
+    reg_write(REG_CTRL, ctrl_value);
+    wait_link_up("CTRL.enable set after threshold 4");
+    u_sb.level = 1;
+    run_strict(1000.0);
   endtask
 
   // With CTRL.enable clear the line carries D10.2, four edges a cycle at one
