@@ -649,6 +649,40 @@ module vborx_tb;
     end
     expect_reg(REG_OVERFLOW, 32'h0, 32'hFFFF_FFFF, "OVERFLOW");
     expect_reg(REG_STATUS, 32'(LINK_UP), 32'h7, "STATUS link state");
+    if (test_name == "lowrate") begin
+      bit_lock_after_quad_resets();
+    end
+  endtask
+
+  // After a quad reset on a clean line, bit lock comes at the end of the
+  // first window, 256 qclk cycles after the release, and lockn falls a fixed
+  // number of cclk cycles later. Quads 0 and 2 share a qclk period, so lockn
+  // must fall as long after the release of either, within 2 cclk cycles for
+  // the synchronizers. The release comes mid-cycle, 16 cycles after the fall.
+  task automatic bit_lock_after_quad_resets();
+    real release_ns;
+    real delay_ns [2];
+    for (int k = 0; k < 2; k++) begin
+      u_sb.level = 2;
+      disturb();
+      qclk_edge(2 * k);
+      #1.0;
+      qrst_n[2 * k] = 1'b0;
+      repeat (16) qclk_edge(2 * k);
+      #(real'(u_tx.period_ps[2 * k]) / 2000.0);
+      qrst_n[2 * k] = 1'b1;
+      release_ns = now_ns();
+      wait_lockn(1'b0, 4000, $sformatf("qrst%0d_n released", 2 * k));
+      delay_ns[k] = now_ns() - release_ns;
+      $display("lockn fell %0.1f ns after qrst%0d_n rose", delay_ns[k], 2 * k);
+      wait_link_up($sformatf("qrst%0d_n", 2 * k));
+      u_sb.level = 1;
+      run_strict(1000.0);
+    end
+    if (delay_ns[0] - delay_ns[1] > 2.0 * cclk_ns || delay_ns[1] - delay_ns[0] > 2.0 * cclk_ns) begin
+      fail($sformatf("lockn fell %0.1f ns after qrst0_n rose and %0.1f ns after qrst2_n, on equal qclk periods",
+                     delay_ns[0], delay_ns[1]));
+    end
   endtask
 
   // Phase steps count where the clock offset makes the sampling point wrap
