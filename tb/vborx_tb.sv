@@ -351,6 +351,25 @@ module vborx_tb;
     end
   endtask
 
+  task automatic qclk_edge(input int quad);
+    case (quad)
+      0: @(posedge qclk0);
+      1: @(posedge qclk1);
+      2: @(posedge qclk2);
+      default: @(posedge qclk3);
+    endcase
+  endtask
+
+  // A quad's qclk stopped for a whole number of bit times from its next
+  // rising edge on, so that its lanes lose exactly that many line bits and
+  // keep their sampling phase
+  task automatic drop_bits(input int quad, input int count);
+    qclk_edge(quad);
+    u_tx.stopped[quad] = 1'b1;
+    #((real'(u_tx.period_ps[quad]) + real'(count) * u_tx.bit_ps) / 1000.0);
+    u_tx.stopped[quad] = 1'b0;
+  endtask
+
   function automatic int leader_lane(input int quad);
     return quad * lanes_per_quad + (lanes_per_quad - 1 - quad + 4 * lanes_per_quad) % lanes_per_quad;
   endfunction
@@ -643,6 +662,40 @@ module vborx_tb;
     end
     expect_reg(REG_OVERFLOW, 32'h0, 32'hFFFF_FFFF, "OVERFLOW");
     expect_reg(REG_STATUS, 32'(LINK_UP), 32'h7, "STATUS link state");
+    if (test_name == "lowrate") begin
+      bit_lock_after_quad_resets();
+    end
+  endtask
+
+  // After a quad reset on a clean line, bit lock comes at the end of the
+  // first window, 256 qclk cycles after the release, and lockn falls a fixed
+  // number of cclk cycles later. Quads 0 and 2 share a qclk period, so lockn
+  // must fall as long after the release of either, within 2 cclk cycles for
+  // the synchronizers. The release comes mid-cycle, 16 cycles after the fall.
+  task automatic bit_lock_after_quad_resets();
+    real release_ns;
+    real delay_ns [2];
+    for (int k = 0; k < 2; k++) begin
+      u_sb.level = 2;
+      disturb();
+      qclk_edge(2 * k);
+      #1.0;
+      qrst_n[2 * k] = 1'b0;
+      repeat (16) qclk_edge(2 * k);
+      #(real'(u_tx.period_ps[2 * k]) / 2000.0);
+      qrst_n[2 * k] = 1'b1;
+      release_ns = now_ns();
+      wait_lockn(1'b0, 4000, $sformatf("qrst%0d_n released", 2 * k));
+      delay_ns[k] = now_ns() - release_ns;
+      $display("lockn fell %0.1f ns after qrst%0d_n rose", delay_ns[k], 2 * k);
+      wait_link_up($sformatf("qrst%0d_n", 2 * k));
+      u_sb.level = 1;
+      run_strict(1000.0);
+    end
+    if (delay_ns[0] - delay_ns[1] > 2.0 * cclk_ns || delay_ns[1] - delay_ns[0] > 2.0 * cclk_ns) begin
+      fail($sformatf("lockn fell %0.1f ns after qrst0_n rose and %0.1f ns after qrst2_n, on equal qclk periods",
+                     delay_ns[0], delay_ns[1]));
+    end
   endtask
 
   // Phase steps count where the clock offset makes the sampling point wrap
@@ -677,6 +730,39 @@ module vborx_tb;
     u_sb.level = 1;
     run_strict(1000.0);
     steps_on_clock_pattern();
+    steps_at_threshold_4();
+  endtask
+
+  // CTRL.threshold 4 on D10.2, which gives a vote every cycle: the phase
+  // moves after 4 votes in either direction, so it follows offsets of 1%
+  // (a sample in about 6 cycles) of both signs
+  task automatic steps_at_threshold_4();
+    int saved [4];
+    int sign;
+    u_sb.level = 2;
+    disturb();
+    u_sb.enabled = 1'b0;
+    reg_write(REG_CTRL, (ctrl_value & ~32'hF01) | 32'h400);
+    wait_lockn(1'b1, 200, "CTRL.enable clear");
+    for (int round = 0; round < 2; round++) begin
+      for (int q = 0; q < 4; q++) begin
+        if (round == 0) begin
+          saved[q] = u_tx.period_ps[q];
+        end
+        sign = ((q + round) % 2 == 0) ? -1 : 1;
+        u_tx.period_ps[q] = int'(4.0 * u_tx.bit_ps * (1.0 + 0.01 * real'(sign)));
+      end
+      #1000;
+      follow_phase_steps(2000.0, 1'b0);
+    end
+    for (int q = 0; q < 4; q++) begin
+      u_tx.period_ps[q] = saved[q];
+    end
+    u_sb.enabled = 1'b1;
+    reg_write(REG_CTRL, ctrl_value);
+    wait_link_up("CTRL.enable set after threshold 4");
+    u_sb.level = 1;
+    run_strict(1000.0);
   endtask
 
   // With CTRL.enable clear the line carries D10.2, four edges a cycle at one
@@ -1051,7 +1137,59 @@ module vborx_tb;
                "last LANE_ERRORS after one disparity error");
     expect_reg(REG_IRQ_STATUS, 32'h0, 32'h7, "IRQ_STATUS");
     expect_reg(REG_ALIGN_ERRORS, 32'h0, 32'hFFFF, "ALIGN_ERRORS");
+    marker_like_code_errors();
+    boundary_after_lost_bits();
     counts_past_1024();
+  endtask
+
+  // One code error on every lane that reads as K28.3 but stands in neither
+  // column, inside a pixel: its byte is 0 with its error flag set, it counts
+  // as a code error, and it neither cuts the pixel nor marks the next one
+  task automatic marker_like_code_errors();
+    logic [31:0] counts [20];
+    int unsigned target;
+    reg_write(REG_COUNTER_CLEAR, 32'h1);
+    target = plan.newest_block() + 2;
+    for (int i = 0; i < lanes; i++) begin
+      plan.request(INJECT_MARKER_ERROR, slot_of(i), target, 5 + i);
+    end
+    run_strict(1500.0);
+    if (plan.requests.size() != 0) begin
+      fail($sformatf("%0d K28.3-like code errors not placed", plan.requests.size()));
+    end
+    fresh_snapshots(u_axi.cycle);
+    read_lane_errors(counts);
+    for (int i = 0; i < lanes; i++) begin
+      if (counts[i] !== 32'h1) begin
+        fail($sformatf("LANE_ERRORS[%0d] 0x%08h after one K28.3-like code error, expected 0x00000001", i, counts[i]));
+      end
+    end
+  endtask
+
+  // Quad 0's lanes lose 16 line bits, so their commas arrive 6 bits early:
+  // each lane slips 4 bits before it locks again, and LANE_STATE's symbol
+  // boundary, the total slip mod 10, moves on by 4. Other lanes keep theirs.
+  task automatic boundary_after_lost_bits();
+    logic [31:0] old_state [20];
+    logic [31:0] new_state [20];
+    u_sb.level = 2;
+    fresh_snapshots(u_axi.cycle);
+    for (int i = 0; i < lanes; i++) begin
+      reg_read(REG_LANE_STATE + 12'(16 * i), old_state[i]);
+    end
+    disturb();
+    drop_bits(0, 16);
+    wait_link_up("16 bits lost on quad 0");
+    u_sb.level = 1;
+    run_strict(500.0);
+    fresh_snapshots(u_axi.cycle);
+    for (int i = 0; i < lanes; i++) begin
+      reg_read(REG_LANE_STATE + 12'(16 * i), new_state[i]);
+      if (new_state[i][7:4] !== 4'((int'(old_state[i][7:4]) + ((i < lanes_per_quad) ? 4 : 0)) % 10)) begin
+        fail($sformatf("LANE_STATE[%0d] boundary %0d, was %0d before quad 0 lost 16 bits", i, new_state[i][7:4],
+                       old_state[i][7:4]));
+      end
+    end
   endtask
 
   // A code error in every other byte for 17 blocks takes every lane's code
@@ -1429,6 +1567,7 @@ module vborx_tb;
     other_lockn = 1'b1;
     u_sb.level = 1;
     run_strict(1000.0);
+    dead_line(1);
     retrain_in_line_wait();
   endtask
 
@@ -1478,6 +1617,30 @@ module vborx_tb;
     intermittent = 1'b0;
     $display("%0d BIT_LOCK reads with lines dead 30 of every 100 cycles, %0d with bit lock", reads, shown);
     wait_link_up("lines whole again");
+    u_sb.level = 1;
+    run_strict(1000.0);
+  endtask
+
+  // A dead line on a lane of another quad: after 16 cycles without a
+  // transition its bit lock must go too
+  task automatic dead_line(input int lane);
+    logic [31:0] data;
+    bit bit_lock_seen;
+    u_sb.level = 2;
+    disturb();
+    u_tx.idle[slot_of(lane)] = 1'b1;
+    wait_lockn(1'b1, 3000, $sformatf("a dead line on lane %0d", lane));
+    bit_lock_seen = 1'b1;
+    for (int i = 0; i < 20 && bit_lock_seen; i++) begin
+      reg_read(REG_BIT_LOCK, data);
+      bit_lock_seen = data[lane];
+      aclk_cycles(50);
+    end
+    if (bit_lock_seen) begin
+      fail($sformatf("BIT_LOCK 0x%08h: lane %0d keeps bit lock on a dead line", data, lane));
+    end
+    u_tx.idle[slot_of(lane)] = 1'b0;
+    wait_link_up($sformatf("a dead line on lane %0d", lane));
     u_sb.level = 1;
     run_strict(1000.0);
   endtask
@@ -2494,6 +2657,7 @@ module vborx_tb;
       quad_reset(0, $sformatf("qrst0_n %0d of 4 around the buffer", k + 1));
     end
     quad_reset_while_stopped(0);
+    transfer_cut_by_aresetn();
   endtask
 
   // aresetn alone with POLARITY set, released 60 ns after it falls or, with
@@ -2573,6 +2737,44 @@ module vborx_tb;
     u_sb.level = 1;
     run_strict(800.0);
     expect_reg(REG_OVERFLOW, 32'h0, 32'hFFFF_FFFF, $sformatf("OVERFLOW after qrst%0d_n with its qclk stopped", quad));
+  endtask
+
+  // A configuration transfer that aresetn cuts short before any quad takes
+  // it: every qclk stops, a CTRL write sets 5 bytes a pixel, and aresetn
+  // falls before the clocks run again. No quad sees the request, so all keep
+  // 4-byte pixels until the reset configuration comes after the release,
+  // and the link carries the right pixels while aresetn is low. The stops
+  // last 24 symbols, so that every lane keeps word lock and the lanes keep
+  // their skew.
+  task automatic transfer_cut_by_aresetn();
+    u_sb.level = 2;
+    disturb();
+    fork
+      drop_bits(0, 240);
+      drop_bits(1, 240);
+      drop_bits(2, 240);
+      drop_bits(3, 240);
+      begin
+        #2;
+        reg_write(REG_CTRL, (ctrl_value & ~32'hC) | 32'h8);
+        aclk_cycles(8);
+        aresetn = 1'b0;
+        aclk_cycles(4);
+        if (!u_tx.stopped[0] || !u_tx.stopped[1] || !u_tx.stopped[2] || !u_tx.stopped[3]) begin
+          fail("a qclk ran again before aresetn took effect");
+        end
+      end
+    join
+    wait_link_settled("every qclk stopped across a cut transfer");
+    run_strict(1500.0);
+    aresetn = 1'b1;
+    plan.scramble = CTRL_RESET[4];
+    ctrl_value = CTRL_RESET;
+    disturb();
+    wait_link_up("aresetn released after a cut transfer");
+    u_sb.level = 1;
+    run_strict(800.0);
+    expect_reg(REG_CTRL, CTRL_RESET, 32'hFFFF_FFFF, "CTRL after aresetn");
   endtask
 
   // POLARITY set on a lane whose line is not inverted: that lane's pixels
