@@ -9,7 +9,8 @@ failing case, its severity, the fix now in the specification, and the test or
 run that covers it. Bench runs are named by their ``+test=`` argument. The
 changes to test mode and the scan clock made during hold closure were
 reviewed the same way (T1 to T4), and so was the plan for spare cells and
-the metal-only change of release 1.3 (E1 to E5).
+the metal-only change of release 1.3 (E1 to E5), and the plan for the
+functional closure of release 1.4 (F1 to F5).
 
 .. list-table::
    :header-rows: 1
@@ -245,3 +246,59 @@ the metal-only change of release 1.3 (E1 to E5).
      - New flops are listed as unscanned, with their reason, in a list that
        the scan shift check and the floorplan check both read.
      - the scan shift check through all 20 chains on the ECO'd top
+   * - F1
+     - The bench already has twelve runs, the most that sign-off's design
+       check allows, and ``make bench`` takes one ``+test=`` word a run.
+       Failing seeds added as runs (``cfgreset +seed=4``) give fourteen and
+       an unknown run name.
+     - blocks release 1.4
+     - The seed regression is a make target of its own outside CI, with its
+       seed list. A run that failed at some seed is made to reach the same
+       case at CI's seed.
+     - ``make regression`` (runs/regression_1_4.rst), sign-off's design and
+       bench checks in CI
+   * - F2
+     - A test that shows a fault of the RTL, put into the base bench, fails
+       the base configurations, which run releases 1.2 and 1.3's RTL. A
+       base bench edit near a context line of ``eco/bench.patch`` stops
+       ``make eco-source``, which CI did not run.
+     - blocks release 1.4
+     - Tests that the released RTL passes go into the base bench, tests that
+       only a fixed RTL passes into the fix's own patch. CI runs
+       ``make eco-source`` and the patched copy's bench.
+     - CI (``ci-eco-function``) on every landing
+   * - F3
+     - ``make eco-base`` holds release 1.2's checksums alone, and checksums
+       taken in a rebuild after script changes certify whatever that
+       rebuild made. Folding the ECO scripts' helpers could change which
+       spares the rebuild picks.
+     - misleading sign-off
+     - Release 1.3's checksums come from a clean build of its commit before
+       any script changed (``eco/release_1_3.sha256``) and are checked
+       before anything starts from that layout. The helpers were folded
+       only after the rebuild kept those checksums.
+     - ``make eco-release-check`` and its damaged case (release 1.2's top)
+   * - F4
+     - ``make handoff`` read the base top's database, netlist, GDS and
+       parasitics, and the view checks compare the views with each other.
+       Since the ECO kept ports, pins and pin order, every check passes on
+       release 1.2's views.
+     - misleading sign-off
+     - The top's views come from the ECO's routed DEF and GDS and its
+       configuration's extraction, and a check ties each view to the
+       released layout, with the netlist proved equal to the patched
+       synthesis.
+     - ``make handoff-release`` and ``make handoff-release-bad`` (release
+       1.2's views)
+   * - F5
+     - ``LANE_ERRORS`` comes from the quads, so a reset fault may need a
+       change inside the quad. The unscanned list is read only at the top,
+       and a used spare flop in the quad would fail its chain rule.
+     - blocks a change inside the quad
+     - A quad change gets its own unscanned list and checks target with a
+       damaged case before it is tried. Release 1.4 found no fault of the
+       RTL, so no change inside the quad was made, and the quad's checks
+       still read no unscanned list. A later change inside the quad must
+       add it first.
+     - the seed regression and the bench tests of release 1.4, which found
+       no fault of the RTL (runs/regression_1_4.rst)
