@@ -555,8 +555,11 @@ keep the length that the transmitter needs.
        read side takes those lanes down at once (within 3 ``cclk`` cycles),
        ignores their pointers, and reloads each read pointer from the write
        pointer once both sides are out of reset and the pointer is stable.
-       ``lockn`` goes high and the whole link retrains. A configuration
-       transfer to the quad is dropped and the quad's configuration is sent
+       ``lockn`` goes high and the whole link retrains. From then on
+       ``BIT_LOCK`` and ``WORD_LOCK`` read those lanes as unlocked, even
+       while the quad's ``qclk`` is stopped and its own lock flags cannot
+       clear, because the read side masks the lock bits of lanes that it
+       holds down. A configuration transfer to the quad is dropped and the quad's configuration is sent
        again when it leaves reset. Other quads run on.
    * - ``crst_n``
      - Read slices, deskew, reassembly and link control reset: ``pix_valid``

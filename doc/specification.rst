@@ -769,7 +769,9 @@ In test mode the pins drive the resets directly, so the tester controls them.
        and its settings return to their defaults. On ``cclk`` its lanes are
        down within 3 cycles of the pin: their slices unload and ignore the
        pointers, and the link control treats the quad's lanes as unlocked, so
-       ``lockn`` rises and the whole link retrains. On ``aclk`` the quad's
+       ``lockn`` rises and the whole link retrains. ``BIT_LOCK`` and
+       ``WORD_LOCK`` show the lanes unlocked from then on, even while the
+       quad's ``qclk`` is stopped. On ``aclk`` the quad's
        handshakes stop and its snapshot ages. After the release the quad
        ignores requests for 16 ``qclk`` cycles and asks for its
        configuration, which comes after the register side's 32-cycle wait.
