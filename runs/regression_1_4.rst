@@ -4,11 +4,14 @@ Release 1.4: seed regression of the bench
 ``make regression`` runs the bench's twelve runs at seeds 1 to 24 on two
 builds: release 1.2 (``rtl/`` with its bench) and release 1.3 (the copy that
 ``make eco-source`` writes, with its patched bench). That makes 576 runs,
-three at a time. ``regression_1_4.csv`` is its table, written by
-``make regression REGRESSION_TABLE=runs/regression_1_4.csv`` on the sources
-of commit ``7bb9f8b``. All 576 runs pass there, and the slowest
-(``cfgreset`` at seed 3) took 5.1 s of wall time. The runs took 1,019 s of
-wall time in all, about 6 minutes at three at a time.
+three at a time. The fixes below were made at commit ``7bb9f8b``, where
+all 576 runs passed (slowest ``cfgreset`` at seed 3, 5.1 s of wall time).
+The tests that catch the surviving mutants then joined the bench, and the
+regression was run again on the sources of commit ``cfc1257``, five at a
+time, with ``make regression REGRESSION_JOBS=5``. All 576 runs pass there,
+the slowest (``errors`` at seed 9) took 3.1 s, and the runs took 728 s of
+wall time in all. ``regression_1_4.csv`` is the table of that run, as the
+target wrote it.
 
 The first pass, at commit ``a3c6818`` with the bench of release 1.3 as it
 stood, passed 560 runs and failed 16. Every failure was a fault of the
