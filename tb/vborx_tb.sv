@@ -1568,6 +1568,7 @@ module vborx_tb;
     u_sb.level = 1;
     run_strict(1000.0);
     dead_line(1);
+    quiet_run_at_window_start(2 * lanes_per_quad + 1);
     retrain_in_line_wait();
   endtask
 
@@ -1641,6 +1642,98 @@ module vborx_tb;
     end
     u_tx.idle[slot_of(lane)] = 1'b0;
     wait_link_up($sformatf("a dead line on lane %0d", lane));
+    u_sb.level = 1;
+    run_strict(1000.0);
+  endtask
+
+  // One run of exactly `length` transition-free cycles on a lane, the last
+  // of them in cycle `last` of its quad's transmitter. Gives the qclk
+  // cycles from there until BIT_LOCK shows the lane again, or -1. Polling
+  // starts 40 cycles on, so the lock still shown from before the run is
+  // not taken for the new one.
+  task automatic quiet_run(input int lane, input int length, input longint last, output longint relock);
+    logic [31:0] data;
+    int quad;
+    int slot;
+    quad = lane / lanes_per_quad;
+    slot = slot_of(lane);
+    u_tx.quiet_cycles[slot] = length;
+    u_tx.quiet_from[slot] = last - longint'(length);
+    while (u_tx.qclk_cycles[quad] < last + 40) begin
+      aclk_cycles(1);
+    end
+    relock = -1;
+    while (relock < 0 && u_tx.qclk_cycles[quad] < last + 1200) begin
+      reg_read(REG_BIT_LOCK, data);
+      if (data[lane]) begin
+        relock = u_tx.qclk_cycles[quad] - last;
+      end
+    end
+    u_tx.quiet_from[slot] = -1;
+  endtask
+
+  // First cycle after `now + 60` that is `offset` modulo a window
+  function automatic longint cycle_at(input int quad, input longint offset);
+    longint start;
+    start = u_tx.qclk_cycles[quad] + 60;
+    return start + (((offset - start) % 256) + 256) % 256;
+  endfunction
+
+  // A run of 17 transition-free cycles that ends in the first cycle of a
+  // window. Its last 16 cycles are a run of 16 that ended in that window,
+  // so bit lock must wait for the end of the window after it, exactly as
+  // for a run of 16 ending there. The window's start is found from runs
+  // of 16: a run ending at position p of a window brings bit lock back
+  // 512 - p cycles later plus a fixed delay below 128 cycles, so a first
+  // run places the start within 128 cycles, and a bisection over those,
+  // at 448 cycles between late and early, finds it.
+  task automatic quiet_run_at_window_start(input int lane);
+    longint relock;
+    longint first;
+    longint low;
+    longint high;
+    longint middle;
+    longint late16;
+    longint late17;
+    int quad;
+    quad = lane / lanes_per_quad;
+    u_sb.level = 2;
+    disturb();
+
+    // window grid, within 128 cycles
+    first = u_tx.qclk_cycles[quad] + 60;
+    quiet_run(lane, 16, first, relock);
+    if (relock < 0) begin
+      fail($sformatf("BIT_LOCK: lane %0d never took bit lock again after 16 transition-free cycles", lane));
+      return;
+    end
+    high = first + relock;
+    low = high - 127;
+
+    // bisection: late at high, early at low
+    while (high - low > 1) begin
+      middle = (low + high) / 2;
+      quiet_run(lane, 16, cycle_at(quad, middle), relock);
+      if (relock >= 448) begin
+        high = middle;
+      end else begin
+        low = middle;
+      end
+    end
+
+    // 16 and 17 cycles up to the window's first cycle
+    quiet_run(lane, 16, cycle_at(quad, high), late16);
+    quiet_run(lane, 17, cycle_at(quad, high), late17);
+    $display("lane %0d: bit lock back %0d cycles after 16 transition-free cycles and %0d after 17, both ending in a window's first cycle",
+             lane, late16, late17);
+    if (late16 < 448) begin
+      fail($sformatf("BIT_LOCK: lane %0d took bit lock %0d cycles after 16 transition-free cycles ending in the window start found",
+                     lane, late16));
+    end else if (late17 < 448) begin
+      fail($sformatf("BIT_LOCK: lane %0d took bit lock %0d cycles after 17 transition-free cycles ending in a window's first cycle, %0d after 16",
+                     lane, late17, late16));
+    end
+    wait_link_up($sformatf("runs without transitions on lane %0d", lane));
     u_sb.level = 1;
     run_strict(1000.0);
   endtask

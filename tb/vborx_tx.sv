@@ -33,6 +33,10 @@ module vborx_tx
   bit idle [MAX_SLOTS] = '{default: 1'b0};
   // Square wave of 15 cycles high and 15 low, each edge between samples 2 and 3
   bit square [MAX_SLOTS] = '{default: 1'b0};
+  // Exactly quiet_cycles[s] transition-free cycles after cycle quiet_from[s]
+  // (-1 for none), framed by a cycle with a transition on either side
+  longint quiet_from [MAX_SLOTS] = '{default: -1};
+  int quiet_cycles [MAX_SLOTS] = '{default: 0};
 
   // Seen by the test
   int mode = 0;
@@ -102,6 +106,15 @@ module vborx_tx
       end
       if (idle[slot]) begin
         value[16 * k +: 16] = '0;
+        continue;
+      end
+      if (quiet_from[slot] >= 0 && qclk_cycles[q] >= quiet_from[slot]
+          && qclk_cycles[q] <= quiet_from[slot] + quiet_cycles[slot] + 1) begin
+        if (qclk_cycles[q] == quiet_from[slot] || qclk_cycles[q] == quiet_from[slot] + quiet_cycles[slot] + 1) begin
+          value[16 * k +: 16] = 16'h0001;
+        end else begin
+          value[16 * k +: 16] = '0;
+        end
         continue;
       end
       if (square[slot]) begin
