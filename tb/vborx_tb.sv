@@ -696,6 +696,49 @@ module vborx_tb;
       fail($sformatf("lockn fell %0.1f ns after qrst0_n rose and %0.1f ns after qrst2_n, on equal qclk periods",
                      delay_ns[0], delay_ns[1]));
     end
+    late_lane_after_quad_resets(delay_ns);
+  endtask
+
+  // The same with lane 0 of the quad dead until 64 cycles after the
+  // release. That lane misses the first window, so lockn waits for its bit
+  // lock at the end of the second, and falls exactly 256 qclk cycles later
+  // than on the clean line. The window of lane 0 alone sets this delay.
+  task automatic late_lane_after_quad_resets(input real clean_ns [2]);
+    real release_ns;
+    real delay_ns [2];
+    real window_ns;
+    int slot;
+    for (int k = 0; k < 2; k++) begin
+      slot = slot_of(2 * k * lanes_per_quad);
+      u_sb.level = 2;
+      disturb();
+      qclk_edge(2 * k);
+      #1.0;
+      qrst_n[2 * k] = 1'b0;
+      u_tx.idle[slot] = 1'b1;
+      repeat (16) qclk_edge(2 * k);
+      #(real'(u_tx.period_ps[2 * k]) / 2000.0);
+      qrst_n[2 * k] = 1'b1;
+      release_ns = now_ns();
+      repeat (64) qclk_edge(2 * k);
+      u_tx.idle[slot] = 1'b0;
+      wait_lockn(1'b0, 6000, $sformatf("qrst%0d_n released with lane %0d dead", 2 * k, 2 * k * lanes_per_quad));
+      delay_ns[k] = now_ns() - release_ns;
+      $display("lockn fell %0.1f ns after qrst%0d_n rose, lane %0d dead for 64 cycles", delay_ns[k], 2 * k,
+               2 * k * lanes_per_quad);
+      window_ns = 256.0 * real'(u_tx.period_ps[2 * k]) / 1000.0;
+      if (delay_ns[k] - clean_ns[k] - window_ns > 2.0 * cclk_ns || window_ns + clean_ns[k] - delay_ns[k] > 2.0 * cclk_ns) begin
+        fail($sformatf("lockn fell %0.1f ns after qrst%0d_n rose with lane %0d dead for 64 cycles and %0.1f ns on a clean line, expected %0.1f ns apart",
+                       delay_ns[k], 2 * k, 2 * k * lanes_per_quad, clean_ns[k], window_ns));
+      end
+      wait_link_up($sformatf("qrst%0d_n with lane %0d dead", 2 * k, 2 * k * lanes_per_quad));
+      u_sb.level = 1;
+      run_strict(1000.0);
+    end
+    if (delay_ns[0] - delay_ns[1] > 2.0 * cclk_ns || delay_ns[1] - delay_ns[0] > 2.0 * cclk_ns) begin
+      fail($sformatf("lockn fell %0.1f ns after qrst0_n rose and %0.1f ns after qrst2_n, lane 0 of each dead for 64 cycles",
+                     delay_ns[0], delay_ns[1]));
+    end
   endtask
 
   // Phase steps count where the clock offset makes the sampling point wrap
@@ -1403,9 +1446,10 @@ module vborx_tb;
   endtask
 
   // Consecutive invalid codes on every lane, whose sub-blocks are each
-  // valid alone: 3 keep word lock, 4 drop it. Runs of 3 every 16 bytes of 8
-  // blocks meet the symbol spacing changed by phase wraps. The last 2 of
-  // the 4 are codes next to the table's edge, which a looser check would pass.
+  // valid alone: 3 keep word lock, 4 drop it. Runs of 3 in every 4 bytes of
+  // 8 blocks meet the symbol spacing changed by phase wraps. Sparser runs
+  // can miss every wrap of a lane. The last 2 of the 4 are codes next to
+  // the table's edge, which a looser check would pass.
   task automatic invalid_codes();
     logic [31:0] data;
     logic [31:0] square_lanes;
@@ -1414,7 +1458,7 @@ module vborx_tb;
     plan.invalid_placed = '{default: 0};
     plan.invalid_block = plan.newest_block() + 2;
     plan.invalid_last = plan.invalid_block + 7;
-    plan.invalid_stride = 16;
+    plan.invalid_stride = 4;
     plan.invalid_count = 3;
     while (plan.newest_block() <= plan.invalid_last + 1) begin
       run_strict(500.0);
