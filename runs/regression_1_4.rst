@@ -7,11 +7,11 @@ builds: release 1.2 (``rtl/`` with its bench) and release 1.3 (the copy that
 three at a time. The fixes below were made at commit ``7bb9f8b``, where
 all 576 runs passed (slowest ``cfgreset`` at seed 3, 5.1 s of wall time).
 The tests that catch the surviving mutants then joined the bench, and the
-regression was run again on the sources of commit ``cfc1257``, five at a
-time, with ``make regression REGRESSION_JOBS=5``. All 576 runs pass there,
-the slowest (``errors`` at seed 9) took 3.1 s, and the runs took 728 s of
-wall time in all. ``regression_1_4.csv`` is the table of that run, as the
-target wrote it.
+regression was run again on the sources of commit ``0d08d12``, four at a
+time, with ``make regression REGRESSION_JOBS=4``. All 576 runs pass there,
+the slowest (release 1.3's ``cfgreset`` at seed 2) took 5.8 s, and the runs
+took 849 s of wall time in all. ``regression_1_4.csv`` is the table of that
+run, as the target wrote it.
 
 The first pass, at commit ``a3c6818`` with the bench of release 1.3 as it
 stood, passed 560 runs and failed 16. Every failure was a fault of the
