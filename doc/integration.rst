@@ -128,8 +128,8 @@ repair: an abstract that reads hold better than flat by more than that can
 let the chip close a path that fails. The setup tolerance is the 30 ps setup
 uncertainty at 1.0 GHz, which a view error of that size would use up.
 
-On the final layouts of release run 1.1, with sign-off's parasitics of both
-levels, the checks gave:
+On the views of release 1.4's release run (release 1.2's quad and release
+1.3's top), with sign-off's parasitics of both levels, the checks gave:
 
 .. list-table::
    :header-rows: 1
@@ -142,25 +142,28 @@ levels, the checks gave:
    * - ``handoff-ports``
      - pass at both levels (quad 689 port bits, top 858, and the two
        supplies in the LEF alone)
+   * - ``handoff-release``
+     - pass at both levels: each GDS is the released one, the 10,887 nets
+       of the quad and the 30,816 of the top join the same pins in the
+       netlist and in each SPEF as in the released DEF, the top's three
+       timing views were made from the released DEF and their corner's
+       SPEF, and the top's netlist is proved equal to the patched synthesis
    * - ``handoff-timing``
-     - 60 of 64 figures pass; hold out of the quads agrees with flat within
-       3.5 ps in both modes. Four fail. Hold into quad 0 and quad 3 in scan
-       shift (at ``cfg_data``) reads 12 to 47 ps worse on the views than
-       flat, with over 140 ps in hand. Setup into quad 0 in function reads
-       196 ps better on the view, on the ``scan_in`` path that the top
-       bounds by a maximum delay that ignores clock latency: a timing model
-       states setup from the clock pin, so the quad's own clock insertion
-       counts as credit there (flat: +57.8 ps).
+     - 61 of 64 figures pass. Three fail, all hold into a quad in scan shift,
+       where the views read worse than flat timing: quad 0 by 53.4 ps at SS
+       and 18.7 ps at FF, quad 3 by 21.7 ps at SS, each with over 40 ps in
+       hand. Release 1.2's views gave the same figures.
    * - ``handoff-checks-bad``
-     - each check fails on its damaged view
+     - each check fails on its damaged view, and release 1.2's top views
+       fail the release check (GDS, netlist, each SPEF and the slow view)
+       and the proof
 
 An earlier quad Liberty was written in a session in which the layout tool's
 own extraction did not reach the timer, so its arcs carried no wire delay,
 and hold into the quads read up to 26 ps better than flat. The abstract
-session now reads its extraction back as SPEF. The four failures stand on
-the pending list: the chip should time the ``scan_in`` bound in function and
-hold into the handshake inputs in scan shift flat, from the netlists and
-SPEF of both levels.
+session now reads its extraction back as SPEF. The three failures stand on
+the pending list: the chip should time hold into the handshake inputs in
+scan shift flat, from the netlists and SPEF of both levels.
 
 Clocks
 ------
@@ -559,10 +562,11 @@ either, which is why the IR analysis takes 4 mW for each.
 Sign-off state
 --------------
 
-Both levels are signed off as release 1.1: one ``make signoff`` on a clean
-checkout of commit ``871c8e1`` gave SIGNOFF PASS for ``vborx_quad`` and for
-``vborx``, and every check of the project's own passed on those layouts.
-Hold slack and hold buffers per level, corner and mode are tabulated in
-:doc:`hold_closure`. Two items stay open: four figures of the quad's views
-against flat timing (above), and 2 tracks of global-route overflow at the
-top, which detailed routing cleared without a violation.
+Both levels are signed off as release 1.4, whose layout is release 1.3's:
+one ``make signoff`` on a clean checkout of commit ``181a26b`` gave
+SIGNOFF PASS for ``vborx_quad``, for release 1.2's ``vborx`` and for the
+ECO'd top ``vborx_eco``, and every check of the project's own passed on both
+tops. Hold slack and hold buffers per level, corner and mode are tabulated in
+:doc:`hold_closure`. Two items stay open: three figures of the views against
+flat timing (above), and 1 track of global-route overflow at the top, which
+detailed routing cleared without a violation.

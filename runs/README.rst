@@ -475,6 +475,17 @@ field was not measured.
      -
      -
      - `<eco_1_3.rst>`_
+   * - release run 1.4 (quad 8, top 43 with ECO 2, rebuilt)
+     - sign-off, all three configurations
+     - quad +99.7, top +42.5, ECO'd top +18.0
+     - 0
+     - quad +9.0, top +0.9, ECO'd top +1.0
+     - 1
+     - 0
+     - 2,976 (1,593) and 30,258 (4,181)
+     - 298 and 299
+     - 1.39% and 0.59%
+     - `<release_1_4.rst>`_
 
 Quad 1 is the first routed quad, quad 2 the one with port buffers and the
 shift-mode hold repair and ECO. Tops 1 to 3 failed or overflowed in global
@@ -518,5 +529,7 @@ buffers.
 
 The pictures are of release 1.2's quad and top, with the clock nets drawn.
 
-The bench's seed regression of release 1.4 is recorded in
+Release 1.4 changes no layout: its release run rebuilds quad 8, top 43 and
+ECO 2 from their scripts, and the ECO'd top's final DEF has release 1.3's
+checksums. The bench's seed regression of release 1.4 is recorded in
 regression_1_4.rst, with its table in regression_1_4.csv.
