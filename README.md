@@ -54,8 +54,10 @@ Figures are from one `make signoff` on a clean checkout of commit `181a26b`
 `runs/signoff.csv`, which it left unchanged): both levels built to GDS,
 release 1.3's ECO made on the top, sign-off's whole run on the quad, the 1.2
 top and the ECO'd top, and the project's own checks on both tops with
-sign-off's parasitics. The layout is release 1.3's, and every figure of the
-table that the run gives again came out as in release 1.3's run. Top figures
+sign-off's parasitics. The layout is release 1.3's, and the figures compared
+(sign-off's slack, power, utilization, drop and synthesized cells, and the
+checks' hold buffers, cell shares, clock insertion and skew, flat timing and
+the paths through the patch) came out as in release 1.3's run. Top figures
 are the ECO'd top's; the quad and the base layers are release 1.2's
 ([runs/release_1_2.rst](runs/release_1_2.rst)). SRAM timing and power rest
 on the kit's typical-only view with a 10% derate, so those figures are
