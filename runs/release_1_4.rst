@@ -44,8 +44,9 @@ share one file, ``flow/eco_util.tcl``. With them folded, the buffered DEF
 came out byte for byte the same, so the routing step was not redone and the
 final DEF kept its checksum. The three timing checks of the ECO'd top
 (flat timing, leaf hold and the paths through the patch) now open their
-session from one file and take their worst path from one procedure. On
-the ECO'd top all 14 of their sessions gave the same judged lines as before.
+session from one file and take their worst path from one procedure. In a
+run on the ECO'd top before the release run, all 14 of their sessions gave
+the same judged lines as before the change.
 
 Seed regression
 ---------------
@@ -156,5 +157,13 @@ are the scan-shift hold figures of ``handoff_view_shift`` in
 ``signoff/pending``, which came out the same as on release 1.2's views
 (quad 0 53.4 ps worse than flat at SS and 18.7 ps at FF, quad 3 21.7 ps at
 SS, each with over 40 ps in hand).
+
+CI
+--
+
+CI now also applies the ECO's patches to the base (``make eco-source`` and
+its damaged case) and runs the patched copy's bench through sign-off's
+design and bench checks. On a clean clone of ``181a26b`` it passed in 14.5
+minutes, with sign-off's mutant check at 100% at both levels.
 
 Not run in this release: ``make model``.
