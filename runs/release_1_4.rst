@@ -158,6 +158,16 @@ are the scan-shift hold figures of ``handoff_view_shift`` in
 (quad 0 53.4 ps worse than flat at SS and 18.7 ps at FF, quad 3 21.7 ps at
 SS, each with over 40 ps in hand).
 
+Release checks
+--------------
+
+``signoff run --release`` then ran in the same clone for every
+configuration, one at a time, the quad first (13, 17 and 20 minutes)::
+
+    SIGNOFF PASS vborx_quad: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS vborx: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS vborx_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
 CI
 --
 

@@ -22,7 +22,8 @@ clean checkout of commit `181a26b` rebuilt release 1.2's quad and top and
 release 1.3's metal-only change on that top, matched the changed top to the
 checksums of a clean build of release 1.3's commit, and gave SIGNOFF PASS for
 the quad, the 1.2 top and the ECO'd top; every check of the project's own
-passed on both tops ([runs/release_1_4.rst](runs/release_1_4.rst)). Release
+passed on both tops, and `signoff run --release` then passed for all three
+configurations ([runs/release_1_4.rst](runs/release_1_4.rst)). Release
 1.4 changes no layout and no RTL. Its bench passes every run at 24 seeds on
 releases 1.2 and 1.3, after the misses that the wider regression found were
 traced to the bench ([runs/regression_1_4.rst](runs/regression_1_4.rst)).
