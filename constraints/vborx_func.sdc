@@ -1,30 +1,40 @@
 # vborx, functional mode (ps, fF)
 
+# speed grade
+# The flow reads a copy of this file from its results folder, so the table
+# is also looked for beside the file that SDC_FILE names.
+set speed_grade g10
+set grade_file [file join [file dirname [info script]] grades.tcl]
+if {![file exists $grade_file] && [info exists ::env(SDC_FILE)]} {
+  set grade_file [file join [file dirname $::env(SDC_FILE)] grades.tcl]
+}
+source $grade_file
+
 # clocks
 set quad_clocks {qclk0 qclk1 qclk2 qclk3}
 foreach name $quad_clocks {
-  create_clock -name $name -period 1000 [get_ports $name]
+  create_clock -name $name -period [grade qclk_period] [get_ports $name]
 }
-create_clock -name cclk -period 1000 [get_ports cclk]
-create_clock -name mclk -period 1250 [get_ports mclk]
+create_clock -name cclk -period [grade cclk_period] [get_ports cclk]
+create_clock -name mclk -period [grade mclk_period] [get_ports mclk]
 
 # aclk is cclk divided by two in the chip's clock unit and arrives
 # edge-aligned, so paths between the two are timed as ordinary paths.
 create_generated_clock -name aclk -source [get_ports cclk] -divide_by 2 [get_ports aclk]
 
-set_clock_uncertainty -setup 30 [get_clocks "$quad_clocks cclk"]
-set_clock_uncertainty -setup 60 [get_clocks aclk]
-set_clock_uncertainty -setup 37.5 [get_clocks mclk]
-set_clock_uncertainty -hold 10 [all_clocks]
+set_clock_uncertainty -setup [grade cclk_setup_uncertainty] [get_clocks "$quad_clocks cclk"]
+set_clock_uncertainty -setup [grade aclk_setup_uncertainty] [get_clocks aclk]
+set_clock_uncertainty -setup [grade mclk_setup_uncertainty] [get_clocks mclk]
+set_clock_uncertainty -hold [grade hold_uncertainty] [all_clocks]
 
 # qclk and cclk may be high for 45 to 55% of the period at the pin. The
 # half-cycle paths (sample capture and both SRAM ports) get 50 ps more on top
 # of the specified uncertainty, so they are timed at both ends of that range.
 foreach name "$quad_clocks cclk" {
-  set_clock_uncertainty -setup 80 -rise_from [get_clocks $name] -fall_to [get_clocks $name]
-  set_clock_uncertainty -setup 80 -fall_from [get_clocks $name] -rise_to [get_clocks $name]
-  set_clock_uncertainty -hold 60 -rise_from [get_clocks $name] -fall_to [get_clocks $name]
-  set_clock_uncertainty -hold 60 -fall_from [get_clocks $name] -rise_to [get_clocks $name]
+  set_clock_uncertainty -setup [grade half_cycle_setup_uncertainty] -rise_from [get_clocks $name] -fall_to [get_clocks $name]
+  set_clock_uncertainty -setup [grade half_cycle_setup_uncertainty] -fall_from [get_clocks $name] -rise_to [get_clocks $name]
+  set_clock_uncertainty -hold [grade half_cycle_hold_uncertainty] -rise_from [get_clocks $name] -fall_to [get_clocks $name]
+  set_clock_uncertainty -hold [grade half_cycle_hold_uncertainty] -fall_from [get_clocks $name] -rise_to [get_clocks $name]
 }
 
 # on-chip variation
@@ -89,9 +99,9 @@ set_output_delay {*}$memory_clock -min 0 [get_ports fm_rdata_out*]
 # keeps each crossing within one cycle of the receiving clock, and hold has
 # no meaning there.
 foreach name $quad_clocks {
-  set_max_delay 1000 -ignore_clock_latency -from [get_clocks $name] -to [get_clocks {cclk aclk}]
+  set_max_delay [grade quad_crossing_bound] -ignore_clock_latency -from [get_clocks $name] -to [get_clocks {cclk aclk}]
   set_false_path -hold -from [get_clocks $name] -to [get_clocks {cclk aclk}]
-  set_max_delay 1000 -ignore_clock_latency -from [get_clocks aclk] -to [get_clocks $name]
+  set_max_delay [grade quad_crossing_bound] -ignore_clock_latency -from [get_clocks aclk] -to [get_clocks $name]
   set_false_path -hold -from [get_clocks aclk] -to [get_clocks $name]
 }
 
@@ -99,15 +109,15 @@ foreach name $quad_clocks {
 # Resets and the LOCKN line enter through synchronizers, and lockn and htpdn
 # are driven levels that the outside samples at its leisure.
 set async_inputs [get_ports {qrst0_n qrst1_n qrst2_n qrst3_n crst_n aresetn mrst_n lockn_in}]
-set_max_delay 1000 -ignore_clock_latency -from $async_inputs
+set_max_delay [grade async_pin_bound] -ignore_clock_latency -from $async_inputs
 set_false_path -hold -from $async_inputs
-set_max_delay 1000 -ignore_clock_latency -to [get_ports {lockn htpdn}]
+set_max_delay [grade async_pin_bound] -ignore_clock_latency -to [get_ports {lockn htpdn}]
 set_false_path -hold -to [get_ports {lockn htpdn}]
 
 # scan ports
 # They carry nothing in function while scan_en is held at 0, and are bounded
 # like the asynchronous pins.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports scan_in*]
+set_max_delay [grade async_pin_bound] -ignore_clock_latency -from [get_ports scan_in*]
 set_false_path -hold -from [get_ports scan_in*]
-set_max_delay 1000 -ignore_clock_latency -to [get_ports scan_out*]
+set_max_delay [grade async_pin_bound] -ignore_clock_latency -to [get_ports scan_out*]
 set_false_path -hold -to [get_ports scan_out*]

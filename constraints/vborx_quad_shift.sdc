@@ -1,10 +1,20 @@
 # vborx_quad, scan shift mode (ps, fF)
 
+# speed grade
+# The flow reads a copy of this file from its results folder, so the table
+# is also looked for beside the file that SDC_FILE names.
+set speed_grade g10
+set grade_file [file join [file dirname [info script]] grades.tcl]
+if {![file exists $grade_file] && [info exists ::env(SDC_FILE)]} {
+  set grade_file [file join [file dirname $::env(SDC_FILE)] grades.tcl]
+}
+source $grade_file
+
 # clock
 # In shift the qclk pin carries the top's scan clock.
-create_clock -name tclk -period 10000 [get_ports qclk]
-set_clock_uncertainty -setup 300 [get_clocks tclk]
-set_clock_uncertainty -hold 10 [get_clocks tclk]
+create_clock -name tclk -period [grade tclk_period] [get_ports qclk]
+set_clock_uncertainty -setup [grade tclk_setup_uncertainty] [get_clocks tclk]
+set_clock_uncertainty -hold [grade hold_uncertainty] [get_clocks tclk]
 
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95

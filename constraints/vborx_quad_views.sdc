@@ -8,8 +8,18 @@
 # quad's own timing from its pins, and a driving cell would be counted into
 # every arc.
 
+# speed grade
+# The flow reads a copy of this file from its results folder, so the table
+# is also looked for beside the file that SDC_FILE names.
+set speed_grade g10
+set grade_file [file join [file dirname [info script]] grades.tcl]
+if {![file exists $grade_file] && [info exists ::env(SDC_FILE)]} {
+  set grade_file [file join [file dirname $::env(SDC_FILE)] grades.tcl]
+}
+source $grade_file
+
 # clock: qclk in function, the scan clock in shift; the views time from the pin
-create_clock -name qclk -period 1000 [get_ports qclk]
+create_clock -name qclk -period [grade qclk_period] [get_ports qclk]
 
 # on-chip variation, as in both modes
 set_timing_derate -early -cell_delay 0.95
@@ -31,7 +41,7 @@ set_output_delay {*}$outside 0 [all_outputs]
 # The reset pin has no hold check in either mode: in function it is
 # asynchronous and reaches only synchronizers; in shift the tester holds it
 # deasserted. Its functional bound stays.
-set_max_delay 300 -ignore_clock_latency -from [get_ports qrst_n]
+set_max_delay [grade quad_async_input_bound] -ignore_clock_latency -from [get_ports qrst_n]
 set_false_path -hold -from [get_ports qrst_n]
 
 # The mode pins are static in either mode.
