@@ -24,7 +24,7 @@ ECO_SYNTH_THREADS ?= 4
 ECO_SYNTH_ROOT := $(ECO_DIR)/synth_root
 
 $(call eco_stamp,synth).key: $(call eco_stamp,source).done FORCE
-	$(call eco_key,tools/synth.tcl tools/eco.mk constraints/vborx_func.sdc \
+	$(call eco_key,tools/synth.tcl tools/eco.mk constraints/vborx_func.sdc constraints/grades.tcl \
 	  $(sort $(wildcard $(ECO_SOURCE)/rtl/*.sv)))
 
 $(call eco_stamp,synth).done: $(call eco_stamp,synth).key
@@ -67,7 +67,7 @@ eco_timing = ECO_LEFS="$(picture_lefs) $(QUAD_ABSTRACT)/vborx_quad.lef" ECO_LIBS
 	ECO_TIMING_SDC=$(TOP_SDC_FUNC) ECO_TIMING_OUT=$(3) $(PNR_EXE) -no_splash -threads $(PNR_CORES) -exit flow/eco_timing.tcl
 
 $(call eco_stamp,arrivals).key: FORCE
-	$(call eco_key,$(ECO_BASE_DEF) $(ECO_BASE_SPEF) $(TOP_SDC_FUNC) $(ECO_LIBERTY) flow/eco_timing.tcl)
+	$(call eco_key,$(ECO_BASE_DEF) $(ECO_BASE_SPEF) $(TOP_SDC_FUNC) $(GRADE_TABLE) $(ECO_LIBERTY) flow/eco_timing.tcl)
 
 $(call eco_stamp,arrivals).done: $(call eco_stamp,arrivals).key
 	mkdir -p $(ECO_DIR)
@@ -137,7 +137,7 @@ $(call eco_stamp,buffer).key: $(call eco_stamp,bind).done FORCE
 	@mkdir -p $(@D) && echo '$(ECO_BUFFER_TARGET) $(ECO_BUFFER_DERATE) $(ECO_BUFFER_SLEW) $(ECO_BUFFER_ROUNDS)' \
 	  > $(@D)/buffer.args
 	$(call eco_key,$(ECO_DIR)/edited.def $(ECO_DIR)/bound_nets.txt $(ECO_DIR)/bound_spares.txt \
-	  $(TOP_SDC_FUNC) $(ECO_LIBERTY) flow/eco_buffer.tcl flow/eco_util.tcl $(@D)/buffer.args)
+	  $(TOP_SDC_FUNC) $(GRADE_TABLE) $(ECO_LIBERTY) flow/eco_buffer.tcl flow/eco_util.tcl $(@D)/buffer.args)
 
 $(call eco_stamp,buffer).done: $(call eco_stamp,buffer).key
 	rm -f $(ECO_BUFFERED_DEF) $(ECO_DIR)/changed_nets.txt $(ECO_DIR)/spares.txt
@@ -158,7 +158,7 @@ eco-buffer: $(call eco_stamp,buffer).done
 # Timing through the bound spares before routing, with wires estimated from
 # the placement: a miss of setup or hold fails.
 $(call eco_stamp,timing).key: $(call eco_stamp,buffer).done FORCE
-	$(call eco_key,$(ECO_BUFFERED_DEF) $(TOP_SDC_FUNC) flow/eco_timing.tcl)
+	$(call eco_key,$(ECO_BUFFERED_DEF) $(TOP_SDC_FUNC) $(GRADE_TABLE) flow/eco_timing.tcl)
 
 $(call eco_stamp,timing).done: $(call eco_stamp,timing).key
 	$(call eco_timing,check,$(ECO_BUFFERED_DEF),$(ECO_DIR)/timing.txt) > $(ECO_DIR)/timing.log 2>&1 \

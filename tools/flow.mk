@@ -72,7 +72,7 @@ final_VARS = PRE_FINAL_REPORT_TCL USE_FILL GDS_ALLOW_EMPTY ADDITIONAL_GDS
 
 floorplan_FILES = $(addprefix flow/,floorplan_$(1).tcl pins_$(1).tcl pdn_$(1).tcl pin_util.tcl \
 	netlist_util.tcl tapcell.tcl $(if $(filter top,$(1)),macros_top.tcl regions_top.tcl top_plan.tcl fastroute_top.tcl)) \
-	$($(1)_NETLIST) $($(1)_SDC) \
+	$($(1)_NETLIST) $($(1)_SDC) $(GRADE_TABLE) \
 	$(if $(filter top,$(1)),$(addprefix $(QUAD_ABSTRACT)/vborx_quad,.lef _slow.lib _fast.lib))
 scan_swap_FILES = flow/scan_swap.tcl flow/netlist_util.tcl $(call results,$(1))/2_4_floorplan_pdn.odb
 global_place_FILES = $(call results,$(1))/2_floorplan.odb $(call results,$(1))/2_floorplan.sdc
@@ -81,11 +81,11 @@ scan_stitch_FILES = flow/scan_stitch.tcl flow/netlist_util.tcl \
 spares_FILES = flow/spares.tcl flow/netlist_util.tcl $(call results,$(1))/3_3_place_gp_stitched.odb
 detail_place_FILES = $(call results,$(1))/3_3_place_gp.odb
 cts_FILES = flow/cts_pre.tcl flow/static_pins.tcl flow/cts_post.tcl flow/cts_shift.tcl flow/clock_util.tcl \
-	$($(1)_SDC) $($(1)_SHIFT_SDC) \
+	$($(1)_SDC) $($(1)_SHIFT_SDC) $(GRADE_TABLE) \
 	$(call results,$(1))/3_place.odb $(call results,$(1))/3_place.sdc
 global_route_FILES = flow/grt_post.tcl $(call results,$(1))/4_cts.odb $(call results,$(1))/4_cts.sdc
 detail_route_FILES = $(call results,$(1))/5_1_grt.odb $(call results,$(1))/5_1_grt.sdc
-eco_FILES = tools/eco.tcl tools/eco_func.tcl $($(1)_SDC) $($(1)_SHIFT_SDC) $(call results,$(1))/5_3_fillcell.odb
+eco_FILES = tools/eco.tcl tools/eco_func.tcl $($(1)_SDC) $($(1)_SHIFT_SDC) $(GRADE_TABLE) $(call results,$(1))/5_3_fillcell.odb
 final_FILES = $(call results,$(1))/5_route.odb $(call results,$(1))/5_route.sdc \
 	$(if $(filter top,$(1)),$(BUILD)/quad/final.gds flow/layer_rc_top.tcl)
 
@@ -169,7 +169,7 @@ $(foreach name,quad top,$(eval $(call level,$(name))))
 # timing model would count the driver into every arc).
 QUAD_VIEW_SDC ?= constraints/vborx_quad_views.sdc
 
-$(QUAD_ABSTRACT)/vborx_quad_%.lib: $(call stamp,quad,final).done $(QUAD_VIEW_SDC) flow/abstract.tcl
+$(QUAD_ABSTRACT)/vborx_quad_%.lib: $(call stamp,quad,final).done $(QUAD_VIEW_SDC) $(GRADE_TABLE) flow/abstract.tcl
 	VIEW_SDC=$(CURDIR)/$(QUAD_VIEW_SDC) ABSTRACT_DIR=$(QUAD_ABSTRACT) \
 	  $(call run_script,quad,abstract,6_abstract_$*) CORNERS=$*
 

@@ -17,7 +17,8 @@ handoff_design_quad := vborx_quad
 handoff_design_top  := vborx
 handoff_base = $(HANDOFF)/$(1)/$(handoff_design_$(1))
 handoff_files = $(addprefix $(call handoff_base,$(1)),.gds .lef .v \
-	_slow.lib _typical.lib _fast.lib _SS.spef _TT.spef _FF.spef _func.sdc _shift.sdc)
+	_slow.lib _typical.lib _fast.lib _SS.spef _TT.spef _FF.spef _func.sdc _shift.sdc) \
+	$(HANDOFF)/$(1)/grades.tcl
 
 # released layout of each level: DEF, GDS, the step that made them, and
 # the sign-off configuration whose extraction the SPEF is
@@ -58,7 +59,12 @@ $(call handoff_base,$(1))_%.spef: $(handoff_made_$(1))
 	  test $$$$spef -nt $(handoff_def_$(1)) || { echo "$$$$spef is older than the layout"; exit 1; }; \
 	  echo "cp $$$$spef $$@"; cp $$$$spef $$@
 
-$(call handoff_base,$(1))_%.sdc: constraints/$(handoff_design_$(1))_%.sdc
+# the constraint files read the grade table from their own folder
+$(call handoff_base,$(1))_%.sdc: constraints/$(handoff_design_$(1))_%.sdc $(HANDOFF)/$(1)/grades.tcl
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/grades.tcl: constraints/grades.tcl
 	@mkdir -p $$(@D)
 	cp $$< $$@
 endef

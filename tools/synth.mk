@@ -20,6 +20,8 @@ QUAD_SDC_FUNC  := $(CURDIR)/constraints/vborx_quad_func.sdc
 QUAD_SDC_SHIFT := $(CURDIR)/constraints/vborx_quad_shift.sdc
 TOP_SDC_FUNC   := $(CURDIR)/constraints/vborx_func.sdc
 TOP_SDC_SHIFT  := $(CURDIR)/constraints/vborx_shift.sdc
+# every constraint file reads its clocks and bounds from the grade table
+GRADE_TABLE    := $(CURDIR)/constraints/grades.tcl
 
 synth_module_quad := vborx_quad
 synth_module_top  := vborx
@@ -30,8 +32,8 @@ synth: synth-quad synth-top
 synth-quad: $(QUAD_NETLIST)
 synth-top: $(TOP_NETLIST)
 
-$(QUAD_NETLIST): $(QUAD_SDC_FUNC)
-$(TOP_NETLIST): $(TOP_SDC_FUNC)
+$(QUAD_NETLIST): $(QUAD_SDC_FUNC) $(GRADE_TABLE)
+$(TOP_NETLIST): $(TOP_SDC_FUNC) $(GRADE_TABLE)
 
 $(BUILD)/%/synth.v: tools/synth.tcl $(SYNTH_RTL)
 	rm -rf $(BUILD)/$*/stages
