@@ -8,6 +8,7 @@ include mk/checks.mk
 include mk/signoff.mk
 include tools/four_state.mk
 include mk/eco.mk tools/eco.mk tools/eco_route.mk mk/eco_route.mk
+include mk/g11.mk
 include tools/handoff.mk mk/handoff.mk
 
 .DEFAULT_GOAL := place
@@ -111,5 +112,9 @@ $(BUILD)/top/reports/clock_excess.rpt: $(call stamp,top,final).done flow/report_
 	  $(call run_script,top,report_clock_excess,6_excess_routed) CORNERS=slow
 	@cat $@
 
-# seed regression of the bench on releases 1.2 and 1.3, outside CI
+# the 1.1 GHz grade: its RTL proofs against release 1.3, and its layout
+include tools/g11_prove.mk tools/g11_flow.mk
+
+# seed regression of the bench on releases 1.2 and 1.3 and on the grade,
+# outside CI
 include mk/regression.mk
