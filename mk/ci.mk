@@ -1,10 +1,17 @@
 # Continuous integration: the checks that run at every landing.
-#   make ci    the whole set, in the order below; any miss stops it
+#   make ci    the whole set; any miss stops it
 CI_OUT := $(BUILD)/ci
 
-.PHONY: ci ci-function ci-flow ci-early ci-checks ci-checks-bad
-ci: ci-function ci-flow ci-early ci-checks ci-checks-bad
+# The 1.0 GHz part's checks run one after another in the order below, and
+# the grade's beside them, since neither writes a file that the other reads.
+# Each keeps its output together.
+.PHONY: ci ci-base ci-function ci-flow ci-early ci-checks ci-checks-bad
+ci:
+	$(MAKE) --no-print-directory -j 2 --output-sync=recurse ci-base ci-g11-function
 	@echo "ci: all checks passed"
+
+ci-base:
+	$(MAKE) --no-print-directory -j 1 ci-function ci-flow ci-early ci-checks ci-checks-bad
 
 # lock, design description, bench, coverage (from RTL freeze on) and mutants
 ci-function:
@@ -20,6 +27,15 @@ ci-function:
 ci-eco-function:
 	$(MAKE) --no-print-directory eco-source eco-source-bad
 	signoff run signoff/vborx_eco.toml --only lock,design,bench --out $(CI_OUT)/eco_function
+
+# The 1.1 GHz grade's patch applies without fuzz on top of the ECO's, and
+# the grade's copy passes sign-off's bench check at both levels with the
+# grade's clocks.
+.PHONY: ci-g11-function
+ci-g11-function:
+	$(MAKE) --no-print-directory -j 1 g11-source g11-source-bad
+	signoff run signoff/vborx_quad_g11.toml --only lock,design,bench --out $(CI_OUT)/g11_quad_function
+	signoff run signoff/vborx_g11.toml --only lock,design,bench --out $(CI_OUT)/g11_top_function
 
 # the quad through global placement and scan stitch, with its floorplan
 # check, proved against the RTL; the top synthesized
