@@ -113,3 +113,62 @@ Scan shift
 In shift the quad's ``qclk`` pin carries ``tclk`` (10 ns), and every port
 takes the top's 2.0 ns in and out against it, which leaves the top 6 ns for
 its own part of each path.
+
+The 1.1 GHz grade
+-----------------
+
+In the 1.1 GHz grade ``qclk`` runs at 909 ps, and the top bounds each
+crossing by the shorter period of the two clocks that it joins, which is
+909 ps for every crossing into or out of a quad. The top's window on the AFE
+samples, its strip, the SRAM's setup and the skew target do not change with
+the period, and the outline and pins are kept, so the wires between a quad
+and the top's logic are as long as before. We therefore keep the top's
+shares and let the quad's margins take the shorter cycle. The budgets come
+out as in the 1.0 GHz part, and the grade's constraints read them from the
+same grade table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - ports
+     - budget (ps)
+     - quad's share at 1.0 GHz (ps)
+     - quad's share at 1.1 GHz (ps)
+   * - ``afe_data``
+     - -70 to 410
+     - capture insertion about 50 to 330
+     - capture insertion about 95 to 290
+   * - ``wr_en``, ``wr_addr``, ``wr_data``
+     - 200 from the falling edge
+     - 500 - 80 - 200 = 220
+     - 454.5 - 80 - 200 = 174.5
+   * - ``wr_gray`` and the other crossing outputs
+     - 650
+     - 1000 - 30 - 650 = 320
+     - 909 - 30 - 650 = 229
+   * - ``cfg_req``, ``cfg_data``, ``stat_req``, ``qrst_n``
+     - 300
+     - 300 of 1000
+     - 300 of 909
+
+The AFE window seen from the quad's pin is still -70 to 410 ps. The falling
+edge now comes at 454.5 ps, so with the same 80 ps of setup uncertainty and
+about 20 ps of input buffer the capture flops need an insertion ``L`` of
+410 + 20 + 40 + 80 - 454.5, about 95 ps. The next sample can change at
+909 - 70 = 839 ps, so hold allows 839 - 454.5 - 60 = 324.5 ps, less the
+flop's hold time and the 5% derate, about 290 ps.
+
+For the write side the top still needs its 200 ps after the falling edge.
+The quad keeps 174.5 ps from the mean clock arrival, of which a register and
+the output buffer took 116 ps at SS on release 1.2's quad (sign-off run of
+release 1.4, slack +104 ps at 1.0 GHz), so about 58 ps are left.
+
+For the crossing outputs the top keeps 909 - 229 - 50 - 30 = 600 ps for the
+run from quad 0 to the link control, as before. The quad's 229 ps hold the
+154 ps that these outputs took in the same run (slack +166 ps at 1.0 GHz),
+with about 75 ps to spare. Into the quad the top keeps 609 ps of the 909 for
+the ``aclk`` register's clock to output and the wire. The quad's 300 ps hold
+the 177 ps that ``cfg_data`` took (slack +123 ps), as at 1.0 GHz.
+
+Scan shift is on ``tclk`` in both grades, so its budgets do not change.

@@ -9,8 +9,9 @@ failing case, its severity, the fix now in the specification, and the test or
 run that covers it. Bench runs are named by their ``+test=`` argument. The
 changes to test mode and the scan clock made during hold closure were
 reviewed the same way (T1 to T4), and so was the plan for spare cells and
-the metal-only change of release 1.3 (E1 to E5), and the plan for the
-functional closure of release 1.4 (F1 to F5).
+the metal-only change of release 1.3 (E1 to E5), the plan for the
+functional closure of release 1.4 (F1 to F5), and the plan for the 1.1 GHz
+speed grade (G1 to G5).
 
 .. list-table::
    :header-rows: 1
@@ -302,3 +303,68 @@ functional closure of release 1.4 (F1 to F5).
        add it first.
      - the seed regression and the bench tests of release 1.4, which found
        no fault of the RTL (runs/regression_1_4.rst)
+   * - G1
+     - The model's and the bench's lane-rate ceilings stop at 4.0 Gbps
+       whatever ``cclk`` is, and ``+period_ns`` sets only ``cclk``. At
+       0.909 ns every run clocks the quads at 1000 or 1001 ps, so sign-off's
+       bench check fails on a design file with the grade's ``qclk``, and the
+       quad's power check on one with 1.0 ns.
+     - blocks sign-off of the grade
+     - The ceiling comes from the part's ``cclk`` (4.0 Gbps at 1.0 ns, 4.4
+       Gbps at 0.909 ns), and every run at 1.0 ns draws the stimulus that it
+       drew before.
+     - every run at ``+period_ns=0.909`` and 1.0 on release 1.3's copy and
+       the grade's in ``make regression`` (runs/regression_1_5.rst), with
+       the runs' stimulus digests at 1.0 ns compared with release 1.4's
+       bench; sign-off's design and bench checks on ``vborx_quad_g11`` and
+       ``vborx_g11`` in CI
+   * - G2
+     - The routed 1.0 GHz tops used 113 to 151 ps of the read data's 155 ps
+       half cycle; at 0.909 ns it is 45.5 ps shorter (-41 to -3 ps). An
+       earlier read-clock tap takes its gain from the read address, which
+       has about 14.5 ps at 0.909 ns. The budget and the window used two
+       duty-cycle terms.
+     - costs the grade's setup
+     - The tap is not the remedy. The grade's RTL patch moves the read port
+       to the rising edge of ``cclk`` and feeds it the slice's next address
+       and enable: read data and address become whole-cycle paths, no
+       latency changes and the 4-cycle marker bound holds. Every half-cycle
+       figure uses the constraints' 50 ps term.
+     - the grade's placed and routed read-data slack at SS
+       (runs/g11_place.rst), ``make g11-prove``, and the bench's marker
+       runs at both periods on the grade's copy
+   * - G3
+     - Release 1.2's quad is at 58.68% against the 59% ceiling, which leaves
+       8.8 um2 at the fixed outline, about 115 hold buffers, while its hold
+       buffers moved between 394 and 298 across layouts of the same RTL.
+     - costs the utilization target
+     - The grade's quad synthesis is bounded by release 1.2's netlist area
+       and closes with threshold-voltage swaps and skew first; only then may
+       the quad grow, up to the locked 3,000 um2, with the top's outline and
+       pins kept.
+     - runs/g11_place.rst: the quad synthesized within release 1.2's
+       netlist area, and its trial route at the 1.0 GHz outline inside the
+       band; the floorplan check on the grade's final layouts follows with
+       its closure
+   * - G4
+     - Every asynchronous bound and crossing is a literal 1000 ps, which
+       passes the locked longest bound at 0.909 ns, while a Gray pointer
+       that steps every 909 ps can then have two steps in flight.
+     - wrong result
+     - The grade has constraint files of its own, whose periods and bounds
+       (the shorter period of the two clocks joined) come from one table
+       that the 1.0 GHz files read too, and each grade configuration has a
+       goal on its longest bound of at most 0.909 ns.
+     - sign-off's ``sdc`` and ``exceptions`` checks and the
+       ``max_delays_ns`` goal on both grade configurations; the 1.0 GHz
+       files' ``write_sdc`` output unchanged and release 1.3's checksums on
+       a rebuild
+   * - G5
+     - ``signoff run --release`` allows nothing open, so it cannot pass for a
+       configuration that keeps a pending miss, and a record that asks it of
+       every configuration misleads.
+     - misleading record
+     - ``--release`` is asked of every configuration with no open row; one
+       with open rows records its ``--release`` result, and the README says
+       that it is not signed off.
+     - the release record of 1.5 (runs/release_1_5.rst)

@@ -232,7 +232,8 @@ Symbols
    lock are neither decoded nor counted.
 
 Lane rates
-   1.0 Gbps to 4.0 Gbps (``qclk`` 250 MHz to 1.0 GHz). The lane rate may
+   1.0 Gbps to 4.0 Gbps (``qclk`` 250 MHz to 1.0 GHz), and to 4.4 Gbps
+   (``qclk`` up to 1.1 GHz) in the 1.1 GHz grade. The lane rate may
    differ from ``4 * f(qclk)`` by up to 1000 ppm either way; the phase picker
    follows the drift, taking 3 bits instead of 4 when the sampling point wraps
    forward and 5 when it wraps backward.
@@ -291,11 +292,13 @@ SRAM word
 
 Read during write
    Each lane's SRAM has a write port on that lane's ``qclk`` and a read port
-   on ``cclk``, both on the falling edge. A read of a word that is being
-   written at the same instant returns the old or the new word. The design
-   never reads a word before its synchronized write pointer has passed it,
-   and the pointer is loaded one ``qclk`` cycle after the word is presented,
-   so this happens only after an overflow, which is flagged.
+   on ``cclk``, both on the falling edge. The 1.1 GHz grade reads on the
+   rising edge of ``cclk`` instead, with the same cycle timing at every
+   port. A read of a word that is being written at the same instant returns
+   the old or the new word. The design never reads a word before its
+   synchronized write pointer has passed it, and the pointer is loaded one
+   ``qclk`` cycle after the word is presented, so this happens only after an
+   overflow, which is flagged.
 
 Throughput
    A lane at rate ``R`` gives ``R / (10 * bpp)`` pixels a second, and the
@@ -386,7 +389,9 @@ and whenever the link is down or ``crst_n`` is low, ``pix_valid`` is low and
 ``pix_data`` and ``pix_ctrl`` are 0. ``pix_ctrl[0]`` is high on the first
 pair of a group whose pixels carry the marker flag; ``pix_ctrl[1]`` is high
 when either pixel of the pair has a K flag or an error flag. The pixel
-pipeline never stalls the block.
+pipeline never stalls the block. The 1.1 GHz grade keeps every latency of
+the 1.0 GHz part in cycles of the clocks concerned, the deskew rules' 4
+``cclk`` cycles included.
 
 Frame-memory pass-through
 -------------------------
@@ -521,7 +526,9 @@ Configuration to the quads
    clear when the quad takes the clear; ``ALIGN_ERRORS`` clears at once.
    A lane whose polarity changes counts at most 2 errors for it, at most
    one of them a code error, and it counts them after a clear that the same
-   word carries.
+   word carries. With ``CTRL.commas`` at 0, a change whose mixed bits form
+   a K28.5 at another boundary also takes the lane's word lock away, and
+   the link trains again. The change then counts no error.
 
 Resets
 ------
@@ -618,4 +625,5 @@ Clocks
      - scan shift only
 
 The half-cycle paths (sample capture and both SRAM ports) are timed with the
-falling edge at both ends of the duty-cycle range.
+falling edge at both ends of the duty-cycle range. In the 1.1 GHz grade the
+SRAM read port takes the rising edge and is not a half-cycle path.

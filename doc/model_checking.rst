@@ -117,17 +117,21 @@ updated as in the RTL:
      - ``group_read``, the read gap count and ``marker_mismatch``
 
 The SRAM is read on the falling edge, so the read data register holds at
-edge ``n+1`` the word whose address was launched at edge ``n``. A lane's
-head is valid when the read data register holds the word at the read pointer
-and that word was synchronized. While aligning, a lane drops its head word
-unless it is a marker, and a marker at the head stops the pointer in the
-same cycle. The lane then sets ``holding``. When the AND of every lane's
-``holding`` reaches the deskew state machine through both tree stages, the
-machine goes up and every lane sees ``mode_up`` in the same cycle. Once up,
-a group read is decided when the AND of every lane's head valid flag arrives
-and no read was decided in the last ``READ_GAP`` cycles. ``group_read`` is a
-single register seen by every lane, and the group is taken from the lanes'
-read data registers in that cycle. A restart (a lane too deep, the stall
+edge ``n+1`` the word whose address was launched at edge ``n``. The 1.1 GHz
+grade reads at edge ``n`` itself, on the rising edge and from the read
+pointer's next value, and its read data register takes the same word at the
+same edge. The model's cycle table is therefore the same, and the model
+serves both grades. A lane's head is valid when the read data register
+holds the word at the read pointer and that word was synchronized. While
+aligning, a lane drops its head word unless it is a marker, and a marker at
+the head stops the pointer in the same cycle. The lane then sets
+``holding``. When the AND of every lane's ``holding`` reaches the deskew
+state machine through both tree stages, the machine goes up and every lane
+sees ``mode_up`` in the same cycle. Once up, a group read is decided when
+the AND of every lane's head valid flag arrives and no read was decided in
+the last ``READ_GAP`` cycles. ``group_read`` is a single register seen by
+every lane, and the group is taken from the lanes' read data registers in
+that cycle. A restart (a lane too deep, the stall
 time limit, an overflow or a marker mismatch) flushes for ``FLUSH_LAST + 1``
 cycles, in which every read pointer follows its write pointer.
 

@@ -317,8 +317,16 @@ Polarity change
    first code that only one column allows, which counts one disparity error
    and sets the disparity right. A change of a lane's polarity therefore
    adds at most 2 errors to its counters, at most one of them a code error.
-   This holds while the lane keeps word lock, which it does unless the
-   mixed bits form a K28.5 at another boundary while ``CTRL.commas`` is 0.
+
+   The mixed bits can also form a K28.5 at another boundary. With
+   ``CTRL.commas`` above 0 that comma only starts a count of commas
+   elsewhere, which the next aligned K28.5 clears, and the lane keeps word
+   lock. With ``CTRL.commas`` at 0 the lane loses word lock at that comma
+   and slips to its boundary, the link trains again, and the lane takes
+   word lock at the right boundary as at a misaligned start (2 commas).
+   The symbols that hold the mixed bits are then not decoded, so the
+   change counts no error, and nothing is counted until the lane locks
+   again.
 
    A word that changes the polarity and also clears the counters, as the
    first word after ``aresetn`` does, clears them one cycle after the take,
@@ -375,15 +383,17 @@ Lane buffers and read side
 Lane buffer
    Each lane has one ``fakeregfile_64x64`` behind the wrapper
    ``vborx_lane_ram``, with its write port on the lane's ``qclk`` and its read
-   port on ``cclk``. Both ports are clocked on the falling edge through an
-   inverter inside the wrapper, so paths into and out of the macro are
-   half-cycle paths (see "Half-cycle paths"). The kit's Verilog model has the
-   wrong ports, so the project has its own model, written from the LEF's
-   pins. A read of the word that is being written in the same instant returns
-   either the old or the new word. The design never reads a word before its
-   synchronized pointer has passed it, and the pointer trails the write by a
-   full ``qclk`` cycle, so the case arises only after an overflow, which is
-   flagged.
+   port on ``cclk``. In the 1.0 GHz part both ports are clocked on the
+   falling edge through an inverter inside the wrapper, so paths into and
+   out of the macro are half-cycle paths (see "Half-cycle paths"). The
+   1.1 GHz grade keeps the write port so and clocks the read port on the
+   rising edge of ``cclk`` (see "Read data at 0.909 ns"). The kit's Verilog
+   model has the wrong ports, so the project has its own model, written from
+   the LEF's pins. A read of the word that is being written in the same
+   instant returns either the old or the new word. The design never reads a
+   word before its synchronized pointer has passed it, and the pointer
+   trails the write by a full ``qclk`` cycle, so the case arises only after
+   an overflow, which is flagged.
 
 Read slice
    One slice per lane stands in front of its SRAM's pins. The Gray pointer
@@ -395,11 +405,15 @@ Read slice
    pointer less read pointer) and a not-empty flag are registered from the
    binary pointer.
 
-   The read address comes straight from the read pointer register. The SRAM
-   samples it on the falling edge and the slice registers the word on the
-   next rising edge, so the head word in cycle ``t+1`` is the SRAM word at
-   the read pointer of cycle ``t``. The slice keeps 42 bits of it: the
-   pixel, the OR of its K and error flags, and the marker. The head is
+   In the 1.0 GHz part the read address comes straight from the read
+   pointer register. The SRAM samples it on the falling edge and the slice
+   registers the word on the next rising edge. In the 1.1 GHz grade the
+   SRAM reads on the rising edge instead, and takes the next values of the
+   read pointer and read enable, that is, the D inputs of their registers.
+   It then reads at the edge at which the pointer takes its value. In both,
+   the head word in cycle ``t+1`` is the SRAM word at the read pointer of
+   cycle ``t``. The slice keeps 42 bits of it: the pixel, the OR of its K
+   and error flags, and the marker. The head is
    valid when the slice is loaded, the head word belongs to the current read
    pointer and the buffer is not empty.
 
@@ -439,7 +453,9 @@ Deskew
         - Lanes step on group reads, and ``aligned`` is high.
 
    The release, cycle by cycle, counting from cycle ``m`` in which the last
-   lane's marker is in its read data register:
+   lane's marker is in its read data register. The SRAM read the marker in
+   cycle ``m-1``, on its falling edge in the 1.0 GHz part and on the rising
+   edge that starts it in the 1.1 GHz grade, so the table holds in both:
 
    .. list-table::
       :header-rows: 1
@@ -1256,3 +1272,345 @@ the utilization and the cell shares, never as hold buffers, and flat timing
 and the clock check list their open outputs as a kind of their own among
 drivers without parasitics. Each of these checks fails on a damaged layout in
 which a working flop has lost its clock.
+
+Speed grade at 1.1 GHz
+----------------------
+
+The 1.1 GHz grade is the same block with ``qclk`` and ``cclk`` at 0.909 ns,
+so that each lane can run at up to 4.4 Gbps. Its RTL is release 1.3's with
+one more patch (``g11/rtl.patch``), which moves the SRAM read port to the
+rising edge of ``cclk``. ``make g11-source`` applies it to a copy and writes
+the grade's design files. The grade has its own constraint files for both
+levels and modes, and its own sign-off configurations (``vborx_quad_g11``
+and ``vborx_g11``) with the locked limits unchanged. A period there is the
+longest allowed and an uncertainty the least, so those limits hold the grade
+too. Every target that this section does not name is the 1.0 GHz part's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 32 20
+
+   * - clock
+     - 1.0 GHz part
+     - 1.1 GHz grade
+     - setup uncertainty
+   * - ``qclk0`` .. ``qclk3``
+     - 1.0 ns (4.0 Gbps) and slower
+     - 0.909 ns (4.4 Gbps) and slower, the 1.0 GHz part's rates included
+     - 30 ps
+   * - ``cclk``
+     - 1.0 ns
+     - 0.909 ns
+     - 30 ps
+   * - ``aclk``
+     - 2.0 ns, ``cclk`` / 2
+     - 1.818 ns, ``cclk`` / 2, edge-aligned
+     - 60 ps
+   * - ``mclk``
+     - 1.25 ns
+     - 1.25 ns
+     - 37.5 ps
+   * - ``tclk``
+     - 10 ns
+     - 10 ns
+     - 300 ps
+
+Setup uncertainty is 3% of the period but never less than the 1.0 GHz part's
+figure, so the grade keeps every uncertainty of the part. Hold uncertainty
+stays 10 ps, and the port budgets keep their values in ns. The periods,
+uncertainties and bounds of both grades stand in one grade table
+(``constraints/grades.tcl``), which the constraints of both read, so the
+1.0 GHz part's constraints give exactly the values that they gave before.
+
+Lane rates and throughput
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's lanes run from 1.0 to 4.4 Gbps (``qclk`` from 250 MHz to
+1.1 GHz). Every rate of the 1.0 GHz part stays supported, and its cycle
+counts and wait times, worked out at 1.0 Gbps, hold unchanged. The rule of
+"Throughput" is the same with ``f`` = 1.1 GHz: the highest lane rate at
+20 lanes becomes 3.14, 4.18 and 4.4 Gbps in 3-, 4- and 5-byte mode, and the
+pixels per cycle at those rates stay 1.90, 1.90 and 1.60. The bench takes
+its ceiling from ``cclk`` in the same way: 4.0 Gbps at 1.0 ns and 4.4 Gbps
+at 0.909 ns, so its run ``bpp5`` clocks ``qclk`` at 909 and 910 ps there.
+
+Half-cycle paths at 0.909 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A duty cycle of 45 to 55% moves the falling edge by 45.5 ps either way at
+0.909 ns. The constraints keep the one duty-cycle term of the 1.0 GHz part,
+50 ps on every rise-to-fall and fall-to-rise path (80 ps for setup, 60 ps
+for hold), and every half-cycle figure below uses that term. The half
+period is 454.5 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - path
+     - setup budget at SS, 1.0 GHz (ps)
+     - setup budget at SS, 1.1 GHz (ps)
+   * - write port, quad register to the SRAM's falling edge
+     - 500 - 80 - 55 = 365
+     - 454.5 - 80 - 55 = 319.5
+   * - sample capture, pin to the falling-edge flops
+     - the window below
+     - the window below
+
+The read port is no longer a half-cycle path in the grade. Its address,
+enable and data are covered in "Read data at 0.909 ns" below.
+
+Sample capture window at 0.909 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We work the window of "Sample capture window" again on the constraints'
+terms: the falling edge at half the period, 80 ps of setup and 60 ps of hold
+uncertainty, ``d`` about 50 ps, a setup time of about 40 ps and a hold time
+of about 20 ps, and 5% OCV on the tree:
+
+- setup, latest data: ``380 + 50 + 40 + 80 <= 454.5 + 0.95 I``, so
+  ``I >= 100.5``;
+- hold, the next cycle's earliest data: ``454.5 + 1.05 I + 60 + 20 <= 909 +
+  30``, so ``I <= 385.2``.
+
+At 1.0 ns the same terms give 53 to 428 ps. The capture flops' insertion on
+release 1.2's quad is 116 to 255 ps at every corner (``make check-clocks``),
+which lies inside the grade's window, 15.5 ps above its floor. The grade's
+tree must therefore hold ``I`` between about 100 and 385 ps at every corner,
+and it has far less room below than the 1.0 GHz part's 100 ps floor gave.
+
+Crossings
+~~~~~~~~~
+
+Each asynchronous crossing is bounded by the shorter period of the two
+clocks that it joins, and each asynchronous pin by the grade's shortest
+period. At 0.909 ns a Gray pointer steps every 909 ps, so a bound of
+1000 ps could let two of its steps be in flight, and the read side could
+take a code that was never written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - crossing
+     - 1.0 GHz part (ps)
+     - 1.1 GHz grade (ps)
+   * - ``qclkN`` to ``cclk`` and ``aclk``, ``aclk`` to ``qclkN``
+     - 1000
+     - 909
+   * - resets, ``lockn_in``, ``lockn``, ``htpdn`` and the scan ports
+     - 1000
+     - 909
+   * - into a quad, its share from pin to first register
+     - 300
+     - 300
+   * - the quad's scan ports, in function
+     - 1000, the top's whole bound
+     - 300, the quad's share, as for its other inputs
+
+Both grade configurations hold sign-off's figure ``max_delays_ns`` to at
+most 0.909 ns. The figure is not the longest bound alone: on the 1.0 GHz
+quad, with bounds of 1000 and 300 ps, it reads 1.3 ns, and with the scan
+ports at 909 ps the grade's quad read 1.209 ns in an early run. The grade's
+quad therefore bounds its scan ports by the same 300 ps share as its
+asynchronous inputs, and its early run reads 0.3 ns (``signoff run
+--early`` on the grade's placed quad); the top reads 0.909 ns.
+
+Port budgets of the quad
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The quad's budgets are derived again in "Port budgets of the quad" (section
+"The 1.1 GHz grade"). The top's window, strip, SRAM setup and skew target do
+not depend on the period, and the outline is kept, so the top keeps its
+shares and the budgets keep their values. The quad's own margins shrink:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - quad ports
+     - quad's share at 1.0 GHz (ps)
+     - quad's share at 1.1 GHz (ps)
+   * - SRAM write outputs, from the mean clock arrival
+     - 220
+     - 174.5
+   * - crossing outputs, from the mean clock arrival
+     - 320
+     - 229
+   * - asynchronous inputs, pin to first register
+     - 300
+     - 300
+   * - sample capture insertion from the quad's pin
+     - about 50 to 330
+     - about 95 to 290
+
+Scan trunk
+~~~~~~~~~~
+
+The trunk's ``aclk`` leg aims 40 ps earlier in the 1.0 GHz part, from the
+excess that top 40's routed ``aclk`` tree showed over the tree stage's
+estimate (see "Clock trees"). The grade's trees are built anew, so their
+excess is their own. The grade's leg is aimed from the excess that ``make
+top-clock-excess`` measures on the grade's routed top, which follows in the
+next release. Until then the adjustment of the grade rests on no
+measurement of its own.
+
+Area
+~~~~
+
+The grade's quad synthesis is bounded by the area of release 1.2's quad
+netlist, and closes first by threshold-voltage swaps and skew, which keep
+the footprint. Only if the utilization band still breaks may the quad's
+outline grow, up to the locked 3,000 um2 (47.08 um wide). The top's outline
+and pins are kept in every case, so the quad's outline is the one thing
+that may give way, and the README says so when it does.
+
+Read data at 0.909 ns
+~~~~~~~~~~~~~~~~~~~~~
+
+In the 1.0 GHz part the SRAM's read port takes the falling edge of ``cclk``
+and the read slice registers the word on the next rising edge, so the read
+data has half a period. At 0.909 ns, with the constraints' 30 ps of setup
+uncertainty and their 50 ps duty-cycle term, and the SRAM's clock to output
+of 218 ps with its 10% derate, that leaves:
+
+.. list-table:: read data as a half-cycle path, setup at SS (ps)
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - item
+     - 1.0 ns
+     - 0.909 ns
+   * - half period
+     - 500
+     - 454.5
+   * - setup uncertainty with the duty-cycle term
+     - 80
+     - 80
+   * - SRAM clock to output
+     - 240
+     - 240
+   * - setup time of the word register
+     - 25
+     - 25
+   * - left for wire and clock skew
+     - 155
+     - 109.5
+
+The sign-off runs of releases 1.0, 1.1 and 1.2 left +4.1, +17.7 and +42.5 ps
+on this path, so their wire and skew took 113 to 151 ps. The same layouts at
+0.909 ns would miss by 3 to 41 ps.
+
+An earlier read clock is no remedy. The read clocks already hang on taps
+above the ``cclk`` leaves, and the read address and enable run from the
+slice's rising edge to the same falling edge that the read data starts
+from. Every picosecond that a tap gains for the read data is lost on the
+address, which kept over 60 ps at 1.0 GHz and keeps about 14.5 ps at
+0.909 ns. Both halves of the period are then spent, and a tap on the tree's
+root buffer also lost 16 ps to its slow edge.
+
+The grade therefore moves the read port to the rising edge
+(``g11/rtl.patch``). ``vborx_lane_ram`` no longer inverts ``rclk``, and
+``vborx_read_slice``
+drives ``raddr`` and ``ren`` from the D inputs of its ``read_pointer`` and
+read enable registers, reset term included. The SRAM reads at the edge at
+which those registers take their new values, so the head word in cycle
+``t+1`` is still the word at the read pointer of cycle ``t``. Every port
+keeps its cycle timing and no latency changes. The write port keeps the
+falling edge of ``qclk``, since its budget is set by the quad's registers
+and derived under "Half-cycle paths at 0.909 ns".
+
+We also looked at a rising-edge read straight from the pointer register.
+That adds a stage, so the head would trail the pointer by two cycles, an
+aligning lane could drop a word only every three cycles, and the marker
+release and the pixel output would each take a cycle longer. The next-state
+logic in front of the pointer is a few gates deep (the stable compare, the
+load and drop terms, an incrementer and a mux), so taking the address from
+it costs far less.
+
+.. list-table:: read port paths in the 1.1 GHz grade, setup at SS (ps)
+   :header-rows: 1
+   :widths: 22 36 42
+
+   * - path
+     - launch to capture
+     - budget
+   * - read data
+     - SRAM's rising edge to the slice's next rising edge
+     - 909 - 30 - 240 - 25 = 614 for wire and clock skew
+   * - read address and enable
+     - slice registers' rising edge, through the pointer's next-state logic,
+       to the SRAM's next rising edge
+     - 909 - 30 - 55 = 824 for clock to output, logic, wire and clock skew
+
+The address and enable pins now have a hold check on the same edge. The
+SRAM's 50 ps hold time with its derate and the 10 ps hold uncertainty make
+65 ps, plus however much later the SRAM's clock arrives than the launching
+registers' clock. The shortest paths (a pointer bit through its mux, and the
+reset term of ``ren``) are a flop and one or two gates long, so we expect
+the top's hold repair to buffer these pins wherever the SRAM's clock is not
+early. There
+are 140 of them, 6 address pins and the enable on each of the 20 SRAMs. A
+read clock tapped above the leaves, as in the 1.0 GHz layouts, arrives
+early, which helps both the read data's setup and the address pins' hold,
+and takes its time from the address path's full cycle. The read data's own
+hold on the same edge has the SRAM's clock to output, about 196 ps at its
+fast derate.
+
+The release table under "Deskew" holds in both grades. The marker's word is
+read in cycle ``m-1``, at its falling edge in the 1.0 GHz part and at the
+rising edge that starts it in the grade, and from cycle ``m`` the lane's
+pointer stays on the marker. That is well within the 4 cycles of the
+interface's deskew rules. The read comes half a ``cclk`` cycle earlier
+against the writes. The first read whose word can stand at a valid head
+still comes at least three ``cclk`` cycles and half a ``qclk`` cycle after
+the SRAM took the word (three and a half ``cclk`` cycles in the 1.0 GHz
+part), because the Gray pointer is loaded half a ``qclk`` cycle after the
+write and then passes the synchronizer and both delay stages, so no word is
+read before it is written.
+
+.. list-table:: checks of the change
+   :header-rows: 1
+   :widths: 40 60
+
+   * - check
+     - result
+   * - bench of release 1.3, all 12 runs at ``+period_ns=1.0`` and
+       ``0.909``, seeds 1 to 4 (every ``qclk`` at 1000 or 1001 ps)
+     - 96 of 96 pass, and every log matches release 1.3's RTL line for line
+   * - the same 96 runs on the bench whose lane rate follows ``cclk``
+       (``qclk`` at 909 and 910 ps in run ``bpp5`` at 0.909 ns)
+     - 96 of 96 pass, and every log matches release 1.3's RTL on that bench
+       line for line
+   * - ``make model``
+     - passes, deskew model 494,408 states as before, and all 7 variants
+       fail as they must
+   * - ``make g11-prove``, the grade's slice with one register behind
+       ``ren`` and ``raddr`` against release 1.3's slice, from a 3-cycle
+       reset
+     - equivalent
+   * - the same proof on a slice whose read port is fed from the registers'
+       outputs
+     - not equivalent, at ``raddr``, as it must be
+   * - ``make g11-prove-unit``, one slice with its lane buffer and the
+       SRAM's model against release 1.3's, write port on the same clock
+     - undecided, so not a pass (see below)
+
+The slice proof shows that the grade's slice presents at its read port one
+cycle ahead exactly what release 1.3's presents, and that every other
+output is the same cycle for cycle. It leaves out the SRAM itself. Release
+1.3 samples the address of cycle ``t`` on the falling edge in cycle ``t``,
+and the grade samples the same address on the rising edge that starts it.
+That step rests on the SRAM's model and on the reasoning above about
+writes, and is not proved. The unit proof, which would cover it, found no
+relation between the model's falling-edge and rising-edge read registers
+and ended undecided (exit 2) after 366 s on one thread. Three runs by
+hand, two of them with other settings for the unreset registers, ended the
+same way. The other 28 files in
+``rtl/`` are byte-identical to release 1.3's, since the patch touches only
+``vborx_lane_ram`` and ``vborx_read_slice``. The whole top was not compared
+with release 1.3's, because with the SRAMs as boxes it must differ at their
+160 read clock, address and enable pins. The bench runs are RTL
+simulations, in which the SRAM's model and the slice's registers take the
+same edge with no delay. A netlist simulation with zero-delay cells can
+race there, and none was run.

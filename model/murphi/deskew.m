@@ -398,7 +398,9 @@ ruleset c: choice_t; t: boolean do
         next_lane[l].read_pointer := plus(lane[l].read_pointer, 1);
       end;
 
-      -- SRAM read on the falling edge, then the read data register
+      -- SRAM read, then the read data register. The 1.0 GHz part reads this
+      -- cycle's pointer on the falling edge, and the 1.1 GHz grade on the
+      -- rising edge that loaded it, so both take the same word here.
       next_lane[l].ren := !flushing(l);
       next_lane[l].read_current := lane[l].ren & !flushing(l) & !drop(l) & !step(l);
       if lane[l].ren then
