@@ -66,3 +66,21 @@ g11-source-bad:
 	@grep -q '$(BUILD)/g11/bad/rtl.patch does not apply' $(BUILD)/g11/bad/source.log \
 	  || { echo "g11-source-bad: failed for another reason"; tail -5 $(BUILD)/g11/bad/source.log; exit 1; }
 	@echo "g11-source-bad: the damaged patch does not apply, as it must"
+
+# The grade's trial from committed files: its copy, the read slice's proof,
+# both levels placed (the quad routed for the top's views, the top routed
+# for the paths that need a tree), their floorplan checks, and sign-off's
+# function checks of both grade configurations, one after the other
+G11_SIGNOFF_JOBS ?= 4
+
+.PHONY: g11-trial g11-function
+g11-trial: g11-source
+	$(MAKE) --no-print-directory equivalence-g11 g11-quad-place g11-quad-abstract g11-check-quad \
+	  g11-top-place g11-check-top g11-top-final
+	$(MAKE) --no-print-directory g11-function
+
+g11-function: g11-source
+	signoff run signoff/vborx_quad_g11.toml --only lock,design,bench,coverage,mutants \
+	  -j $(G11_SIGNOFF_JOBS) --out $(BUILD)/g11/signoff/quad_function
+	signoff run signoff/vborx_g11.toml --only lock,design,bench,coverage,mutants \
+	  -j $(G11_SIGNOFF_JOBS) --out $(BUILD)/g11/signoff/top_function

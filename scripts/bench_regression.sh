@@ -1,7 +1,11 @@
 #!/bin/bash
 # Seed regression of the testbench on one or more builds
 #
-#   bench_regression.sh OUT KNOWN TABLE JOBS SEEDS NAME=BINARY=DESIGN_JSON ...
+#   bench_regression.sh OUT KNOWN TABLE JOBS SEEDS NAME=BINARY=DESIGN_JSON[=PERIOD_NS] ...
+#
+# PERIOD_NS is the bench's +period_ns (cclk, and with it the lane-rate
+# ceiling), 1.0 if left out. The table keeps each run's STIMULUS line, so
+# that runs of two benches or two periods can be compared by what they drew.
 #
 # REGRESSION_PLUSARGS is added to every run (the damaged case uses +break=1),
 # and REGRESSION_RUNS, if set, keeps only the runs that it names.
@@ -9,10 +13,10 @@ set -u
 
 # one run: writes its row to the file given last
 if [ "${1:-}" = "--one" ]; then
-  name=$2 binary=$3 run=$4 seed=$5 limit=$6 log=$7 row=$8
+  name=$2 binary=$3 run=$4 seed=$5 period=$6 limit=$7 log=$8 row=$9
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
-  timeout -k 5 "$limit" "$binary" +test="$run" +period_ns=1.0 +verilator+rand+reset+2 +verilator+seed+1 \
+  timeout -k 5 "$limit" "$binary" +test="$run" +period_ns="$period" +verilator+rand+reset+2 +verilator+seed+1 \
     +seed="$seed" ${REGRESSION_PLUSARGS:-} > "$log" 2>&1
   status=$?
   end=$(date +%s.%N)
@@ -36,7 +40,9 @@ if [ "${1:-}" = "--one" ]; then
     result=PASS
     check=
   fi
-  printf '%s,%s,%s,%s,%s,"%s"\n' "$name" "$run" "$seed" "$result" "$seconds" "${check//\"/\"\"}" > "$row"
+  stimulus=$(grep -m 1 '^STIMULUS ' "$log" | sed 's/^STIMULUS //')
+  printf '%s,%s,%s,%s,%s,%s,"%s","%s"\n' "$name" "$run" "$seed" "$period" "$result" "$seconds" \
+    "${stimulus//\"/\"\"}" "${check//\"/\"\"}" > "$row"
   exit 0
 fi
 
@@ -49,10 +55,8 @@ rm -f "$out"/rows/*.csv "$out"/logs/*.log
 : > "$out/jobs.txt"
 names=
 for bench in "$@"; do
-  name=${bench%%=*}
-  rest=${bench#*=}
-  binary=${rest%%=*}
-  design=${rest#*=}
+  IFS='=' read -r name binary design period <<< "$bench"
+  period=${period:-1.0}
   names="$names $name"
   test -x "$binary" || { echo "FAIL $name: no bench at $binary"; exit 1; }
   limit=$(jq -r '.bench.seconds' "$design")
@@ -62,7 +66,7 @@ for bench in "$@"; do
     fi
     for seed in $seeds; do
       tag="${name//[^A-Za-z0-9]/_}.$run.$seed"
-      echo "$name $binary $run $seed $limit $out/logs/$tag.log $out/rows/$tag.csv" >> "$out/jobs.txt"
+      echo "$name $binary $run $seed $period $limit $out/logs/$tag.log $out/rows/$tag.csv" >> "$out/jobs.txt"
     done
   done
 done
@@ -72,12 +76,12 @@ echo "regression: $total runs, $jobs at a time, logs in $out/logs"
 xargs -P "$jobs" -L 1 "$0" --one < "$out/jobs.txt"
 
 # the table, rows in job order
-echo "rtl,run,seed,result,seconds,first failing check,known miss" > "$table.new"
+echo "rtl,run,seed,period_ns,result,seconds,stimulus,first failing check,known miss" > "$table.new"
 status=0
-while read -r name binary run seed limit log row; do
+while read -r name binary run seed period limit log row; do
   if [ ! -s "$row" ]; then
     echo "FAIL $name $run seed $seed left no result"
-    printf '%s,%s,%s,FAIL,,"no result",""\n' "$name" "$run" "$seed" >> "$table.new"
+    printf '%s,%s,%s,%s,FAIL,,"","no result",""\n' "$name" "$run" "$seed" "$period" >> "$table.new"
     status=1
     continue
   fi
@@ -100,7 +104,7 @@ awk -v names="$names" -v seeds="$seeds" -v table="$table" '
     while ((getline line < table) > 0) {
       split(line, field, ",")
       key = field[1] " " field[2] " " field[3]
-      result[key] = field[4]
+      result[key] = field[5]
       check[key] = line
     }
     FS = " "
@@ -124,8 +128,8 @@ awk -v names="$names" -v seeds="$seeds" -v table="$table" '
     exit bad
   }' "${known:-/dev/null}" || status=1
 
-passed=$(awk -F, 'NR > 1 && $4 == "PASS"' "$table" | wc -l)
-failed=$(awk -F, 'NR > 1 && $4 != "PASS"' "$table" | wc -l)
-listed=$(awk -F, 'NR > 1 && $4 != "PASS" && $NF != "\"\""' "$table" | wc -l)
+passed=$(awk -F, 'NR > 1 && $5 == "PASS"' "$table" | wc -l)
+failed=$(awk -F, 'NR > 1 && $5 != "PASS"' "$table" | wc -l)
+listed=$(awk -F, 'NR > 1 && $5 != "PASS" && $NF != "\"\""' "$table" | wc -l)
 echo "regression: $passed passed, $failed failed ($listed of them known misses), table $table"
 exit $status
