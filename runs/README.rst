@@ -486,6 +486,28 @@ field was not measured.
      - 298 and 299
      - 1.39% and 0.59%
      - `<release_1_4.rst>`_
+   * - 1.1 GHz grade, first run (quad at 2,997 um2)
+     - layout, both levels
+     - quad +47.4
+     - quad 0
+     -
+     -
+     -
+     - 2,997 and 30,258
+     - 443 and 322
+     -
+     - `<g11_place.rst>`_
+   * - 1.1 GHz grade run (commit ``9a938fd``)
+     - layout, both levels
+     - quad +41.3, top +66.6
+     - 0
+     - quad +5.1, top +6.1
+     - 0
+     - 0
+     - 2,976 (1,562) and 30,258 (4,036)
+     - 304 and 378
+     - 1.43% and 0.76%
+     - `<g11_place.rst>`_
 
 Quad 1 is the first routed quad, quad 2 the one with port buffers and the
 shift-mode hold repair and ECO. Tops 1 to 3 failed or overflowed in global
@@ -533,3 +555,11 @@ Release 1.4 changes no layout: its release run rebuilds quad 8, top 43 and
 ECO 2 from their scripts, and the ECO'd top's final DEF has release 1.3's
 checksums. The bench's seed regression of release 1.4 is recorded in
 regression_1_4.rst, with its table in regression_1_4.csv.
+
+The two 1.1 GHz rows are the grade's layouts at 909 ps, recorded in "1.1
+GHz grade: synthesis, placement and the quad's outline". No sign-off ran on
+them, so their timing is the flow's own. Setup is the worst routed class
+at SS in function, and hold is what the routed repairs left, not the worst
+of all corners. The first run's quad was 0.324 um wider, and only the figures
+that its record kept are given. The grade run is the one on committed
+files, at the 1.0 GHz outline.
