@@ -20,7 +20,7 @@ diff -ruN a/model/murphi/training.m b/model/murphi/training.m
 diff -ruN a/model/vborx_model_pkg.sv b/model/vborx_model_pkg.sv
 --- a/model/vborx_model_pkg.sv
 +++ b/model/vborx_model_pkg.sv
-@@ -39,6 +39,7 @@
+@@ -44,6 +44,7 @@
    localparam logic [11:0] REG_LANE_ERRORS = 12'h100;
    localparam logic [11:0] REG_LANE_STATE = 12'h104;
    localparam logic [31:0] CTRL_RESET = 32'h0000_0875;
@@ -28,7 +28,7 @@ diff -ruN a/model/vborx_model_pkg.sv b/model/vborx_model_pkg.sv
  
    localparam int LINK_UP = 5;
    localparam int LINK_ALIGNING = 4;
-@@ -50,6 +51,18 @@
+@@ -55,6 +56,18 @@
    localparam int BIT_LOCK_STEPS = 6;
    localparam int LOCKN_RISE_CYCLES = 2;
  
@@ -47,7 +47,7 @@ diff -ruN a/model/vborx_model_pkg.sv b/model/vborx_model_pkg.sv
    // Bit lock is promised only within the offset limit. Beyond it a lane may
    // report bit lock or not.
    function automatic bit bit_lock_promised(input real offset_ppm);
-@@ -71,6 +84,14 @@
+@@ -76,6 +89,14 @@
      return (bit_lock & mask) == mask;
    endfunction
  
@@ -141,7 +141,7 @@ diff -ruN a/tb/vborx_scoreboard.sv b/tb/vborx_scoreboard.sv
 diff -ruN a/tb/vborx_tb.sv b/tb/vborx_tb.sv
 --- a/tb/vborx_tb.sv
 +++ b/tb/vborx_tb.sv
-@@ -2245,6 +2245,7 @@
+@@ -2954,6 +2954,7 @@
      if (u_sb.fm_checked < 1000) begin
        fail($sformatf("only %0d frame-memory words checked", u_sb.fm_checked));
      end
@@ -149,7 +149,7 @@ diff -ruN a/tb/vborx_tb.sv b/tb/vborx_tb.sv
    endtask
  
    // Quad resets after odd and even numbers of configuration writes, and aresetn alone
-@@ -2331,6 +2332,252 @@
+@@ -3203,6 +3204,252 @@
    endtask
  
    // ---------------------------------------------------------------------------
@@ -402,7 +402,7 @@ diff -ruN a/tb/vborx_tb.sv b/tb/vborx_tb.sv
  
    task automatic finish_run();
      int total;
-@@ -2417,7 +2664,10 @@
+@@ -3293,7 +3540,10 @@
        "lowrate": run_rate("lowrate", 8000.0);
        "wraps": run_wraps();
        "errors": run_errors();

@@ -286,6 +286,12 @@ package vborx_model_pkg;
   localparam int POLARITY_CHANGE_CODE_ERRORS = 1;
   localparam int POLARITY_CHANGE_ERRORS = 2;
 
+  // Line bytes D23.0, D14.6 and D1.3 in turn. Where the bits change from
+  // this stream to its inverse, or back, 4 of every 60 change points form a
+  // K28.5 at another boundary, one in each residue mod 4, so a change that
+  // lands at a cycle boundary meets one of every 15 that it can take.
+  localparam logic [7:0] POLARITY_PATTERN [3] = '{8'h17, 8'hCE, 8'h61};
+
   function automatic bit polarity_change_counts(input logic [31:0] lane_errors);
     int code_errors;
     int disparity_errors;
@@ -338,12 +344,21 @@ package vborx_model_pkg;
     return (lane / lanes_per_quad) * MAX_LANES_PER_QUAD + (lane % lanes_per_quad);
   endfunction
 
-  // Highest lane rate in Gbps that keeps the input at or below 1.9 pixels a cclk cycle
+  // Lane rate ceiling: 4.0 Gbps at a 1.0 ns cclk, in proportion to the cclk
+  // frequency (4.4 Gbps at 0.909 ns), so that qclk runs at the cclk period
+  localparam real RATE_CEILING_GBPS_PER_GHZ = 4.0;
+
+  function automatic real rate_ceiling_gbps(input real cclk_ghz);
+    return RATE_CEILING_GBPS_PER_GHZ * cclk_ghz;
+  endfunction
+
+  // Highest lane rate in Gbps that keeps the input at or below 1.9 pixels a
+  // cclk cycle, within the ceiling
   function automatic real rate_limit_gbps(input int lanes, input int bpp, input real cclk_ghz);
     real rate;
     rate = 1.9 * 10.0 * real'(bpp) * cclk_ghz / real'(lanes);
-    if (rate > 4.0) begin
-      rate = 4.0;
+    if (rate > rate_ceiling_gbps(cclk_ghz)) begin
+      rate = rate_ceiling_gbps(cclk_ghz);
     end
     return rate;
   endfunction
@@ -463,6 +478,13 @@ package vborx_model_pkg;
     // codes next to the table's edge instead (lane_source's edge_code)
     bit invalid_table;
 
+    // POLARITY_PATTERN as the line bytes of every pixel of pattern_slot in
+    // blocks pattern_first to pattern_last
+    int pattern_slot;
+    int unsigned pattern_first;
+    int unsigned pattern_last;
+    int pattern_placed;
+
     function new(input logic [63:0] seed_value);
       seed = seed_value;
       bpp = 4;
@@ -498,6 +520,10 @@ package vborx_model_pkg;
       invalid_count = 0;
       invalid_placed = '{default: 0};
       invalid_table = 1'b0;
+      pattern_slot = -1;
+      pattern_first = 0;
+      pattern_last = 0;
+      pattern_placed = 0;
       invalid_stride = 0;
       invalid_last = 0;
       short_first = 0;
@@ -661,6 +687,7 @@ package vborx_model_pkg;
     bit shifted_pending;
     logic [9:0] shifted_second;
     longint shifted_k_done;
+    int pattern_index;
 
     // Phases inside a block
     localparam int PHASE_COMMA = 0;
@@ -687,6 +714,7 @@ package vborx_model_pkg;
       shifted_pending = 1'b0;
       shifted_second = '0;
       shifted_k_done = -1;
+      pattern_index = 0;
     endfunction
 
     function bit comma_free(input logic [9:0] code);
@@ -992,9 +1020,23 @@ package vborx_model_pkg;
         if (!comma_free(code)) begin
           code = ~code;
         end
+        // The first code of a run of 4 is one of these two, the other where
+        // the byte before would form a comma with it, and the second is its
+        // complement. Both forms of D7 then come in every run of 4, and
+        // neither order holds a comma.
+        if (plan.invalid_table && pixel * plan.bpp + byte_index - 20 * plan.bpp == 1) begin
+          code = ~history[9:0];
+        end
         plan.record_change(INJECT_CODE_ERROR, slot, block, pixel, byte_index, K28_0);
         plan.invalid_placed[slot]++;
         forced = 1'b1;
+      end else if (plan.pattern_slot == slot && block >= plan.pattern_first && block <= plan.pattern_last &&
+                   pixel < length) begin
+        value = POLARITY_PATTERN[pattern_index % 3];
+        pattern_index++;
+        code = encode(value, 1'b0, rd);
+        plan.record_change(INJECT_DATA_VALUE, slot, block, pixel, byte_index, plan.scramble ? (value ^ key) : value);
+        plan.pattern_placed++;
       end
 
       // faults asked for this slot, placed at the first byte that takes them

@@ -38,6 +38,8 @@ module vborx_axi_master
   longint reset_cycles = 0;
   longint accepted_in_reset = 0;
   longint writes_done = 0;
+  logic [63:0] write_digest = '0;
+  longint writes_posted = 0;
 
   axi_request aw_queue [$];
   axi_request w_queue [$];
@@ -67,6 +69,9 @@ module vborx_axi_master
     item.posted = cycle;
     item.aw_from = cycle + longint'(aw_delay);
     item.w_from = cycle + longint'(w_delay);
+    write_digest = vborx_model_pkg::mix64(write_digest ^ {20'(cycle), address, data});
+    write_digest = vborx_model_pkg::mix64(write_digest ^ {strobe, 30'(aw_delay), 30'(w_delay)});
+    writes_posted++;
     aw_queue.push_back(item);
     w_queue.push_back(item);
     return item;

@@ -167,8 +167,9 @@ module vborx_tb;
   string test_name = "workload";
   int seed = 1;
   int bpp = 4;
-  real rate_cap_gbps = 4.0;
-  real rate_gbps = 4.0;
+  real rate_cap_gbps = 0.0;
+  real rate_gbps = 0.0;
+  int line_period_ps [MAX_QUADS] = '{default: 0};
   bit wide_offset = 1'b0;
   logic [31:0] ctrl_value = CTRL_RESET;
   logic [31:0] polarity_value = '0;
@@ -248,6 +249,28 @@ module vborx_tb;
     end
   end
 
+  // Stimulus digest: every symbol and sample sent, register write, reset
+  // and lock line change and frame-memory word, so that two builds can be
+  // shown to drive the same runs
+  logic [63:0] control_digest = '0;
+
+  always @(crst_n or aresetn or mrst_n or qrst_n or other_lockn) begin
+    control_digest = mix64(control_digest ^ {40'(longint'(now_ns() * 1000.0)), 16'h0, crst_n, aresetn, mrst_n,
+                                              qrst_n, other_lockn});
+  end
+
+  function automatic logic [63:0] stimulus_digest();
+    logic [63:0] digest;
+    digest = mix64(control_digest ^ 64'h1) ^ mix64(u_axi.write_digest ^ 64'h2);
+    for (int q = 0; q < MAX_QUADS; q++) begin
+      digest = digest ^ mix64(u_tx.sample_digest[q] ^ (64'h100 + 64'(q)));
+    end
+    for (int s = 0; s < MAX_SLOTS; s++) begin
+      digest = digest ^ mix64(u_tx.symbol_digest[s] ^ (64'h200 + 64'(s)));
+    end
+    return digest;
+  endfunction
+
   // Frame-memory read data, new every mclk cycle
   initial begin
     logic [63:0] value [3];
@@ -259,6 +282,7 @@ module vborx_tb;
         value[i] = draw();
       end
       fm_rdata_in = {value[2][15:0], value[1], value[0]};
+      control_digest = mix64(control_digest ^ value[0] ^ value[1] ^ {value[2][15:0], 48'h0});
     end
   end
 
@@ -287,7 +311,9 @@ module vborx_tb;
   // Lane rate and clock offsets. Four bit times end in a quarter ps, at or
   // above the rate limit's; quads 0 and 2 run at the whole ps below them and
   // quads 1 and 3 at the one above, so offsets of both signs are present.
-  // The wide setting uses -1000 and +1000 ppm.
+  // The wide setting moves each qclk 1 ps either way. Its four bit times
+  // stay at 1000 ps or more, so the offsets stay within 1000 ppm also where
+  // the ceiling is above 4.0 Gbps.
   task automatic set_line_rate();
     real four_bits;
     int below;
@@ -295,6 +321,9 @@ module vborx_tb;
     four_bits = 4000.0 / rate_gbps;
     if (wide_offset) begin
       below = int'($ceil(four_bits));
+      if (below < 1000) begin
+        below = 1000;
+      end
       four_bits = real'(below);
       u_tx.period_ps[0] = below - 1;
       u_tx.period_ps[1] = below + 1;
@@ -313,6 +342,7 @@ module vborx_tb;
     end
     u_tx.bit_ps = four_bits / 4.0;
     rate_gbps = 1000.0 / u_tx.bit_ps;
+    line_period_ps = u_tx.period_ps;
     for (int q = 0; q < MAX_QUADS; q++) begin
       u_tx.phase_ps[q] = real'(draw() % 64'd1000);
       $display("quad %0d: qclk %0d ps, lane rate offset %0.0f ppm", q, u_tx.period_ps[q],
@@ -466,16 +496,36 @@ module vborx_tb;
     sync_after = plan.newest_block();
   endfunction
 
-  // The quads apply a setting wherever their symbol streams stand
-  // ("Rovereto-VBORX specification", section "Registers and quad
-  // handshakes"), so the block that the leading lanes have already started
-  // can reach the output whole and right, and the output may start again
-  // with it. Only a later block was accepted before, and at some seeds no
-  // later start ever came.
+  // A setting changes on the transmitter just before its write. The quads
+  // apply it wherever their symbol streams stand ("Rovereto-VBORX
+  // specification", section "Registers and quad handshakes"), so a block
+  // that the leading lane had started at the write, while another lane was
+  // still in the block before, can reach the output whole and right, and
+  // the output may start again with it. Where every lane was already in the
+  // newest block, or the leading lane started a later one before the write
+  // was answered, the output must start again at a later block.
+  int unsigned setting_block = 0;
+  bit setting_split = 1'b0;
+
   function automatic void disturb_setting();
     disturb();
-    if (sync_after > 0) begin
-      sync_after--;
+    setting_block = sync_after;
+    setting_split = 1'b0;
+    for (int i = 0; i < lanes; i++) begin
+      if (u_tx.lanes[slot_of(i)] == null || u_tx.lanes[slot_of(i)].mode != 1) begin
+        setting_split = 1'b0;
+        break;
+      end
+      if (u_tx.lanes[slot_of(i)].block < setting_block) begin
+        setting_split = 1'b1;
+      end
+    end
+  endfunction
+
+  // after the write is answered
+  function automatic void setting_written();
+    if (setting_split && plan.newest_block() == setting_block && setting_block > 0) begin
+      sync_after = setting_block - 1;
     end
   endfunction
 
@@ -515,6 +565,7 @@ module vborx_tb;
     plan.scramble = value[4];
     ctrl_value = value;
     reg_write(REG_CTRL, value);
+    setting_written();
     wait_link_up(what);
     u_sb.level = 1;
     run_strict(500.0);
@@ -1446,18 +1497,38 @@ module vborx_tb;
   endtask
 
   // Consecutive invalid codes on every lane, whose sub-blocks are each
-  // valid alone: 3 keep word lock, 4 drop it. Runs of 3 in every 4 bytes of
-  // 8 blocks meet the symbol spacing changed by phase wraps. Sparser runs
-  // can miss every wrap of a lane. The last 2 of the 4 are codes next to
-  // the table's edge, which a looser check would pass.
+  // valid alone: 3 keep word lock, 4 drop it. All 4 are codes that a looser
+  // check would pass: both forms of D7's 6-bit code (000111 and 111000),
+  // each with the 4-bit x.0 code of the other column, and then two codes
+  // next to the table's edge.
+  //
+  // A phase wrap puts two equal gaps (of 2 or 3 cycles) between symbols
+  // where they otherwise alternate, and a counter that goes wrong only on
+  // such gaps shows only when a wrap falls inside a run of 3. So the runs
+  // come in every 4 bytes of 24 blocks, with every qclk at the offset of
+  // quads 1 and 3 (about +750 ppm, a wrap every 350 cycles or so). Every
+  // lane then meets about 35 wraps during the runs, so the test rests on
+  // none of them in particular, and the phase steps counted in LANE_STATE
+  // must show at least 64 steps (16 wraps) on every lane.
   task automatic invalid_codes();
     logic [31:0] data;
     logic [31:0] square_lanes;
+    logic [31:0] first_state [20];
+    int saved [4];
+    int steps;
     u_sb.level = 0;
     reg_write(REG_IRQ_STATUS, 32'hF);
+    for (int q = 0; q < 4; q++) begin
+      saved[q] = u_tx.period_ps[q];
+      u_tx.period_ps[q] = line_period_ps[1];
+    end
+    fresh_snapshots(u_axi.cycle);
+    for (int i = 0; i < lanes; i++) begin
+      reg_read(REG_LANE_STATE + 12'(16 * i), first_state[i]);
+    end
     plan.invalid_placed = '{default: 0};
     plan.invalid_block = plan.newest_block() + 2;
-    plan.invalid_last = plan.invalid_block + 7;
+    plan.invalid_last = plan.invalid_block + 23;
     plan.invalid_stride = 4;
     plan.invalid_count = 3;
     while (plan.newest_block() <= plan.invalid_last + 1) begin
@@ -1465,10 +1536,20 @@ module vborx_tb;
     end
     plan.invalid_count = 0;
     plan.invalid_stride = 0;
+    fresh_snapshots(u_axi.cycle);
     for (int i = 0; i < lanes; i++) begin
-      if (plan.invalid_placed[slot_of(i)] < 3 * 8 * 6) begin
-        fail($sformatf("%0d of at least 144 invalid codes placed on lane %0d", plan.invalid_placed[slot_of(i)], i));
+      reg_read(REG_LANE_STATE + 12'(16 * i), data);
+      steps = int'(8'(data[15:8] - first_state[i][15:8]));
+      if (steps < 64) begin
+        fail($sformatf("LANE_STATE[%0d] phase steps moved %0d during the runs of 3 invalid codes, at least 64 expected",
+                       i, steps));
       end
+      if (plan.invalid_placed[slot_of(i)] < 3 * 24 * 6) begin
+        fail($sformatf("%0d of at least 432 invalid codes placed on lane %0d", plan.invalid_placed[slot_of(i)], i));
+      end
+    end
+    for (int q = 0; q < 4; q++) begin
+      u_tx.period_ps[q] = saved[q];
     end
     if (lockn !== 1'b0) begin
       fail("lockn high after 3 invalid codes");
@@ -1612,7 +1693,7 @@ module vborx_tb;
     u_sb.level = 1;
     run_strict(1000.0);
     dead_line(1);
-    quiet_run_at_window_start(2 * lanes_per_quad + 1);
+    quiet_runs_at_window_start();
     retrain_in_line_wait();
   endtask
 
@@ -1690,30 +1771,48 @@ module vborx_tb;
     run_strict(1000.0);
   endtask
 
-  // One run of exactly `length` transition-free cycles on a lane, the last
-  // of them in cycle `last` of its quad's transmitter. Gives the qclk
-  // cycles from there until BIT_LOCK shows the lane again, or -1. Polling
-  // starts 40 cycles on, so the lock still shown from before the run is
-  // not taken for the new one.
-  task automatic quiet_run(input int lane, input int length, input longint last, output longint relock);
+  // Runs of exactly `length` transition-free cycles, one on each lane whose
+  // entry in `last` is 0 or more, each ending in that cycle of its quad's
+  // transmitter. Gives each lane's qclk cycles from there until BIT_LOCK
+  // shows it again, or -1. A read counts for a lane only if it was posted
+  // 40 cycles after its run or later, so the lock still shown from before
+  // the run is not taken for the new one.
+  task automatic quiet_runs(input int length, input longint last [20], output longint relock [20]);
     logic [31:0] data;
+    longint posted [4];
+    bit waiting [20];
+    int pending;
     int quad;
-    int slot;
-    quad = lane / lanes_per_quad;
-    slot = slot_of(lane);
-    u_tx.quiet_cycles[slot] = length;
-    u_tx.quiet_from[slot] = last - longint'(length);
-    while (u_tx.qclk_cycles[quad] < last + 40) begin
-      aclk_cycles(1);
-    end
-    relock = -1;
-    while (relock < 0 && u_tx.qclk_cycles[quad] < last + 1200) begin
-      reg_read(REG_BIT_LOCK, data);
-      if (data[lane]) begin
-        relock = u_tx.qclk_cycles[quad] - last;
+    pending = 0;
+    for (int i = 0; i < lanes; i++) begin
+      relock[i] = -1;
+      waiting[i] = last[i] >= 0;
+      if (waiting[i]) begin
+        u_tx.quiet_cycles[slot_of(i)] = length;
+        u_tx.quiet_from[slot_of(i)] = last[i] - longint'(length);
+        pending++;
       end
     end
-    u_tx.quiet_from[slot] = -1;
+    while (pending > 0) begin
+      for (int q = 0; q < 4; q++) begin
+        posted[q] = u_tx.qclk_cycles[q];
+      end
+      reg_read(REG_BIT_LOCK, data);
+      for (int i = 0; i < lanes; i++) begin
+        quad = i / lanes_per_quad;
+        if (!waiting[i] || posted[quad] < last[i] + 40) begin
+          continue;
+        end
+        if (data[i]) begin
+          relock[i] = u_tx.qclk_cycles[quad] - last[i];
+        end
+        if (data[i] || u_tx.qclk_cycles[quad] >= last[i] + 1200) begin
+          waiting[i] = 1'b0;
+          u_tx.quiet_from[slot_of(i)] = -1;
+          pending--;
+        end
+      end
+    end
   endtask
 
   // First cycle after `now + 60` that is `offset` modulo a window
@@ -1730,57 +1829,123 @@ module vborx_tb;
   // of 16: a run ending at position p of a window brings bit lock back
   // 512 - p cycles later plus a fixed delay below 128 cycles, so a first
   // run places the start within 128 cycles, and a bisection over those,
-  // at 448 cycles between late and early, finds it.
-  task automatic quiet_run_at_window_start(input int lane);
-    longint relock;
-    longint first;
-    longint low;
-    longint high;
-    longint middle;
-    longint late16;
-    longint late17;
+  // at 448 cycles between late and early, finds it. Every lane runs at
+  // once, each with its own bisection. The lanes of a quad leave reset
+  // together, so they must find their windows starting in the same cycle,
+  // and a lane whose window is one cycle off shows at the full rate too.
+  task automatic quiet_runs_at_window_start();
+    longint relock [20];
+    longint last [20];
+    longint low [20];
+    longint high [20];
+    longint middle [20];
+    longint late16 [20];
+    longint late17 [20];
+    longint start [4];
+    bit open;
     int quad;
-    quad = lane / lanes_per_quad;
     u_sb.level = 2;
     disturb();
 
     // window grid, within 128 cycles
-    first = u_tx.qclk_cycles[quad] + 60;
-    quiet_run(lane, 16, first, relock);
-    if (relock < 0) begin
-      fail($sformatf("BIT_LOCK: lane %0d never took bit lock again after 16 transition-free cycles", lane));
-      return;
+    for (int i = 0; i < lanes; i++) begin
+      last[i] = u_tx.qclk_cycles[i / lanes_per_quad] + 60;
     end
-    high = first + relock;
-    low = high - 127;
+    quiet_runs(16, last, relock);
+    for (int i = 0; i < lanes; i++) begin
+      if (relock[i] < 0) begin
+        fail($sformatf("BIT_LOCK: lane %0d never took bit lock again after 16 transition-free cycles", i));
+        return;
+      end
+      high[i] = last[i] + relock[i];
+      low[i] = high[i] - 127;
+    end
 
     // bisection: late at high, early at low
-    while (high - low > 1) begin
-      middle = (low + high) / 2;
-      quiet_run(lane, 16, cycle_at(quad, middle), relock);
-      if (relock >= 448) begin
-        high = middle;
-      end else begin
-        low = middle;
+    open = 1'b1;
+    while (open) begin
+      open = 1'b0;
+      for (int i = 0; i < lanes; i++) begin
+        last[i] = -1;
+        if (high[i] - low[i] > 1) begin
+          middle[i] = (low[i] + high[i]) / 2;
+          last[i] = cycle_at(i / lanes_per_quad, middle[i]);
+          open = 1'b1;
+        end
+      end
+      if (!open) begin
+        break;
+      end
+      quiet_runs(16, last, relock);
+      for (int i = 0; i < lanes; i++) begin
+        if (last[i] < 0) begin
+          continue;
+        end
+        if (relock[i] < 0) begin
+          fail($sformatf("BIT_LOCK: lane %0d never took bit lock again after 16 transition-free cycles", i));
+          return;
+        end
+        if (relock[i] >= 448) begin
+          high[i] = middle[i];
+        end else begin
+          low[i] = middle[i];
+        end
       end
     end
 
     // 16 and 17 cycles up to the window's first cycle
-    quiet_run(lane, 16, cycle_at(quad, high), late16);
-    quiet_run(lane, 17, cycle_at(quad, high), late17);
-    $display("lane %0d: bit lock back %0d cycles after 16 transition-free cycles and %0d after 17, both ending in a window's first cycle",
-             lane, late16, late17);
-    if (late16 < 448) begin
-      fail($sformatf("BIT_LOCK: lane %0d took bit lock %0d cycles after 16 transition-free cycles ending in the window start found",
-                     lane, late16));
-    end else if (late17 < 448) begin
-      fail($sformatf("BIT_LOCK: lane %0d took bit lock %0d cycles after 17 transition-free cycles ending in a window's first cycle, %0d after 16",
-                     lane, late17, late16));
+    for (int i = 0; i < lanes; i++) begin
+      last[i] = cycle_at(i / lanes_per_quad, high[i]);
     end
-    wait_link_up($sformatf("runs without transitions on lane %0d", lane));
+    quiet_runs(16, last, late16);
+    for (int i = 0; i < lanes; i++) begin
+      last[i] = cycle_at(i / lanes_per_quad, high[i]);
+    end
+    quiet_runs(17, last, late17);
+    for (int i = 0; i < lanes; i++) begin
+      quad = i / lanes_per_quad;
+      if (late16[i] < 448) begin
+        fail($sformatf("BIT_LOCK: lane %0d took bit lock %0d cycles after 16 transition-free cycles ending in the window start found",
+                       i, late16[i]));
+      end else if (late17[i] < 448) begin
+        fail($sformatf("BIT_LOCK: lane %0d took bit lock %0d cycles after 17 transition-free cycles ending in a window's first cycle, %0d after 16",
+                       i, late17[i], late16[i]));
+      end
+      if (i % lanes_per_quad == 0) begin
+        start[quad] = high[i] % 256;
+      end else if (high[i] % 256 != start[quad]) begin
+        fail($sformatf("BIT_LOCK: lane %0d's windows start at cycle %0d of 256 and lane %0d's at %0d, in one quad",
+                       i, high[i] % 256, quad * lanes_per_quad, start[quad]));
+      end
+    end
+    $display("bit lock back %0d to %0d cycles after 16 transition-free cycles and %0d to %0d after 17, each ending in a window's first cycle (lane 0: %0d and %0d)",
+             min_of(late16), max_of(late16), min_of(late17), max_of(late17), late16[0], late17[0]);
+    wait_link_up("runs without transitions on every lane");
     u_sb.level = 1;
     run_strict(1000.0);
   endtask
+
+  function automatic longint min_of(input longint values [20]);
+    longint result;
+    result = values[0];
+    for (int i = 1; i < lanes; i++) begin
+      if (values[i] < result) begin
+        result = values[i];
+      end
+    end
+    return result;
+  endfunction
+
+  function automatic longint max_of(input longint values [20]);
+    longint result;
+    result = values[0];
+    for (int i = 1; i < lanes; i++) begin
+      if (values[i] > result) begin
+        result = values[i];
+      end
+    end
+    return result;
+  endfunction
 
   // STATUS watch, started and stopped by the test
   bit status_watch = 1'b0;
@@ -1983,6 +2148,7 @@ module vborx_tb;
     skew_sweep();
     stall_at_last_marker();
     restart_at_last_marker();
+    corrupted_markers_in_line();
     u_sb.level = 1;
     disturb();
     move_lanes(saved_skew, "lane skews restored");
@@ -2240,6 +2406,49 @@ module vborx_tb;
                      count_after[15:0] - count_before[15:0]));
     end
     run_strict(300.0);
+  endtask
+
+  // Corrupted markers with every lane at skew 0, on a different lane each
+  // time. The marker group is dropped while every lane's copy of the marker
+  // has just been read, and the flush that starts the new alignment sets
+  // each read pointer to its write pointer, so every lane must stop at the
+  // next block's marker: one alignment error, and the output starts again
+  // with the next block ("Rovereto-VBORX specification", section "Lane
+  // buffers and read side"). A lane that kept older words through the flush
+  // meets its copy of the dropped marker a word or two behind its write
+  // pointer, holds it and passes 16 words behind it, a second alignment
+  // error. Blocks of 48 to 63 pixels put the write pointers at another
+  // place in the buffer at each try.
+  task automatic corrupted_markers_in_line();
+    real skew [MAX_SLOTS];
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    int lane;
+    int unsigned block;
+    for (int s = 0; s < MAX_SLOTS; s++) begin
+      skew[s] = 0.0;
+    end
+    u_sb.level = 1;
+    disturb();
+    move_lanes(skew, "CTRL.enable clear for lanes in line");
+    wait_link_up("lanes in line");
+    run_strict(300.0);
+    for (int n = 0; n < lanes; n++) begin
+      lane = (3 + 7 * n) % lanes;
+      reg_read(REG_ALIGN_ERRORS, count_before);
+      u_sb.level = 2;
+      disturb();
+      corrupt_markers(slot_of(lane), 1);
+      block = sync_after;
+      wait_link_up($sformatf("a corrupted marker on lane %0d with the lanes in line", lane));
+      u_sb.level = 1;
+      run_strict(300.0);
+      reg_read(REG_ALIGN_ERRORS, count_after);
+      if (count_after[15:0] - count_before[15:0] != 16'd1 || u_sb.sync_block != block + 1) begin
+        fail($sformatf("%0d alignment errors and the first group from block %0h after a corrupted marker on lane %0d in block %0h with the lanes in line, expected 1 and block %0h",
+                       count_after[15:0] - count_before[15:0], u_sb.sync_block, lane, block, block + 1));
+      end
+    end
   endtask
 
   // A quad reset while the register side is held in reset: htpdn stays
@@ -2782,6 +2991,7 @@ module vborx_tb;
       polarity_value = 32'h2;
       apply_polarity(polarity_value);
       reg_write(REG_POLARITY, polarity_value);
+      setting_written();
       wait_link_settled("lane 1 inverted again");
       aresetn_alone($sformatf("aresetn released at bit %0d of a lane 1 symbol", point), point);
     end
@@ -2795,6 +3005,66 @@ module vborx_tb;
     end
     quad_reset_while_stopped(0);
     transfer_cut_by_aresetn();
+    polarity_change_at_other_boundary();
+  endtask
+
+  // With CTRL.commas at 0, a K28.5 that the mixed bits of a polarity change
+  // form at another boundary takes word lock away at once. Lane 1 carries
+  // POLARITY_PATTERN, where one in 15 of the points that a change can take
+  // forms such a K28.5, and its POLARITY bit changes again and again, each
+  // write one aclk cycle (8 bits) later than the last in a sweep of 16,
+  // until the lane loses word lock. The change adds at most 2 errors then
+  // too, at most one of them a code error, and the lane and the link must
+  // lock again ("Rovereto-VBORX specification", section "Lane receiver",
+  // "Polarity change").
+  task automatic polarity_change_at_other_boundary();
+    logic [31:0] counts;
+    logic [31:0] data;
+    logic [31:0] setting;
+    int changes;
+    bit lost;
+    ctrl_value = CTRL_RESET & ~32'hE0;
+    reg_write(REG_CTRL, ctrl_value);
+    run_strict(500.0);
+    u_sb.level = 2;
+    disturb();
+    plan.pattern_placed = 0;
+    plan.pattern_first = plan.newest_block() + 2;
+    plan.pattern_last = plan.pattern_first + 40;
+    plan.pattern_slot = slot_of(1);
+    while (plan.pattern_placed < 40) begin
+      #10;
+    end
+    setting = polarity_value;
+    lost = 1'b0;
+    changes = 0;
+    while (!lost && changes < 64 && plan.newest_block() < plan.pattern_last) begin
+      reg_write(REG_COUNTER_CLEAR, 32'h1);
+      aclk_cycles(40 + changes % 16);
+      setting = setting ^ 32'h2;
+      reg_write(REG_POLARITY, setting);
+      changes++;
+      aclk_cycles(40);
+      reg_read(REG_WORD_LOCK, data);
+      lost = !data[1] || lockn === 1'b1;
+    end
+    if (!lost) begin
+      fail($sformatf("lane 1 kept word lock through %0d POLARITY changes on D23.0, D14.6 and D1.3 with CTRL.commas 0",
+                     changes));
+    end
+    fresh_snapshots(u_axi.cycle);
+    reg_read(REG_LANE_ERRORS + 12'(16 * 1), counts);
+    $display("lane 1 lost word lock at POLARITY change %0d, LANE_ERRORS[1] 0x%08h since the clear before it", changes,
+             counts);
+    if (!polarity_change_counts(counts)) begin
+      fail($sformatf("LANE_ERRORS[1] = 0x%08h after a POLARITY change that took word lock away, expected at most 1 code error and 2 errors in all",
+                     counts));
+    end
+    plan.pattern_slot = -1;
+    reg_write(REG_POLARITY, polarity_value);
+    wait_link_up("POLARITY changes with CTRL.commas 0");
+    u_sb.level = 1;
+    run_strict(1000.0);
   endtask
 
   // aresetn alone with POLARITY set, released 60 ns after it falls or, with
@@ -2938,6 +3208,9 @@ module vborx_tb;
     int total;
     total = errors + u_sb.errors + u_axi.errors + u_tx.model_faults + plan.false_commas;
     $display("FIGURE cycles %0d", u_sb.cycle);
+    $display("STIMULUS rate_gbps=%0.4f qclk_ps=%0d,%0d,%0d,%0d symbols=%0d writes=%0d digest=0x%016h", rate_gbps,
+             line_period_ps[0], line_period_ps[1], line_period_ps[2], line_period_ps[3], u_tx.symbols_sent,
+             u_axi.writes_posted, stimulus_digest());
     $display("run %s: %0d groups checked (%0d marker groups, %0d flagged pairs, %0d syncs), %0d frame-memory words, %0d LOCKN pulses (shortest %0d cycles), %0d errors",
              test_name, u_sb.groups_checked, u_sb.marker_groups, u_sb.flagged_pairs, u_sb.resyncs, u_sb.fm_checked,
              u_sb.lockn_pulses, u_sb.shortest_lockn_pulse, total);
@@ -2958,6 +3231,7 @@ module vborx_tb;
     if ($value$plusargs("period_ns=%f", period)) begin
       cclk_ns = period;
     end
+    rate_cap_gbps = rate_ceiling_gbps(1.0 / cclk_ns);
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     broken = 0;

@@ -42,6 +42,9 @@ module vborx_tx
   int mode = 0;
   int model_faults = 0;
   longint qclk_cycles [MAX_QUADS] = '{default: 0};
+  logic [63:0] symbol_digest [MAX_SLOTS] = '{default: '0};
+  logic [63:0] sample_digest [MAX_QUADS] = '{default: '0};
+  longint symbols_sent = 0;
 
   lane_source lanes [MAX_SLOTS];
   logic [63:0] ring [MAX_SLOTS] = '{default: '0};
@@ -76,6 +79,8 @@ module vborx_tx
     end
     while (n >= generated[slot]) begin
       code = lanes[slot].next_symbol();
+      symbol_digest[slot] = mix64(symbol_digest[slot] ^ {54'(generated[slot]), code});
+      symbols_sent++;
       for (int i = 0; i < 10; i++) begin
         index = generated[slot] + longint'(i);
         ring[slot][index[5:0]] = code[9 - i];
@@ -209,6 +214,8 @@ module vborx_tx
         draw = next_random();
         #(real'(30 + int'(draw[31:0] % 32'd351)) / 1000.0);
         data = value;
+        sample_digest[q] = mix64(sample_digest[q] ^ value[63:0]);
+        sample_digest[q] = mix64(sample_digest[q] ^ {value[79:64], 48'(longint'(now_ps()))});
       end
     end
   end
