@@ -58,8 +58,10 @@ quad copy as a block of its own.
      - copied from sign-off's extraction of the released configuration
        (``vborx_quad`` for the quad, ``vborx_eco`` for the top)
    * - constraints
-     - ``vborx_func.sdc``, ``vborx_shift.sdc``
-     - copied from the source tree
+     - ``vborx_func.sdc``, ``vborx_shift.sdc``, ``grades.tcl``
+     - copied from the source tree; each constraint file reads its periods,
+       uncertainties and bounds from the grade table beside it, in the
+       1.0 GHz column
 
 The timing views are written with one corner loaded in each session, with
 no driving cell on the inputs, so that the model counts no input driver into
