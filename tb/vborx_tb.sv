@@ -828,23 +828,34 @@ module vborx_tb;
   endtask
 
   // CTRL.threshold 4 on D10.2, which gives a vote every cycle: the phase
-  // moves after 4 votes in either direction, so it follows offsets of 1%
-  // (a sample in about 6 cycles) of both signs
+  // moves after 4 net votes in either direction, so it follows offsets of
+  // about 1% (a sample in about 6 cycles) of both signs. The offset is the
+  // whole ps nearest 1% of four bit times, or one ps less where that is
+  // exactly 1%. With four bit times of 1000 ps, a 1010 ps qclk repeats its
+  // samples every 25 cycles, and for half the sampling points each pass of
+  // an edge gives exactly 6 votes on either side of the sample, so a lane
+  // whose integrator stood at 3 when the offset turned never steps again.
+  // At 0.9% every pass gives 7 or 8 votes, which steps from any integrator
+  // value.
   task automatic steps_at_threshold_4();
     int saved [4];
     int sign;
+    int four_ps;
+    int offset_ps;
     u_sb.level = 2;
     disturb();
     u_sb.enabled = 1'b0;
     reg_write(REG_CTRL, (ctrl_value & ~32'hF01) | 32'h400);
     wait_lockn(1'b1, 200, "CTRL.enable clear");
+    four_ps = int'(4.0 * u_tx.bit_ps);
+    offset_ps = (four_ps % 100 == 0) ? four_ps / 100 - 1 : int'(real'(four_ps) / 100.0);
     for (int round = 0; round < 2; round++) begin
       for (int q = 0; q < 4; q++) begin
         if (round == 0) begin
           saved[q] = u_tx.period_ps[q];
         end
         sign = ((q + round) % 2 == 0) ? -1 : 1;
-        u_tx.period_ps[q] = int'(4.0 * u_tx.bit_ps * (1.0 + 0.01 * real'(sign)));
+        u_tx.period_ps[q] = four_ps + sign * offset_ps;
       end
       #1000;
       follow_phase_steps(2000.0, 1'b0);
@@ -2129,9 +2140,16 @@ module vborx_tb;
     first_errors = int'(data[15:0]);
 
     // two extra markers a block on one lane: a marker mismatch while up, then
-    // a stall with more than 16 words behind the early marker
+    // a stall with more than 16 words behind the early marker. The markers
+    // go at pixels 4 and 16, so the stall ends before pixel 35 of the lane,
+    // while the next block's marker is at least 48 pixels on and no lane's
+    // copy of it can have arrived, so the flush cannot split the lanes
+    // across it. A block that was already past its first extra marker adds
+    // one error.
     u_sb.level = 2;
     disturb();
+    plan.premature_first = 4;
+    plan.premature_second = 16;
     extra_markers(slot_of(lanes_per_quad + 2), 3);
     wait_link_up("extra markers");
     u_sb.level = 1;
