@@ -486,6 +486,17 @@ field was not measured.
      - 298 and 299
      - 1.39% and 0.59%
      - `<release_1_4.rst>`_
+   * - release run 1.5 (quad 8, top 43 with ECO 2, rebuilt)
+     - sign-off, all three configurations
+     - quad +99.7, top +42.5, ECO'd top +18.0
+     - 0
+     - quad +9.0, top +0.9, ECO'd top +1.0
+     - 1
+     - 0
+     - 2,976 (1,593) and 30,258 (4,181)
+     - 298 and 299
+     - 1.39% and 0.59%
+     - `<release_1_5.rst>`_
    * - 1.1 GHz grade, first run (quad at 2,997 um2)
      - layout, both levels
      - quad +47.4
@@ -554,7 +565,10 @@ The pictures are of release 1.2's quad and top, with the clock nets drawn.
 Release 1.4 changes no layout: its release run rebuilds quad 8, top 43 and
 ECO 2 from their scripts, and the ECO'd top's final DEF has release 1.3's
 checksums. The bench's seed regression of release 1.4 is recorded in
-regression_1_4.rst, with its table in regression_1_4.csv.
+regression_1_4.rst, with its table in regression_1_4.csv. Release 1.5 does
+the same from the table-driven constraint files, with the same checksums;
+its regression, on both grades, is in regression_1_5.rst and
+regression_1_5.csv.
 
 The two 1.1 GHz rows are the grade's layouts at 909 ps, recorded in "1.1
 GHz grade: synthesis, placement and the quad's outline". No sign-off ran on

@@ -17,23 +17,23 @@ the west edge beside the input strip, each quad's SRAMs east of it in
 back-to-back columns, the receive core along the east edge, clock nets
 drawn.
 
-**Both levels are signed off, as release 1.4.** One `make signoff` on a
-clean checkout of commit `181a26b` rebuilt release 1.2's quad and top and
-release 1.3's metal-only change on that top, matched the changed top to the
-checksums of a clean build of release 1.3's commit, and gave SIGNOFF PASS for
-the quad, the 1.2 top and the ECO'd top; every check of the project's own
-passed on both tops, and `signoff run --release` then passed for all three
-configurations ([runs/release_1_4.rst](runs/release_1_4.rst)). Release
-1.4 changes no layout and no RTL. Its bench passes every run at 24 seeds on
-releases 1.2 and 1.3, after the misses that the wider regression found were
-traced to the bench ([runs/regression_1_4.rst](runs/regression_1_4.rst)).
-Every mutant that had survived the bench is caught now, and sign-off's own
-draw has no survivor at either level. The hand-off views are now those of
-the released top, release 1.3's, each tied to the released layout by a
-check. Two items stay open in `signoff/pending`: global routing of the top
-ends 1 track over at one gcell edge (detailed routing is clean), and `make
-handoff-timing` finds three of its 64 figures out of tolerance, at quads 0
-and 3 (below).
+**Both levels are signed off, as release 1.5, and the 1.1 GHz grade's
+trial is done.** One `make signoff` on a clean checkout of commit `6bea492`
+rebuilt release 1.2's quad and top and release 1.3's metal-only change on
+that top from the table-driven constraint files, matched the changed top to
+release 1.3's checksums, and gave SIGNOFF PASS for the quad, the 1.2 top and
+the ECO'd top with the changed bench; every check of the project's own
+passed on both tops ([runs/release_1_5.rst](runs/release_1_5.rst)). Release 1.5 changes no layout and no RTL of the 1.0 GHz part. Its
+bench takes its lane-rate ceiling from `cclk`, so that it runs any part's
+clocks (at 1.0 ns every run draws what it drew before, or differs only by a
+new test), closes the five weaknesses that release 1.4 listed, and passes at
+seeds 1 to 24 on releases 1.2 and 1.3 and on the grade
+([runs/regression_1_5.rst](runs/regression_1_5.rst)). The grade is a patch
+of its own on release 1.3's RTL with constraints, sign-off configurations
+and a layout folder of its own (below). The bench, its patch for release
+1.3 and the reference model are now locked for the grade's layout and
+closure, which follow as release 1.6. Two items stay open in
+`signoff/pending` (below).
 
 ## Releases
 
@@ -47,22 +47,67 @@ commits add only records and documents.
 | 1.2 | `743f8f1` | spare cells in the base layers of both levels (a stated mix on a grid, denser over the control logic), checks that tell unused spares by their connections, the routed ECO reading its constraints after an exact extraction (top hold buffers 627 to 299) | [runs/release_1_2.rst](runs/release_1_2.rst) |
 | 1.3 | `e98b102` | `CTRL.lock_hold` as a metal-only ECO on release 1.2's routed top: patches in eco/ applied to a copy, the patch derived from the patched synthesis and bound to 76 spares, 14 spare buffers for its timing, 141 nets routed with every other wire held; the ECO'd top's own sign-off with `[frozen]` | [runs/eco_1_3.rst](runs/eco_1_3.rst) |
 | 1.4 | `181a26b` | no layout or RTL change: a seed regression of 576 runs with every miss traced (all faults of the bench, one outcome that the specification left open and now states), tests for the 14 surviving mutants and for the three of sign-off's own draw that still survived, hand-off views of release 1.3's top with a check that ties each view to the released layout, release 1.3's checksums from a clean build of its commit, CI running the ECO's patched bench | [runs/release_1_4.rst](runs/release_1_4.rst) |
+| 1.5 | `6bea492` | no layout or RTL change of the 1.0 GHz part: the bench's lane-rate ceiling from `cclk`, tests that close release 1.4's five bench weaknesses and the 1.1 GHz grade's two mutant survivors, two bench faults at 0.909 ns fixed, a regression of 1,152 runs on releases 1.2 and 1.3 and the grade; constraints of both grades from one table; the 1.1 GHz grade's trial (its RTL patch, constraints, sign-off configurations, first synthesis and placement) | [runs/release_1_5.rst](runs/release_1_5.rst), [runs/g11_place.rst](runs/g11_place.rst), [runs/regression_1_5.rst](runs/regression_1_5.rst) |
+
+## The 1.1 GHz grade
+
+The grade runs `qclk` and `cclk` at 0.909 ns (4.4 Gbps a lane), `aclk` at
+1.818 ns, `mclk` and `tclk` as before, with every other target the 1.0 GHz
+part's ("Speed grade at 1.1 GHz" in the [specification](doc/specification.rst)).
+This release holds its trial, the part that settles the grade's
+microarchitecture while RTL and bench changes are cheap:
+
+- Its RTL is release 1.3's with `g11/rtl.patch`, which moves each SRAM's
+  read port to the rising edge of `cclk` and feeds it the read slice's next
+  address and enable. The read data then has a whole cycle where at
+  0.909 ns its half cycle would have missed by 3 to 41 ps, and no latency
+  changes. `make g11-prove` proves the grade's slice equal to release
+  1.3's one register ahead at its read port; the step through the SRAM
+  itself is not proved (the unit proof ends undecided).
+- Its constraints are files of their own, read from the same grade table
+  as the 1.0 GHz files, with every crossing and asynchronous bound at
+  909 ps and the quad's budgets derived again ([port budgets](doc/budgets.rst)).
+- Its configurations `vborx_quad_g11` and `vborx_g11` include the locked
+  limits unchanged, take the grade's periods from the design files that
+  `make g11-source` writes, and hold `max_delays_ns` to at most 0.909.
+  In the release run sign-off's lock, design, bench, coverage and mutant
+  checks pass on both (`make g11-trial`): some run applies each of the
+  grade's periods (`qclk` at 0.909 and 0.91 ns), lines and branches are
+  covered at 99.3% and 99.0% in the quad and 99.1% and 98.3% at the top,
+  and the mutants are caught at 100% and 100% at both levels (30 of 30 and
+  20 of 20). The two mutants that had survived the grade's first draw now
+  have tests.
+- Both levels were synthesized and placed at 0.909 ns in the 1.0 GHz
+  outlines and pins, with scan, clock gates, OCV and the grade's
+  uncertainties ([runs/g11_place.rst](runs/g11_place.rst)). The quad's
+  netlist is 1,270.6 um2, under release 1.2's 1,310.1, and the quad keeps
+  its 2,976 um2 outline. Placed setup at SS is inside 5% of the period at
+  both levels for every class but the AFE inputs, which are timed from the
+  clock pin and read -93.1 ps in the quad and -105.0 ps at the top with
+  ideal clocks; they pass once a tree is there (+151.3 ps on the routed
+  quad, +213.7 ps at the top with the clocks propagated). A trial route of
+  both levels met setup (quad +41.3 ps, top +66.6 ps, the flow's own
+  figures) with no routing violation.
+
+What follows in release 1.6: the grade's layout and closure to sign-off at
+both levels, on the bench as it now stands. Open for it: the top's final
+utilization in the trial is 51.00%, on the band's floor; the scan trunk's
+aim from the grade's own routed excess; hold into the SRAMs' read address
+pins on the same edge; the read clocks' tap depth.
 
 ## Targets and results
 
-Figures are from one `make signoff` on a clean checkout of commit `181a26b`
-(the release run of 1.4, [runs/release_1_4.rst](runs/release_1_4.rst), and
+Figures are from one `make signoff` on a clean checkout of commit `6bea492`
+(the release run of 1.5, [runs/release_1_5.rst](runs/release_1_5.rst), and
 `runs/signoff.csv`, which it left unchanged): both levels built to GDS,
 release 1.3's ECO made on the top, sign-off's whole run on the quad, the 1.2
 top and the ECO'd top, and the project's own checks on both tops with
-sign-off's parasitics. The layout is release 1.3's, and the figures compared
-(sign-off's slack, power, utilization, drop and synthesized cells, and the
-checks' hold buffers, cell shares, clock insertion and skew, flat timing and
-the paths through the patch) came out as in release 1.3's run. Top figures
-are the ECO'd top's; the quad and the base layers are release 1.2's
-([runs/release_1_2.rst](runs/release_1_2.rst)). SRAM timing and power rest
-on the kit's typical-only view with a 10% derate, so those figures are
-estimates.
+sign-off's parasitics. The layout is release 1.3's, and every figure but
+coverage and mutants, which follow the bench, came out as in the release
+runs of 1.3 and 1.4. Top figures are the ECO'd top's; the quad and the base
+layers are release 1.2's ([runs/release_1_2.rst](runs/release_1_2.rst)).
+SRAM timing and power rest on the kit's typical-only view with a 10% derate,
+so those figures are estimates. The 1.1 GHz grade's figures are above.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -82,20 +127,20 @@ estimates.
 | SLVT share | at most 32% of cells | quad 0.1%, top 2.7% | `make check-cell-share` |
 | static IR drop | under 3% (0.8% quad, 2.2% top) | quad 0.14%, top 1.54% | sign-off ir |
 | power at the bench workload | none stated | quad 4.19 mW, top 219.6 mW (release 1.2's top the same to 0.02 mW; release 1.1: 4.25 and 219.5) | sign-off power |
-| mutants caught | 85% and 70% | 100% and 100% at each level: quad 30 of 30 and 20 of 20 (1 more equivalent), top 30 of 30 and 20 of 20 (4 more equivalent), the ECO'd top the same | sign-off mutants |
+| mutants caught | 85% and 70% | 100% and 100% at each level on release 1.5's bench: quad 30 of 30 and 20 of 20 (1 more equivalent), top 30 of 30 and 20 of 20 (4 more equivalent), the ECO'd top the same | sign-off mutants |
 | coverage | 90% of lines and branches | top 99.0% and 98.2% (ECO'd top 99.1% and 98.3%), quad 99.3% and 99.0% | sign-off coverage |
 
 ## What is closed and what is open
 
 Closed: the specification, interface and integration notes (doc/), the
 design review table with the reviews of the test-mode changes, of the spare
-cells and metal-only change (E1 to E5) and of release 1.4's plan (F1 to
-F5), the Murphi models of the training handshake and the deskew pipeline,
+cells and metal-only change (E1 to E5), of release 1.4's plan (F1 to F5)
+and of the 1.1 GHz grade's plan (G1 to G5), the Murphi models of the training handshake and the deskew pipeline,
 the whole RTL with `LANES_PER_QUAD = 5`, the self-checking testbench (12
 runs, passing in Verilator from random start values, in the four-state
 simulator and in sign-off's gate simulation, and at seeds 1 to 24 on
-releases 1.2 and 1.3 in `make regression`), constraints for both levels and
-modes, every layout step of both levels to GDS with the spare cells,
+releases 1.2 and 1.3 and on the 1.1 GHz grade at 0.909 and 1.0 ns in `make
+regression`), constraints for both levels, modes and grades from one table, every layout step of both levels to GDS with the spare cells,
 sign-off of both levels, the project's own checks (scan shift through every
 chain, no unknown control output after reset, hold-buffer and SLVT shares,
 clock insertion and skew, flat timing, the hold report and the floorplan
@@ -103,8 +148,9 @@ check, each telling unused spares by their connections), release 1.3's
 metal-only change of `CTRL.lock_hold` with its own sign-off (`frozen`,
 `equiv` and `rtl` passing, the patched bench passing in gate simulation,
 hold read on every clock leaf that the patch loads), the hand-off views of
-the released quad and top with their checks, and CI, which also applies the
-ECO's patches and runs the patched bench.
+the released quad and top with their checks, the 1.1 GHz grade's trial
+(above), and CI, which also applies the ECO's and the grade's patches and
+runs their benches through sign-off's bench check.
 
 Open, in `signoff/pending` with their figures:
 
@@ -116,16 +162,23 @@ Open, in `signoff/pending` with their figures:
   and 18.7 ps at FF, and into quad 3 21.7 ps worse at SS, each with over
   40 ps in hand. Flat timing covers them.
 
-Weaknesses of release 1.4's bench, found while the tests were written: the
-test for the picker's idle counter covers lane 11 alone, the lane that
-sign-off drew, and the counter's fault in another lane would pass; the
-invalid-code test catches its counter's fault only where a phase wrap falls
-inside a run of three (now every 4 bytes); the window-reset test sees a
-one-cycle shift only at the low rate's 4 ns `qclk`; the bound on what a
-polarity change counts was traced with the lane keeping word lock, and the
-case where the mixed bits form a K28.5 at another boundary is not tested;
-after a `CTRL` write the bench now accepts the output's restart at the block
-in flight, one block looser than before. Weaknesses of release 1.3: setup
+Weaknesses of release 1.5's bench, found while its tests were written:
+after a `CTRL` write the bench accepts a restart at the block in flight
+only where the leading lane had started it and another lane had not, and no
+damage of the RTL shows the rule's difference; the invalid-code test still
+needs phase wraps inside its runs (about 38 a lane, worked out and not
+measured); the polarity test checks the general bound where the
+specification says the change counts no error, and the statement that a
+lane keeps word lock with `CTRL.commas` above 0 has no test of its own; a
+one-cycle shift shared by every lane of a quad is caught only by `lowrate`,
+for quads 0 and 2; at 0.909 ns the `wraps` run goes at 4.0 Gbps, so no run
+exercises 1000 ppm at the grade's 4.18 Gbps; the test for the grade's
+read-pointer mutant depends on bit 3 of a write pointer being set in one of
+19 tries (a miss about once in 500,000 by calculation); a grade read slice
+that reads one cycle late is caught by `marker` at some seeds only. The
+grade's read step through the SRAM is not proved, and no netlist simulation
+of the grade ran, in which the SRAM and its address registers now take the
+same edge. Weaknesses of release 1.3: setup
 through the patch has 18 ps in hand at SS, and the buffer step's derate that
 got it there was set from one path; the five registers of the patch are not
 in any scan chain (listed in `eco/unscanned.txt` and in the integration
@@ -138,19 +191,22 @@ aims the aclk leg 40 ps earlier, although on release 1.2's layout the routed
 aclk tree is only 1.4 ps over its estimate (19.0 ps on release 1.1's, by the
 same measurement), and the flat shift skew is 95 ps of the 100 allowed.
 
-Which releases have which fault: the regression found none in the RTL. The
-16 misses of its first pass were faults of the bench, and they showed on
-releases 1.2 and 1.3 alike. The run `cfgreset` expected no code error on
-the inverted lane after `aresetn`, but the symbol in which the reset
-`POLARITY` starts is part inverted and can be invalid; the specification now
-bounds what a polarity change counts, and the run repeats the step at ten
-points of a symbol so that seed 1 meets the case. A `CTRL` write waited for
-the output to restart at a block newer than the one in flight, which came
-through whole at some seeds.
+Which releases have which fault: the regressions of releases 1.4 and 1.5
+found none in the RTL. Release 1.4's 16 misses were faults of the bench on
+releases 1.2 and 1.3 alike (runs/regression_1_4.rst). Release 1.5's first
+pass failed two runs at 0.909 ns, `marker` at seed 24 and `wraps` at seed
+23, on every RTL copy alike, and both were faults of the bench: a flush
+that came after three lanes already held the next block's marker added an
+alignment error that the run did not expect, and at 1000 and 1010 ps a
+lane's samples repeated every 25 cycles with 6 votes each way, so at an
+offset of 1%, beyond the 1000 ppm that bit lock is promised for, its phase
+stood still.
 
 RTL freeze: the RTL is frozen at commit `52d19a5`; a later RTL change needs a
 reason from a report, a review or a failing test, named in its commit. None
-was made since.
+was made to `rtl/` since. The releases' changes are patches applied to
+copies: release 1.3's `CTRL.lock_hold` (eco/), and the 1.1 GHz grade's read
+port (g11/, from design review finding G2).
 
 ## Using it
 
@@ -162,9 +218,9 @@ whose SIGNOFF PASS alone signs the design off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (about 15 minutes): sign-off's lock, design, bench, coverage and mutant checks of both levels, the ECO's patches applied and the patched bench through sign-off's bench check, the quad through global placement with its floorplan check, equivalence of that netlist to the RTL, sign-off's early checks of both levels, and the placement checks with their damaged cases |
+| `make ci` | the test command (about 20 minutes under load; the grade's checks run beside the rest): sign-off's lock, design, bench, coverage and mutant checks of both levels, the ECO's patches applied and the patched bench through sign-off's bench check, beside them the grade's copy (with its damaged patch) and sign-off's lock, design and bench checks on both grade configurations, the quad through global placement with its floorplan check, equivalence of that netlist to the RTL, sign-off's early checks of both levels, and the placement checks with their damaged cases |
 | `make bench` | every testbench run on the RTL in Verilator, from random start values |
-| `make regression`, `make regression-bad` | every testbench run at seeds 1 to 24 on release 1.2 and on release 1.3's patched copy, with its table and list of known misses (outside CI), and the same failing on a damaged input |
+| `make regression`, `make regression-bad` | every testbench run at seeds 1 to 24 on release 1.2 and on release 1.3's patched copy at 1.0 ns, and on the grade's copy at 0.909 and 1.0 ns, with its table (period and stimulus digest of every run) and list of known misses (outside CI), and the same failing on a damaged input |
 | `make layout` | both levels from synthesis to GDS |
 | `make signoff` | both levels to GDS and release 1.3's ECO on the 1.2 top, then the sign-off command on the quad, the 1.2 top and the ECO'd top (recorded in `runs/signoff.csv`), the project's own checks with the hold report (`doc/hold_closure.rst`) on both tops, the floorplan check of the final layouts, and the top's routed clock trees against their estimates (about 70 minutes) |
 | `make eco-final`, `make eco-checks` | release 1.3's metal-only ECO (patched copy, synthesis, patch on the spares, proof, route with every other wire held, GDS), and the project's checks on the ECO'd top, with hold on the clock leaves that it loads and the worst paths through the patch |
@@ -173,6 +229,8 @@ whose SIGNOFF PASS alone signs the design off.
 | `make handoff-checks`, `make handoff-checks-bad` | the views checked against each other and against the released layout (the top's netlist proved equal to the patched synthesis), and each check on a damaged view, release 1.2's top views among them |
 | `make eco-release-check` | the rebuilt release 1.3 top against the checksums of a clean build of its commit (`eco/release_1_3.sha256`) |
 | `make model` | the Murphi models (outside CI) |
+| `make g11-source`, `make g11-source-bad` | the 1.1 GHz grade's copy under `build/g11/src` (release 1.3's patches, then `g11/rtl.patch`, and design files with the grade's clocks), and the same failing on a damaged patch |
+| `make g11-trial` | the grade's copy, the read slice's proof, both levels synthesized and placed at 0.909 ns (the quad routed for its views, the top routed for the paths timed from pins), their floorplan checks, and sign-off's lock, design, bench, coverage and mutant checks on both grade configurations (outside CI) |
 
 `.ci/run` calls `make ci`. Documents: [specification](doc/specification.rst),
 [interface](doc/interface.rst), [integration notes](doc/integration.rst),
