@@ -122,7 +122,13 @@ took about 12 minutes.
 Release bars
 ------------
 
-@RELEASE@
+No configuration of the 1.0 GHz part has an open row, since the two pending
+items are the project's own checks, so ``signoff run --release`` is asked
+of all three (design review finding G5). The runs went one after another in
+the release clone after ``make signoff`` (``--out build/release15/NAME``):
+
+- ``vborx_quad``, ``vborx`` and ``vborx_eco``: not finished when this
+  record was written.
 
 What was not run or checked
 ---------------------------
