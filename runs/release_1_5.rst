@@ -127,8 +127,12 @@ items are the project's own checks, so ``signoff run --release`` is asked
 of all three (design review finding G5). The runs went one after another in
 the release clone after ``make signoff`` (``--out build/release15/NAME``):
 
-- ``vborx_quad``, ``vborx`` and ``vborx_eco``: not finished when this
-  record was written.
+::
+
+    SIGNOFF PASS vborx_quad: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS vborx: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``vborx_eco`` was still running when this record was written.
 
 What was not run or checked
 ---------------------------
