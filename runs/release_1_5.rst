@@ -115,8 +115,9 @@ release 1.2's top netlist among them.
 CI (``env HOME= bash .ci/run`` on a clean clone of the commits of this
 release) passed twice while the release run was going, in 21.5 and 19.6
 minutes of wall time with the release run's sign-off, the grade's trial and
-the regression beside it; alone it has not been timed since the grade's
-checks joined it. The grade's part, which runs beside the 1.0 GHz part's,
+the regression beside it, and once more on the record's commits in 18.0
+minutes with one ``--release`` sign-off run (7 jobs) beside it; alone it
+has not been timed since the grade's checks joined it. The grade's part, which runs beside the 1.0 GHz part's,
 took about 12 minutes.
 
 Release bars
