@@ -132,8 +132,10 @@ the release clone after ``make signoff`` (``--out build/release15/NAME``):
 
     SIGNOFF PASS vborx_quad: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
     SIGNOFF PASS vborx: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS vborx_eco: 31 passed; not applicable: antenna, rebuilt, faults
 
-``vborx_eco`` was still running when this record was written.
+Each passes the release bars, with the run's figures as in ``make
+signoff``'s runs.
 
 What was not run or checked
 ---------------------------

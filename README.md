@@ -23,7 +23,8 @@ rebuilt release 1.2's quad and top and release 1.3's metal-only change on
 that top from the table-driven constraint files, matched the changed top to
 release 1.3's checksums, and gave SIGNOFF PASS for the quad, the 1.2 top and
 the ECO'd top with the changed bench; every check of the project's own
-passed on both tops ([runs/release_1_5.rst](runs/release_1_5.rst)). Release 1.5 changes no layout and no RTL of the 1.0 GHz part. Its
+passed on both tops, and `signoff run --release` then passed for all three
+configurations ([runs/release_1_5.rst](runs/release_1_5.rst)). Release 1.5 changes no layout and no RTL of the 1.0 GHz part. Its
 bench takes its lane-rate ceiling from `cclk`, so that it runs any part's
 clocks (at 1.0 ns every run draws what it drew before, or differs only by a
 new test), closes the five weaknesses that release 1.4 listed, and passes at
