@@ -134,8 +134,7 @@ the release clone after ``make signoff`` (``--out build/release15/NAME``):
     SIGNOFF PASS vborx: 30 passed; not applicable: frozen, antenna, rebuilt, faults
     SIGNOFF PASS vborx_eco: 31 passed; not applicable: antenna, rebuilt, faults
 
-Each passes the release bars, with the run's figures as in ``make
-signoff``'s runs.
+Their figures were not compared with those of ``make signoff``'s runs.
 
 What was not run or checked
 ---------------------------
