@@ -25,7 +25,20 @@ G11_quad_FILES = flow/g11/floorplan_quad.tcl $(wildcard constraints/grades.tcl)
 # The 1.0 GHz outline (die 101.142 x 299.16 um, 30,258 um2) and pin places,
 # which the grade quad's 1.0 GHz outline keeps.
 # The read clock pins each get a buffer before the tree (flow/g11/cts_pre.tcl).
+#
+# The control logic's flops spread over a box of 43.0 x 77.8 um at global
+# placement, where the 9 um grid's 32 points found a free place for only 14
+# groups beside the SRAM columns (27 groups, 0.92%). An 8 um pitch gives 30
+# groups and 1.02%, the planned share of about 1%.
+#
+# The scan trunk aims each leg from the grade's own routed excess over the
+# tree stage's estimate at SS (sign-off's parasitics of the first full
+# run): aclk +6.3 ps and mclk +14.9 ps, the quads -2.3 to -3.2 ps and cclk
+# +1.7 ps, which stay within the trunk's tolerance. The 1.0 GHz part's 40 ps
+# on aclk put the grade's aclk sinks 34 ps early in shift, and the late mclk
+# sinks took 139 hold buffers at the frame-memory inputs on the routed top.
 G11_top_SETTINGS = PRE_FLOORPLAN_TCL=$(CURDIR)/flow/g11/floorplan_top.tcl \
 	G11_CORE_AREA="98.982 297.0" \
-	PRE_CTS_TCL=$(CURDIR)/flow/g11/cts_pre.tcl G11_SRAM_CLOCK_BUFFER=BUFx6f_ASAP7_75t_R
+	PRE_CTS_TCL=$(CURDIR)/flow/g11/cts_pre.tcl G11_SRAM_CLOCK_BUFFER=BUFx6f_ASAP7_75t_R \
+	SPARE_DENSE="8 u_regs.* u_link_ctrl.*" SCAN_TRUNK_ADJUST="aclk 6 mclk 15"
 G11_top_FILES = flow/g11/floorplan_top.tcl flow/g11/cts_pre.tcl $(wildcard constraints/grades.tcl)
