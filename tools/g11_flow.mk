@@ -203,3 +203,10 @@ g11-check-quad: g11-quad-abstract
 	$(call g11_layout,quad) g11-inner-check-quad-place g11-inner-check-quad-final
 g11-check-top: g11-top-place
 	$(call g11_layout,top) g11-inner-check-top-place
+
+# the grade top's trees below their root muxes, estimated and routed with
+# sign-off's parasitics, from which the grade's scan trunk is aimed
+.PHONY: g11-top-clock-excess
+g11-top-clock-excess:
+	$(call g11_layout,top) top-clock-excess \
+	  EXCESS_SIGNOFF_SPEF=$(abspath $(G11_SIGNOFF_OUT))/vborx_g11/parasitics/SS.spef
