@@ -102,18 +102,22 @@ model:
 # estimates and on the routed layout with sign-off's parasitics: the scan
 # trunk's aclk adjustment rests on the difference
 .PHONY: top-clock-excess
+EXCESS_SIGNOFF_SPEF ?= $(BUILD)/signoff/vborx/parasitics/SS.spef
 top-clock-excess: $(BUILD)/top/reports/clock_excess.rpt
 $(BUILD)/top/reports/clock_excess.rpt: $(call stamp,top,final).done flow/report_clock_excess.tcl \
-		$(BUILD)/signoff/vborx/parasitics/SS.spef
+		$(EXCESS_SIGNOFF_SPEF)
 	@mkdir -p $(@D)
 	rm -f $@
 	EXCESS_STAGE=estimate EXCESS_REPORT=$@ $(call run_script,top,report_clock_excess,6_excess_estimate) CORNERS=slow
-	EXCESS_STAGE=routed EXCESS_SPEF=$(BUILD)/signoff/vborx/parasitics/SS.spef EXCESS_REPORT=$@ \
+	EXCESS_STAGE=routed EXCESS_SPEF=$(EXCESS_SIGNOFF_SPEF) EXCESS_REPORT=$@ \
 	  $(call run_script,top,report_clock_excess,6_excess_routed) CORNERS=slow
 	@cat $@
 
 # the 1.1 GHz grade: its RTL proofs against release 1.3, and its layout
 include tools/g11_prove.mk tools/g11_flow.mk
+
+# the top's pins against release 1.2's pin table
+include mk/pins.mk
 
 # seed regression of the bench on releases 1.2 and 1.3 and on the grade,
 # outside CI
