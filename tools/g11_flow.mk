@@ -5,7 +5,8 @@
 #   make g11-quad-place, g11-top-place    placed, with the placement reports
 #   make g11-quad-abstract                the quad routed and abstracted, for the top
 #   make g11-top-cts                      the top's clock tree
-#   make g11-check-quad, g11-check-top    the floorplan check of each level
+#   make g11-check-quad, g11-check-top    the floorplan check of each level, and the
+#                                         top's pins against release 1.2's
 #
 # The layout stages are the 1.0 GHz flow's own, run by a second make on the
 # grade's folder, netlists and constraints.
@@ -197,12 +198,14 @@ g11-top-cts: g11-top-place
 g11-top-final: g11-top-cts
 	$(call g11_layout,top) top-final $(G11_DIR)/top/reports/routed_paths_func.rpt \
 	  $(G11_DIR)/top/reports/routed_paths_shift.rpt g11-inner-check-top-final
+	$(MAKE) --no-print-directory check-pins PINS_DEF=$(G11_DIR)/top/final.def
 
 .PHONY: g11-check-quad g11-check-top
 g11-check-quad: g11-quad-abstract
 	$(call g11_layout,quad) g11-inner-check-quad-place g11-inner-check-quad-final
 g11-check-top: g11-top-place
 	$(call g11_layout,top) g11-inner-check-top-place
+	$(MAKE) --no-print-directory check-pins PINS_DEF=$(G11_DIR)/top/place.def
 
 # the grade top's trees below their root muxes, estimated and routed with
 # sign-off's parasitics, from which the grade's scan trunk is aimed
