@@ -29,6 +29,8 @@ set grade_table {
   quad_crossing_output_max       {650    650}
   quad_async_input_bound         {300    300}
   quad_scan_port_bound           {1000   300}
+  capture_insertion_min          {100    100}
+  capture_insertion_max          {430    385}
 }
 
 proc grade {name} {

@@ -15,6 +15,11 @@
 # that sign-off extracted for each corner) or place (placed DEFs; the clock
 # check then estimates wires from the placement, flat timing goes without,
 # and the hold report, which needs the extracted parasitics, fails).
+# CHECK_GRADE names the speed grade (a column of the grade table, g10 for
+# the 1.0 GHz part): its constraint files and its capture window are read,
+# and every timing session fails on constraints of another grade. The
+# capture window is judged at the quad's clock pin, and also from the top's
+# pins in the flat view where CHECK_CAPTURE_FLAT is set.
 
 BUILD          ?= $(CURDIR)/build
 FLOW_HOME      ?= /opt/orfs/flow
@@ -24,6 +29,8 @@ CHECK_OPENROAD ?= openroad
 CHECK_STA      ?= sta
 CHECK_JOBS     ?= 4
 CHECK_TIMEOUT  ?= 900
+CHECK_GRADE    ?= g10
+CHECK_CAPTURE_FLAT ?=
 
 # layouts, stitch records and parasitics
 QUAD_CHECK_DEF    ?= $(BUILD)/quad/$(CHECK_STAGE).def
@@ -59,7 +66,7 @@ level_libs = $(call corner_libs,$(2)) \
 	$(if $(filter top,$(1)),$(QUAD_ABSTRACT_DIR)/vborx_quad_$(call abstract_corner,$(2)).lib)
 
 level_def = $(if $(filter top,$(1)),$(TOP_CHECK_DEF),$(QUAD_CHECK_DEF))
-level_sdc = constraints/$(if $(filter quad,$(1)),vborx_quad,vborx)_$(2).sdc
+level_sdc = constraints/$(if $(filter quad,$(1)),vborx_quad,vborx)_$(2)$(if $(filter-out g10,$(CHECK_GRADE)),_$(CHECK_GRADE)).sdc
 level_spef = $(subst %,$(2),$(if $(filter top,$(1)),$(TOP_SPEF),$(QUAD_SPEF)))
 
 .PHONY: checks checks-bad check-scan check-scan-quad check-scan-top check-reset-x \
@@ -251,7 +258,7 @@ FLAT_CLOCK_INPUTS = $(CHECKS)/top/netlist.v $(CHECKS)/quad/netlist.v \
 	$(if $(QUAD_SPEF),,$(CHECKS)/quad/estimated.spef)
 
 # $(1) session, $(2) edits, $(3) the level's SPEF in place of sign-off's
-clock_session = CHECK_LEVEL=$(call session_level,$(1)) CHECK_MODE=$(call session_mode,$(1)) \
+clock_session = CHECK_GRADE=$(CHECK_GRADE) $(if $(CHECK_CAPTURE_FLAT),CHECK_CAPTURE_FLAT=1 )CHECK_LEVEL=$(call session_level,$(1)) CHECK_MODE=$(call session_mode,$(1)) \
 	CHECK_CORNER=$(call session_corner,$(1)) \
 	CHECK_SDC=$(call level_sdc,$(call session_level,$(1)),$(call session_mode,$(1))) \
 	CHECK_EDITS=$(2) \
@@ -313,7 +320,7 @@ TIMING_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach corner,$(CHECK_CORNERS),\
 FLAT_SESSIONS := $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),flat-$(mode)-$(corner)))
 
 # $(1) session, $(2) edits, $(3) the top's SPEF in place of sign-off's
-flat_session = CHECK_MODE=$(call session_mode,$(1)) CHECK_CORNER=$(call session_corner,$(1)) \
+flat_session = CHECK_GRADE=$(CHECK_GRADE) CHECK_MODE=$(call session_mode,$(1)) CHECK_CORNER=$(call session_corner,$(1)) \
 	CHECK_SDC=$(call level_sdc,top,$(call session_mode,$(1))) \
 	CHECK_LIBS="$(call timing_libs,flat,$(call session_corner,$(1)))" \
 	CHECK_NETLISTS="$(CHECKS)/top/netlist.v $(CHECKS)/quad/netlist.v" \
@@ -384,9 +391,10 @@ check-flat-timing-bad: $(CHECKS)/top/netlist.v $(CHECKS)/quad/netlist.v $(TIMING
 HOLD_SESSIONS := $(CLOCK_SESSIONS)
 HOLD_TABLE    ?= doc/hold_closure.rst
 HOLD_RUN      ?=
+HOLD_TARGET   ?= hold-report
 
 # $(1) session, $(2) edits, $(3) result folder
-hold_session = CHECK_LEVEL=$(call session_level,$(1)) CHECK_MODE=$(call session_mode,$(1)) \
+hold_session = CHECK_GRADE=$(CHECK_GRADE) CHECK_LEVEL=$(call session_level,$(1)) CHECK_MODE=$(call session_mode,$(1)) \
 	CHECK_CORNER=$(call session_corner,$(1)) \
 	CHECK_SDC=$(call level_sdc,$(call session_level,$(1)),$(call session_mode,$(1))) \
 	CHECK_LIBS="$(call timing_libs,$(call session_level,$(1)),$(call session_corner,$(1)))" \
@@ -398,7 +406,7 @@ hold_session = CHECK_LEVEL=$(call session_level,$(1)) CHECK_MODE=$(call session_
 	timeout $(CHECK_TIMEOUT) $(CHECK_STA) -no_splash -threads 1 -exit scripts/hold_report.tcl
 
 # $(1) session folder, $(2) table, $(3) make target, $(4) layout run
-hold_table = tclsh scripts/hold_table.tcl $(1) $(2) "$(4)" $(3)
+hold_table = CHECK_GRADE=$(CHECK_GRADE) tclsh scripts/hold_table.tcl $(1) $(2) "$(4)" $(3)
 
 hold-report: $(CHECKS)/top/netlist.v $(CHECKS)/quad/netlist.v $(TIMING_LIBS)
 	@test -n "$(HOLD_RUN)" || { echo "FAIL HOLD_RUN must name the layout run, such as HOLD_RUN='quad 5, top 15'"; exit 1; }
@@ -408,7 +416,7 @@ hold-report: $(CHECKS)/top/netlist.v $(CHECKS)/quad/netlist.v $(TIMING_LIBS)
 	  test "$$(cat $(CHECKS)/hold/$$session.status 2>/dev/null)" = 0 \
 	  || { echo "FAIL session $$session:"; grep -E '^(FAIL|Error)' $(CHECKS)/hold/$$session.log || tail -3 $(CHECKS)/hold/$$session.log; }; \
 	done
-	$(call hold_table,$(CHECKS)/hold,$(HOLD_TABLE),hold-report,$(HOLD_RUN))
+	$(call hold_table,$(CHECKS)/hold,$(HOLD_TABLE),$(HOLD_TARGET),$(HOLD_RUN))
 
 # Damaged inputs, on a copy of the last hold report's sessions: the quad's
 # func FF session again with tests/cases/hold_report_bad.tcl (a nanosecond of

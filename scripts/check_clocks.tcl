@@ -6,8 +6,9 @@
 #
 # Insertion runs from the clock's port to each sink at the sink's own edge,
 # on late arrivals; skew is the spread of those arrivals over the registers
-# of one clock. Exits 1 on a miss, where a sink has no clock, or where a
-# timed net lacks the parasitics that were read.
+# of one clock. Exits 1 on a miss, where a sink has no clock, where a timed
+# net lacks the parasitics that were read, or where the constraints are not
+# those of the speed grade that CHECK_GRADE names.
 source [file join [file dirname [info script]] check_util.tcl]
 
 set level $::env(CHECK_LEVEL)
@@ -15,10 +16,10 @@ set mode $::env(CHECK_MODE)
 set corner $::env(CHECK_CORNER)
 set spef [expr { [info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : "" }]
 
-# the specification's limits, in ps
+# the specification's limits, in ps; the capture window is the grade's
 set insertion_limit [dict get { quad 350 top 600 flat 600 } $level]
 set skew_limit [dict get { quad 80 top 80 flat 100 } $level]
-set capture_window { 100 430 }
+set capture_window [list [grade_figure capture_insertion_min] [grade_figure capture_insertion_max]]
 
 foreach lib $::env(CHECK_LIBS) {
   read_liberty $lib
@@ -182,7 +183,7 @@ foreach sink $sinks {
   }
 }
 
-set failed 0
+set failed [judge_grade]
 proc judge { ok text } {
   puts "[expr { $ok ? "pass" : "FAIL" }] $text"
   if { !$ok } {
@@ -229,8 +230,11 @@ dict for { clock entries } $by_clock {
 }
 
 # The falling-edge capture flops of the AFE samples keep their insertion in
-# a window at every corner, so their inputs need no hold buffers.
-if { $level eq "quad" && $mode eq "func" } {
+# a window at every corner, so their inputs need no hold buffers. The window
+# counts from the top's qclkN pin, so the flat view is judged too where
+# CHECK_CAPTURE_FLAT is set.
+set capture_flat [expr { [info exists ::env(CHECK_CAPTURE_FLAT)] && $::env(CHECK_CAPTURE_FLAT) ne "" }]
+if { $mode eq "func" && ($level eq "quad" || ($level eq "flat" && $capture_flat)) } {
   lassign $capture_window low high
   set earliest ""
   set latest ""
@@ -249,7 +253,7 @@ if { $level eq "quad" && $mode eq "func" } {
     judge 0 "capture flops: none found"
   } else {
     judge [expr { $earliest >= $low && $latest <= $high }] [format \
-      "capture flops: insertion %.1f (early) to %.1f ps (late) at %d flops, within %d to %d" \
+      "capture flops: insertion %.1f (early) to %.1f ps (late) at %d flops, within %g to %g" \
       $earliest $latest $count $low $high]
   }
 }

@@ -227,3 +227,70 @@ proc unscanned_flops { } {
   close $handle
   return [list $names $unknown]
 }
+
+# The speed grade that the checks are told (CHECK_GRADE, g10 where unset),
+# and its figures from the grade table, read apart from the constraints
+set grade_table_file [file normalize [file join [file dirname [info script]] .. constraints grades.tcl]]
+
+proc check_grade { } {
+  if { [info exists ::env(CHECK_GRADE)] && $::env(CHECK_GRADE) ne "" } {
+    return $::env(CHECK_GRADE)
+  }
+  return g10
+}
+
+proc grade_figure { name } {
+  set table [interp create]
+  set status [catch {
+    $table eval [list set speed_grade [check_grade]]
+    $table eval [list source $::grade_table_file]
+    $table eval [list grade $name]
+  } value]
+  interp delete $table
+  if { $status != 0 } {
+    puts "FAIL grade table: $value"
+    exit 1
+  }
+  return $value
+}
+
+# The constraints read must be the told grade's: they name it, and each
+# clock has the grade's period (aclk twice cclk's). Prints one judged line
+# and returns 1 on a miss.
+proc judge_grade { } {
+  set grade [check_grade]
+  set named [expr { [info exists ::speed_grade] ? $::speed_grade : "none" }]
+  set periods {}
+  set misses {}
+  if { $named ne $grade } {
+    lappend misses "the constraints name grade $named"
+  }
+  # a generated clock has no period until the timer derives it
+  sta::update_generated_clks
+  foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
+    set period [get_property [get_clocks $clock] period]
+    switch -regexp -- $clock {
+      {^qclk[0-3]?$} { set expected [grade_figure qclk_period] }
+      {^cclk$} { set expected [grade_figure cclk_period] }
+      {^aclk$} { set expected [expr { 2 * [grade_figure cclk_period] }] }
+      {^mclk$} { set expected [grade_figure mclk_period] }
+      {^tclk$} { set expected [grade_figure tclk_period] }
+      default { set expected "" }
+    }
+    if { $expected eq "" } {
+      lappend misses "$clock has no period in the grade table"
+    } elseif { abs($period - $expected) > 0.01 } {
+      lappend misses [format "%s at %g ps where the grade has %g ps" $clock $period $expected]
+    }
+    lappend periods [format "%s %g" $clock $period]
+  }
+  if { [llength $periods] == 0 } {
+    lappend misses "no clock"
+  }
+  if { [llength $misses] > 0 } {
+    puts "FAIL constraints read for grade $grade: [join $misses {, }]"
+    return 1
+  }
+  puts "pass constraints of grade $grade: [join $periods {, }] ps"
+  return 0
+}

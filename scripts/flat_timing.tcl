@@ -1,21 +1,29 @@
 # Flat timing of the top with every quad copy in place, in one mode and
 # corner: the netlists of both levels (CHECK_NETLISTS, the top's first) and
 # their SPEF, the quad's under each u_quadN. Setup is judged at SS, hold at
-# every corner. Exits 1 on a miss, when nothing is timed, or when a timed net
-# has no parasitics.
+# every corner. Exits 1 on a miss, when nothing is timed, when a timed net
+# has no parasitics, or when the constraints are not those of the speed
+# grade that CHECK_GRADE names. A miss names the clock that captures its
+# worst path and that clock's period.
 source [file join [file dirname [info script]] flat_view.tcl]
 
 puts "flat $mode $corner: [join $::env(CHECK_NETLISTS) {, }]"
 puts "  $view"
+set failed [judge_grade]
 
-# worst slack of the paths that the arguments select, "" where none
-proc worst { args } {
-  return [lindex [worst_path {*}$args] 0]
+# the clock that captures a path, and its period
+proc captured_by { path } {
+  set clock [get_property $path endpoint_clock]
+  if { $clock in { "" NULL } } {
+    return ""
+  }
+  return [format ", captured by %s at %g ps" [get_name $clock] [get_property $clock period]]
 }
 
-set failed 0
-# one line: judged lines start with pass or FAIL
-proc show { what check slack judged } {
+# one line: judged lines start with pass or FAIL; found is the worst slack
+# and its path, as worst_path gives them
+proc show { what check found judged } {
+  lassign $found slack path
   if { $slack eq "" } {
     puts [format "     %-5s %-26s no paths" $check $what]
     return
@@ -27,7 +35,11 @@ proc show { what check slack judged } {
       incr ::failed
     }
   }
-  puts [format "%s %-5s %-26s %9.1f ps" $mark $check $what $slack]
+  set line [format "%s %-5s %-26s %9.1f ps" $mark $check $what $slack]
+  if { $mark eq "FAIL" } {
+    append line [captured_by $path]
+  }
+  puts $line
 }
 
 # groups of their own
@@ -48,8 +60,8 @@ foreach name { aclk cclk } {
 
 foreach { check delay } { setup max hold min } {
   set judged [expr { $check eq "hold" || $corner eq "SS" }]
-  set all [worst -path_delay $delay]
-  if { $all eq "" } {
+  set all [worst_path -path_delay $delay]
+  if { $all eq {} } {
     puts "FAIL $check: no path timed"
     incr failed
     continue
@@ -58,7 +70,7 @@ foreach { check delay } { setup max hold min } {
   set path [lindex [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] 0]
   puts "       worst from [get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]]"
   foreach { name selection } $groups {
-    show $name $check [worst -path_delay $delay {*}$selection] $judged
+    show $name $check [worst_path -path_delay $delay {*}$selection] $judged
   }
 }
 

@@ -1,6 +1,7 @@
 # Hold of one level (CHECK_LEVEL quad, top or flat) in one mode and corner,
 # on the final netlists with extracted parasitics, written to CHECK_RESULT
-# for scripts/hold_table.tcl. Exits 1 when the view can't be timed.
+# for scripts/hold_table.tcl. Exits 1 when the view can't be timed, or when
+# the constraints are not those of the speed grade that CHECK_GRADE names.
 set level $::env(CHECK_LEVEL)
 set mode $::env(CHECK_MODE)
 set corner $::env(CHECK_CORNER)
@@ -11,6 +12,9 @@ if { ![info exists ::env(CHECK_SPEF)] || $::env(CHECK_SPEF) eq "" } {
   exit 1
 }
 source [file join [file dirname [info script]] timing_view.tcl]
+if { [judge_grade] > 0 } {
+  exit 1
+}
 
 # unused spares again, after the edits
 set spares [unused_spares]
