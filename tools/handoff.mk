@@ -21,17 +21,25 @@ handoff_files = $(addprefix $(call handoff_base,$(1)),.gds .lef .v \
 	$(HANDOFF)/$(1)/grades.tcl
 
 # released layout of each level: DEF, GDS, the step that made them, and
-# the sign-off configuration whose extraction the SPEF is
-handoff_def_quad    := $(BUILD)/quad/final.def
-handoff_gds_quad    := $(BUILD)/quad/final.gds
-handoff_made_quad   := $(call stamp,quad,final).done
-handoff_config_quad := vborx_quad
-handoff_def_top     := $(ECO_DIR)/final.def
-handoff_gds_top     := $(ECO_DIR)/final.gds
-handoff_made_top    := $(call eco_stamp,gds).done $(call eco_stamp,release_1_3).done
-handoff_config_top  := vborx_eco
-handoff_lefs_quad   := $(picture_lefs)
-handoff_lefs_top    := $(picture_lefs) $(QUAD_ABSTRACT)/vborx_quad.lef
+# the sign-off folder whose extraction the SPEF is; the quad's abstract as
+# the top was built on it, the routed top's constraints and each level's
+# constraint files (% for the mode). The 1.1 GHz grade's hand-off
+# (mk/g11_handoff.mk) sets these on a second make's command line.
+handoff_def_quad     := $(BUILD)/quad/final.def
+handoff_gds_quad     := $(BUILD)/quad/final.gds
+handoff_made_quad    := $(call stamp,quad,final).done
+handoff_signoff_quad := $(BUILD)/signoff/vborx_quad
+handoff_def_top      := $(ECO_DIR)/final.def
+handoff_gds_top      := $(ECO_DIR)/final.gds
+handoff_made_top     := $(call eco_stamp,gds).done $(call eco_stamp,release_1_3).done
+handoff_signoff_top  := $(BUILD)/signoff/vborx_eco
+handoff_quad_views   := $(QUAD_ABSTRACT)
+handoff_top_sdc      := $(call results,top)/6_final.sdc
+handoff_top_sdc_made := $(call stamp,top,final).done
+handoff_sdc_quad     := constraints/vborx_quad_%.sdc
+handoff_sdc_top      := constraints/vborx_%.sdc
+handoff_lefs_quad    := $(picture_lefs)
+handoff_lefs_top     := $(picture_lefs) $(handoff_quad_views)/vborx_quad.lef
 
 .PHONY: handoff handoff-quad handoff-top
 handoff: handoff-quad handoff-top
@@ -54,13 +62,13 @@ $(call handoff_base,$(1)).v: $(handoff_made_$(1)) scripts/handoff_netlist.tcl
 # A set older than the layout belongs to another build, so it is refused.
 $(call handoff_base,$(1))_%.spef: $(handoff_made_$(1))
 	@mkdir -p $$(@D)
-	@spef=$(BUILD)/signoff/$(handoff_config_$(1))/parasitics/$$*.spef; \
+	@spef=$(handoff_signoff_$(1))/parasitics/$$*.spef; \
 	  test -f $$$$spef || { echo "no $$$$spef: make signoff extracts it"; exit 1; }; \
 	  test $$$$spef -nt $(handoff_def_$(1)) || { echo "$$$$spef is older than the layout"; exit 1; }; \
 	  echo "cp $$$$spef $$@"; cp $$$$spef $$@
 
 # the constraint files read the grade table from their own folder
-$(call handoff_base,$(1))_%.sdc: constraints/$(handoff_design_$(1))_%.sdc $(HANDOFF)/$(1)/grades.tcl
+$(call handoff_base,$(1))_%.sdc: $(handoff_sdc_$(1)) $(HANDOFF)/$(1)/grades.tcl
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
@@ -72,7 +80,7 @@ endef
 $(foreach level,quad top,$(eval $(call handoff_level,$(level))))
 
 # quad: the abstract that the top was built on
-$(addprefix $(HANDOFF)/quad/vborx_quad,.lef _slow.lib _typical.lib _fast.lib): $(HANDOFF)/quad/%: $(QUAD_ABSTRACT)/%
+$(addprefix $(HANDOFF)/quad/vborx_quad,.lef _slow.lib _typical.lib _fast.lib): $(HANDOFF)/quad/%: $(handoff_quad_views)/%
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -82,21 +90,21 @@ $(addprefix $(HANDOFF)/quad/vborx_quad,.lef _slow.lib _typical.lib _fast.lib): $
 # away from the layout's.
 # The flow never loads the top at the typical corner, so its libraries are
 # named here, with the quad's typical view.
-$(HANDOFF_WORK)/top/6_final_abstract.sdc: $(call stamp,top,final).done
+$(HANDOFF_WORK)/top/6_final_abstract.sdc: $(handoff_top_sdc_made)
 	@mkdir -p $(@D)
-	grep -v '^set_driving_cell' $(call results,top)/6_final.sdc > $@
+	grep -v '^set_driving_cell' $(handoff_top_sdc) > $@
 
 top_typical_libs = $$(TC_NLDM_LIB_FILES) $$(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
-	$(QUAD_ABSTRACT)/vborx_quad_typical.lib
+	$(handoff_quad_views)/vborx_quad_typical.lib
 
 handoff_corner = $(if $(filter slow,$(1)),SS,$(if $(filter typical,$(1)),TT,FF))
 
 $(HANDOFF)/top/vborx_%.lib: $(HANDOFF_WORK)/top/6_final_abstract.sdc scripts/handoff_views.tcl $(handoff_made_top) \
-		$(QUAD_ABSTRACT)/vborx_quad_%.lib $(addprefix $(call handoff_base,top)_,SS.spef TT.spef FF.spef)
+		$(handoff_quad_views)/vborx_quad_%.lib $(addprefix $(call handoff_base,top)_,SS.spef TT.spef FF.spef)
 	@mkdir -p $(@D)
 	VIEW_LEFS="$(handoff_lefs_top)" VIEW_DEF=$(handoff_def_top) VIEW_SDC=$< VIEW_DIR=$(@D) \
 	  VIEW_SPEF=$(call handoff_base,top)_$(call handoff_corner,$*).spef \
-	  $(call orfs,top) WORK_HOME=$(HANDOFF_WORK)/top CORNERS=$* \
+	  $(call orfs,top) WORK_HOME=$(HANDOFF_WORK)/top QUAD_ABSTRACT=$(handoff_quad_views) CORNERS=$* \
 	  $(if $(filter typical,$*),'TYPICAL_LIB_FILES=$(top_typical_libs)') \
 	  run RUN_SCRIPT=$(CURDIR)/scripts/handoff_views.tcl RUN_LOG_NAME_STEM=handoff_$*
 
