@@ -9,7 +9,7 @@ include mk/signoff.mk
 include tools/four_state.mk
 include mk/eco.mk tools/eco.mk tools/eco_route.mk mk/eco_route.mk
 include mk/g11.mk mk/g11_checks.mk
-include tools/handoff.mk mk/handoff.mk
+include tools/handoff.mk mk/handoff.mk mk/g11_handoff.mk
 
 .DEFAULT_GOAL := place
 

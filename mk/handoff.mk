@@ -59,6 +59,9 @@ handoff_logs = $(1)/logs/asap7/top/base
 handoff_release_check = python3 scripts/check_handoff_release.py --name $(1) --def $(handoff_def_$(2)) --gds $(handoff_gds_$(2)) \
 	$(if $(3),--logs $(3))
 
+# the proof of the hand-off netlists, which the grade's hand-off replaces
+handoff_netlist_proof := handoff-netlist-proof
+
 handoff-release: $(call handoff_files,quad) $(call handoff_files,top)
 	@mkdir -p $(HANDOFF_CHECKS)
 	@status=0; \
@@ -66,7 +69,7 @@ handoff-release: $(call handoff_files,quad) $(call handoff_files,top)
 	$(call handoff_release_check,$(call handoff_base,top),top,$(call handoff_logs,$(HANDOFF_WORK)/top)) \
 	  > $(HANDOFF_CHECKS)/release_top.log 2>&1 || status=1; \
 	cat $(HANDOFF_CHECKS)/release_quad.log $(HANDOFF_CHECKS)/release_top.log; \
-	$(MAKE) --no-print-directory handoff-netlist-proof || status=1; \
+	$(MAKE) --no-print-directory $(handoff_netlist_proof) || status=1; \
 	exit $$status
 
 # release 1.2's top views, each of which must fail
