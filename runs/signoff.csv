@@ -39,6 +39,26 @@ vborx_eco,setup_slack_ns,0.017991
 vborx_eco,synth_cells,15626
 vborx_eco,timed_endpoints,26122
 vborx_eco,wire_length_um,352985
+vborx_g11,bench_bpp3_pixels_per_cycle,1.8769
+vborx_g11,bench_bpp5_pixels_per_cycle,1.5875
+vborx_g11,bench_cycles,15864
+vborx_g11,bench_lowrate_pixels_per_cycle,0.4499
+vborx_g11,bench_pixels_per_cycle,1.8827
+vborx_g11,bench_steady_end_ns,15519
+vborx_g11,bench_steady_start_ns,3519
+vborx_g11,cell_area_um2,4073.11
+vborx_g11,core_area_um2,29397.7
+vborx_g11,die_area_um2,30257.6
+vborx_g11,excepted_endpoints,2588
+vborx_g11,exceptions,18
+vborx_g11,hold_slack_ns,0.002587
+vborx_g11,max_delays_ns,0.909
+vborx_g11,period_ns,0.909
+vborx_g11,power_mw,232.929
+vborx_g11,setup_slack_ns,0.077148
+vborx_g11,synth_cells,15668
+vborx_g11,timed_endpoints,26131
+vborx_g11,wire_length_um,353236
 vborx_quad,bench_bpp3_pixels_per_cycle,1.8768
 vborx_quad,bench_bpp5_pixels_per_cycle,1.5876
 vborx_quad,bench_cycles,14410
@@ -59,3 +79,23 @@ vborx_quad,setup_slack_ns,0.096294
 vborx_quad,synth_cells,9374
 vborx_quad,timed_endpoints,10331
 vborx_quad,wire_length_um,32209.5
+vborx_quad_g11,bench_bpp3_pixels_per_cycle,1.8769
+vborx_quad_g11,bench_bpp5_pixels_per_cycle,1.5875
+vborx_quad_g11,bench_cycles,15864
+vborx_quad_g11,bench_lowrate_pixels_per_cycle,0.4499
+vborx_quad_g11,bench_pixels_per_cycle,1.8827
+vborx_quad_g11,bench_steady_end_ns,15519
+vborx_quad_g11,bench_steady_start_ns,3519
+vborx_quad_g11,cell_area_um2,1563.81
+vborx_quad_g11,core_area_um2,2762.44
+vborx_quad_g11,die_area_um2,2997.01
+vborx_quad_g11,excepted_endpoints,60
+vborx_quad_g11,exceptions,11
+vborx_quad_g11,hold_slack_ns,0.007518
+vborx_quad_g11,max_delays_ns,0.3
+vborx_quad_g11,period_ns,0.909
+vborx_quad_g11,power_mw,4.66329
+vborx_quad_g11,setup_slack_ns,0.053717
+vborx_quad_g11,synth_cells,8994
+vborx_quad_g11,timed_endpoints,10331
+vborx_quad_g11,wire_length_um,31882.4
