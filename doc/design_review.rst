@@ -10,8 +10,9 @@ run that covers it. Bench runs are named by their ``+test=`` argument. The
 changes to test mode and the scan clock made during hold closure were
 reviewed the same way (T1 to T4), and so was the plan for spare cells and
 the metal-only change of release 1.3 (E1 to E5), the plan for the
-functional closure of release 1.4 (F1 to F5), and the plan for the 1.1 GHz
-speed grade (G1 to G5).
+functional closure of release 1.4 (F1 to F5), the plan for the 1.1 GHz
+speed grade (G1 to G5), and the grade's trial as landed in release 1.5,
+before its layout (H1 to H7).
 
 .. list-table::
    :header-rows: 1
@@ -368,3 +369,79 @@ speed grade (G1 to G5).
        with open rows records its ``--release`` result, and the README says
        that it is not signed off.
      - the release record of 1.5 (runs/release_1_5.rst)
+   * - H1
+     - The read address loses 74 ps to the read clocks' taps above the
+       tree's leaves (+66.6 ps routed), while its same-edge hold at FF read
+       only +11.6 ps with ideal clocks, and the tap depth was chosen from
+       neither figure.
+     - costs the grade's setup or hold
+     - The tap depth is chosen from both figures at SS and FF. It stays at
+       one level below the ``cclk`` root: the read clock arrives after the
+       launching register at FF and before it at SS, and a deeper tap would
+       take the hold at FF to nothing for setup that is met.
+     - the closure run: read address +86.5 ps setup at SS and +18.1 ps hold
+       at FF, propagated clocks (runs/g11_closure.rst)
+   * - H2
+     - The top's routed shift repair put 139 hold buffers in (release 1.2:
+       44), worst at the LOCKN input synchronizer, with no cause found.
+     - costs area and hold margin
+     - The scan trunk is aimed from the grade's own routed excess (``aclk``
+       6 ps, ``mclk`` 15 ps, where the 1.0 GHz part aims ``aclk`` 40 ps),
+       and its tolerance is half the delay step measured on the grade's
+       legs (15 ps), where 12 ps put the ``cclk`` leg 17 ps late.
+     - ``make g11-top-clock-excess`` on the first pass, and the hold
+       buffers by stage of each run: 139 to 2 at the routed shift repair
+       (runs/g11_closure.rst)
+   * - H3
+     - The top's final utilization is 51.00%, on the band's floor, its
+       spare grid fell from 32 groups to 27 unseen, and the placed check
+       carries the 1.0 GHz growth of 3.2% where the grade grew 1.0%.
+     - wrong result in the floorplan check
+     - The top's dense spare pitch is 8 um (30 groups, 1.02%), the quads
+       are six sites wider (2,997 um2, under the locked 3,000) with the
+       top's pins held, and the grade's placed check uses its own growth
+       (1.3%). No cell was added for the figure.
+     - the floorplan check on the closure run: top 51.46%, quad 57.21%
+       (runs/g11_closure.rst)
+   * - H4
+     - The top's pins were held to release 1.2's by a one-off comparison,
+       and the pin script moves 445 of them with the quad's width.
+     - breaks the chip floorplan's reuse
+     - The grade's floorplan puts every pin at release 1.2's place from a
+       committed pin table, and a committed check compares every pin's
+       name, layer, shape, place and status with it.
+     - ``make check-pins`` in ``g11-check-top`` and ``g11-top-final``,
+       ``make check-pins-bad`` (a pin moved by 0.054 um, one on another
+       layer, one left PLACED, an unread statement), and the hand-off's
+       LEF comparison with the 1.0 GHz top's LEF
+   * - H5
+     - The ``marker`` fix of release 1.5 moved the extra markers earlier,
+       so no run draws a flush that passes over some lanes' copy of the
+       next block's marker, which the specification allows.
+     - gap in the bench
+     - The bench is locked for the grade, so the README lists the gap as a
+       weakness.
+     - none; listed in the README
+   * - H6
+     - The project's checks read the 1.0 GHz constraint files and capture
+       window, so flat timing on the grade's layouts times ``qclk``,
+       ``cclk`` and the crossing bounds at 1000 ps and the capture check
+       passes an insertion of 385 to 430 ps.
+     - wrong result in the checks
+     - The checks take the grade's constraint files and capture window from
+       the grade table, judge the capture window flat from the top's
+       ``qclk`` pins, and fail a session whose constraints are not the
+       grade's.
+     - ``make g11-checks``, and ``make g11-checks-bad`` with a capture
+       insertion between the two ceilings and a path that passes at
+       1000 ps and misses at 909 ps, each failing only at the grade; on the
+       first pass it found the flat ``scan_in[0]`` miss (runs/g11_closure.rst)
+   * - H7
+     - The specification's grade section compares the quad's FF insertion
+       with the capture window's floor, while the floor binds at SS and the
+       limit that moved is the ceiling (385.2 ps against flat insertions up
+       to 338 ps at SS on release 1.2's layout).
+     - misleading specification
+     - The specification names the ceiling as the grade's binding limit.
+     - the flat capture insertion at SS, TT and FF against both ends in
+       runs/g11_closure.rst (first pass: 323.3 to 376.3 ps at SS)

@@ -572,3 +572,94 @@ tops. Hold slack and hold buffers per level, corner and mode are tabulated in
 :doc:`hold_closure`. Two items stay open: three figures of the views against
 flat timing (above), and 1 track of global-route overflow at the top, which
 detailed routing cleared without a violation.
+
+The 1.1 GHz grade
+-----------------
+
+The 1.1 GHz grade is the same block with ``qclk0`` to ``qclk3`` and ``cclk``
+at 0.909 ns. It keeps the 1.0 GHz part's outline (101.142 by 299.16 um),
+ports and pins, so a chip floorplan takes either grade in the same place.
+Its quads are six sites wider (47.034 by 63.72 um, 2,997 um2), inside the
+top, which changes nothing at the top's pins. ``make g11-handoff`` writes its
+views into ``build/g11/handoff/quad`` and ``build/g11/handoff/top`` under the
+same file names as ``make handoff``. The grade has no metal-only change, so
+both levels come from its own routed quad and top and from sign-off's
+extraction of ``vborx_quad_g11`` and ``vborx_g11``. The constraint files are
+the grade's own, copied under the 1.0 GHz names, and each reads the grade
+table beside it with ``speed_grade`` set to ``g11``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 16 44
+
+   * - port
+     - period
+     - duty cycle at the pin
+     - the chip must
+   * - ``qclk0`` to ``qclk3``
+     - 0.909 ns (1.1 GHz) and slower, lane rate / 4
+     - 45 to 55%
+     - bring each quad's receive clock with its samples, as for the 1.0 GHz
+       part
+   * - ``cclk``
+     - 0.909 ns
+     - 45 to 55%
+     - bring the system clock
+   * - ``aclk``
+     - 1.818 ns
+     - not critical
+     - bring ``cclk`` divided by two, each rising edge aligned with a rising
+       edge of ``cclk`` at the block's pins
+   * - ``mclk``
+     - 1.25 ns
+     - not critical
+     - as for the 1.0 GHz part
+   * - ``tclk``
+     - 10 ns
+     - 50% (timed)
+     - as for the 1.0 GHz part
+
+The sample capture flops and the SRAM write ports still take the falling
+edge of ``qclk``, so the duty-cycle range matters as before. At 0.909 ns it
+moves the falling edge by 45.5 ps either way, and the capture window of the
+flat insertion is 100 to 385 ps ("Speed grade at 1.1 GHz" in the
+specification).
+
+In the grade each SRAM reads on the rising edge of ``cclk``, where the
+1.0 GHz part reads on the falling edge. The read slice gives the SRAM the
+next value of its read pointer and read enable, so the SRAM reads at the
+edge at which those registers load, and no port's latency changes ("Read
+data at 0.909 ns" in the specification). The pins see no difference. A
+memory that replaces ``fakeregfile_64x64`` must take address and enable on
+the rising edge of its read clock, with a hold check on that same edge.
+
+The grade top's LEF gives every pin the same name, direction, layers and
+shapes in the same places as the 1.0 GHz top's (860 pins), which ``make
+g11-handoff-checks`` compares pin by pin, and the top's floorplan puts them
+at release 1.2's places from the pin table whatever the quad's width
+(``make check-pins``). The quad's LEF differs in its width only.
+
+.. list-table:: power on the run ``test=bpp5``, function, at sign-off's power corner (mW)
+   :header-rows: 1
+
+   * - level
+     - 1.0 GHz part, total
+     - 1.0 GHz part, leakage
+     - 1.1 GHz grade, total
+     - 1.1 GHz grade, leakage
+   * - quad
+     - 4.192
+     - 0.0035
+     - 4.663
+     - 0.0044
+   * - top (quads and SRAMs included)
+     - 219.6
+     - 2.593
+     - 232.9
+     - 2.590
+
+The 1.0 GHz figures come from ``make signoff`` on a clean clone of commit
+``7b1afde`` (``vborx_quad`` and ``vborx_eco``), the grade's from ``make
+g11-signoff`` at commit ``7c2134a`` (runs/g11_closure.rst). The SRAMs'
+share (206.9 and 219.5 mW) rests on the kit's typical view alone, so it is
+an estimate, and glitch power is left out.

@@ -1373,11 +1373,17 @@ of about 20 ps, and 5% OCV on the tree:
 - hold, the next cycle's earliest data: ``454.5 + 1.05 I + 60 + 20 <= 909 +
   30``, so ``I <= 385.2``.
 
-At 1.0 ns the same terms give 53 to 428 ps. The capture flops' insertion on
-release 1.2's quad is 116 to 255 ps at every corner (``make check-clocks``),
-which lies inside the grade's window, 15.5 ps above its floor. The grade's
-tree must therefore hold ``I`` between about 100 and 385 ps at every corner,
-and it has far less room below than the 1.0 GHz part's 100 ps floor gave.
+At 1.0 ns the same terms give 53 to 428 ps, so the grade moves the ceiling
+by 43 ps and leaves the floor where it was. The ceiling is the grade's
+binding limit. ``I`` is largest at SS, where the flat insertion from the
+top's ``qclk`` pins reached about 338 ps on release 1.2's layout, and the
+floor only matters at FF, where ``I`` is smallest and still well above
+100 ps. On the grade's first full pass the flat insertion was 323 to 376 ps
+at SS, 9 ps under the ceiling, 224 to 262 ps at TT and 171 to 200 ps at FF
+(runs/g11_closure.rst). The grade's tree must hold ``I`` between 100 and
+385 ps at every corner, and a deeper tree in the quads or at the top eats
+into the ceiling first. ``make g11-checks`` judges the window flat at every
+corner.
 
 Crossings
 ~~~~~~~~~

@@ -519,6 +519,28 @@ field was not measured.
      - 304 and 378
      - 1.43% and 0.76%
      - `<g11_place.rst>`_
+   * - 1.1 GHz grade, first full pass (commit ``7b1afde``)
+     - sign-off, both levels
+     - quad +58.1, top +68.1
+     - 0
+     - quad +4.0, top +3.9
+     - 0
+     - 0
+     - 2,976 (1,562) and 30,258 (4,036)
+     - 304 and 378
+     - 1.43% and 0.76%
+     - `<g11_closure.rst>`_
+   * - 1.1 GHz grade, closure run (commit ``7c2134a``)
+     - sign-off, both levels
+     - quad +53.7, top +77.1
+     - 0
+     - quad +7.5, top +2.6
+     - 0
+     - 0
+     - 2,997 (1,564) and 30,258 (4,073)
+     - 303 and 237
+     - 1.42% and 0.47%
+     - `<g11_closure.rst>`_
 
 Quad 1 is the first routed quad, quad 2 the one with port buffers and the
 shift-mode hold repair and ECO. Tops 1 to 3 failed or overflowed in global
@@ -577,3 +599,8 @@ at SS in function, and hold is what the routed repairs left, not the worst
 of all corners. The first run's quad was 0.324 um wider, and only the figures
 that its record kept are given. The grade run is the one on committed
 files, at the 1.0 GHz outline.
+
+The grade's first full pass and closure run are recorded in "1.1 GHz grade:
+first full pass and closure". Both ran sign-off on both grade levels, the
+closure run also every project check on the grade's layouts, and its top
+picture is g11_top_routed.png.

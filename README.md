@@ -17,24 +17,21 @@ the west edge beside the input strip, each quad's SRAMs east of it in
 back-to-back columns, the receive core along the east edge, clock nets
 drawn.
 
-**Both levels are signed off, as release 1.5, and the 1.1 GHz grade's
-trial is done.** One `make signoff` on a clean checkout of commit `6bea492`
-rebuilt release 1.2's quad and top and release 1.3's metal-only change on
-that top from the table-driven constraint files, matched the changed top to
-release 1.3's checksums, and gave SIGNOFF PASS for the quad, the 1.2 top and
-the ECO'd top with the changed bench; every check of the project's own
-passed on both tops, and `signoff run --release` then passed for all three
-configurations ([runs/release_1_5.rst](runs/release_1_5.rst)). Release 1.5 changes no layout and no RTL of the 1.0 GHz part. Its
-bench takes its lane-rate ceiling from `cclk`, so that it runs any part's
-clocks (at 1.0 ns every run draws what it drew before, or differs only by a
-new test), closes the five weaknesses that release 1.4 listed, and passes at
-seeds 1 to 24 on releases 1.2 and 1.3 and on the grade
-([runs/regression_1_5.rst](runs/regression_1_5.rst)). The grade is a patch
-of its own on release 1.3's RTL with constraints, sign-off configurations
-and a layout folder of its own (below). The bench, its patch for release
-1.3 and the reference model are now locked for the grade's layout and
-closure, which follow as release 1.6. Two items stay open in
-`signoff/pending` (below).
+**Release 1.5 is the signed-off release. The 1.1 GHz grade has had its
+first full pass and its closure at both levels, and is not yet released
+(release 1.6 follows).** Release 1.5 (commit `6bea492`) was signed off by
+one `make signoff` on a clean checkout: SIGNOFF PASS for the quad, the 1.2
+top and the ECO'd top, every check of the project's own passing on both
+tops, and `signoff run --release` passing for all three configurations
+([runs/release_1_5.rst](runs/release_1_5.rst)). The same `make signoff` on a
+clean clone of commit `7b1afde` (release 1.5's sources) passed again on this
+build machine: SIGNOFF PASS for the quad (27 passed), the 1.2 top (29) and
+the ECO'd top (30), and every project check. Release 1.5 changes no layout
+and no RTL of the 1.0 GHz part. The grade is a patch of its own on release
+1.3's RTL with constraints, sign-off configurations and a layout folder of
+its own (below). The bench, its patch for release 1.3 and the reference
+model are locked, and the grade is judged by that bench. Three items
+stay open in `signoff/pending` (below).
 
 ## Releases
 
@@ -55,46 +52,37 @@ commits add only records and documents.
 The grade runs `qclk` and `cclk` at 0.909 ns (4.4 Gbps a lane), `aclk` at
 1.818 ns, `mclk` and `tclk` as before, with every other target the 1.0 GHz
 part's ("Speed grade at 1.1 GHz" in the [specification](doc/specification.rst)).
-This release holds its trial, the part that settles the grade's
-microarchitecture while RTL and bench changes are cheap:
+Its RTL is release 1.3's with `g11/rtl.patch`, which moves each SRAM's read
+port to the rising edge of `cclk` and feeds it the read slice's next address
+and enable, so the read data has a whole cycle and no latency changes. Its
+constraints are files of their own, read from the same grade table as the
+1.0 GHz files, with every crossing and asynchronous bound at 909 ps and the
+quad's budgets derived again ([port budgets](doc/budgets.rst)). Its
+configurations `vborx_quad_g11` and `vborx_g11` include the locked limits
+unchanged and hold `max_delays_ns` to at most 0.909.
 
-- Its RTL is release 1.3's with `g11/rtl.patch`, which moves each SRAM's
-  read port to the rising edge of `cclk` and feeds it the read slice's next
-  address and enable. The read data then has a whole cycle where at
-  0.909 ns its half cycle would have missed by 3 to 41 ps, and no latency
-  changes. `make g11-prove` proves the grade's slice equal to release
-  1.3's one register ahead at its read port; the step through the SRAM
-  itself is not proved (the unit proof ends undecided).
-- Its constraints are files of their own, read from the same grade table
-  as the 1.0 GHz files, with every crossing and asynchronous bound at
-  909 ps and the quad's budgets derived again ([port budgets](doc/budgets.rst)).
-- Its configurations `vborx_quad_g11` and `vborx_g11` include the locked
-  limits unchanged, take the grade's periods from the design files that
-  `make g11-source` writes, and hold `max_delays_ns` to at most 0.909.
-  In the release run sign-off's lock, design, bench, coverage and mutant
-  checks pass on both (`make g11-trial`): some run applies each of the
-  grade's periods (`qclk` at 0.909 and 0.91 ns), lines and branches are
-  covered at 99.3% and 99.0% in the quad and 99.1% and 98.3% at the top,
-  and the mutants are caught at 100% and 100% at both levels (30 of 30 and
-  20 of 20). The two mutants that had survived the grade's first draw now
-  have tests.
-- Both levels were synthesized and placed at 0.909 ns in the 1.0 GHz
-  outlines and pins, with scan, clock gates, OCV and the grade's
-  uncertainties ([runs/g11_place.rst](runs/g11_place.rst)). The quad's
-  netlist is 1,270.6 um2, under release 1.2's 1,310.1, and the quad keeps
-  its 2,976 um2 outline. Placed setup at SS is inside 5% of the period at
-  both levels for every class but the AFE inputs, which are timed from the
-  clock pin and read -93.1 ps in the quad and -105.0 ps at the top with
-  ideal clocks; they pass once a tree is there (+151.3 ps on the routed
-  quad, +213.7 ps at the top with the clocks propagated). A trial route of
-  both levels met setup (quad +41.3 ps, top +66.6 ps, the flow's own
-  figures) with no routing violation.
+Both levels are laid out to GDS from committed files by `make g11-signoff`
+([runs/g11_closure.rst](runs/g11_closure.rst)). The closure run, at commit
+`7c2134a` without the release bars, gave SIGNOFF PASS for `vborx_quad_g11`
+(27 passed) and `vborx_g11` (29 passed), the quad and the top proved equal
+to the grade's RTL and the bench passing on their netlists, and every
+project check passing on the grade's own layouts with the grade's
+constraint files and capture window: scan shift through all 24 chains, no
+unknown control output after reset, hold and SLVT shares, insertion and
+skew, flat timing in both modes at SS, TT and FF, the hold report
+([doc/hold_closure_g11.rst](doc/hold_closure_g11.rst)) and the floorplan
+check. The closure changed the grade's layout settings only, each from a
+measured cause: the top's spare grid back to 1.02% of its cells, the scan
+trunk aimed from the grade's own routed excess and with a tolerance of half
+its measured delay step (the routed shift repair fell from 139 hold buffers
+to 2), and the quads six sites wider (2,997 um2) with the top's 860 pins
+held at release 1.2's places by a committed pin table and check, which took
+the top's utilization from 51.00% to 51.46%. The grade's hand-off views are
+made by `make g11-handoff` and pass their checks but the view timing of
+scan shift (below). The grade's figures are in its column of the targets
+table.
 
-What follows in release 1.6: the grade's layout and closure to sign-off at
-both levels, on the bench as it now stands. Open for it: the top's final
-utilization in the trial is 51.00%, on the band's floor; the scan trunk's
-aim from the grade's own routed excess; hold into the SRAMs' read address
-pins on the same edge; the read clocks' tap depth.
+<img src="runs/g11_top_routed.png" width="150" alt="routed top of the 1.1 GHz grade">
 
 ## Targets and results
 
@@ -108,35 +96,40 @@ coverage and mutants, which follow the bench, came out as in the release
 runs of 1.3 and 1.4. Top figures are the ECO'd top's; the quad and the base
 layers are release 1.2's ([runs/release_1_2.rst](runs/release_1_2.rst)).
 SRAM timing and power rest on the kit's typical-only view with a 10% derate,
-so those figures are estimates. The 1.1 GHz grade's figures are above.
+so those figures are estimates. The last column is the 1.1 GHz grade's, from
+`make g11-signoff` at commit `7c2134a` (sign-off without the release bars,
+and the project's checks on the grade's layouts, runs/g11_closure.rst); its
+sample capture window is 100 to 385 ps.
 
-| target | specification | measured | run |
-|---|---|---|---|
-| pixels a cycle, sustained | at least 1.6 (the requirements' figure, for 16 lanes at 4.0 Gbps) | 1.88 (20 lanes, 3.8 Gbps, 4-byte mode) | bench `workload`, sign-off goal |
-| cells | about 112,000 (24,000 a quad), an estimate that the first synthesis corrected to about 55,000 | 53,307 synthesized (9,374 a quad, 15,811 at the top); 70,164 standard cells after layout (10,745 a quad), spares included | sign-off size; `make check-cell-share` |
-| die area | quad at most 3,000 um2, top at most 30,700 um2 | 2,976 um2 and 30,258 um2 | sign-off goals |
-| utilization, final layout | 58% quad, 52% top, within a point | 58.68% and 51.82% (spares included) | floorplan check |
-| metal-only change | no cell added, moved or resized; only the patch's nets rerouted | 0 cells added, removed, resized or moved; 141 nets rerouted, all the patch's; 30,960 other nets identical | sign-off frozen, the ECO's route check |
-| spare cells | about 1% of each level's cell area | quad 14.0 um2 (0.90%), top 44.8 um2 (1.08%); leakage 12.4 nW a quad and 39.8 nW at the top (TT); 90 of the top's 480 in use after release 1.3 | spares stage, sign-off power |
-| setup, both modes, SS | met | quad +99.7 ps; top +18.0 ps through the patch (release 1.2's top: +42.5 ps) | sign-off slack |
-| hold, both modes, SS TT FF | met | quad +9.0 ps, top +1.0 ps (FF, scan shift, frame-memory inputs) | sign-off slack |
-| setup and hold, flat across the hierarchy | met | setup +18.0 ps, hold +1.8 ps | `make check-flat-timing` |
-| hold buffers | under 8% of cell area a quad, 10% at the top | quad 1.39% (298), top 0.59% (299); needed by no mode 0 and 3 | `make check-cell-share`, `doc/hold_closure.rst` |
-| insertion | 350 ps in a quad, 600 ps pin to any sink | quad 255 ps; flat 339 ps in function and 467 ps in scan shift (SS) | `make check-clocks` |
-| skew | 80 ps a level, 100 ps flat | quad 23 ps, top 55 ps in shift; flat 26 ps in function, 95 ps in shift (SS) | `make check-clocks` |
-| sample capture insertion | 100 to 430 ps at every corner | 116 to 255 ps | `make check-clocks` |
-| SLVT share | at most 32% of cells | quad 0.1%, top 2.7% | `make check-cell-share` |
-| static IR drop | under 3% (0.8% quad, 2.2% top) | quad 0.14%, top 1.54% | sign-off ir |
-| power at the bench workload | none stated | quad 4.19 mW, top 219.6 mW (release 1.2's top the same to 0.02 mW; release 1.1: 4.25 and 219.5) | sign-off power |
-| mutants caught | 85% and 70% | 100% and 100% at each level on release 1.5's bench: quad 30 of 30 and 20 of 20 (1 more equivalent), top 30 of 30 and 20 of 20 (4 more equivalent), the ECO'd top the same | sign-off mutants |
-| coverage | 90% of lines and branches | top 99.0% and 98.2% (ECO'd top 99.1% and 98.3%), quad 99.3% and 99.0% | sign-off coverage |
+| target | specification | measured | run | 1.1 GHz grade, closure run (`7c2134a`) |
+|---|---|---|---|---|
+| pixels a cycle, sustained | at least 1.6 (the requirements' figure, for 16 lanes at 4.0 Gbps) | 1.88 (20 lanes, 3.8 Gbps, 4-byte mode) | bench `workload`, sign-off goal | 1.88 |
+| cells | about 112,000 (24,000 a quad), an estimate that the first synthesis corrected to about 55,000 | 53,307 synthesized (9,374 a quad, 15,811 at the top); 70,164 standard cells after layout (10,745 a quad), spares included | sign-off size; `make check-cell-share` | 8,994 a quad and 15,668 at the top synthesized; 10,586 a quad after layout |
+| die area | quad at most 3,000 um2, top at most 30,700 um2 | 2,976 um2 and 30,258 um2 | sign-off goals | 2,997 um2 (quads six sites wider) and 30,258 um2 |
+| utilization, final layout | 58% quad, 52% top, within a point | 58.68% and 51.82% (spares included) | floorplan check | 57.21% and 51.46% |
+| metal-only change | no cell added, moved or resized; only the patch's nets rerouted | 0 cells added, removed, resized or moved; 141 nets rerouted, all the patch's; 30,960 other nets identical | sign-off frozen, the ECO's route check | none in the grade |
+| spare cells | about 1% of each level's cell area | quad 14.0 um2 (0.90%), top 44.8 um2 (1.08%); leakage 12.4 nW a quad and 39.8 nW at the top (TT); 90 of the top's 480 in use after release 1.3 | spares stage, sign-off power | quad 14.0 um2 (0.92%), top 42.0 um2 (1.02%) |
+| setup, both modes, SS | met | quad +99.7 ps; top +18.0 ps through the patch (release 1.2's top: +42.5 ps) | sign-off slack | quad +53.7 ps, top +77.1 ps |
+| hold, both modes, SS TT FF | met | quad +9.0 ps, top +1.0 ps (FF, scan shift, frame-memory inputs) | sign-off slack | quad +7.5 ps, top +2.6 ps (FF, scan shift) |
+| setup and hold, flat across the hierarchy | met | setup +18.0 ps, hold +1.8 ps | `make check-flat-timing` | setup +53.7 ps, hold +5.1 ps |
+| hold buffers | under 8% of cell area a quad, 10% at the top | quad 1.39% (298), top 0.59% (299); needed by no mode 0 and 3 | `make check-cell-share`, `doc/hold_closure.rst` | quad 1.42% (303), top 0.47% (237) |
+| insertion | 350 ps in a quad, 600 ps pin to any sink | quad 255 ps; flat 339 ps in function and 467 ps in scan shift (SS) | `make check-clocks` | quad 289 ps; flat 376 ps in function and 495 ps in scan shift (SS) |
+| skew | 80 ps a level, 100 ps flat | quad 23 ps, top 55 ps in shift; flat 26 ps in function, 95 ps in shift (SS) | `make check-clocks` | quad 29 ps, top 18 ps in shift; flat 32 ps in function, 83 ps in shift (SS) |
+| sample capture insertion | 100 to 430 ps at every corner | 116 to 255 ps | `make check-clocks` | 168 to 376 ps flat, against 100 to 385 ps |
+| SLVT share | at most 32% of cells | quad 0.1%, top 2.7% | `make check-cell-share` | quad 0.5%, top 2.3% |
+| static IR drop | under 3% (0.8% quad, 2.2% top) | quad 0.14%, top 1.54% | sign-off ir | quad 0.13%, top 1.62% |
+| power at the bench workload | none stated | quad 4.19 mW, top 219.6 mW (release 1.2's top the same to 0.02 mW; release 1.1: 4.25 and 219.5) | sign-off power | quad 4.66 mW, top 232.9 mW |
+| mutants caught | 85% and 70% | 100% and 100% at each level on release 1.5's bench: quad 30 of 30 and 20 of 20 (1 more equivalent), top 30 of 30 and 20 of 20 (4 more equivalent), the ECO'd top the same | sign-off mutants | 100% and 100% at each level |
+| coverage | 90% of lines and branches | top 99.0% and 98.2% (ECO'd top 99.1% and 98.3%), quad 99.3% and 99.0% | sign-off coverage | top 99.1% and 98.3%, quad 99.3% and 99.0% |
+
 
 ## What is closed and what is open
 
 Closed: the specification, interface and integration notes (doc/), the
 design review table with the reviews of the test-mode changes, of the spare
 cells and metal-only change (E1 to E5), of release 1.4's plan (F1 to F5)
-and of the 1.1 GHz grade's plan (G1 to G5), the Murphi models of the training handshake and the deskew pipeline,
+of the 1.1 GHz grade's plan (G1 to G5) and of its trial as landed (H1 to
+H7), the Murphi models of the training handshake and the deskew pipeline,
 the whole RTL with `LANES_PER_QUAD = 5`, the self-checking testbench (12
 runs, passing in Verilator from random start values, in the four-state
 simulator and in sign-off's gate simulation, and at seeds 1 to 24 on
@@ -149,7 +142,10 @@ check, each telling unused spares by their connections), release 1.3's
 metal-only change of `CTRL.lock_hold` with its own sign-off (`frozen`,
 `equiv` and `rtl` passing, the patched bench passing in gate simulation,
 hold read on every clock leaf that the patch loads), the hand-off views of
-the released quad and top with their checks, the 1.1 GHz grade's trial
+the released quad and top with their checks, the 1.1 GHz grade's layout
+to GDS at both levels with its sign-off, its project checks (which read the
+grade's constraint files and capture window), the top's pins held to release
+1.2's by a pin table and check, and its hand-off views with their checks
 (above), and CI, which also applies the ECO's and the grade's patches and
 runs their benches through sign-off's bench check.
 
@@ -161,7 +157,33 @@ Open, in `signoff/pending` with their figures:
   timing and fails three of its 64 figures on the released views: in scan
   shift the views read hold into quad 0 53.4 ps worse than flat timing at SS
   and 18.7 ps at FF, and into quad 3 21.7 ps worse at SS, each with over
-  40 ps in hand. Flat timing covers them.
+  40 ps in hand. Flat timing covers them;
+- `make g11-handoff-checks` fails only the grade's view timing, 5 of its 64
+  figures: in scan shift the grade quad's views read hold 11.7 to 30.2 ps
+  worse than flat timing, each with over 75 ps in hand. Flat timing covers
+  them.
+
+The grade is not yet released: its closure run signed off without the
+release bars on a working tree, and the release run of 1.6 (`make signoff`
+on a clean checkout, rebuilding both parts and both grade levels, with the
+release bars on every configuration) has not been made. The grade's own
+run with the release bars is recorded in runs/g11_closure.rst where it
+finished before this landing.
+
+Weaknesses of the grade's closure: the grade top's worst hold at sign-off
+is +2.6 ps (scan shift, FF) and the quad's +7.5 ps; the flat capture
+insertion at SS is 9.0 ps under the window's ceiling; the quad's
+utilization is 57.21%, 0.21 points above the band's floor after the quads
+were widened for the top's band; the first pass missed flat setup from
+`scan_in[0]` by 25 ps through placement's buffer chains, which no flow step
+looks at flat, and the closure run passes only because the path moved; the
+read address's setup and hold figures that chose the tap depth are the
+flow's extraction, not sign-off's. The bench is locked for the grade, so
+one gap found by the review stays: since the `marker` fix of `6bea492`
+moved the extra markers earlier, no run draws a flush that passes over
+some lanes' copy of the next block's marker, an outcome that the
+specification allows.
+
 
 Weaknesses of release 1.5's bench, found while its tests were written:
 after a `CTRL` write the bench accepts a restart at the block in flight
@@ -177,9 +199,9 @@ exercises 1000 ppm at the grade's 4.18 Gbps; the test for the grade's
 read-pointer mutant depends on bit 3 of a write pointer being set in one of
 19 tries (a miss about once in 500,000 by calculation); a grade read slice
 that reads one cycle late is caught by `marker` at some seeds only. The
-grade's read step through the SRAM is not proved, and no netlist simulation
-of the grade ran, in which the SRAM and its address registers now take the
-same edge. Weaknesses of release 1.3: setup
+grade's read step through the SRAM is not proved; sign-off's gate
+simulation of the grade, in which the SRAM and its address registers take
+the same edge, now passes on both grade levels. Weaknesses of release 1.3: setup
 through the patch has 18 ps in hand at SS, and the buffer step's derate that
 got it there was set from one path; the five registers of the patch are not
 in any scan chain (listed in `eco/unscanned.txt` and in the integration
@@ -223,7 +245,7 @@ whose SIGNOFF PASS alone signs the design off.
 | `make bench` | every testbench run on the RTL in Verilator, from random start values |
 | `make regression`, `make regression-bad` | every testbench run at seeds 1 to 24 on release 1.2 and on release 1.3's patched copy at 1.0 ns, and on the grade's copy at 0.909 and 1.0 ns, with its table (period and stimulus digest of every run) and list of known misses (outside CI), and the same failing on a damaged input |
 | `make layout` | both levels from synthesis to GDS |
-| `make signoff` | both levels to GDS and release 1.3's ECO on the 1.2 top, then the sign-off command on the quad, the 1.2 top and the ECO'd top (recorded in `runs/signoff.csv`), the project's own checks with the hold report (`doc/hold_closure.rst`) on both tops, the floorplan check of the final layouts, and the top's routed clock trees against their estimates (about 70 minutes) |
+| `make signoff` | both levels to GDS and release 1.3's ECO on the 1.2 top, then the sign-off command with the release bars on the quad, the 1.2 top and the ECO'd top (recorded in `runs/signoff.csv`), the project's own checks with the hold report (`doc/hold_closure.rst`) on both tops, the floorplan check of the final layouts, and the top's routed clock trees against their estimates; then the same for the 1.1 GHz grade (`make g11-signoff`). A run on a working tree passes `SIGNOFF_BARS=`. |
 | `make eco-final`, `make eco-checks` | release 1.3's metal-only ECO (patched copy, synthesis, patch on the spares, proof, route with every other wire held, GDS), and the project's checks on the ECO'd top, with hold on the clock leaves that it loads and the worst paths through the patch |
 | `make checks`, `make checks-bad` | the project's own checks on the final layouts, and each on its damaged input |
 | `make handoff` | the hand-off views of the released quad (1.2) and top (1.3) (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes) under `build/handoff`, after `make signoff` |
@@ -232,6 +254,10 @@ whose SIGNOFF PASS alone signs the design off.
 | `make model` | the Murphi models (outside CI) |
 | `make g11-source`, `make g11-source-bad` | the 1.1 GHz grade's copy under `build/g11/src` (release 1.3's patches, then `g11/rtl.patch`, and design files with the grade's clocks), and the same failing on a damaged patch |
 | `make g11-trial` | the grade's copy, the read slice's proof, both levels synthesized and placed at 0.909 ns (the quad routed for its views, the top routed for the paths timed from pins), their floorplan checks, and sign-off's lock, design, bench, coverage and mutant checks on both grade configurations (outside CI) |
+| `make g11-signoff` | the grade's copy, both grade levels laid out to GDS, sign-off of `vborx_quad_g11` and `vborx_g11` (recorded), the project's checks on the grade's layouts (`make g11-checks`, hold table in `doc/hold_closure_g11.rst`), and the grade top's trees against their estimates (`make g11-top-clock-excess`); `make signoff` runs it after the 1.0 GHz part (outside CI) |
+| `make g11-checks`, `make g11-checks-bad` | the project's checks on the grade's final layouts with the grade's constraint files and capture window, and each on its damaged input, with the grade's own cases (a capture insertion between the two grades' ceilings, a path that passes at 1000 ps and misses at 909 ps) |
+| `make check-pins`, `make check-pins-bad` | every pin of a top DEF or LEF (`PINS_DEF`, `PINS_LEF`) against release 1.2's pin table `flow/top/pins_release_1_2.txt`, and the check failing on damaged copies; `make pins-table` writes the table again from the 1.0 GHz top |
+| `make g11-handoff`, `make g11-handoff-checks`, `make g11-handoff-checks-bad` | the grade's hand-off views under `build/g11/handoff`, their checks (the grade top's LEF against the 1.0 GHz top's, pin by pin), and each check on a damaged view, the 1.0 GHz views taken as the grade's and the grade's as the 1.0 GHz part's among them |
 
 `.ci/run` calls `make ci`. Documents: [specification](doc/specification.rst),
 [interface](doc/interface.rst), [integration notes](doc/integration.rst),
