@@ -8,10 +8,12 @@
 # step runs even after a miss, and the target fails if any of them did.
 SIGNOFF_JOBS ?= 8
 
-# The release bars apply to every configuration: a run on a checkout with
-# changes fails them, so a working run passes SIGNOFF_BARS= on the command
-# line.
+# The release bars apply to every configuration, and compare its figures
+# with runs/signoff.csv. Sign-off refuses to write that record in the same
+# run, so a working run passes SIGNOFF_BARS= and records its figures
+# instead.
 SIGNOFF_BARS ?= --release
+signoff_flags = $(if $(strip $(SIGNOFF_BARS)),$(SIGNOFF_BARS),--record)
 
 .PHONY: signoff signoff-g10
 signoff:
@@ -22,9 +24,9 @@ signoff:
 
 signoff-g10: quad-final quad-abstract top-final eco-final
 	@status=0; \
-	signoff run signoff/vborx_quad.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_BARS) --record || status=1; \
-	signoff run signoff/vborx.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_BARS) --record || status=1; \
-	signoff run signoff/vborx_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_BARS) --record || status=1; \
+	signoff run signoff/vborx_quad.toml -j $(SIGNOFF_JOBS) $(signoff_flags) || status=1; \
+	signoff run signoff/vborx.toml -j $(SIGNOFF_JOBS) $(signoff_flags) || status=1; \
+	signoff run signoff/vborx_eco.toml -j $(SIGNOFF_JOBS) $(signoff_flags) || status=1; \
 	$(MAKE) --no-print-directory -k checks CHECK_STAGE=final CHECK_JOBS=$(SIGNOFF_JOBS) \
 	  HOLD_RUN="make signoff at commit $$(git rev-parse --short HEAD)" || status=1; \
 	$(MAKE) --no-print-directory check-floorplan-final || status=1; \
@@ -43,9 +45,9 @@ g11-layout: g11-source
 
 g11-signoff: g11-layout
 	@status=0; \
-	signoff run signoff/vborx_quad_g11.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_BARS) --record \
+	signoff run signoff/vborx_quad_g11.toml -j $(SIGNOFF_JOBS) $(signoff_flags) \
 	  --out $(G11_SIGNOFF_OUT)/vborx_quad_g11 || status=1; \
-	signoff run signoff/vborx_g11.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_BARS) --record \
+	signoff run signoff/vborx_g11.toml -j $(SIGNOFF_JOBS) $(signoff_flags) \
 	  --out $(G11_SIGNOFF_OUT)/vborx_g11 || status=1; \
 	$(MAKE) --no-print-directory -k g11-checks CHECK_JOBS=$(SIGNOFF_JOBS) \
 	  HOLD_RUN="make signoff at commit $$(git rev-parse --short HEAD), the 1.1 GHz grade" || status=1; \
