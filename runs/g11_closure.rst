@@ -376,12 +376,40 @@ part's.
 The picture is the closure run's routed top (g11_top_routed.png), with the
 clock nets drawn.
 
+The release bars
+----------------
+
+``make g11-signoff`` on a clean clone of commit ``7c6d85a``, with the lock
+beside it, rebuilt both grade levels (the same final DEFs as the closure
+run, top ``58246f77...``, quad ``b92d9489...``) and ran sign-off with
+``--release``, which compares the figures with the closure run's rows of
+``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF PASS vborx_quad_g11: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS vborx_g11: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SCAN PASS: 4 chains
+   SCAN PASS: 20 chains
+   XCHECK PASS
+   clocks: every session passed
+   flat_timing: every session passed
+   hold report: every level, mode and corner passed
+
+``doc/hold_closure_g11.rst`` is that run's table. An earlier attempt at the
+same commit's parent failed at once, because ``make signoff`` asked for
+``--release`` and ``--record`` in one run, which sign-off refuses; commit
+``7c6d85a`` records only in a run without the bars.
+
 What was not run or not done
 ----------------------------
 
-- The closure run signed off without the release bars, because the working
-  tree had changes. The release bars' run on a clean clone follows in the
-  README's status.
+- The release run of 1.6, one ``make signoff`` on a clean checkout that
+  rebuilds the 1.0 GHz part and the ECO as well, was not made, nor ``make
+  eco-release-check``, ``make handoff`` and the grade's hand-off checks on
+  a clean clone. The grade's hand-off checks ran on the closure run's
+  layouts in the working tree.
+
 - A report of the flat shift hold of ``scan_in[0]`` at FF, which would give
   the delay that shift really needs on that path, did not finish in 25
   minutes and was stopped.

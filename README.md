@@ -17,9 +17,9 @@ the west edge beside the input strip, each quad's SRAMs east of it in
 back-to-back columns, the receive core along the east edge, clock nets
 drawn.
 
-**Release 1.5 is the signed-off release. The 1.1 GHz grade has had its
-first full pass and its closure at both levels, and is not yet released
-(release 1.6 follows).** Release 1.5 (commit `6bea492`) was signed off by
+**Release 1.5 is the signed-off release. The 1.1 GHz grade is closed and
+signed off at both levels with the release bars (commit `7c6d85a`), and is
+not yet released as 1.6, whose release run rebuilding every part follows.** Release 1.5 (commit `6bea492`) was signed off by
 one `make signoff` on a clean checkout: SIGNOFF PASS for the quad, the 1.2
 top and the ECO'd top, every check of the project's own passing on both
 tops, and `signoff run --release` passing for all three configurations
@@ -62,8 +62,10 @@ configurations `vborx_quad_g11` and `vborx_g11` include the locked limits
 unchanged and hold `max_delays_ns` to at most 0.909.
 
 Both levels are laid out to GDS from committed files by `make g11-signoff`
-([runs/g11_closure.rst](runs/g11_closure.rst)). The closure run, at commit
-`7c2134a` without the release bars, gave SIGNOFF PASS for `vborx_quad_g11`
+([runs/g11_closure.rst](runs/g11_closure.rst)). On a clean clone of commit
+`7c6d85a` it gave SIGNOFF PASS with the release bars for both grade levels
+(28 and 30 passed). The closure run, at commit `7c2134a` without the
+release bars, gave SIGNOFF PASS for `vborx_quad_g11`
 (27 passed) and `vborx_g11` (29 passed), the quad and the top proved equal
 to the grade's RTL and the bench passing on their netlists, and every
 project check passing on the grade's own layouts with the grade's
@@ -163,12 +165,14 @@ Open, in `signoff/pending` with their figures:
   worse than flat timing, each with over 75 ps in hand. Flat timing covers
   them.
 
-The grade is not yet released: its closure run signed off without the
-release bars on a working tree, and the release run of 1.6 (`make signoff`
-on a clean checkout, rebuilding both parts and both grade levels, with the
-release bars on every configuration) has not been made. The grade's own
-run with the release bars is recorded in runs/g11_closure.rst where it
-finished before this landing.
+Both grade levels are signed off with the release bars: `make g11-signoff`
+on a clean clone of commit `7c6d85a` rebuilt them to the closure run's
+final DEFs and gave SIGNOFF PASS for `vborx_quad_g11` (28 passed) and
+`vborx_g11` (30 passed) with `--release`, every project check passing on
+their layouts (runs/g11_closure.rst). The grade is still not released as
+1.6: the release run (one `make signoff` on a clean checkout that rebuilds
+the 1.0 GHz part, its ECO and both grade levels, then `make handoff` and the
+hand-off checks of both grades) has not been made at this commit.
 
 Weaknesses of the grade's closure: the grade top's worst hold at sign-off
 is +2.6 ps (scan shift, FF) and the quad's +7.5 ps; the flat capture
@@ -245,7 +249,7 @@ whose SIGNOFF PASS alone signs the design off.
 | `make bench` | every testbench run on the RTL in Verilator, from random start values |
 | `make regression`, `make regression-bad` | every testbench run at seeds 1 to 24 on release 1.2 and on release 1.3's patched copy at 1.0 ns, and on the grade's copy at 0.909 and 1.0 ns, with its table (period and stimulus digest of every run) and list of known misses (outside CI), and the same failing on a damaged input |
 | `make layout` | both levels from synthesis to GDS |
-| `make signoff` | both levels to GDS and release 1.3's ECO on the 1.2 top, then the sign-off command with the release bars on the quad, the 1.2 top and the ECO'd top (recorded in `runs/signoff.csv`), the project's own checks with the hold report (`doc/hold_closure.rst`) on both tops, the floorplan check of the final layouts, and the top's routed clock trees against their estimates; then the same for the 1.1 GHz grade (`make g11-signoff`). A run on a working tree passes `SIGNOFF_BARS=`. |
+| `make signoff` | both levels to GDS and release 1.3's ECO on the 1.2 top, then the sign-off command with the release bars on the quad, the 1.2 top and the ECO'd top (figures compared with `runs/signoff.csv`), the project's own checks with the hold report (`doc/hold_closure.rst`) on both tops, the floorplan check of the final layouts, and the top's routed clock trees against their estimates; then the same for the 1.1 GHz grade (`make g11-signoff`). A run on a working tree passes `SIGNOFF_BARS=`, which records the figures in `runs/signoff.csv` instead. |
 | `make eco-final`, `make eco-checks` | release 1.3's metal-only ECO (patched copy, synthesis, patch on the spares, proof, route with every other wire held, GDS), and the project's checks on the ECO'd top, with hold on the clock leaves that it loads and the worst paths through the patch |
 | `make checks`, `make checks-bad` | the project's own checks on the final layouts, and each on its damaged input |
 | `make handoff` | the hand-off views of the released quad (1.2) and top (1.3) (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes) under `build/handoff`, after `make signoff` |
@@ -254,7 +258,7 @@ whose SIGNOFF PASS alone signs the design off.
 | `make model` | the Murphi models (outside CI) |
 | `make g11-source`, `make g11-source-bad` | the 1.1 GHz grade's copy under `build/g11/src` (release 1.3's patches, then `g11/rtl.patch`, and design files with the grade's clocks), and the same failing on a damaged patch |
 | `make g11-trial` | the grade's copy, the read slice's proof, both levels synthesized and placed at 0.909 ns (the quad routed for its views, the top routed for the paths timed from pins), their floorplan checks, and sign-off's lock, design, bench, coverage and mutant checks on both grade configurations (outside CI) |
-| `make g11-signoff` | the grade's copy, both grade levels laid out to GDS, sign-off of `vborx_quad_g11` and `vborx_g11` (recorded), the project's checks on the grade's layouts (`make g11-checks`, hold table in `doc/hold_closure_g11.rst`), and the grade top's trees against their estimates (`make g11-top-clock-excess`); `make signoff` runs it after the 1.0 GHz part (outside CI) |
+| `make g11-signoff` | the grade's copy, both grade levels laid out to GDS, sign-off of `vborx_quad_g11` and `vborx_g11` with the release bars, the project's checks on the grade's layouts (`make g11-checks`, hold table in `doc/hold_closure_g11.rst`), and the grade top's trees against their estimates (`make g11-top-clock-excess`); `make signoff` runs it after the 1.0 GHz part (outside CI) |
 | `make g11-checks`, `make g11-checks-bad` | the project's checks on the grade's final layouts with the grade's constraint files and capture window, and each on its damaged input, with the grade's own cases (a capture insertion between the two grades' ceilings, a path that passes at 1000 ps and misses at 909 ps) |
 | `make check-pins`, `make check-pins-bad` | every pin of a top DEF or LEF (`PINS_DEF`, `PINS_LEF`) against release 1.2's pin table `flow/top/pins_release_1_2.txt`, and the check failing on damaged copies; `make pins-table` writes the table again from the 1.0 GHz top |
 | `make g11-handoff`, `make g11-handoff-checks`, `make g11-handoff-checks-bad` | the grade's hand-off views under `build/g11/handoff`, their checks (the grade top's LEF against the 1.0 GHz top's, pin by pin), and each check on a damaged view, the 1.0 GHz views taken as the grade's and the grade's as the 1.0 GHz part's among them |
