@@ -245,7 +245,7 @@ whose SIGNOFF PASS alone signs the design off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (18 minutes with a sign-off run beside it; the grade's checks run beside the rest): sign-off's lock, design, bench, coverage and mutant checks of both levels, the ECO's patches applied and the patched bench through sign-off's bench check, beside them the grade's copy (with its damaged patch) and sign-off's lock, design and bench checks on both grade configurations, the quad through global placement with its floorplan check, equivalence of that netlist to the RTL, sign-off's early checks of both levels, and the placement checks with their damaged cases |
+| `make ci` | the test command (12 minutes alone on a clean clone of `be9fb70`, 18 with a sign-off run beside it; the grade's checks run beside the rest): sign-off's lock, design, bench, coverage and mutant checks of both levels, the ECO's patches applied and the patched bench through sign-off's bench check, beside them the grade's copy (with its damaged patch) and sign-off's lock, design and bench checks on both grade configurations, the quad through global placement with its floorplan check, equivalence of that netlist to the RTL, sign-off's early checks of both levels, and the placement checks with their damaged cases |
 | `make bench` | every testbench run on the RTL in Verilator, from random start values |
 | `make regression`, `make regression-bad` | every testbench run at seeds 1 to 24 on release 1.2 and on release 1.3's patched copy at 1.0 ns, and on the grade's copy at 0.909 and 1.0 ns, with its table (period and stimulus digest of every run) and list of known misses (outside CI), and the same failing on a damaged input |
 | `make layout` | both levels from synthesis to GDS |
