@@ -278,7 +278,8 @@ assert and release in any order, and each alone has a defined effect
      - minimum low time
    * - ``qrst0_n`` .. ``qrst3_n``
      - its ``qclkN``, ``cclk``, ``aclk``
-     - 16 ns (4 cycles of ``qclkN`` at 250 MHz, the lowest lane rate)
+     - until ``qclkN`` has run for 4 cycles, and at least 16 ns (4 cycles
+       of ``qclkN`` at 250 MHz, the lowest lane rate)
    * - ``crst_n``
      - ``cclk``, ``aclk``
      - 8 ns (4 cycles of ``aclk``)
@@ -489,16 +490,16 @@ at most 1.9:
 
    * - bytes per pixel
      - highest lane rate at 20 lanes
-     - lowest lane rate for 4K 120 Hz
+     - lowest lane rate for 4K 120 Hz at 48-pixel blocks
    * - 3
      - 2.85 Gbps
-     - 1.79 Gbps
+     - 1.81 Gbps
    * - 4
      - 3.8 Gbps
-     - 2.38 Gbps
+     - 2.41 Gbps
    * - 5
      - 4.0 Gbps
-     - 2.97 Gbps
+     - 3.00 Gbps
 
 The top-level testbench's workload run delivers 1.88 pixels a cycle at
 20 lanes.

@@ -301,9 +301,10 @@ Read during write
    overflow, which is flagged.
 
 Throughput
-   A lane at rate ``R`` gives ``R / (10 * bpp)`` pixels a second, and the
-   output takes up to 2 pixels a ``cclk`` cycle. The supported combinations
-   keep the input at or below 1.9 pixels a cycle:
+   A lane at rate ``R`` gives at most ``R / (10 * bpp)`` pixels a second,
+   less two symbols a block, and the output takes up to 2 pixels a ``cclk``
+   cycle. The supported combinations keep the input at or below 1.9 pixels
+   a cycle:
    ``N * R / (10 * bpp * 1.0 GHz) <= 1.9``. The block has 20 lanes
    (``LANES_PER_QUAD`` = 5), which allows 2.85 Gbps in 3-byte mode,
    3.8 Gbps in 4-byte mode and 4.0 Gbps in 5-byte mode. At 16 lanes the rule
@@ -336,15 +337,16 @@ design "ISERDES training (bit, word and channel alignment)".
    each lane drops words until a marker is at its head. A lane with a marker
    at its head stalls; when every lane holds a marker all lanes are released
    in the same cycle and the link is up.
-6. ``lockn`` goes high again, for at least the hold time that
+6. ``lockn`` goes high again, for at least the hold time ``H`` that
    ``CTRL.lock_hold`` selects (256 ``cclk`` cycles at its reset value), when
    any lane loses bit lock or word lock, when a quad or ``crst_n`` is reset,
    or on ``CTRL.retrain``. Training then restarts at step 2. The hold time
    counts from the rising edge of ``lockn``, from the release of ``crst_n``,
    and from every fall of ``htpdn``, so that a transmitter that saw a
    hot-plug pulse has time to return to D10.2 before ``lockn`` can fall
-   again. The count starts at 0 in the cycle after each of these events and
-   advances once a cycle. A write of ``CTRL.lock_hold`` during a count
+   again. The count is 0 in the first cycle of the hold and advances once a
+   cycle, so ``lockn`` can fall ``H`` ``cclk`` cycles after the event that
+   started it, at the earliest. A write of ``CTRL.lock_hold`` during a count
    applies to that count from the first ``cclk`` cycle in which the link
    control sees it, and the count is not restarted. A count that has already
    reached the new hold time minus 1 ends at once, and any other runs on to
@@ -384,9 +386,11 @@ Pixel output
 When the link is up, all lanes are read in lock step into a group of ``N``
 pixels, pixel ``i`` from lane ``i``, and the group is sent two pixels a cycle:
 pixels ``2j`` and ``2j+1`` in cycle ``j`` of the group, on ``pix_data[39:0]``
-and ``pix_data[79:40]``. ``pix_valid`` is high for each pair. Between groups,
-and whenever the link is down or ``crst_n`` is low, ``pix_valid`` is low and
-``pix_data`` and ``pix_ctrl`` are 0. ``pix_ctrl[0]`` is high on the first
+and ``pix_data[79:40]``. ``pix_valid`` is high for each pair and low
+between groups and while ``crst_n`` is low, and ``pix_data`` and ``pix_ctrl``
+are 0 whenever it is low. ``pix_valid`` is low at the latest from the second
+``cclk`` edge after the one at which the link state leaves 5, and a group
+being sent then is cut short. ``pix_ctrl[0]`` is high on the first
 pair of a group whose pixels carry the marker flag; ``pix_ctrl[1]`` is high
 when either pixel of the pair has a K flag or an error flag. The pixel
 pipeline never stalls the block. The 1.1 GHz grade keeps every latency of
@@ -410,9 +414,9 @@ with an OKAY response. Byte strobes are honoured on writable fields.
 The slave takes one write and one read at a time. ``axi_awready`` and
 ``axi_wready`` stay low from the acceptance of their channel until the write
 response has been taken, and ``axi_arready`` stays low until the read data
-has been taken. A write takes effect in the cycle after both its address and
-its data have arrived, and ``axi_bvalid`` rises in that cycle.
-``axi_rvalid`` rises 3 ``aclk`` cycles after the read address is accepted.
+has been taken. Counting the ``aclk`` edge at which a channel is accepted as
+edge 0, a write takes effect and ``axi_bvalid`` rises at edge 1 after its
+later channel, and ``axi_rvalid`` rises at edge 2 after the read address.
 Each quad's snapshot is requested again 32 ``aclk`` cycles after the
 previous one completed.
 
@@ -459,7 +463,7 @@ previous one completed.
      - ``COUNTER_CLEAR``
      - WO
      - write 1 to ``[0]``: clears every lane's error counters and
-       ``ALIGN_ERRORS``
+       ``ALIGN_ERRORS``; reads 0
    * - 0x018
      - ``ALIGN_ERRORS``
      - RO
@@ -541,9 +545,9 @@ low and until the second ``aclk`` edge after it rises, and ``pix_valid`` is
 low while ``crst_n`` is low.
 
 Each reset pin must stay low for at least 4 cycles of the slowest clock that
-samples it: 16 ns for ``qrstN_n`` (``qclkN`` at the lowest lane rate), 8 ns
-for ``crst_n`` and ``aresetn`` (``aclk``), and 5 ns for ``mrst_n``. Resets may
-assert and release in any order.
+samples it: 8 ns for ``crst_n`` and ``aresetn`` (``aclk``), and 5 ns for
+``mrst_n``. ``qrstN_n`` stays low until ``qclkN`` has run for 4 cycles, and
+at least 16 ns. Resets may assert and release in any order.
 
 ``CTRL.lock_hold`` returns to 0 only when ``aresetn`` and ``crst_n`` are
 asserted together, as at power-up. If both are low together for at least
@@ -561,20 +565,23 @@ keep the length that the transmitter needs.
      - Quad N's lanes lose bit and word lock and their counters clear. The
        read side takes those lanes down at once (within 3 ``cclk`` cycles),
        ignores their pointers, and reloads each read pointer from the write
-       pointer once both sides are out of reset and the pointer is stable.
-       ``lockn`` goes high and the whole link retrains. From then on
-       ``BIT_LOCK`` and ``WORD_LOCK`` read those lanes as unlocked, even
-       while the quad's ``qclk`` is stopped and its own lock flags cannot
-       clear, because the read side masks the lock bits of lanes that it
-       holds down. A configuration transfer to the quad is dropped and the quad's configuration is sent
-       again when it leaves reset. Other quads run on.
+       pointer after the release, once the pointer is stable. ``lockn``
+       goes high and the whole link retrains. While the pin is low,
+       ``BIT_LOCK`` and ``WORD_LOCK`` read those lanes as unlocked, even if
+       the quad's ``qclk`` is stopped and its own lock flags cannot clear,
+       because the read side masks the lock bits of lanes that it holds
+       down. A configuration transfer to the quad is dropped and the quad's
+       configuration is sent again when it leaves reset. Other quads run on.
    * - ``crst_n``
      - Read slices, deskew, reassembly and link control reset: ``pix_valid``
        low, ``lockn`` high, all lanes unaligned. Quads keep running; registers
        keep their values. Training restarts when it is released.
+       ``BIT_LOCK`` and ``WORD_LOCK`` read 0 while ``crst_n`` is low and for
+       up to 5 ``cclk`` cycles after its release.
    * - ``aresetn``
      - Registers other than ``CTRL.lock_hold`` return to their reset values,
-       interrupts clear and snapshots are discarded. The configuration is
+       interrupts clear and snapshots are discarded. ``irq`` falls at the
+       first ``aclk`` edge after ``aresetn`` falls. The configuration is
        sent to every quad again after release, and its first word clears
        every lane's error counters. A lane whose ``POLARITY`` bit was set
        then reads at most 2 errors, at most one of them a code error, and

@@ -78,12 +78,13 @@ lane ``k`` of quad ``q`` (with ``L = 5``, lane 7 is lane 2 of quad 1).
 Throughput
 ----------
 
-A lane at rate ``R`` in ``b``-byte mode delivers ``R / (10 b)`` pixels a
-second, so ``N`` lanes give ``N R / (10 b f)`` pixels per ``cclk`` cycle at
-``f`` = 1.0 GHz. The output takes at most 2 pixels a cycle and never pushes
-back. We limit the input to 1.9 pixels a cycle and keep 5% so that the
-buffers drain after every alignment and a lane that runs 1000 ppm fast never
-fills its buffer. At 20 lanes the rule gives:
+A lane at rate ``R`` in ``b``-byte mode delivers at most ``R / (10 b)``
+pixels a second, less two symbols a block, so ``N`` lanes give at most
+``N R / (10 b f)`` pixels per ``cclk`` cycle at ``f`` = 1.0 GHz. The output
+takes at most 2 pixels a cycle and never pushes back. We limit the input to
+1.9 pixels a cycle and keep 5% so that the buffers drain after every
+alignment and a lane that runs 1000 ppm fast never fills its buffer. At
+20 lanes the rule gives:
 
 .. list-table::
    :header-rows: 1
@@ -91,19 +92,19 @@ fills its buffer. At 20 lanes the rule gives:
    * - bytes per pixel
      - highest lane rate
      - pixels per cycle at that rate
-     - lowest lane rate for 4K 120 Hz
+     - lowest lane rate for 4K 120 Hz at 48-pixel blocks
    * - 3
      - 2.85 Gbps
      - 1.90
-     - 1.79 Gbps
+     - 1.81 Gbps
    * - 4
      - 3.8 Gbps
      - 1.90
-     - 2.38 Gbps
+     - 2.41 Gbps
    * - 5
      - 4.0 Gbps
      - 1.60
-     - 2.97 Gbps
+     - 3.00 Gbps
 
 4K at 120 Hz with standard blanking (4400 x 2250 x 120) needs 1.19 pixels a
 cycle, so every byte mode carries it at 20 lanes. The lowest supported lane
@@ -172,10 +173,11 @@ Phase picker
    ``M = 7``). A "later" vote with the integrator at ``M`` or above moves the
    phase one sample later and clears the integrator, otherwise it adds 1. An
    "earlier" vote mirrors this at ``-M``. The phase therefore moves after
-   ``T`` net votes in one direction. The phase register steers the next
-   cycle's selection, so the loop is a single-cycle path with no timing
-   exception. It holds the vote select, the compare and the step, 8 cell
-   levels and about 460 ps in a first estimate (SS, RVT, ideal clocks).
+   ``T`` net votes in one direction. The phase, the integrator and the step
+   count are 0 after reset. The phase register steers the next cycle's
+   selection, so the loop is a single-cycle path with no timing exception.
+   It holds the vote select, the compare and the step, 8 cell levels and
+   about 460 ps in a first estimate (SS, RVT, ideal clocks).
 
    Bits are selected with the new phase. The phase used for the previous
    word tells a wrap from a plain step:
@@ -202,17 +204,17 @@ Phase picker
 
 Bit lock
    A free-running window of 256 cycles starts at reset release. Bit lock is
-   set at the end of a window in which no run of 16 transition-free cycles
-   ended and the phase moved at most 6 times. It drops in the cycle after the
-   16th consecutive transition-free cycle, or after the 7th step in one
-   window. A step in the last cycle of a window counts only when it is the
-   7th. After a loss, bit lock stays clear until the end of the next whole
-   window, at least 256 cycles. 8b/10b never runs more than 5 bits without a
-   transition, so 16 empty cycles (64 bits) mean no signal. An offset of
-   1000 ppm moves the sampling point 4.1 samples in a window, which is at
-   most 5 steps, and we allow one more for jitter. The front-end unit bench
-   takes bit lock 256 to 512 cycles after transitions begin and relocks about
-   420 cycles after a loss.
+   set at the end of a window with no cycle that is the 16th or later of
+   consecutive transition-free cycles, and in which the phase moved at most 6
+   times. It drops in the cycle after the 16th consecutive transition-free
+   cycle, or after the 7th step in one window. A step in the last cycle of a
+   window counts only when it is the 7th. After a loss, bit lock stays clear
+   until the end of the next whole window, at least 256 cycles. 8b/10b never
+   runs more than 5 bits without a transition, so 16 empty cycles (64 bits)
+   mean no signal. An offset of 1000 ppm moves the sampling point 4.1 samples
+   in a window, which is at most 5 steps, and we allow one more for jitter.
+   The front-end unit bench takes bit lock 256 to 512 cycles after transitions
+   begin and relocks about 420 cycles after a loss.
 
 Bit lock beyond 1000 ppm
    Bit lock is promised only for clock offsets up to 1000 ppm either way.
@@ -268,9 +270,11 @@ Comma aligner and word lock
    Word lock is lost after ``N`` consecutive commas at one other offset
    (the last of them slips at once and counts as 1 toward relocking), or
    after 4 consecutive invalid codes. A comma at offset 0 clears the first
-   count and a valid code the second. The validity check uses the exact
-   table of the 464 valid codes without the running disparity, which the
-   decoder checks.
+   count and a valid code the second. The symbol at which word lock is lost
+   (the 4th invalid code, or the older symbol of the pair that holds the
+   ``N``-th comma elsewhere) is neither decoded nor counted. The validity
+   check uses the exact table of the 464 valid codes without the running
+   disparity, which the decoder checks.
 
 Decoder
    Symbols are neither decoded nor counted before word lock, and the running
@@ -565,16 +569,18 @@ transmitter answers the line with its alignment blocks. When ``lockn_in`` is
 seen low the control waits for word lock on every lane, and then runs lane
 alignment until the deskew controller reports the lanes aligned.
 
-The hold time of ``lockn`` is 256 ``cclk`` cycles shifted left by
+The hold time ``H`` of ``lockn`` is 256 ``cclk`` cycles shifted left by
 ``CTRL.lock_hold``: 256 (the reset value), 512, 1,024 or 2,048. The field
 came with the metal-only ECO of release 1.3, because transmitters differ in
 how long they take to return to D10.2 after LOCKN rises. Release 1.2 reads
-it as 0 and always holds for 256 cycles. An 11-bit counter starts at 0 in the
-cycle after ``lockn`` rises, the core leaves reset or ``htpdn`` falls. It
-counts once a cycle and stops when it reaches the hold time minus 1, and
-only then may state 1 be left. The training model takes the hold to outlast
-the transmitter's response, so the setting must cover the slowest
-transmitter that the block is meant to meet.
+it as 0 and always holds for 256 cycles. An 11-bit counter times the hold
+that starts when ``lockn`` rises, the core leaves reset or ``htpdn`` falls.
+The count is 0 in the first cycle of the hold, so ``lockn`` can fall ``H``
+``cclk`` cycles after the event that started it, at the earliest. It counts
+once a cycle and stops when it reaches ``H`` minus 1, and only then may
+state 1 be left. The training model takes the hold to outlast the
+transmitter's response, so the setting must cover the slowest transmitter
+that the block is meant to meet.
 
 The setting reaches the link control as an ordinary synchronous signal, like
 ``CTRL.enable``. A write during a count applies to that count from the first
@@ -612,12 +618,12 @@ Registers and quad handshakes
 -----------------------------
 
 The register block is a 32-bit AXI4-Lite slave on ``aclk`` with a 4 KB
-window. It takes one write and one read at a time. A write takes effect in
-the cycle after both its channels have arrived, and read data is returned
-3 ``aclk`` cycles after the address is accepted. Status from ``cclk`` is read
-as ordinary synchronous signals, since ``aclk`` is ``cclk`` divided by two
-and edge-aligned. No AXI transfer ever waits on a quad, whose clock may have
-stopped.
+window. It takes one write and one read at a time. Counting the ``aclk``
+edge at which a channel is accepted as edge 0, a write takes effect at
+edge 1 after its later channel, and read data is returned at edge 2 after
+the read address. Status from ``cclk`` is read as ordinary synchronous
+signals, since ``aclk`` is ``cclk`` divided by two and edge-aligned. No AXI
+transfer ever waits on a quad, whose clock may have stopped.
 
 The quads' settings travel by a four-phase handshake with held data, and
 their status comes back by a second one. Every quad input goes through a
@@ -786,14 +792,14 @@ In test mode the pins drive the resets directly, so the tester controls them.
        down within 3 cycles of the pin: their slices unload and ignore the
        pointers, and the link control treats the quad's lanes as unlocked, so
        ``lockn`` rises and the whole link retrains. ``BIT_LOCK`` and
-       ``WORD_LOCK`` show the lanes unlocked from then on, even while the
-       quad's ``qclk`` is stopped. On ``aclk`` the quad's
+       ``WORD_LOCK`` show the lanes unlocked while the pin is low, even if
+       the quad's ``qclk`` is stopped. On ``aclk`` the quad's
        handshakes stop and its snapshot ages. After the release the quad
        ignores requests for 16 ``qclk`` cycles and asks for its
        configuration, which comes after the register side's 32-cycle wait.
-       Each slice reloads its read pointer once the pointer is stable, and
-       the lanes align again in the next lane alignment. The other quads run
-       on.
+       Each slice reloads its read pointer after the release, once the
+       pointer is stable, and the lanes align again in the next lane
+       alignment. The other quads run on.
    * - ``crst_n``
      - The read slices, deskew, reassembly and link control reset. The pixel
        outputs go to 0 and ``lockn`` and ``htpdn`` high as the pin falls,
