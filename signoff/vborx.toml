@@ -93,8 +93,8 @@ reason = "Every access is answered OKAY, unlisted addresses too, as the register
 
 [[allow]]
 what = "unread_input"
-names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_wdata", "axi_wstrb[3]"]
-reason = "Registers are 32-bit words, so address bits [1:0] are ignored, and write data bits and the byte strobe that no register field uses are not read"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[3]"]
+reason = "Registers are 32-bit words, so address bits [1:0] are ignored. No register field takes write data bits [31:20] or byte strobe [3]: the widest fields, POLARITY and OVERFLOW, end at bit 19 at 20 lanes"
 
 # scan is stitched after placement
 [[inserted]]
