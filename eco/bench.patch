@@ -141,7 +141,155 @@ diff -ruN a/tb/vborx_scoreboard.sv b/tb/vborx_scoreboard.sv
 diff -ruN a/tb/vborx_tb.sv b/tb/vborx_tb.sv
 --- a/tb/vborx_tb.sv
 +++ b/tb/vborx_tb.sv
-@@ -2954,6 +2954,7 @@
+@@ -2738,6 +2738,7 @@
+     u_sb.level = 1;
+     run_strict(1000.0);
+     enable_after_hold();
++    clear_against_snapshots();
+   endtask
+ 
+   // CTRL.enable cleared until lockn's hold is long over, while every lane
+@@ -2768,6 +2769,139 @@
+     end
+   endtask
+ 
++  // COUNTER_CLEAR against a snapshot that completes in the write's own
++  // cycle, with a code error in every other byte of every lane. Reads of
++  // one lane back to back find its quad's latest snapshot to within a read
++  // (4 aclk cycles), and the clear is aimed at the next one, which the
++  // 32-cycle interval and the handshake put 36 or 37 cycles later. The aim
++  // moves one cycle earlier at each try over CLEAR_SPREAD cycles, which
++  // spans that uncertainty, and the quad changes from try to try. The read
++  // accepted beside the write returns the snapshot held at the clear.
++  // Every read after it must show that snapshot or counts made after the
++  // clear, which are no more than the code errors sent from CLEAR_MARGIN
++  // cycles before it (the margin covers the lane's latency from the line
++  // to its counter). Clears are at least CLEAR_GAP cycles and a snapshot
++  // apart, so that a snapshot from before the clear shows more errors than
++  // that, and every try checks so from the errors sent.
++  localparam int CLEAR_TRIES = 32;
++  localparam int CLEAR_SPREAD = 5;
++  localparam int CLEAR_LEAD = 36;
++  localparam int CLEAR_MARGIN = 12;
++  localparam int CLEAR_WINDOW = 40;
++  localparam int CLEAR_GAP = 72;
++
++  task automatic clear_against_snapshots();
++    axi_request write_item;
++    axi_request read_item;
++    axi_request previous;
++    axi_request queued;
++    logic [31:0] held;
++    logic [31:0] age;
++    bit stale;
++    int counted_from [MAX_SLOTS];
++    longint due;
++    longint taken;
++    longint start;
++    longint bound;
++    longint first_bound;
++    int sent;
++    int lane;
++    int slot;
++    u_sb.level = 1;
++    plan.burst_first = plan.newest_block() + 1;
++    plan.burst_last = 32'hFFFF_FFFF;
++    plan.burst_stride = 2;
++    run_strict(300.0);
++
++    write_item = u_axi.post_write(REG_COUNTER_CLEAR, 32'h1, 4'hF, 0, 0);
++    u_axi.wait_done(write_item);
++    taken = (write_item.aw_cycle > write_item.w_cycle) ? write_item.aw_cycle : write_item.w_cycle;
++    for (int step = 0; step < CLEAR_TRIES; step++) begin
++      lane = (step % 4) * lanes_per_quad + (step / 4) % lanes_per_quad;
++      slot = slot_of(lane);
++      while (u_axi.cycle < taken + CLEAR_MARGIN) begin
++        @(negedge aclk);
++      end
++      counted_from = plan.burst_placed;
++      while (u_axi.cycle < taken + CLEAR_GAP) begin
++        @(negedge aclk);
++      end
++
++      // the quad's latest snapshot, seen as a change between two reads
++      start = u_axi.cycle;
++      read_item = null;
++      queued = u_axi.post_read(REG_LANE_ERRORS + 12'(16 * lane));
++      do begin
++        previous = read_item;
++        read_item = queued;
++        queued = u_axi.post_read(REG_LANE_ERRORS + 12'(16 * lane));
++        u_axi.wait_done(read_item);
++        if (u_axi.cycle - start > 200) begin
++          fail($sformatf("LANE_ERRORS[%0d] unchanged for 200 aclk cycles while its lane takes code errors", lane));
++          break;
++        end
++      end while (previous == null || read_item.data === previous.data);
++      u_axi.wait_done(queued);
++
++      // the clear and a read beside it, both accepted at cycle due
++      due = read_item.ar_cycle + CLEAR_LEAD - step % CLEAR_SPREAD;
++      while (u_axi.cycle < due - CLEAR_MARGIN) begin
++        @(negedge aclk);
++      end
++      sent = plan.burst_placed[slot];
++      while (u_axi.cycle < due - 2) begin
++        @(negedge aclk);
++      end
++      write_item = u_axi.post_write(REG_COUNTER_CLEAR, 32'h1, 4'hF, 0, 0);
++      queued = u_axi.post_read(REG_LANE_ERRORS + 12'(16 * lane));
++      u_axi.wait_done(write_item);
++      taken = (write_item.aw_cycle > write_item.w_cycle) ? write_item.aw_cycle : write_item.w_cycle;
++      if (taken != due) begin
++        fail($sformatf("COUNTER_CLEAR taken at cycle %0d, due at %0d", taken, due));
++      end
++
++      // reads back to back until the snapshot after the clear has come
++      first_bound = -1;
++      held = 'x;
++      stale = 1'b0;
++      do begin
++        read_item = queued;
++        if (u_axi.cycle < taken + CLEAR_WINDOW) begin
++          queued = u_axi.post_read(REG_LANE_ERRORS + 12'(16 * lane));
++        end
++        u_axi.wait_done(read_item);
++        bound = longint'(plan.burst_placed[slot] - sent);
++        if (read_item.ar_cycle == taken) begin
++          held = read_item.data;
++        end else if (held === 'x) begin
++          fail($sformatf("read of LANE_ERRORS[%0d] accepted at cycle %0d, not beside COUNTER_CLEAR at %0d", lane,
++                         read_item.ar_cycle, taken));
++          held = read_item.data;
++        end else begin
++          if (first_bound < 0) begin
++            first_bound = bound;
++          end
++          if (read_item.data !== held && (read_item.data[31:16] !== 16'h0 || longint'(read_item.data[15:0]) > bound)
++              && !stale) begin
++            stale = 1'b1;
++            reg_read(REG_SNAPSHOT_AGE, age);
++            fail($sformatf("LANE_ERRORS[%0d] 0x%08h in a read %0d cycles after COUNTER_CLEAR (try %0d), 0x%08h held at the clear and at most %0d code errors sent since, quad %0d's SNAPSHOT_AGE then %0d",
++                           lane, read_item.data, read_item.ar_cycle - taken, step, held, bound, step % 4,
++                           age[8 * (step % 4) +: 8]));
++          end
++        end
++      end while (read_item != queued);
++
++      // a snapshot from before the clear shows more errors than the bound
++      if (longint'(sent - counted_from[slot]) <= first_bound) begin
++        fail($sformatf("only %0d code errors sent on lane %0d between two COUNTER_CLEAR writes, no more than the %0d allowed after the second",
++                       sent - counted_from[slot], lane, first_bound));
++      end
++    end
++    plan.burst_stride = 0;
++    run_strict(500.0);
++  endtask
++
+   // Each quad runs alone while the others' qclk stop: its lanes fill, and
+   // its leader passes 62 words first and is the only one flagged, because
+   // the overflow empties every buffer.
+@@ -2972,6 +3106,7 @@
      if (u_sb.fm_checked < 1000) begin
        fail($sformatf("only %0d frame-memory words checked", u_sb.fm_checked));
      end
@@ -149,7 +297,7 @@ diff -ruN a/tb/vborx_tb.sv b/tb/vborx_tb.sv
    endtask
  
    // Quad resets after odd and even numbers of configuration writes, and aresetn alone
-@@ -3203,6 +3204,252 @@
+@@ -3221,6 +3356,318 @@
    endtask
  
    // ---------------------------------------------------------------------------
@@ -396,13 +544,79 @@ diff -ruN a/tb/vborx_tb.sv b/tb/vborx_tb.sv
 +    u_sb.hold_cycles = lock_hold_cycles(ctrl_value);
 +    hold_after_resets("aresetn and crst_n together", 1'b1, 3.1);
 +    run_strict(1000.0);
++    htpdn_under_register_reset();
++  endtask
++
++  // htpdn through a register reset while CTRL.enable is clear. A write of
++  // 0x74 to byte 0 of CTRL clears enable and leaves the other fields at
++  // their reset values. aresetn then falls at one of HTPDN_PHASES points
++  // of an aclk cycle each time, so on both cclk phases, and htpdn must stay
++  // high from the fall until the release. The reset sets enable again, so
++  // htpdn falls after the release and training starts once more.
++  localparam int HTPDN_PHASES = 16;
++
++  bit htpdn_watch = 1'b0;
++  real htpdn_watch_phase = 0.0;
++
++  always @(htpdn or htpdn_watch) begin
++    if (htpdn_watch && htpdn !== 1'b1) begin
++      fail($sformatf("htpdn %b while aresetn is low, which fell %0.3f ns after an aclk edge with CTRL.enable clear",
++                     htpdn, htpdn_watch_phase));
++    end
++  end
++
++  task automatic htpdn_under_register_reset();
++    logic [31:0] status;
++    real phase;
++    longint start;
++    int count;
++    u_sb.level = 2;
++    disturb();
++    for (int k = 0; k < HTPDN_PHASES; k++) begin
++      phase = (real'(k) + 0.5) * 2.0 * cclk_ns / real'(HTPDN_PHASES);
++      u_sb.enabled = 1'b0;
++      reg_write(REG_CTRL, 32'h74, 4'b0001);
++      start = u_axi.cycle;
++      do begin
++        reg_read(REG_STATUS, status);
++        if (u_axi.cycle - start > 100) begin
++          fail($sformatf("STATUS 0x%08h, htpdn %b and lockn %b 100 aclk cycles after CTRL.enable was cleared", status,
++                         htpdn, lockn));
++          break;
++        end
++      end while (status[2:0] !== 3'd0 || htpdn !== 1'b1 || lockn !== 1'b1);
++
++      @(posedge aclk);
++      #(phase);
++      htpdn_watch_phase = phase;
++      htpdn_watch = 1'b1;
++      aresetn = 1'b0;
++      repeat (12) @(posedge aclk);
++      #(0.3 * cclk_ns);
++      aresetn = 1'b1;
++      htpdn_watch = 1'b0;
++      u_sb.enabled = 1'b1;
++
++      count = 0;
++      while (htpdn !== 1'b0 && count <= 24) begin
++        @(posedge cclk);
++        count++;
++      end
++      if (htpdn !== 1'b0) begin
++        fail($sformatf("htpdn high 24 cycles after aresetn rose, which fell %0.3f ns after an aclk edge", phase));
++      end
++    end
++    expect_reg(REG_CTRL, ctrl_value, 32'hFFFF_FFFF, "CTRL after aresetn with CTRL.enable clear");
++    wait_link_up("aresetn with CTRL.enable clear");
++    u_sb.level = 1;
++    run_strict(500.0);
 +  endtask
 +
 +  // ---------------------------------------------------------------------------
  
    task automatic finish_run();
      int total;
-@@ -3293,7 +3540,10 @@
+@@ -3311,7 +3758,10 @@
        "lowrate": run_rate("lowrate", 8000.0);
        "wraps": run_wraps();
        "errors": run_errors();

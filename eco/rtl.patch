@@ -63,7 +63,7 @@ diff -ru a/rtl/vborx_link_ctrl.sv b/rtl/vborx_link_ctrl.sv
    input  logic                          registers_up,
    output logic [2:0]                    link_state,
    output logic                          lockn_line,
-@@ -124,17 +126,29 @@
+@@ -124,17 +126,44 @@
  
    // lock line hold time
    // It counts from lockn rising and from htpdn falling, so that the
@@ -76,7 +76,8 @@ diff -ru a/rtl/vborx_link_ctrl.sv b/rtl/vborx_link_ctrl.sv
 +  logic [10:0] hold_count;
 +  logic [10:0] hold_last;
 +  logic        hold_done;
-+
+ 
+-  assign hold_done = &hold_count;
 +  always_comb begin
 +    case (lock_hold)
 +      2'd0:    hold_last = 11'd255;
@@ -85,8 +86,7 @@ diff -ru a/rtl/vborx_link_ctrl.sv b/rtl/vborx_link_ctrl.sv
 +      default: hold_last = 11'd2047;
 +    endcase
 +  end
- 
--  assign hold_done = &hold_count;
++
 +  assign hold_done = hold_count >= hold_last;
  
    always_ff @(posedge clk) begin
@@ -95,9 +95,33 @@ diff -ru a/rtl/vborx_link_ctrl.sv b/rtl/vborx_link_ctrl.sv
      end else if (!hold_done) begin
 -      hold_count <= hold_count + 8'd1;
 +      hold_count <= hold_count + 11'd1;
++    end
++  end
++
++  // enable for htpdn, one cycle late
++  // A register reset sets CTRL.enable at the next aclk edge, while
++  // registers_up falls only through its two-flop synchronizer. Taking enable a
++  // cycle later here lets registers_up fall first, so htpdn stays high through
++  // the reset.
++  logic enable_q;
++
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      enable_q <= 1'b0;
++    end else begin
++      enable_q <= enable;
      end
    end
  
+@@ -219,7 +248,7 @@
+       link_state   <= state_next;
+       lockn_driven <= (state_next == STATE_DOWN) || (state_next == STATE_BIT_WAIT);
+       // a register reset alone raises htpdn but leaves the link running
+-      htpdn_driven <= ~(enable & registers_up);
++      htpdn_driven <= ~(enable_q & registers_up);
+       align_run    <= (state_next == STATE_ALIGN) || (state_next == STATE_UP);
+       lock_lost_q  <= lock_lost;
+       link_up_q    <= (state_next == STATE_UP) && (link_state != STATE_UP);
 diff -ru a/rtl/vborx_regs.sv b/rtl/vborx_regs.sv
 --- a/rtl/vborx_regs.sv
 +++ b/rtl/vborx_regs.sv
@@ -109,7 +133,34 @@ diff -ru a/rtl/vborx_regs.sv b/rtl/vborx_regs.sv
  
    // quad settings and snapshots
    output logic [1:0]                       bpp,
-@@ -217,6 +218,17 @@
+@@ -165,6 +166,10 @@
+   assign irq_events = {link_up_seen, lock_lost_seen, align_error_seen, |overflow_seen};
+   assign clear_bits = w_data[LANES-1:0] & byte_mask[LANES-1:0];
+ 
++  // The quad links take a clear at the edge where the write takes effect, as
++  // the alignment error count does, so a snapshot completing there is dropped.
++  assign counter_clear = write_counter_clear & w_strb[0] & w_data[0];
++
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+       enable          <= 1'b1;
+@@ -174,7 +179,6 @@
+       commas          <= 3'd3;
+       phase_threshold <= 4'd8;
+       polarity        <= '0;
+-      counter_clear   <= 1'b0;
+       irq_status      <= '0;
+       irq_enable      <= '0;
+       overflow_status <= '0;
+@@ -190,7 +194,6 @@
+         phase_threshold <= w_data[11:8];
+       end
+       retrain       <= write_ctrl & w_strb[0] & w_data[1];
+-      counter_clear <= write_counter_clear & w_strb[0] & w_data[0];
+ 
+       if (write_polarity) begin
+         polarity <= (polarity & ~byte_mask[LANES-1:0]) | (w_data[LANES-1:0] & byte_mask[LANES-1:0]);
+@@ -217,6 +220,17 @@
      end
    end
  
@@ -127,7 +178,7 @@ diff -ru a/rtl/vborx_regs.sv b/rtl/vborx_regs.sv
    // alignment error count; an error in the cycle of a clear counts after it
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-@@ -316,7 +328,7 @@
+@@ -316,7 +330,7 @@
      base_word = '0;
      case (base_index_q)
        WORD_ID[3:0]:           base_word = ID_VALUE;
