@@ -1,4 +1,4 @@
-# Release 1.3's metal-only ECO: the tool steps (make include, from the
+# The released top's metal-only ECO: the tool steps (make include, from the
 # project's root, after mk/eco.mk)
 #
 #   make eco-synth       build/eco/synth.v, the patched copy synthesized by
@@ -53,11 +53,14 @@ ECO_LIBERTY     = $(foreach vt,RVT LVT SLVT,$(sort $(wildcard $(ASAP7_LIB_DIR)/a
 ECO_CLOCK_AVOID ?= u_link_ctrl.u_lockn_in_sync*
 
 # The patch's cells sit in spare groups apart from one another, so with their
-# wires they are about twice as slow as the mapping estimates. A late derate
-# of 2.2 in the mapping's constraints left +26 ps of setup through the bound
-# spares of release 1.2's top (wires estimated from the placement), against
-# -420 ps without it, -180 ps at 1.6 and -264 ps at 3.0.
-ECO_MAP_DERATE  ?= 2.2
+# wires they are about twice as slow as the mapping estimates, and the
+# mapping's constraints carry a late derate. The result is not monotonic in
+# it, since each derate leads the derivation to other cuts and the binder to
+# other groups. With the mended register side in the patch, the estimate
+# through the bound and buffered spares gave +22.4 ps of setup at 1.9,
+# -20.6 ps at 2.2, -101.9 ps at 2.6 and -15.9 ps at 3.0 (the worst path each
+# time the lock-line hold counter, on cclk).
+ECO_MAP_DERATE  ?= 1.9
 ECO_PATCH_ARGS  ?= --map-derate $(ECO_MAP_DERATE)
 
 # arrival and required times of release 1.2's routed top, with its parasitics

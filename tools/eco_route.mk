@@ -1,4 +1,4 @@
-# Release 1.3's metal-only ECO: the route of the changed nets in laypnr
+# The released top's metal-only ECO: the route of the changed nets in laypnr
 # (make include, from the project's root, after mk/eco.mk)
 #
 #   make eco-route   build/eco/final.def: the changed nets of the buffered DEF

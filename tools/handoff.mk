@@ -4,7 +4,7 @@
 #   make handoff        GDS, LEF, Liberty at SS TT FF, netlist, SPEF, SDC
 #
 # The views are of what is released: the quad of release 1.2, which the top
-# places four times, and the top after release 1.3's metal-only ECO, from
+# places four times, and the top after the released metal-only ECO, from
 # its routed DEF and GDS. laypnr writes the netlists and timing views. The
 # quad's LEF and Liberty are its abstract, as the top reads it; the top's
 # are written here. The SPEF is sign-off's extraction of the released
@@ -31,7 +31,7 @@ handoff_made_quad    := $(call stamp,quad,final).done
 handoff_signoff_quad := $(BUILD)/signoff/vborx_quad
 handoff_def_top      := $(ECO_DIR)/final.def
 handoff_gds_top      := $(ECO_DIR)/final.gds
-handoff_made_top     := $(call eco_stamp,gds).done $(call eco_stamp,release_1_3).done
+handoff_made_top     := $(call eco_stamp,gds).done $(call eco_stamp,release).done
 handoff_signoff_top  := $(BUILD)/signoff/vborx_eco
 handoff_quad_views   := $(QUAD_ABSTRACT)
 handoff_top_sdc      := $(call results,top)/6_final.sdc
