@@ -1,4 +1,4 @@
-# Release 1.3 as a metal-only ECO on the routed top of release 1.2 (make
+# The released top as a metal-only ECO on the routed top of release 1.2 (make
 # include, from the project's root)
 #
 #   make eco-source       build/eco/src: rtl/, tb/, model/ and design.json with
@@ -90,32 +90,34 @@ $(call eco_stamp,base).done: $(call eco_stamp,base).key
 
 $(call eco_stamp,patch).key: $(call eco_stamp,base).done
 
-# Release 1.3's routed top, checked the same way against the checksums of a
-# clean build of its commit (eco/release_1_3.sha256): the hand-off views and
-# any later change start from it. $(1) DEF, $(2) what it should be.
+# The released ECO'd top, checked the same way against the checksums of a
+# clean build of the release's commit (ECO_RELEASE_SUMS): the hand-off views
+# and any later change start from it. $(1) DEF, $(2) what it should be.
+ECO_RELEASE_SUMS ?= eco/release_1_6.sha256
+
 define release_check
 	whole=$$(sha256sum < $(1) | cut -c1-64); \
 	  cells=$$(awk '/^COMPONENTS/,/^END COMPONENTS/' $(1) | sha256sum | cut -c1-64); \
 	  echo "$(1): $$whole, cells and places $$cells"; \
-	  grep -q "^$$whole  final.def$$" eco/release_1_3.sha256 && grep -q "^$$cells  final.def COMPONENTS$$" eco/release_1_3.sha256 \
-	  || { echo "FAIL $(1) is not $(2) (eco/release_1_3.sha256)"; exit 1; }
+	  grep -q "^$$whole  final.def$$" $(ECO_RELEASE_SUMS) && grep -q "^$$cells  final.def COMPONENTS$$" $(ECO_RELEASE_SUMS) \
+	  || { echo "FAIL $(1) is not $(2) ($(ECO_RELEASE_SUMS))"; exit 1; }
 endef
 
-$(call eco_stamp,release_1_3).key: $(call eco_stamp,route).done FORCE
-	$(call eco_key,$(ECO_DIR)/final.def eco/release_1_3.sha256)
+$(call eco_stamp,release).key: $(call eco_stamp,route).done FORCE
+	$(call eco_key,$(ECO_DIR)/final.def $(ECO_RELEASE_SUMS))
 
-$(call eco_stamp,release_1_3).done: $(call eco_stamp,release_1_3).key
-	@$(call release_check,$(ECO_DIR)/final.def,release 1.3's top)
+$(call eco_stamp,release).done: $(call eco_stamp,release).key
+	@$(call release_check,$(ECO_DIR)/final.def,the released top)
 	touch $@
 
 # release 1.2's top in its place, which must fail
 .PHONY: eco-release-check eco-release-check-bad
-eco-release-check: $(call eco_stamp,release_1_3).done
+eco-release-check: $(call eco_stamp,release).done
 eco-release-check-bad: $(ECO_BASE_DEF)
 	@mkdir -p $(ECO_DIR)/bad_release
-	@( $(call release_check,$(ECO_BASE_DEF),release 1.3's top) ) > $(ECO_DIR)/bad_release/check.log 2>&1 \
+	@( $(call release_check,$(ECO_BASE_DEF),the released top) ) > $(ECO_DIR)/bad_release/check.log 2>&1 \
 	  && { echo "eco-release-check-bad: release 1.2's top passed"; exit 1; } || true
-	@grep -q "^FAIL .* is not release 1.3's top" $(ECO_DIR)/bad_release/check.log \
+	@grep -q "^FAIL .* is not the released top" $(ECO_DIR)/bad_release/check.log \
 	  || { echo "eco-release-check-bad: failed for another reason"; cat $(ECO_DIR)/bad_release/check.log; exit 1; }
 	@echo "eco-release-check-bad: release 1.2's top is refused, as it must be"
 

@@ -1,4 +1,4 @@
-# Release 1.3's metal-only ECO: stream and check of the routed top (make
+# The released top's metal-only ECO: stream and check of the routed top (make
 # include, from the project's root, after tools/eco_route.mk)
 #
 #   make eco-gds               build/eco/final.gds from build/eco/final.def,

@@ -113,7 +113,7 @@ g11-inner-netlist-proof-bad: $(call handoff_base,quad).v
 
 # The grade keeps the 1.0 GHz part's outline and pins, so the top's LEF must
 # give every pin the same name, direction, layers and shapes in the same
-# places as the 1.0 GHz hand-off top's LEF, which is release 1.3's.
+# places as the 1.0 GHz hand-off top's LEF.
 g11_lef_match = python3 scripts/check_lef_match.py $(G10_HANDOFF)/top/vborx.lef $(1)
 
 g11-inner-lef-match: $(call handoff_base,top).lef

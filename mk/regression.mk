@@ -2,8 +2,8 @@
 # project's root)
 #
 #   make regression       every run of design.json at every seed below, on
-#                         release 1.2 (rtl/ and its bench), on release 1.3
-#                         (the copy that make eco-source writes, with its own
+#                         release 1.2 (rtl/ and its bench), on the released
+#                         RTL (the copy that make eco-source writes, with its own
 #                         bench), both at +period_ns=1.0, and on the 1.1 GHz
 #                         grade (the copy that make g11-source writes) at
 #                         +period_ns=0.909 and 1.0; fails on any miss that is
@@ -22,7 +22,7 @@ REGRESSION_JOBS  ?= 3
 REGRESSION_KNOWN ?= tests/cases/regression_known.txt
 REGRESSION_TABLE ?= $(REGRESSION_DIR)/regression.csv
 
-# release 1.3's bench, built from the copy as make bench builds the base
+# the released bench, built from the copy as make bench builds the base
 REGRESSION_ECO_BENCH := $(REGRESSION_DIR)/eco/Vvborx_tb
 
 $(REGRESSION_ECO_BENCH): $(call eco_stamp,source).done

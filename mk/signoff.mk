@@ -1,4 +1,4 @@
-# Sign-off from a clean checkout: every level built to GDS, release 1.3's
+# Sign-off from a clean checkout: every level built to GDS, the released
 # metal-only ECO made on release 1.2's top, then the sign-off command on the
 # quad, the top and the ECO'd top (one whole run at a time, since each
 # takes most of the machine's memory), then the project's own checks on the

@@ -1,4 +1,4 @@
-# Top level (vborx) after release 1.3's metal-only ECO on release 1.2's routed top
+# Top level (vborx) after the released metal-only ECO on release 1.2's routed top
 include = "signoff/vborx.limits.toml"
 design = "build/eco/src/design.json"
 patience = 2
