@@ -53,15 +53,12 @@ ECO_LIBERTY     = $(foreach vt,RVT LVT SLVT,$(sort $(wildcard $(ASAP7_LIB_DIR)/a
 ECO_CLOCK_AVOID ?= u_link_ctrl.u_lockn_in_sync*
 
 # The patch's cells sit in spare groups apart from one another, so with their
-# wires they are about twice as slow as the mapping estimates, and the
-# mapping's constraints carry a late derate. The result is not monotonic in
-# it, since each derate leads the derivation to other cuts and the binder to
-# other groups. With the mended register side in the patch, the estimate
-# through the bound and buffered spares gave +22.4 ps of setup at 1.9,
-# -20.6 ps at 2.2, -101.9 ps at 2.6 and -15.9 ps at 3.0 (the worst path each
-# time the lock-line hold counter, on cclk).
-ECO_MAP_DERATE  ?= 1.9
-ECO_PATCH_ARGS  ?= --map-derate $(ECO_MAP_DERATE)
+# wires they are about twice as slow as the mapping estimates. A late derate
+# of 2.2 in the mapping's constraints left +26 ps of setup through the bound
+# spares of release 1.2's top (wires estimated from the placement), against
+# -420 ps without it, -180 ps at 1.6 and -264 ps at 3.0.
+ECO_MAP_DERATE  ?= 2.2
+ECO_PATCH_ARGS  ?= --map-derate $(ECO_MAP_DERATE) $(if $(ECO_BASE_REGISTERS),--base-registers $(ECO_BASE_REGISTERS))
 
 # arrival and required times of release 1.2's routed top, with its parasitics
 ECO_BASE_SPEF ?= $(BUILD)/top/pnr/results/asap7/top/base/6_final.spef
@@ -69,7 +66,7 @@ eco_timing = ECO_LEFS="$(picture_lefs) $(QUAD_ABSTRACT)/vborx_quad.lef" ECO_LIBS
 	PLATFORM_DIR=$(PLATFORM_DIR) ECO_TIMING_MODE=$(1) ECO_TIMING_DEF=$(2) ECO_TIMING_SPEF=$(ECO_BASE_SPEF) \
 	ECO_TIMING_SDC=$(TOP_SDC_FUNC) ECO_TIMING_OUT=$(3) $(PNR_EXE) -no_splash -threads $(PNR_CORES) -exit flow/eco_timing.tcl
 
-$(call eco_stamp,arrivals).key: FORCE
+$(call eco_stamp,arrivals).key: $(ECO_BASE_MADE) FORCE
 	$(call eco_key,$(ECO_BASE_DEF) $(ECO_BASE_SPEF) $(TOP_SDC_FUNC) $(GRADE_TABLE) $(ECO_LIBERTY) flow/eco_timing.tcl)
 
 $(call eco_stamp,arrivals).done: $(call eco_stamp,arrivals).key
@@ -81,7 +78,7 @@ $(call eco_stamp,arrivals).done: $(call eco_stamp,arrivals).key
 $(call eco_stamp,patch).key: $(call eco_stamp,synth).done $(call eco_stamp,arrivals).done FORCE
 	@mkdir -p $(@D) && echo '$(ECO_PATCH_ARGS)' > $(@D)/patch.args
 	$(call eco_key,$(ECO_SYNTH_NETLIST) $(ECO_BASE_DEF) $(ECO_DIR)/arrivals.txt $(ECO_LIBERTY) flow/spares.mk \
-	  scripts/eco_patch.py tools/eco_map.tcl tools/eco_prove.sh $(@D)/patch.args)
+	  scripts/eco_patch.py tools/eco_map.tcl tools/eco_prove.sh $(@D)/patch.args $(ECO_BASE_REGISTERS))
 
 $(call eco_stamp,patch).done: $(call eco_stamp,patch).key
 	rm -rf $(ECO_PATCH_DIR)
@@ -100,7 +97,8 @@ eco-patch: $(call eco_stamp,patch).done
 # Binding on release 1.2's routed database, in laypnr (flow/eco_bind.tcl).
 # Every new register must be listed in eco/unscanned.txt.
 $(call eco_stamp,bind).key: $(call eco_stamp,patch).done FORCE
-	$(call eco_key,$(ECO_BASE_ODB) $(ECO_PATCH_DIR)/connections.txt flow/eco_bind.tcl flow/eco_util.tcl eco/unscanned.txt)
+	$(call eco_key,$(ECO_BASE_ODB) $(ECO_PATCH_DIR)/connections.txt flow/eco_bind.tcl flow/eco_util.tcl eco/unscanned.txt \
+	  $(ECO_BASE_REGISTERS))
 
 $(call eco_stamp,bind).done: $(call eco_stamp,bind).key
 	for register in $$(awk '$$1 == "flop" { print $$2 }' $(ECO_PATCH_DIR)/connections.txt); do \
@@ -113,6 +111,7 @@ $(call eco_stamp,bind).done: $(call eco_stamp,bind).key
 	  ECO_SPARES_RECORD=$(ECO_DIR)/bound_spares.txt ECO_REGISTER_MAP=$(ECO_DIR)/registers.txt \
 	  $(PNR_EXE) -no_splash -exit flow/eco_bind.tcl > $(ECO_DIR)/bind.log 2>&1 \
 	  || { tail -20 $(ECO_DIR)/bind.log; exit 1; }
+	$(if $(ECO_BASE_REGISTERS),cat $(ECO_BASE_REGISTERS) >> $(ECO_DIR)/registers.txt)
 	@grep -h '^free spares\|^bound' $(ECO_DIR)/bind.log
 	touch $@
 
