@@ -13,9 +13,32 @@ ECO_SOURCE       := $(ECO_DIR)/src
 ECO_RTL_PATCH    ?= eco/rtl.patch
 ECO_BENCH_PATCH  ?= eco/bench.patch
 
-# release 1.2's routed top
+# The released top is made in two steps, each a metal-only ECO. Release
+# 1.3's ECO (eco/rtl_1_3.patch) is rebuilt on release 1.2's routed top in
+# $(ECO_13_DIR), with the settings that it was released with, and must match
+# release 1.3's checksums. The released ECO (eco/rtl.patch, which holds
+# release 1.3's change and the later ones) then starts from that routed top,
+# so that only the later change is derived, bound and routed, and release
+# 1.3's patch keeps its wires and its timing. ECO_STAGE=1.3 selects the
+# first step.
+ECO_STAGE        ?= released
+ECO_13_DIR       := $(BUILD)/eco13
+
+ifeq ($(ECO_STAGE),1.3)
 ECO_BASE_DEF     ?= $(BUILD)/top/final.def
 ECO_BASE_ODB     ?= $(BUILD)/top/pnr/results/asap7/top/base/6_final.odb
+ECO_BASE_SUMS    ?= eco/base.sha256
+ECO_BASE_MADE    ?=
+else
+# Release 1.3's top has no extraction here, so the patch derivation takes its
+# arrival times from wires estimated on the placement (no ECO_BASE_SPEF).
+ECO_BASE_DEF       ?= $(ECO_13_DIR)/final.def
+ECO_BASE_ODB       ?= $(ECO_13_DIR)/final.odb
+ECO_BASE_SUMS      ?= eco/release_1_3.sha256
+ECO_BASE_REGISTERS ?= $(ECO_13_DIR)/registers.txt
+ECO_BASE_SPEF      ?=
+ECO_BASE_MADE      ?= eco-13
+endif
 
 eco_stamp = $(ECO_DIR)/stamps/$(1)
 
@@ -74,19 +97,34 @@ eco-source-bad:
 .PHONY: FORCE
 FORCE:
 
-# The base is release 1.2's top, rebuilt from committed files: its final DEF,
-# and its cells and places alone, must have the checksums that release 1.2's
-# record gives (eco/base.sha256).
-$(call eco_stamp,base).key: FORCE
-	$(call eco_key,$(ECO_BASE_DEF) eco/base.sha256)
+# The base is rebuilt from committed files: its final DEF, and its cells and
+# places alone, must have the checksums of the release that it stands for
+# (ECO_BASE_SUMS).
+$(call eco_stamp,base).key: $(ECO_BASE_MADE) FORCE
+	$(call eco_key,$(ECO_BASE_DEF) $(ECO_BASE_SUMS))
 
 $(call eco_stamp,base).done: $(call eco_stamp,base).key
 	@whole=$$(sha256sum < $(ECO_BASE_DEF) | cut -c1-64); \
 	  cells=$$(awk '/^COMPONENTS/,/^END COMPONENTS/' $(ECO_BASE_DEF) | sha256sum | cut -c1-64); \
 	  echo "base $(ECO_BASE_DEF): $$whole, cells and places $$cells"; \
-	  grep -q "^$$whole  final.def$$" eco/base.sha256 && grep -q "^$$cells  final.def COMPONENTS$$" eco/base.sha256 \
-	  || { echo "FAIL the base is not release 1.2's top (eco/base.sha256)"; exit 1; }
+	  grep -q "^$$whole  final.def$$" $(ECO_BASE_SUMS) && grep -q "^$$cells  final.def COMPONENTS$$" $(ECO_BASE_SUMS) \
+	  || { echo "FAIL the base is not the top of $(ECO_BASE_SUMS)"; exit 1; }
 	touch $@
+
+# Release 1.3's ECO as the base: routed, checked against its checksums, and
+# its DEF read into a database for the binding. Its registers.txt names the
+# spare flop that holds each of its registers.
+.PHONY: eco-13
+eco-13:
+	$(MAKE) --no-print-directory eco-route eco-release-check ECO_STAGE=1.3 ECO_DIR=$(ECO_13_DIR) \
+	  ECO_RTL_PATCH=eco/rtl_1_3.patch ECO_BENCH_PATCH= ECO_RELEASE_SUMS=eco/release_1_3.sha256
+	$(MAKE) --no-print-directory $(ECO_13_DIR)/final.odb
+
+$(ECO_13_DIR)/final.odb: $(ECO_13_DIR)/final.def flow/eco_base_db.tcl
+	ECO_LEFS="$(picture_lefs) $(QUAD_ABSTRACT)/vborx_quad.lef" ECO_DEF=$< ECO_ODB=$@.new \
+	  $(PNR_EXE) -no_splash -exit flow/eco_base_db.tcl > $(ECO_13_DIR)/final_odb.log 2>&1 \
+	  || { tail -5 $(ECO_13_DIR)/final_odb.log; exit 1; }
+	mv $@.new $@
 
 $(call eco_stamp,patch).key: $(call eco_stamp,base).done
 
@@ -110,16 +148,16 @@ $(call eco_stamp,release).done: $(call eco_stamp,release).key
 	@$(call release_check,$(ECO_DIR)/final.def,the released top)
 	touch $@
 
-# release 1.2's top in its place, which must fail
+# the ECO's base in its place, which must fail
 .PHONY: eco-release-check eco-release-check-bad
 eco-release-check: $(call eco_stamp,release).done
 eco-release-check-bad: $(ECO_BASE_DEF)
 	@mkdir -p $(ECO_DIR)/bad_release
 	@( $(call release_check,$(ECO_BASE_DEF),the released top) ) > $(ECO_DIR)/bad_release/check.log 2>&1 \
-	  && { echo "eco-release-check-bad: release 1.2's top passed"; exit 1; } || true
+	  && { echo "eco-release-check-bad: the base passed"; exit 1; } || true
 	@grep -q "^FAIL .* is not the released top" $(ECO_DIR)/bad_release/check.log \
 	  || { echo "eco-release-check-bad: failed for another reason"; cat $(ECO_DIR)/bad_release/check.log; exit 1; }
-	@echo "eco-release-check-bad: release 1.2's top is refused, as it must be"
+	@echo "eco-release-check-bad: the base $(ECO_BASE_DEF) is refused, as it must be"
 
 .PHONY: eco-base
 eco-base: $(call eco_stamp,base).done

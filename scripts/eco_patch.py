@@ -368,6 +368,27 @@ def read_def(path):
     return netlist
 
 
+def rename_spares(netlist, path):
+    # A spare flop that an earlier ECO bound to a register takes the register's
+    # name, so that registers still match by name; the map gives the spare back.
+    spare_names = {}
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if len(fields) != 2:
+                raise RuntimeError('%s: cannot read %r' % (path, line))
+            register = register_name(fields[0].strip('{}'))
+            spare = normal(fields[1])
+            if spare not in netlist.insts:
+                raise RuntimeError('%s: %s is not in the base' % (path, spare))
+            name = '%s$%s' % (register, spare)
+            netlist.insts[name] = netlist.insts.pop(spare)
+            if spare in netlist.places:
+                netlist.places[name] = netlist.places.pop(spare)
+            spare_names[name] = spare
+    return spare_names
+
+
 # Simulation on words of random bits
 
 class Design:
@@ -1817,6 +1838,8 @@ def main():
     parser.add_argument('--arrivals', help='arrival and required times of the routed top')
     parser.add_argument('--map-derate', type=float, default=1.0,
                         help='late derate of cell delays in the mapping, for the wires between spare groups')
+    parser.add_argument('--base-registers',
+                        help="registers that an earlier ECO bound to the base's spare flops ({REGISTER} SPARE a line)")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
     PROVER[:] = args.prove_command.split()
@@ -1833,7 +1856,12 @@ def main():
         name, value = text.split('=')
         constants[name] = int(value)
     patched = Design(read_verilog(args.patched, library), library, constants)
-    base = Design(read_def(args.base), library, constants)
+    base_netlist = read_def(args.base)
+    spare_names = {}
+    if args.base_registers:
+        spare_names = rename_spares(base_netlist, args.base_registers)
+        log('base registers on spare flops: %d' % len(spare_names))
+    base = Design(base_netlist, library, constants)
     for design in (patched, base):
         if design.unknown:
             raise RuntimeError('%s: cells without a Liberty view: %s' % (design.netlist.name,
@@ -1932,7 +1960,7 @@ def main():
             log('register %s: %d clock leaves of its domain, %d left out (%s)' % (
                 register, len(allowed), len(avoided), ' '.join(avoided)))
         for inst, pin, net in rewires:
-            handle.write('rewire %s %s %s\n' % (inst, pin, net.strip('<>')))
+            handle.write('rewire %s %s %s\n' % (spare_names.get(inst, inst), pin, net.strip('<>')))
     log('patch: %d gates (%s), %d new registers, %d loads rewired' % (
         len(gates), ', '.join('%d %s' % (count, cell) for cell, count in sorted(counts.items())),
         len(flops), len(rewires)))
