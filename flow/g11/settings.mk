@@ -51,11 +51,16 @@ G11_quad_FILES = flow/g11/floorplan_quad.tcl $(wildcard constraints/grades.tcl)
 #
 # The placed utilization is carried to the final layout by the grade's own
 # growth, 1.3% (50.81% placed, 51.46% final), not the 1.0 GHz part's 3.2%.
+#
+# The routed ECO's hold margin: with the mended register side the ECO read
+# the frame-memory inputs' shift hold at FF as +6.1 ps on its extraction,
+# where sign-off's top read +1.1 ps and flat timing -0.7 ps (fm_rdata_in[91]),
+# 6.8 ps apart against the 1.0 GHz part's 4.4, so the grade's margin is 9.
 G11_top_SETTINGS = PRE_FLOORPLAN_TCL=$(CURDIR)/flow/g11/floorplan_top.tcl \
 	G11_CORE_AREA="98.982 297.0" \
 	PRE_CTS_TCL=$(CURDIR)/flow/g11/cts_pre.tcl G11_SRAM_CLOCK_BUFFER=BUFx6f_ASAP7_75t_R \
 	SPARE_DENSE="8 u_regs.* u_link_ctrl.*" SCAN_TRUNK_ADJUST="aclk 6 mclk 15" \
 	SCAN_TRUNK="tclk slow 15 40 BUFx12_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx2_ASAP7_75t_R" \
 	POST_FLOORPLAN_TCL=$(CURDIR)/flow/g11/pins_top.tcl G11_PIN_TABLE=$(CURDIR)/flow/top/pins_release_1_2.txt \
-	FINAL_GROWTH="place 1.3"
+	FINAL_GROWTH="place 1.3" ECO_HOLD_MARGIN=9
 G11_top_FILES = flow/g11/floorplan_top.tcl flow/g11/cts_pre.tcl flow/g11/pins_top.tcl flow/top/pins_release_1_2.txt $(wildcard constraints/grades.tcl)
