@@ -46,19 +46,19 @@ vborx_g11,bench_lowrate_pixels_per_cycle,0.4499
 vborx_g11,bench_pixels_per_cycle,1.8827
 vborx_g11,bench_steady_end_ns,15519
 vborx_g11,bench_steady_start_ns,3519
-vborx_g11,cell_area_um2,4073.11
+vborx_g11,cell_area_um2,4250.58
 vborx_g11,core_area_um2,29397.7
 vborx_g11,die_area_um2,30257.6
 vborx_g11,excepted_endpoints,2588
 vborx_g11,exceptions,18
-vborx_g11,hold_slack_ns,0.002587
+vborx_g11,hold_slack_ns,0.00481
 vborx_g11,max_delays_ns,0.909
 vborx_g11,period_ns,0.909
-vborx_g11,power_mw,232.929
-vborx_g11,setup_slack_ns,0.077148
-vborx_g11,synth_cells,15668
+vborx_g11,power_mw,233.039
+vborx_g11,setup_slack_ns,0.079389
+vborx_g11,synth_cells,15788
 vborx_g11,timed_endpoints,26131
-vborx_g11,wire_length_um,353236
+vborx_g11,wire_length_um,350399
 vborx_quad,bench_bpp3_pixels_per_cycle,1.8768
 vborx_quad,bench_bpp5_pixels_per_cycle,1.5876
 vborx_quad,bench_cycles,14410
