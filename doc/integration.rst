@@ -574,6 +574,12 @@ tops. Hold slack and hold buffers per level, corner and mode are tabulated in
 flat timing (above), and 1 track of global-route overflow at the top, which
 detailed routing cleared without a violation.
 
+The register-side mend of release 1.6's RTL (a ``COUNTER_CLEAR`` write
+against a snapshot that completes at the write's own edge, and ``htpdn``
+during a register reset with ``CTRL.enable`` clear) is in the 1.1 GHz
+grade's layout. The 1.0 GHz top with the mend is not yet signed off, so the
+1.0 GHz views above still carry both faults.
+
 The 1.1 GHz grade
 -----------------
 

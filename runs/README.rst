@@ -541,6 +541,39 @@ field was not measured.
      - 303 and 237
      - 1.42% and 0.47%
      - `<g11_closure.rst>`_
+   * - 1.1 GHz grade with the mend, first pass (ECO hold margin 6)
+     - sign-off, both levels
+     - quad +53.7, top +79.4
+     - 0
+     - quad +7.5, top +1.7 (flat -0.7)
+     - 0
+     - 0
+     - 2,997 (1,564) and 30,258 (4,246)
+     -
+     -
+     - `<mend_1_6.rst>`_
+   * - 1.1 GHz grade with the mend (commit ``a393756``)
+     - sign-off, both levels
+     - quad +53.7, top +79.4
+     - 0
+     - quad +7.5, top +4.8
+     - 0
+     - 0
+     - 2,997 (1,564) and 30,258 (4,251)
+     - 303 and 361
+     - 1.42% and 0.69%
+     - `<mend_1_6.rst>`_
+   * - 1.0 GHz ECO of the mend, one step (mapping derate 1.9)
+     - sign-off, stopped after ``slack``
+     - top -79.8
+     - -156
+     -
+     -
+     -
+     - 30,258
+     -
+     -
+     - `<mend_1_6.rst>`_
 
 Quad 1 is the first routed quad, quad 2 the one with port buffers and the
 shift-mode hold repair and ECO. Tops 1 to 3 failed or overflowed in global
@@ -603,4 +636,6 @@ files, at the 1.0 GHz outline.
 The grade's first full pass and closure run are recorded in "1.1 GHz grade:
 first full pass and closure". Both ran sign-off on both grade levels, the
 closure run also every project check on the grade's layouts, and its top
-picture is g11_top_routed.png.
+picture is g11_top_routed.png. The grade's layouts with the register-side
+mend, and the 1.0 GHz ECO of the mend that missed setup, are recorded in
+"Release 1.6 work: the register side mended".

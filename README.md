@@ -17,21 +17,39 @@ the west edge beside the input strip, each quad's SRAMs east of it in
 back-to-back columns, the receive core along the east edge, clock nets
 drawn.
 
-**Release 1.5 is the signed-off release. The 1.1 GHz grade is closed and
-signed off at both levels with the release bars (commit `7c6d85a`), and is
-not yet released as 1.6, whose release run rebuilding every part follows.** Release 1.5 (commit `6bea492`) was signed off by
-one `make signoff` on a clean checkout: SIGNOFF PASS for the quad, the 1.2
-top and the ECO'd top, every check of the project's own passing on both
-tops, and `signoff run --release` passing for all three configurations
+**Release 1.5 is the signed-off release of the 1.0 GHz part. The released
+RTL now carries a mend of two register-side faults, with a test for each,
+and the 1.1 GHz grade is laid out again with it and signed off at both
+levels (working runs on the files of commit `a393756`). The 1.0 GHz part's
+metal-only change of the mend is not finished, so its layout is still
+release 1.3's and carries both faults, and release 1.6 has no release run
+yet.** Release 1.5 (commit `6bea492`) was signed off by one `make signoff`
+on a clean checkout: SIGNOFF PASS for the quad, the 1.2 top and the ECO'd
+top, every check of the project's own passing on both tops, and `signoff
+run --release` passing for all three configurations
 ([runs/release_1_5.rst](runs/release_1_5.rst)). The same `make signoff` on a
 clean clone of commit `7b1afde` (release 1.5's sources) passed again on this
 build machine: SIGNOFF PASS for the quad (27 passed), the 1.2 top (29) and
-the ECO'd top (30), and every project check. Release 1.5 changes no layout
-and no RTL of the 1.0 GHz part. The grade is a patch of its own on release
-1.3's RTL with constraints, sign-off configurations and a layout folder of
-its own (below). The bench, its patch for release 1.3 and the reference
-model are locked, and the grade is judged by that bench. Three items
-stay open in `signoff/pending` (below).
+the ECO'd top (30), and every project check. Release 1.5's ECO'd top,
+its hand-off views and `make eco-release-check` against
+`eco/release_1_3.sha256` are built by `make signoff`, `make handoff` and
+`make eco-release-check` at commit `b228c21`, the last before the mend.
+
+The mend ([runs/mend_1_6.rst](runs/mend_1_6.rst)) is in `eco/rtl.patch`:
+a `COUNTER_CLEAR` write now reaches the quad links at the edge where it
+takes effect, so a snapshot that completes there is dropped instead of
+showing counts from before the clear, and `htpdn` takes `CTRL.enable` one
+`cclk` cycle late, so that it stays high through a register reset with the
+block disabled. The runs `axi` and `resets` of the released bench
+(`eco/bench.patch`) test each, failing on the unmended RTL and passing on
+the mended one. The grade applies the same patch, so its RTL has the mend.
+The unread-input allowance of the three top configurations now lists only
+`axi_wdata[20]` to `[31]` and `axi_wstrb[3]` among the write channel's
+bits, and the grade's sign-off and release 1.2's top's `structure` check
+passed with it. The grade is a patch of its own on the released RTL with
+constraints, sign-off configurations and a layout folder of its own (below).
+Three items stay open in `signoff/pending`, and the 1.0 GHz part's layout of
+the mend with them (below).
 
 ## Releases
 
@@ -52,7 +70,7 @@ commits add only records and documents.
 The grade runs `qclk` and `cclk` at 0.909 ns (4.4 Gbps a lane), `aclk` at
 1.818 ns, `mclk` and `tclk` as before, with every other target the 1.0 GHz
 part's ("Speed grade at 1.1 GHz" in the [specification](doc/specification.rst)).
-Its RTL is release 1.3's with `g11/rtl.patch`, which moves each SRAM's read
+Its RTL is the released RTL (release 1.2's with `eco/rtl.patch`) with `g11/rtl.patch`, which moves each SRAM's read
 port to the rising edge of `cclk` and feeds it the read slice's next address
 and enable, so the read data has a whole cycle and no latency changes. Its
 constraints are files of their own, read from the same grade table as the
@@ -79,10 +97,20 @@ trunk aimed from the grade's own routed excess and with a tolerance of half
 its measured delay step (the routed shift repair fell from 139 hold buffers
 to 2), and the quads six sites wider (2,997 um2) with the top's 860 pins
 held at release 1.2's places by a committed pin table and check, which took
-the top's utilization from 51.00% to 51.46%. The grade's hand-off views are
-made by `make g11-handoff` and pass their checks but the view timing of
-scan shift (below). The grade's figures are in its column of the targets
-table.
+the top's utilization from 51.00% to 51.46%.
+
+With the mend the grade's top was laid out again (its quad came out the
+same to the byte), and the routed ECO's hold margin of its top went from 6
+to 9 ps, since flat timing then missed shift hold at FF by 0.7 ps on a
+frame-memory input that the ECO had read at +6.1 ps. On the files of commit
+`a393756`, in working runs without the release bars, sign-off gave SIGNOFF
+PASS for `vborx_quad_g11` (27 passed) and `vborx_g11` (29 passed), and every
+project check passed on the new layouts (`make g11-checks`, hold table in
+[doc/hold_closure_g11.rst](doc/hold_closure_g11.rst))
+([runs/mend_1_6.rst](runs/mend_1_6.rst)). The grade's column of the targets
+table is from that run. The release-bar run of `7c6d85a` and the grade's
+hand-off views of the closure predate the mend; `make g11-handoff` has not
+been run on the new layouts.
 
 <img src="runs/g11_top_routed.png" width="150" alt="routed top of the 1.1 GHz grade">
 
@@ -98,29 +126,29 @@ coverage and mutants, which follow the bench, came out as in the release
 runs of 1.3 and 1.4. Top figures are the ECO'd top's; the quad and the base
 layers are release 1.2's ([runs/release_1_2.rst](runs/release_1_2.rst)).
 SRAM timing and power rest on the kit's typical-only view with a 10% derate,
-so those figures are estimates. The last column is the 1.1 GHz grade's, from
-`make g11-signoff` at commit `7c2134a` (sign-off without the release bars,
-and the project's checks on the grade's layouts, runs/g11_closure.rst); its
+so those figures are estimates. The last column is the 1.1 GHz grade's with
+the mend, from its layout, sign-off without the release bars and the
+project's checks on the files of commit `a393756` (runs/mend_1_6.rst); its
 sample capture window is 100 to 385 ps.
 
-| target | specification | measured | run | 1.1 GHz grade, closure run (`7c2134a`) |
+| target | specification | measured | run | 1.1 GHz grade with the mend (`a393756`) |
 |---|---|---|---|---|
 | pixels a cycle, sustained | at least 1.6 (the requirements' figure, for 16 lanes at 4.0 Gbps) | 1.88 (20 lanes, 3.8 Gbps, 4-byte mode) | bench `workload`, sign-off goal | 1.88 |
-| cells | about 112,000 (24,000 a quad), an estimate that the first synthesis corrected to about 55,000 | 53,307 synthesized (9,374 a quad, 15,811 at the top); 70,164 standard cells after layout (10,745 a quad), spares included | sign-off size; `make check-cell-share` | 8,994 a quad and 15,668 at the top synthesized; 10,586 a quad after layout |
+| cells | about 112,000 (24,000 a quad), an estimate that the first synthesis corrected to about 55,000 | 53,307 synthesized (9,374 a quad, 15,811 at the top); 70,164 standard cells after layout (10,745 a quad), spares included | sign-off size; `make check-cell-share` | 8,994 a quad and 15,788 at the top synthesized; 10,586 a quad after layout |
 | die area | quad at most 3,000 um2, top at most 30,700 um2 | 2,976 um2 and 30,258 um2 | sign-off goals | 2,997 um2 (quads six sites wider) and 30,258 um2 |
-| utilization, final layout | 58% quad, 52% top, within a point | 58.68% and 51.82% (spares included) | floorplan check | 57.21% and 51.46% |
+| utilization, final layout | 58% quad, 52% top, within a point | 58.68% and 51.82% (spares included) | floorplan check | 57.21% and 52.48% |
 | metal-only change | no cell added, moved or resized; only the patch's nets rerouted | 0 cells added, removed, resized or moved; 141 nets rerouted, all the patch's; 30,960 other nets identical | sign-off frozen, the ECO's route check | none in the grade |
-| spare cells | about 1% of each level's cell area | quad 14.0 um2 (0.90%), top 44.8 um2 (1.08%); leakage 12.4 nW a quad and 39.8 nW at the top (TT); 90 of the top's 480 in use after release 1.3 | spares stage, sign-off power | quad 14.0 um2 (0.92%), top 42.0 um2 (1.02%) |
-| setup, both modes, SS | met | quad +99.7 ps; top +18.0 ps through the patch (release 1.2's top: +42.5 ps) | sign-off slack | quad +53.7 ps, top +77.1 ps |
-| hold, both modes, SS TT FF | met | quad +9.0 ps, top +1.0 ps (FF, scan shift, frame-memory inputs) | sign-off slack | quad +7.5 ps, top +2.6 ps (FF, scan shift) |
-| setup and hold, flat across the hierarchy | met | setup +18.0 ps, hold +1.8 ps | `make check-flat-timing` | setup +53.7 ps, hold +5.1 ps |
-| hold buffers | under 8% of cell area a quad, 10% at the top | quad 1.39% (298), top 0.59% (299); needed by no mode 0 and 3 | `make check-cell-share`, `doc/hold_closure.rst` | quad 1.42% (303), top 0.47% (237) |
-| insertion | 350 ps in a quad, 600 ps pin to any sink | quad 255 ps; flat 339 ps in function and 467 ps in scan shift (SS) | `make check-clocks` | quad 289 ps; flat 376 ps in function and 495 ps in scan shift (SS) |
-| skew | 80 ps a level, 100 ps flat | quad 23 ps, top 55 ps in shift; flat 26 ps in function, 95 ps in shift (SS) | `make check-clocks` | quad 29 ps, top 18 ps in shift; flat 32 ps in function, 83 ps in shift (SS) |
-| sample capture insertion | 100 to 430 ps at every corner | 116 to 255 ps | `make check-clocks` | 168 to 376 ps flat, against 100 to 385 ps |
-| SLVT share | at most 32% of cells | quad 0.1%, top 2.7% | `make check-cell-share` | quad 0.5%, top 2.3% |
+| spare cells | about 1% of each level's cell area | quad 14.0 um2 (0.90%), top 44.8 um2 (1.08%); leakage 12.4 nW a quad and 39.8 nW at the top (TT); 90 of the top's 480 in use after release 1.3 | spares stage, sign-off power | quad 14.0 um2 (0.92%), top 42.0 um2 (0.99%) |
+| setup, both modes, SS | met | quad +99.7 ps; top +18.0 ps through the patch (release 1.2's top: +42.5 ps) | sign-off slack | quad +53.7 ps, top +79.4 ps |
+| hold, both modes, SS TT FF | met | quad +9.0 ps, top +1.0 ps (FF, scan shift, frame-memory inputs) | sign-off slack | quad +7.5 ps, top +4.8 ps (FF, scan shift, frame-memory inputs) |
+| setup and hold, flat across the hierarchy | met | setup +18.0 ps, hold +1.8 ps | `make check-flat-timing` | setup +15.5 ps (from `scan_in[2]`), hold +2.4 ps |
+| hold buffers | under 8% of cell area a quad, 10% at the top | quad 1.39% (298), top 0.59% (299); needed by no mode 0 and 3 | `make check-cell-share`, `doc/hold_closure.rst` | quad 1.42% (303), top 0.69% (361) |
+| insertion | 350 ps in a quad, 600 ps pin to any sink | quad 255 ps; flat 339 ps in function and 467 ps in scan shift (SS) | `make check-clocks` | quad 289 ps; flat 374 ps in function and 473 ps in scan shift (SS) |
+| skew | 80 ps a level, 100 ps flat | quad 23 ps, top 55 ps in shift; flat 26 ps in function, 95 ps in shift (SS) | `make check-clocks` | quad 29 ps; flat 32 ps in function, 62 ps in shift (SS) |
+| sample capture insertion | 100 to 430 ps at every corner | 116 to 255 ps | `make check-clocks` | 168 to 374 ps flat, against 100 to 385 ps |
+| SLVT share | at most 32% of cells | quad 0.1%, top 2.7% | `make check-cell-share` | quad 0.5%, top 1.7% |
 | static IR drop | under 3% (0.8% quad, 2.2% top) | quad 0.14%, top 1.54% | sign-off ir | quad 0.13%, top 1.62% |
-| power at the bench workload | none stated | quad 4.19 mW, top 219.6 mW (release 1.2's top the same to 0.02 mW; release 1.1: 4.25 and 219.5) | sign-off power | quad 4.66 mW, top 232.9 mW |
+| power at the bench workload | none stated | quad 4.19 mW, top 219.6 mW (release 1.2's top the same to 0.02 mW; release 1.1: 4.25 and 219.5) | sign-off power | quad 4.66 mW, top 233.0 mW |
 | mutants caught | 85% and 70% | 100% and 100% at each level on release 1.5's bench: quad 30 of 30 and 20 of 20 (1 more equivalent), top 30 of 30 and 20 of 20 (4 more equivalent), the ECO'd top the same | sign-off mutants | 100% and 100% at each level |
 | coverage | 90% of lines and branches | top 99.0% and 98.2% (ECO'd top 99.1% and 98.3%), quad 99.3% and 99.0% | sign-off coverage | top 99.1% and 98.3%, quad 99.3% and 99.0% |
 
@@ -148,8 +176,10 @@ the released quad and top with their checks, the 1.1 GHz grade's layout
 to GDS at both levels with its sign-off, its project checks (which read the
 grade's constraint files and capture window), the top's pins held to release
 1.2's by a pin table and check, and its hand-off views with their checks
-(above), and CI, which also applies the ECO's and the grade's patches and
-runs their benches through sign-off's bench check.
+(above), the mend of the register side in the released RTL with its two
+tests, the grade laid out again with it and signed off in working runs,
+and CI, which also applies the ECO's and the grade's patches and runs their
+benches through sign-off's bench check.
 
 Open, in `signoff/pending` with their figures:
 
@@ -165,25 +195,49 @@ Open, in `signoff/pending` with their figures:
   worse than flat timing, each with over 75 ps in hand. Flat timing covers
   them.
 
-Both grade levels are signed off with the release bars: `make g11-signoff`
-on a clean clone of commit `7c6d85a` rebuilt them to the closure run's
-final DEFs and gave SIGNOFF PASS for `vborx_quad_g11` (28 passed) and
-`vborx_g11` (30 passed) with `--release`, every project check passing on
-their layouts (runs/g11_closure.rst). The grade is still not released as
-1.6: the release run (one `make signoff` on a clean checkout that rebuilds
-the 1.0 GHz part, its ECO and both grade levels, then `make handoff` and the
-hand-off checks of both grades) has not been made at this commit.
+Open, outside `signoff/pending`:
+
+- The 1.0 GHz part's metal-only change of the mend
+  ([runs/mend_1_6.rst](runs/mend_1_6.rst)). Made in one step on release
+  1.2's top, the routed patch missed setup at SS by 79.8 ps (15 endpoints,
+  `CTRL.lock_hold` into the hold counter) and by up to 3.3 ps from
+  `aresetn`'s synchronizer into the snapshot registers. The ECO now runs in
+  two steps, release 1.3's ECO rebuilt (`make eco-13`, equal to release
+  1.3's top to the byte) and the released patch on its routed top, but the
+  second step's patch derivation failed its final proof on quad 2's
+  snapshot registers. Until that is mended, `make eco-final` and the 1.0 GHz
+  part of `make signoff` stop at the derivation, `make eco-release-check`
+  and `make handoff` have no release 1.6 checksums to read, and the ECO'd
+  top's configuration has not been signed off with the mend or with the
+  narrowed unread-input allowance.
+- Release 1.6: its release run (one `make signoff` on a clean checkout,
+  then `make handoff`, `make g11-handoff` and the hand-off checks of both
+  grades) waits for the item above. The grade's release-bar run on a clean
+  clone of `7c6d85a` (SIGNOFF PASS, 28 and 30 passed, runs/g11_closure.rst)
+  predates the mend, and `make g11-handoff` has not been run on the grade's
+  new layouts.
+
+Weaknesses of the mend's tests: the `COUNTER_CLEAR` test meets a completing
+snapshot by chance, about one clear in five, and 32 clears found it 3 or
+more times at each of 12 seeds but nothing proves that the aim lands on
+the mended RTL, where the ports cannot show it; only the quad whose lane is
+read beside the write is checked; its bound on counts made after a clear
+kept 2 to 4 errors of slack over 12 seeds; the `htpdn` test sweeps the fall
+of `aresetn` only, with the release at one phase; three of its checks were
+never seen failing. The 24-seed regression was not run with them.
 
 Weaknesses of the grade's closure: the grade top's worst hold at sign-off
-is +2.6 ps (scan shift, FF) and the quad's +7.5 ps; the flat capture
-insertion at SS is 9.0 ps under the window's ceiling; the quad's
+is +4.8 ps (scan shift, FF, frame-memory inputs) and the quad's +7.5 ps;
+flat setup from `scan_in[2]` into quad 0 has 15.5 ps in hand, the class of
+path that the first pass missed; the flat capture insertion at SS is 10.6
+ps under the window's ceiling; the quad's
 utilization is 57.21%, 0.21 points above the band's floor after the quads
 were widened for the top's band; the first pass missed flat setup from
 `scan_in[0]` by 25 ps through placement's buffer chains, which no flow step
-looks at flat, and the closure run passes only because the path moved; the
+looks at flat, and the later runs pass only because the path moved; the
 read address's setup and hold figures that chose the tap depth are the
-flow's extraction, not sign-off's. The bench is locked for the grade, so
-one gap found by the review stays: since the `marker` fix of `6bea492`
+flow's extraction, not sign-off's. One gap of the bench found by the
+review stays: since the `marker` fix of `6bea492`
 moved the extra markers earlier, no run draws a flush that passes over
 some lanes' copy of the next block's marker, an outcome that the
 specification allows.
@@ -232,8 +286,10 @@ stood still.
 RTL freeze: the RTL is frozen at commit `52d19a5`; a later RTL change needs a
 reason from a report, a review or a failing test, named in its commit. None
 was made to `rtl/` since. The releases' changes are patches applied to
-copies: release 1.3's `CTRL.lock_hold` (eco/), and the 1.1 GHz grade's read
-port (g11/, from design review finding G2).
+copies: release 1.3's `CTRL.lock_hold` (`eco/rtl_1_3.patch`, and with the
+mend in `eco/rtl.patch`), the register-side mend (`eco/rtl.patch`, from the
+two tests of commit `0e83cd6` that fail on the unmended RTL), and the 1.1
+GHz grade's read port (g11/, from design review finding G2).
 
 ## Using it
 
@@ -245,16 +301,17 @@ whose SIGNOFF PASS alone signs the design off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (12 minutes alone on a clean clone of `be9fb70`, 18 with a sign-off run beside it; the grade's checks run beside the rest): sign-off's lock, design, bench, coverage and mutant checks of both levels, the ECO's patches applied and the patched bench through sign-off's bench check, beside them the grade's copy (with its damaged patch) and sign-off's lock, design and bench checks on both grade configurations, the quad through global placement with its floorplan check, equivalence of that netlist to the RTL, sign-off's early checks of both levels, and the placement checks with their damaged cases |
+| `make ci` | the test command (12 minutes alone on a clean clone of `be9fb70`, 18 with a sign-off run beside it, and about 20 on a clean clone of `9d48c09` beside layout runs; the grade's checks run beside the rest): sign-off's lock, design, bench, coverage and mutant checks of both levels, the ECO's patches applied and the patched bench through sign-off's bench check, beside them the grade's copy (with its damaged patch) and sign-off's lock, design and bench checks on both grade configurations, the quad through global placement with its floorplan check, equivalence of that netlist to the RTL, sign-off's early checks of both levels, and the placement checks with their damaged cases |
 | `make bench` | every testbench run on the RTL in Verilator, from random start values |
 | `make regression`, `make regression-bad` | every testbench run at seeds 1 to 24 on release 1.2 and on release 1.3's patched copy at 1.0 ns, and on the grade's copy at 0.909 and 1.0 ns, with its table (period and stimulus digest of every run) and list of known misses (outside CI), and the same failing on a damaged input |
 | `make layout` | both levels from synthesis to GDS |
-| `make signoff` | both levels to GDS and release 1.3's ECO on the 1.2 top, then the sign-off command with the release bars on the quad, the 1.2 top and the ECO'd top (figures compared with `runs/signoff.csv`), the project's own checks with the hold report (`doc/hold_closure.rst`) on both tops, the floorplan check of the final layouts, and the top's routed clock trees against their estimates; then the same for the 1.1 GHz grade (`make g11-signoff`). A run on a working tree passes `SIGNOFF_BARS=`, which records the figures in `runs/signoff.csv` instead. |
-| `make eco-final`, `make eco-checks` | release 1.3's metal-only ECO (patched copy, synthesis, patch on the spares, proof, route with every other wire held, GDS), and the project's checks on the ECO'd top, with hold on the clock leaves that it loads and the worst paths through the patch |
+| `make signoff` | both levels to GDS and the released ECO (release 1.3's, then the mend on it), then the sign-off command with the release bars on the quad, the 1.2 top and the ECO'd top (figures compared with `runs/signoff.csv`), the project's own checks with the hold report (`doc/hold_closure.rst`) on both tops, the floorplan check of the final layouts, and the top's routed clock trees against their estimates; then the same for the 1.1 GHz grade (`make g11-signoff`). A run on a working tree passes `SIGNOFF_BARS=`, which records the figures in `runs/signoff.csv` instead. |
+| `make eco-13` | release 1.3's metal-only ECO rebuilt on release 1.2's top in `build/eco13` and checked against `eco/release_1_3.sha256`, the base of the released ECO |
+| `make eco-final`, `make eco-checks` | the released metal-only ECO on release 1.3's routed top (patched copy, synthesis, patch on the spares, proof, route with every other wire held, GDS), and the project's checks on the ECO'd top, with hold on the clock leaves that it loads and the worst paths through the patch; `make eco-final` stops at the patch derivation at this commit (above) |
 | `make checks`, `make checks-bad` | the project's own checks on the final layouts, and each on its damaged input |
 | `make handoff` | the hand-off views of the released quad (1.2) and top (1.3) (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes) under `build/handoff`, after `make signoff` |
 | `make handoff-checks`, `make handoff-checks-bad` | the views checked against each other and against the released layout (the top's netlist proved equal to the patched synthesis), and each check on a damaged view, release 1.2's top views among them |
-| `make eco-release-check` | the rebuilt release 1.3 top against the checksums of a clean build of its commit (`eco/release_1_3.sha256`) |
+| `make eco-release-check` | the rebuilt ECO'd top against the release's checksums (`ECO_RELEASE_SUMS`, `eco/release_1_6.sha256`, which does not exist yet; at commit `b228c21` it checks release 1.3's top against `eco/release_1_3.sha256`) |
 | `make model` | the Murphi models (outside CI) |
 | `make g11-source`, `make g11-source-bad` | the 1.1 GHz grade's copy under `build/g11/src` (release 1.3's patches, then `g11/rtl.patch`, and design files with the grade's clocks), and the same failing on a damaged patch |
 | `make g11-trial` | the grade's copy, the read slice's proof, both levels synthesized and placed at 0.909 ns (the quad routed for its views, the top routed for the paths timed from pins), their floorplan checks, and sign-off's lock, design, bench, coverage and mutant checks on both grade configurations (outside CI) |
