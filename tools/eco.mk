@@ -78,8 +78,21 @@ $(call eco_stamp,arrivals).done: $(call eco_stamp,arrivals).key
 $(call eco_stamp,patch).key: $(call eco_stamp,synth).done $(call eco_stamp,arrivals).done FORCE
 	@mkdir -p $(@D) && echo '$(ECO_PATCH_ARGS)' > $(@D)/patch.args
 	$(call eco_key,$(ECO_SYNTH_NETLIST) $(ECO_BASE_DEF) $(ECO_DIR)/arrivals.txt $(ECO_LIBERTY) flow/spares.mk \
-	  scripts/eco_patch.py tools/eco_map.tcl tools/eco_prove.sh $(@D)/patch.args $(ECO_BASE_REGISTERS))
+	  scripts/eco_patch.py tools/eco_map.tcl tools/eco_prove.sh $(@D)/patch.args $(ECO_BASE_REGISTERS) $(ECO_PATCH_GIVEN))
 
+# ECO_PATCH_GIVEN names a committed patch that takes the derivation's
+# place; make eco-equiv proves the bound result all the same.
+ECO_PATCH_GIVEN ?=
+
+ifneq ($(ECO_PATCH_GIVEN),)
+$(call eco_stamp,patch).done: $(call eco_stamp,patch).key $(ECO_PATCH_GIVEN)
+	rm -rf $(ECO_PATCH_DIR)
+	mkdir -p $(ECO_PATCH_DIR)
+	grep -v '^#' $(ECO_PATCH_GIVEN) > $(ECO_PATCH_DIR)/connections.txt
+	@echo "patch: $(ECO_PATCH_GIVEN), $$(grep -c '^gate' $(ECO_PATCH_DIR)/connections.txt) gates, \
+	  $$(grep -c '^flop' $(ECO_PATCH_DIR)/connections.txt) new registers, $$(grep -c '^rewire' $(ECO_PATCH_DIR)/connections.txt) loads rewired"
+	touch $@
+else
 $(call eco_stamp,patch).done: $(call eco_stamp,patch).key
 	rm -rf $(ECO_PATCH_DIR)
 	mkdir -p $(ECO_PATCH_DIR)
@@ -90,6 +103,7 @@ $(call eco_stamp,patch).done: $(call eco_stamp,patch).key
 	  > $(ECO_PATCH_DIR)/derivation.log 2>&1 || { tail -30 $(ECO_PATCH_DIR)/derivation.log; exit 1; }
 	@grep -h '^patch\|^proof' $(ECO_PATCH_DIR)/derivation.log
 	touch $@
+endif
 
 .PHONY: eco-patch
 eco-patch: $(call eco_stamp,patch).done
