@@ -38,6 +38,12 @@ ECO_BASE_SUMS      ?= eco/release_1_3.sha256
 ECO_BASE_REGISTERS ?= $(ECO_13_DIR)/registers.txt
 ECO_BASE_SPEF      ?=
 ECO_BASE_MADE      ?= eco-13
+ECO_PATCH_GIVEN    ?= eco/mend_1_6.connections
+# The buffer step takes every spare in use for the patch's, and so would read
+# release 1.3's routed patch again on wire estimates. The mend is one flop,
+# three gates and three rewired loads, and takes no buffer.
+ECO_BUFFER_ROUNDS  ?= 0
+ECO_BUFFER_SLEW    ?= 1000000
 endif
 
 eco_stamp = $(ECO_DIR)/stamps/$(1)
