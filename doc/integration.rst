@@ -577,8 +577,11 @@ detailed routing cleared without a violation.
 The register-side mend of release 1.6's RTL (a ``COUNTER_CLEAR`` write
 against a snapshot that completes at the write's own edge, and ``htpdn``
 during a register reset with ``CTRL.enable`` clear) is in the 1.1 GHz
-grade's layout. The 1.0 GHz top with the mend is not yet signed off, so the
-1.0 GHz views above still carry both faults.
+grade's layout and in the 1.0 GHz ECO'd top that sign-off has passed in a
+working run, where it adds ``u_link_ctrl.enable_q`` (``CTRL.enable`` as
+``htpdn`` takes it, one ``cclk`` cycle late) to the registers that no scan
+chain holds. The 1.0 GHz views above are release 1.3's top and still carry
+both faults until release 1.6's release run writes them again.
 
 The 1.1 GHz grade
 -----------------

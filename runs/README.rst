@@ -574,6 +574,17 @@ field was not measured.
      -
      -
      - `<mend_1_6.rst>`_
+   * - 1.0 GHz ECO of the mend on release 1.3's top (commit ``ba3d1c4``)
+     - sign-off
+     - top +17.9
+     - 0
+     - top +1.0
+     - 0
+     - 0
+     - 30,258 (4,181)
+     -
+     -
+     - `<mend_1_6.rst>`_
 
 Quad 1 is the first routed quad, quad 2 the one with port buffers and the
 shift-mode hold repair and ECO. Tops 1 to 3 failed or overflowed in global
@@ -637,5 +648,6 @@ The grade's first full pass and closure run are recorded in "1.1 GHz grade:
 first full pass and closure". Both ran sign-off on both grade levels, the
 closure run also every project check on the grade's layouts, and its top
 picture is g11_top_routed.png. The grade's layouts with the register-side
-mend, and the 1.0 GHz ECO of the mend that missed setup, are recorded in
+mend, and the 1.0 GHz ECOs of the mend (the one-step run that missed setup
+and the signed-off one on release 1.3's top), are recorded in
 "Release 1.6 work: the register side mended".

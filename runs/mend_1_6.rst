@@ -4,10 +4,10 @@ Release 1.6 work: the register side mended
 Two faults of release 1.3's RTL, which the 1.1 GHz grade shares, are mended
 in the released RTL (``eco/rtl.patch``), each with a test in the released
 bench (``eco/bench.patch``). The grade is laid out again with the mend and
-signed off. The 1.0 GHz part's metal-only change of the mend is not finished:
-its routed patch missed setup, and the two-step ECO that followed did not
-complete its derivation. The figures below are from working runs on the files
-of the commits named.
+signed off. The 1.0 GHz part takes the mend as a second metal-only change on
+release 1.3's routed top, from a committed patch, and is signed off. The
+figures below are from working runs on the files of the commits named; no
+release run has been made.
 
 The faults and the mend
 -----------------------
@@ -185,7 +185,75 @@ then failed its final proof::
 
 The random words rarely set the clear's decode (about one state in 16,000
 against 8,192 words), so 21 trial fixes failed their proofs first and each
-round took about seven minutes. Three derivations with other random seeds
-were started on this commit's files. Until one completes and the result
-signs off, ``make eco-final`` and ``make signoff`` stop at the derivation,
-and release 1.5's ECO'd top stays the released 1.0 GHz layout.
+round took about seven minutes. Two more runs with other random seeds made
+the same fixes and failed the same way; a third was stopped.
+
+The committed patch. The mend's patch is written out in
+``eco/mend_1_6.connections`` and taken in place of the derivation
+(``ECO_PATCH_GIVEN``): the new register and the ``htpdn`` rewire as the
+one-step derivation found them, and the clear's two root loads on the
+complement of ``_09876_``, which the two-step derivation found for them, in
+place of the old register's data input, which carries the register reset
+and arrives about 500 ps later. The first binding drove ``eco_fix2`` twice,
+since release 1.3's patch already holds a net of that name, and eqcheck
+refused it; the patch's nets and gates are now named ``eco_mend_*``. The
+buffer step counts every spare in use as the patch's and so read release
+1.3's routed patch on wire estimates, so it takes no buffer here. On the
+files of commit ``ba3d1c4``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - binding
+     - 5 spares (an ``INVx1`` for the clear, a ``NAND2xp5``, an ``INVx1`` and
+       a ``BUFx2`` for ``enable_q``'s data and output, an ``SDFHx1``), 3
+       loads rewired, 14 nets changed
+   * - proof
+     - eqcheck: EQUIVALENT against the patched synthesis
+   * - estimate through the spares in use
+     - setup +82.2 ps, hold +124.6 ps
+   * - route
+     - 14 nets, 0 violations; all 31,092 other nets identical to release
+       1.3's top
+   * - ``enable_q``'s clock leaf
+     - ``clknet_leaf_63__09125_``, 35 registers, worst hold +15.1 ps (shift,
+       FF)
+
+::
+
+    SIGNOFF PASS vborx_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.5's run (release 1.3's top)
+     - with the mend (``ba3d1c4``)
+   * - setup, SS
+     - +18.0 ps
+     - +17.9 ps (``u_regs.lock_hold[0]`` into the hold counter)
+   * - hold
+     - +1.0 ps
+     - +1.0 ps (scan shift, FF, frame-memory inputs)
+   * - synthesized cells
+     - 15,626
+     - 15,685
+   * - power, bench workload
+     - 219.6 mW
+     - 219.6 mW
+   * - coverage, lines and branches
+     - 99.1% and 98.3%
+     - 99.1% and 98.3%
+   * - mutants
+     - 100% and 100%
+     - 100% and 100%
+
+``make eco-checks`` passed on it: scan shift through every chain, hold at
+every level, mode and corner, flat timing, hold on the new register's clock
+leaf and the paths through the patch (setup +17.9 ps, hold +48.8 ps at FF),
+each damaged case failing as it must. ``make eco-release-check`` holds the
+rebuilt top to ``eco/release_1_6.sha256``, written from this build; its
+cells and places are release 1.2's and 1.3's to the byte. The hand-off
+views of this top have not been written.

@@ -31,14 +31,14 @@ vborx_eco,core_area_um2,29397.7
 vborx_eco,die_area_um2,30257.6
 vborx_eco,excepted_endpoints,2590
 vborx_eco,exceptions,18
-vborx_eco,hold_slack_ns,0.000996
+vborx_eco,hold_slack_ns,0.001021
 vborx_eco,max_delays_ns,1
 vborx_eco,period_ns,1
-vborx_eco,power_mw,219.582
-vborx_eco,setup_slack_ns,0.017991
-vborx_eco,synth_cells,15626
-vborx_eco,timed_endpoints,26122
-vborx_eco,wire_length_um,352985
+vborx_eco,power_mw,219.585
+vborx_eco,setup_slack_ns,0.01792
+vborx_eco,synth_cells,15685
+vborx_eco,timed_endpoints,26124
+vborx_eco,wire_length_um,353194
 vborx_g11,bench_bpp3_pixels_per_cycle,1.8769
 vborx_g11,bench_bpp5_pixels_per_cycle,1.5875
 vborx_g11,bench_cycles,15864

@@ -17,12 +17,11 @@ the west edge beside the input strip, each quad's SRAMs east of it in
 back-to-back columns, the receive core along the east edge, clock nets
 drawn.
 
-**Release 1.5 is the signed-off release of the 1.0 GHz part. The released
-RTL now carries a mend of two register-side faults, with a test for each,
-and the 1.1 GHz grade is laid out again with it and signed off at both
-levels (working runs on the files of commit `a393756`). The 1.0 GHz part's
-metal-only change of the mend is not finished, so its layout is still
-release 1.3's and carries both faults, and release 1.6 has no release run
+**Release 1.5 is the signed-off release. The released RTL now carries a
+mend of two register-side faults, with a test for each. The 1.0 GHz ECO'd
+top takes it as a second metal-only change on release 1.3's routed top, and
+the 1.1 GHz grade is laid out again with it; both are signed off in working
+runs (commits `ba3d1c4` and `a393756`), and release 1.6 has no release run
 yet.** Release 1.5 (commit `6bea492`) was signed off by one `make signoff`
 on a clean checkout: SIGNOFF PASS for the quad, the 1.2 top and the ECO'd
 top, every check of the project's own passing on both tops, and `signoff
@@ -30,10 +29,9 @@ run --release` passing for all three configurations
 ([runs/release_1_5.rst](runs/release_1_5.rst)). The same `make signoff` on a
 clean clone of commit `7b1afde` (release 1.5's sources) passed again on this
 build machine: SIGNOFF PASS for the quad (27 passed), the 1.2 top (29) and
-the ECO'd top (30), and every project check. Release 1.5's ECO'd top,
-its hand-off views and `make eco-release-check` against
-`eco/release_1_3.sha256` are built by `make signoff`, `make handoff` and
-`make eco-release-check` at commit `b228c21`, the last before the mend.
+the ECO'd top (30), and every project check. Release 1.5's ECO'd top and its hand-off views, and `make
+eco-release-check` against `eco/release_1_3.sha256`, are built at commit
+`b228c21`, the last before the mend.
 
 The mend ([runs/mend_1_6.rst](runs/mend_1_6.rst)) is in `eco/rtl.patch`:
 a `COUNTER_CLEAR` write now reaches the quad links at the edge where it
@@ -43,13 +41,19 @@ showing counts from before the clear, and `htpdn` takes `CTRL.enable` one
 block disabled. The runs `axi` and `resets` of the released bench
 (`eco/bench.patch`) test each, failing on the unmended RTL and passing on
 the mended one. The grade applies the same patch, so its RTL has the mend.
-The unread-input allowance of the three top configurations now lists only
-`axi_wdata[20]` to `[31]` and `axi_wstrb[3]` among the write channel's
-bits, and the grade's sign-off and release 1.2's top's `structure` check
-passed with it. The grade is a patch of its own on the released RTL with
-constraints, sign-off configurations and a layout folder of its own (below).
-Three items stay open in `signoff/pending`, and the 1.0 GHz part's layout of
-the mend with them (below).
+On the 1.0 GHz part, `make eco-13` rebuilds release 1.3's ECO (equal to its
+checksums), and `make eco-final` binds the mend's committed patch
+(`eco/mend_1_6.connections`, proved equal to the patched synthesis by
+eqcheck) to 5 spares of that routed top and routes its 14 nets with every
+other wire held. On the files of `ba3d1c4` sign-off gave SIGNOFF PASS for
+the ECO'd top (30 passed, setup +17.9 ps, hold +1.0 ps) and every project
+check passed on it. The unread-input allowance of the three top
+configurations now lists only `axi_wdata[20]` to `[31]` and `axi_wstrb[3]`
+among the write channel's bits, and the ECO'd top, the grade's top and
+release 1.2's top passed their `structure` check with it. The grade is a
+patch of its own on the released RTL with constraints, sign-off
+configurations and a layout folder of its own (below). Three items stay
+open in `signoff/pending`, and release 1.6's release run (below).
 
 ## Releases
 
@@ -177,7 +181,8 @@ to GDS at both levels with its sign-off, its project checks (which read the
 grade's constraint files and capture window), the top's pins held to release
 1.2's by a pin table and check, and its hand-off views with their checks
 (above), the mend of the register side in the released RTL with its two
-tests, the grade laid out again with it and signed off in working runs,
+tests, the 1.0 GHz ECO'd top and the grade laid out with it and signed off
+in working runs,
 and CI, which also applies the ECO's and the grade's patches and runs their
 benches through sign-off's bench check.
 
@@ -197,25 +202,20 @@ Open, in `signoff/pending` with their figures:
 
 Open, outside `signoff/pending`:
 
-- The 1.0 GHz part's metal-only change of the mend
-  ([runs/mend_1_6.rst](runs/mend_1_6.rst)). Made in one step on release
-  1.2's top, the routed patch missed setup at SS by 79.8 ps (15 endpoints,
-  `CTRL.lock_hold` into the hold counter) and by up to 3.3 ps from
-  `aresetn`'s synchronizer into the snapshot registers. The ECO now runs in
-  two steps, release 1.3's ECO rebuilt (`make eco-13`, equal to release
-  1.3's top to the byte) and the released patch on its routed top, but the
-  second step's patch derivation failed its final proof on quad 2's
-  snapshot registers. Until that is mended, `make eco-final` and the 1.0 GHz
-  part of `make signoff` stop at the derivation, `make eco-release-check`
-  and `make handoff` have no release 1.6 checksums to read, and the ECO'd
-  top's configuration has not been signed off with the mend or with the
-  narrowed unread-input allowance.
-- Release 1.6: its release run (one `make signoff` on a clean checkout,
-  then `make handoff`, `make g11-handoff` and the hand-off checks of both
-  grades) waits for the item above. The grade's release-bar run on a clean
-  clone of `7c6d85a` (SIGNOFF PASS, 28 and 30 passed, runs/g11_closure.rst)
-  predates the mend, and `make g11-handoff` has not been run on the grade's
-  new layouts.
+- The patch derivation fails on release 1.3's routed top: the two-step
+  ECO's derivation of the mend failed its final proof on quad 2's snapshot
+  registers at three random seeds, so the mend's patch is committed
+  (`eco/mend_1_6.connections`) and proved, not derived
+  ([runs/mend_1_6.rst](runs/mend_1_6.rst)). The buffer step reads every
+  spare in use as the patch's, so it takes no buffer on that base.
+- Release 1.6: its release run (one `make signoff` with the release bars
+  on a clean checkout, then `make eco-release-check`, `make handoff`, `make
+  g11-handoff` and the hand-off checks of both grades) has not been made.
+  The working runs recorded their figures in `runs/signoff.csv`, and
+  `eco/release_1_6.sha256` comes from the working build of `ba3d1c4`. The
+  grade's release-bar run on a clean clone of `7c6d85a` (SIGNOFF PASS, 28
+  and 30 passed, runs/g11_closure.rst) predates the mend, and neither
+  grade's hand-off views have been written with it.
 
 Weaknesses of the mend's tests: the `COUNTER_CLEAR` test meets a completing
 snapshot by chance, about one clear in five, and 32 clears found it 3 or
@@ -261,8 +261,8 @@ grade's read step through the SRAM is not proved; sign-off's gate
 simulation of the grade, in which the SRAM and its address registers take
 the same edge, now passes on both grade levels. Weaknesses of release 1.3: setup
 through the patch has 18 ps in hand at SS, and the buffer step's derate that
-got it there was set from one path; the five registers of the patch are not
-in any scan chain (listed in `eco/unscanned.txt` and in the integration
+got it there was set from one path; the five registers of the patch (six with
+the mend's `u_link_ctrl.enable_q`) are not in any scan chain (listed in `eco/unscanned.txt` and in the integration
 notes); the register block's view of `crst_n` lost its reset with the
 patch, so events from `cclk` in the first two `aclk` cycles after a register
 reset are taken now. Weaknesses of release 1.2, found in its runs: the top's
@@ -307,11 +307,11 @@ whose SIGNOFF PASS alone signs the design off.
 | `make layout` | both levels from synthesis to GDS |
 | `make signoff` | both levels to GDS and the released ECO (release 1.3's, then the mend on it), then the sign-off command with the release bars on the quad, the 1.2 top and the ECO'd top (figures compared with `runs/signoff.csv`), the project's own checks with the hold report (`doc/hold_closure.rst`) on both tops, the floorplan check of the final layouts, and the top's routed clock trees against their estimates; then the same for the 1.1 GHz grade (`make g11-signoff`). A run on a working tree passes `SIGNOFF_BARS=`, which records the figures in `runs/signoff.csv` instead. |
 | `make eco-13` | release 1.3's metal-only ECO rebuilt on release 1.2's top in `build/eco13` and checked against `eco/release_1_3.sha256`, the base of the released ECO |
-| `make eco-final`, `make eco-checks` | the released metal-only ECO on release 1.3's routed top (patched copy, synthesis, patch on the spares, proof, route with every other wire held, GDS), and the project's checks on the ECO'd top, with hold on the clock leaves that it loads and the worst paths through the patch; `make eco-final` stops at the patch derivation at this commit (above) |
+| `make eco-final`, `make eco-checks` | the released metal-only ECO on release 1.3's routed top (patched copy, synthesis, the mend's committed patch on the spares, proof, route with every other wire held, GDS), and the project's checks on the ECO'd top, with hold on the clock leaves that it loads and the worst paths through the patch |
 | `make checks`, `make checks-bad` | the project's own checks on the final layouts, and each on its damaged input |
 | `make handoff` | the hand-off views of the released quad (1.2) and top (1.3) (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes) under `build/handoff`, after `make signoff` |
 | `make handoff-checks`, `make handoff-checks-bad` | the views checked against each other and against the released layout (the top's netlist proved equal to the patched synthesis), and each check on a damaged view, release 1.2's top views among them |
-| `make eco-release-check` | the rebuilt ECO'd top against the release's checksums (`ECO_RELEASE_SUMS`, `eco/release_1_6.sha256`, which does not exist yet; at commit `b228c21` it checks release 1.3's top against `eco/release_1_3.sha256`) |
+| `make eco-release-check` | the rebuilt ECO'd top against release 1.6's checksums (`eco/release_1_6.sha256`, from the working build of `ba3d1c4`); at commit `b228c21` it checks release 1.3's top against `eco/release_1_3.sha256` |
 | `make model` | the Murphi models (outside CI) |
 | `make g11-source`, `make g11-source-bad` | the 1.1 GHz grade's copy under `build/g11/src` (release 1.3's patches, then `g11/rtl.patch`, and design files with the grade's clocks), and the same failing on a damaged patch |
 | `make g11-trial` | the grade's copy, the read slice's proof, both levels synthesized and placed at 0.909 ns (the quad routed for its views, the top routed for the paths timed from pins), their floorplan checks, and sign-off's lock, design, bench, coverage and mutant checks on both grade configurations (outside CI) |
