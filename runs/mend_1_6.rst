@@ -122,9 +122,9 @@ Both top configurations of the grade and the 1.0 GHz part list only
 ``axi_wdata[20]`` to ``[31]`` as unread inputs now. The grade's ``structure``
 check passed with 17 listed unread inputs (four address bits, twelve data
 bits and ``axi_wstrb[3]``), so no data bit that a register reads was found
-unread. ``signoff run signoff/vborx.toml --only structure`` on release 1.2's
-top passed the same way (17 listed). The ECO'd top's configuration has not
-been run with it, since no ECO'd top with the mend was signed off.
+unread. Release 1.2's top passed the same way (17 listed) in a whole run on
+the files of ``ba3d1c4`` (``SIGNOFF PASS vborx: 29 passed``, every figure as
+recorded), and so did the ECO'd top with the mend (below).
 
 The 1.0 GHz part
 ----------------

@@ -50,7 +50,9 @@ the ECO'd top (30 passed, setup +17.9 ps, hold +1.0 ps) and every project
 check passed on it. The unread-input allowance of the three top
 configurations now lists only `axi_wdata[20]` to `[31]` and `axi_wstrb[3]`
 among the write channel's bits, and the ECO'd top, the grade's top and
-release 1.2's top passed their `structure` check with it. The grade is a
+release 1.2's top passed their `structure` check with it (release 1.2's top
+in a whole run on this machine: SIGNOFF PASS, 29 passed, figures as
+recorded). The grade is a
 patch of its own on the released RTL with constraints, sign-off
 configurations and a layout folder of its own (below). Three items stay
 open in `signoff/pending`, and release 1.6's release run (below).
